@@ -1,0 +1,14 @@
+=======================
+Phalanger-PDC documents
+=======================
+
+A new reader starts with the plan, which is the specification of the block
+with its floorplan and clocking.
+
+* `Plan <plan.rst>`_: the design, its arithmetic, clocks, test and floorplan
+* `Interface <interface.rst>`_: ports, protocols, registers and resets, as a
+  testbench checks them
+* `Integration notes <integration.rst>`_: what the chip must provide and
+  what it gets
+* `Design review <design_review.rst>`_: the faults found in the plan and
+  what covers each

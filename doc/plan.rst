@@ -1,0 +1,756 @@
+====
+Plan
+====
+
+Phalanger-PDC is the periodicity detector and vector constrainer of a 720p
+frame-rate converter that drives 60 to 120 Hz LCD panels. A motion estimator
+that searches a picture of window blinds, fences or text will often lock onto
+the wrong repeat of the pattern, because every shift by a whole period looks
+equally good. We look at each 16 by 16 region of the incoming luma, measure
+its horizontal and vertical period, and keep a map of the periods of the last
+complete frame. Each candidate vector that the motion estimator sends us is
+then moved, within its own alias class, to the member nearest its neighbour
+prediction.
+
+The block is ``pdc``, one flat level in IHP SG13G2 with about 30,000 cells
+and fourteen single-port SRAM macros, clocked at 133 MHz. Its ports and
+registers are specified in the interface page.
+
+
+Picture and rates
+=================
+
+A 720p60 picture is 1280 by 720 pixels, sent at 74.25 MHz with 1,650 pixel
+clocks a line and 750 lines a frame. We cut it into 80 by 45 regions of 16 by
+16 pixels. GEOMETRY holds the active size (1 to 80 regions per row, 1 to 45
+region rows) so that a testbench can run small frames, and the luma port takes
+it at each ``luma_sof``.
+
+Luma arrives four pixels a beat. The core clock is 7.5 ns, so a line takes
+22.22 us, or 2,963 core cycles, of which a full line needs only 320 beats.
+The luma port therefore runs far below one beat a cycle in real use, and the
+spectrum engine is what sets the throughput.
+
+Two budgets follow from these rates.
+
+* A frame lasts 16.67 ms, which is 2,222,222 core cycles, or 617 cycles for
+  each of the 3,600 regions. This is the requirement's limit on the measured
+  region time.
+* With two projection banks, the spectrum of one region row must finish
+  while the next row accumulates (see Bank lifetimes). Sixteen lines take
+  16 x 2,963 = 47,407 cycles, which is 592 cycles for each of the 80 regions.
+  This is the tighter bound of our own architecture, and every accepted lane
+  count meets it.
+
+The testbench measures the mean time between finished regions in its
+workload run, with luma and candidates offered every cycle, and holds it to
+617.
+
+
+Units
+=====
+
+=================  ===========================  =====  =====================================================
+Unit               Module                       Clock  Job
+=================  ===========================  =====  =====================================================
+Luma port          ``luma_if``                  clk    Port register, beat, line and row counters, checks
+Accumulator        ``proj_acc``                 clk    Row sums per line, column-sum read-modify-write
+Projection store   ``proj_store``               clk    Eight 256x48 macros, bank mux, capture registers
+Sample fetch       ``spec_fetch``               clk    Reads a region's 64 window samples, applies the window
+DFT lanes          ``spec_lane`` x LANES        clk    Complex multiply-accumulate of one bin a pass
+Peak picker        ``peak_pick``                clk    Magnitudes, peak, interpolation, confidence, map writes
+Map store          ``map_store``                clk    Six 256x64 macros, map mux, capture registers, map state
+Constrainer        ``constrainer``              clk    Nine-cycle candidate pipeline with skid buffers
+Registers          ``ctrl_regs``                clk    Register map, counters, map read window
+AHB interface      ``ahb_if``                   hclk   AHB-Lite slave and the bus end of the crossing
+TAP                ``jtag_tap``                 tck    IEEE 1149.1 TAP and the TAP end of the BIST crossing
+Memory BIST        ``mbist``, ``mbist_collar``  clk    March engine, and one collar in each macro pair
+Passing bus        ``pass_pipe``                clk    The frame store's two 136-bit pipeline stages
+Wrappers           ``sram_256x48`` and others   all    Kit cells behind our own ports
+=================  ===========================  =====  =====================================================
+
+The wrappers are ``sram_256x48``, ``sram_256x64``, ``clock_gate``,
+``sync_2ff`` and ``reset_sync``. The lane count ``LANES`` is a parameter of
+4, 3 or 6, and no result depends on it.
+
+
+Projection store
+================
+
+Sums
+----
+
+For each region row the accumulator keeps two kinds of 12-bit sums. A column
+sum adds the 16 pixels of one column over the 16 lines of the row, and a row
+sum adds the 16 pixels of one region on one line. Both reach at most
+16 x 255 = 4,080. A 48-bit macro word holds four sums, sum f in bits
+12f+11 to 12f.
+
+Address map
+-----------
+
+The eight 256x48 macros form bank 0 (P0 to P3) and bank 1 (P4 to P7). Region
+row R goes into bank R mod 2, where R counts complete region rows since core
+reset across frames, so consecutive rows always alternate. Macro q of bank b
+is P(4b+q).
+
+==================================  ============  ==================================  ==========
+Data                                Macro q       Address                             Field
+==================================  ============  ==================================  ==========
+Column sums of beat i of a line     i mod 4       i div 4 (0 to 79)                   pixel in beat
+Row sum of region c on line y       y div 4       80 + 80 x ((R div 2) mod 2) + c     y mod 4
+==================================  ============  ==================================  ==========
+
+Region c's 16 column sums are then word c of all four macros, and its 16 row
+sums for one row are one word at the same address in all four macros. Row
+sums are written with the bit mask set on their field only. A macro uses 240
+of its 256 words.
+
+Line 0 of a region row writes its column sums without reading, and lines 1
+to 15 read, add and write back. With one region per row a line is only four
+beats, so beat i of the next line reads the word that beat i of this line
+wrote, four cycles later at full rate. The accumulator must therefore write a
+sum back within three cycles of reading it.
+
+Bank lifetimes
+--------------
+
+The spectrum of row R reads the column and row sums of row R from bank R mod
+2, and the row sums of row R-1 from the other bank, because its vertical
+window spans both rows. Meanwhile row R+1 accumulates into that other bank.
+Its column sums overwrite those of row R-1, which nobody needs any more, and
+its row sums go into the other row-sum area, so the row sums of R-1 survive.
+We can follow the first rows of a run.
+
+===  ====  ========  ===========================  ===========================  ==========================
+Row  Bank  Row-sum   Accumulates while            Row sums last read by        Row-sum area next written
+           area
+===  ====  ========  ===========================  ===========================  ==========================
+0    0     80        start                        spectrum of row 1            row 4
+1    1     80        spectrum of row 0            spectrum of row 2            row 5
+2    0     160       spectrum of row 1            spectrum of row 3            row 6
+3    1     160       spectrum of row 2            spectrum of row 4            row 7
+4    0     80        spectrum of row 3            spectrum of row 5            row 8
+===  ====  ========  ===========================  ===========================  ==========================
+
+Bank R mod 2 is released when the spectrum of row R ends. Row R+2 may then
+accumulate into it. Its column sums replace those of row R, whose last reader
+has just finished, and its row sums replace those of row R-2, whose last
+reader was the spectrum of row R-1. So releasing a bank at the end of its own
+row's spectrum is enough, and no row-sum area is written while it is still to
+be read. A line that would start row R+2 before the release waits with
+``luma_ready`` low.
+
+The first row of a frame does not read the previous row, so a frame never
+sees its predecessor's sums.
+
+Accumulator and spectrum reads
+------------------------------
+
+At one beat a cycle, each macro gets one column-sum read and one write back
+in every four cycles, and macro y div 4 also gets one row-sum write for every
+four beats (one region). That is at most three of every four cycles, so at
+least one cycle in four is free on every macro. The accumulator always wins,
+and a spectrum read waits at most three cycles. A region needs 16 spectrum
+reads (8 words of column sums and 4 of row sums for each of the two rows) in
+its 256 cycles at four lanes, so these waits hardly matter.
+
+Each pair has two capture registers, one for the accumulator and one for the
+spectrum engine. Each is loaded in the cycle after its own read, with the
+bank select registered alongside the read so that the right macro's output is
+taken.
+
+Cut-short rows
+--------------
+
+A row that is cut short by an abort (an early ``luma_sof`` or a bad line), by
+memory BIST or by a core reset releases its bank and discards its sums. R does
+not advance, and nothing partial reaches the spectrum engine. After a core
+reset, BIST or an abort, beats are dropped until ``luma_sof``. Complete rows of
+an aborted frame still go through the spectrum engine. BIST entry is the
+exception and stops the spectrum engine and the peak picker at once.
+
+
+Spectrum engine
+===============
+
+Windows
+-------
+
+Each region has a horizontal and a vertical window of 32 unsigned 12-bit
+samples x[n].
+
+* Horizontal: x[n] = colsum(16c - 8 + n) of row r, which is the region's own
+  16 columns with 8 of each neighbour. A column left of the picture is
+  mirrored as colsum(-1-k) = colsum(k), and one at or right of 16 x cols as
+  colsum(16 x cols + k) = colsum(16 x cols - 1 - k), for k = 0 to 7. With one
+  region per row both sides are mirrored.
+* Vertical: x[n] = rowsum(r-1, c, line n) and x[16+n] = rowsum(r, c, line n)
+  for n = 0 to 15, because the region below is not complete when row r is.
+  In the first row of a frame x[n] = rowsum(0, c, line 15-n).
+
+For example, region c = 0 takes x[0] to x[7] from columns 7 down to 0, and
+x[8] to x[31] from columns 0 to 23.
+
+Tables
+------
+
+The window is a periodic 32-point Hann table, h[n] = round(128 x (1 -
+cos(2 pi n/32))), from 0 to 256. The twiddles are C[m] = round(127 x cos(2 pi
+m/32)) and S[m] = round(127 x sin(2 pi m/32)), signed 8 bits. Rounding is to
+the nearest integer, and no value falls on a tie. The values below were
+computed from these formulas.
+
+==  ====  ====  ====  ==  ====  ====  ====
+ n  h[n]  C[n]  S[n]   n  h[n]  C[n]  S[n]
+==  ====  ====  ====  ==  ====  ====  ====
+ 0     0   127     0  16   256  -127     0
+ 1     2   125    25  17   254  -125   -25
+ 2    10   117    49  18   246  -117   -49
+ 3    22   106    71  19   234  -106   -71
+ 4    37    90    90  20   219   -90   -90
+ 5    57    71   106  21   199   -71  -106
+ 6    79    49   117  22   177   -49  -117
+ 7   103    25   125  23   153   -25  -125
+ 8   128     0   127  24   128     0  -127
+ 9   153   -25   125  25   103    25  -125
+10   177   -49   117  26    79    49  -117
+11   199   -71   106  27    57    71  -106
+12   219   -90    90  28    37    90   -90
+13   234  -106    71  29    22   106   -71
+14   246  -117    49  30    10   117   -49
+15   254  -125    25  31     2   125   -25
+==  ====  ====  ====  ==  ====  ====  ====
+
+Bins
+----
+
+The windowed sample is ws[n] = (x[n] x h[n]) >> 4, unsigned 16 bits (at most
+65,280). For bins k = 1 to 16,
+
+* re_k = sum over n of ws[n] x C[(k n) mod 32],
+* im_k = sum over n of ws[n] x S[(k n) mod 32],
+
+in 30-bit signed accumulators. A sum is at most 127 times the sum of ws[n],
+which is 132,648,960 for a white window. With the bin-1 correction below
+added, every value stays under 2^28, so nothing overflows.
+
+Mean removal
+------------
+
+A window's mean is not texture, but a Hann-weighted window leaks it into bin
+1. For a constant window x[n] = M and exact tables,
+
+* re_1 = (127 M/16) x (128 x sum cos(2 pi n/32) - 128 x sum cos^2(2 pi n/32))
+  = (127 M/16) x (0 - 128 x 16) = -16,256 M,
+* im_1 = 0, and re_k = im_k = 0 for k = 2 to 16.
+
+With SUM = sum of x[n] = 32 M, bin 1 therefore carries -508 x SUM. Since the
+bins are linear in x, the same term is the mean's share of any window, so we
+add 508 x SUM to re_1 and leave every other bin as it is. SUM is the
+unweighted 17-bit sample sum, which the sample fetch adds up as it goes, and
+the correction needs no extra pass.
+
+The rounded tables and the shift leave a small residue. A flat region gives
+at most m = 236,640 in any bin (flat white, M = 4,080), about 6% of the reset
+ENTER magnitude of 4,194,304, so it is never confident.
+
+As an example, take vertical bars of luma 100 and 160, four pixels each. The
+column sums alternate between 1,600 and 2,560 every four columns, an 8-pixel
+period, which is bin 4. Without the correction bin 1 reads m_1 = 33,902,810
+against m_4 = 10,894,080, and the picker would report a 32-pixel period.
+With it, m_1 falls to 90,330 and the peak is bin 4.
+
+Lanes and passes
+----------------
+
+Lane l (0 to LANES-1) computes bin k = l + 1 + p x LANES in pass p, for p = 0
+to ceil(16/LANES) - 1. Bins above 16 are computed and dropped. All lanes see
+the same windowed sample each cycle, and each forms its own phase (k n) mod 32
+by adding k every cycle. The horizontal passes come first, then the vertical
+ones, so a region takes 2 x ceil(16/LANES) x 32 cycles plus any read waits.
+
+=====  ======  ===============  ===================
+LANES  Passes  Cycles a region  Cycles a region row
+=====  ======  ===============  ===================
+3      6       384              30,720
+4      4       256              20,480
+6      3       192              15,360
+=====  ======  ===============  ===================
+
+Five lanes would still need four passes, so they gain nothing over four. All
+three counts are well inside the 592 cycles of the row window and the 617 of
+the requirements.
+
+The bins go to the peak picker at most one a cycle, with no backpressure, in
+the order horizontal 1 to 16, then vertical 1 to 16, then the next region.
+Each bin carries its region, axis and the geometry of its frame.
+
+
+Peak picker
+===========
+
+Each axis is judged from its 16 bins.
+
+* Magnitude: m_k = max(abs(re_k), abs(im_k)) + ((3 x min(abs(re_k),
+  abs(im_k))) >> 3). It is within -3% and +7% of the true magnitude.
+* Peak: K is the smallest k with the largest m_k, P = m_K, and TOTAL is the
+  sum of all 16 m_k.
+* Interpolation in half bins: with a = m_(K-1) (0 for K = 1) and b = m_(K+1)
+  (0 for K = 16), n = 2K if b > a and 7b > 5P, else n = 2K-2 if a >= b and
+  7a > 5P, else n = 2K-1. If P = 0, n = 0.
+
+The 5/7 comes from the Hann main lobe. A tone exactly on bin K gives its
+neighbours P/2, and a tone a quarter bin off gives the nearer neighbour 0.714
+of the peak, which is where the index should step to the half bin. A first
+draft stepped at P/2, and the rounded tables then put an on-bin tone's
+neighbours 0.3 to 0.6% over it: the 0/255 picket fence and the 100/160 bars
+(8-pixel period, n = 7) came out as n = 6 or 8.
+
+The index n from 1 to 31 names the bin (n+1)/2, so the period is
+256/(n+1) quarter pixels, from 128 down to 8. All comparisons are on exact
+integers.
+
+A threshold pair passes when P >= MAG x 1024 and 8 x P >= RATIO x TOTAL. The
+axis is confident when P is not 0 and it passes KEEP, if its previous code is
+usable and within one of the new index (abs(n - n_prev) <= 1), or ENTER
+otherwise. The previous code is the same region's code in the completed map,
+and it is usable when MAP_VALID is set, the region lies inside the size
+stored with that map, and its conf bit is 1 with a non-zero index. KEEP is
+the lower pair, so a period that has been found once holds through a frame
+or two of weaker texture.
+
+The code is {h_conf, h_n[4:0], v_conf, v_n[4:0]}, h_conf in bit 11. n is
+stored even when conf is 0. A code with conf set and index 0 cannot be
+written, and a reader treats it as not confident.
+
+The peak picker reads the previous codes once for every word of five regions
+(when c mod 5 = 0) and writes each code into the write map with the bit mask
+on its field. Its reads have the highest priority on the map and its writes go
+to the other map, so it never waits.
+
+
+Map store
+=========
+
+The six 256x64 macros hold two frame maps, map 0 in M0 to M2 and map 1 in M3
+to M5, paired as M0/M3, M1/M4 and M2/M5. A 64-bit word holds five codes.
+
+=============  ===========================  ==========================
+Item           Rule                         Example, region (20, 40)
+=============  ===========================  ==========================
+Word           16r + c div 5                328
+Field          c mod 5, bits 12f+11:12f     0, bits 11:0
+Macro          3m + (word div 256)          M1 in map 0, M4 in map 1
+Address        word mod 256                 72
+=============  ===========================  ==========================
+
+A full map takes 720 of its 768 words, and bits 63:60 of a word are never
+written.
+
+Frame F is written into one map while the three readers use the other,
+completed map. When the last region (rows-1, cols-1) of a frame has been
+written, the maps swap. The write map index toggles, the completed map takes
+that frame's size as its stored size, MAP_VALID is set and FRAMES counts one.
+MAP_VALID is cleared by a core reset, BIST entry and an abort. Because the
+previous codes always come from the completed map, one flag serves both the
+constrainer and the hysteresis read. The stored size keeps a larger picture
+programmed after a smaller one from reading words that no frame has written.
+
+The completed map's readers are, in order of priority, the hysteresis read,
+the register window (MAP_CODE) and the constrainer. Each pair has two capture
+registers, one for the constrainer and one for the other two readers. Each is
+loaded in the cycle after its own read whatever a stall does, with the map
+select registered alongside the read, so a swap between read and capture does
+not change which macro is taken.
+
+
+Constrainer
+===========
+
+Arithmetic
+----------
+
+The constrainer takes one candidate a cycle. Its region is (by >> 1,
+bx >> 1), and whether it is constrained at all is given in the interface
+page. For each confident axis, with component v, prediction u and index n,
+
+* d = u - v (12 bits signed for x, 11 bits for y),
+* q = d x (n+1),
+* k = (q + 128) >>> 8, the number of periods, rounded,
+* disp = (k x P_n + 512) >>> 10, the move in quarter pixels, rounded,
+* v' = v + disp.
+
+The shifts are arithmetic, which floors, so both roundings take a tie upward,
+toward plus infinity (q = 128 gives k = 1, and q = -128 gives k = 0). Because
+the code holds the bin rather than the period, the divide by the period is
+the multiply by (n+1) and the shift by 8. The period itself comes from the
+18-bit table P_n = round(262,144/(n+1)), which is 256/(n+1) quarter pixels
+with 10 fraction bits. No entry falls on a tie.
+
+==  ===  ======  ======  ==  ====  =====  =====
+ n  bin      qp     P_n   n   bin     qp    P_n
+==  ===  ======  ======  ==  ====  =====  =====
+ 1    1  128.00  131072  17     9  14.22  14564
+ 2  1.5   85.33   87381  18   9.5  13.47  13797
+ 3    2   64.00   65536  19    10  12.80  13107
+ 4  2.5   51.20   52429  20  10.5  12.19  12483
+ 5    3   42.67   43691  21    11  11.64  11916
+ 6  3.5   36.57   37449  22  11.5  11.13  11398
+ 7    4   32.00   32768  23    12  10.67  10923
+ 8  4.5   28.44   29127  24  12.5  10.24  10486
+ 9    5   25.60   26214  25    13   9.85  10082
+10  5.5   23.27   23831  26  13.5   9.48   9709
+11    6   21.33   21845  27    14   9.14   9362
+12  6.5   19.69   20165  28  14.5   8.83   9039
+13    7   18.29   18725  29    15   8.53   8738
+14  7.5   17.07   17476  30  15.5   8.26   8456
+15    8   16.00   16384  31    16   8.00   8192
+16  8.5   15.06   15420
+==  ===  ======  ======  ==  ====  =====  =====
+
+The fraction bits matter. Take n = 27, whose period is 9.14 quarter pixels,
+and d = 640. Then q = 17,920, k = 18,048 >>> 8 = 70, and disp = (70 x 9,362 +
+512) >>> 10 = 655,852 >>> 10 = 640, so v' = u as it should be. A table of
+whole quarter pixels (9) would have moved the vector by 630, ten quarter
+pixels short, which is more than a period.
+
+If any confident axis gives v' outside its range (x from -1024 to 1023, y
+from -512 to 511), the whole candidate passes unchanged with ``vec_replaced``
+low. Otherwise the confident axes take v', the others keep v, and
+``vec_replaced`` is high when at least one axis was confident.
+
+Pipeline
+--------
+
+A candidate accepted at edge E moves one stage an edge. The map address
+register is loaded at E+2 and requests the read in the cycle that follows, the
+macro takes the address at E+3, and the word is in the pair's capture register
+at E+4.
+
+====  ====================  =================================================================
+Edge  Stage                 Work
+====  ====================  =================================================================
+E     Port register         Candidate from the input skid buffer
+E+1   Region and            Region address, d for both axes
+      differences
+E+2   Map address           Word and field, inside check and MAP_VALID, request to the map store
+E+3   Macro access          The macro registers the address
+E+4   Map capture           Word in the constrainer's capture register of the pair
+E+5   Field select          12-bit code, confident axes
+E+6   Quotient multiply     q = d x (n+1) for both axes, P_n looked up
+E+7   Rounding              k for both axes
+E+8   k x P_n               Products for both axes
+E+9   Sum and range check   disp, v', range check, output register, ``vec_valid``
+====  ====================  =================================================================
+
+So the latency from the accepting edge to the edge that presents
+``vec_valid`` is nine, with the registered ports and the map read included.
+The inside check and MAP_VALID are taken in the cycle in which the map store
+grants the request. The testbench measures the largest latency with
+``vec_ready`` high and the map otherwise idle, and holds it to 9.
+
+Skid buffers and stalls
+-----------------------
+
+Both ports have a two-entry skid buffer that is bypassed when empty, so it
+adds no latency. ``cand_ready`` comes from a register, and ``vec_ready``
+enables only the output stage. When ``vec_ready`` falls, the stall reaches
+the inner stages one edge later, and the output buffer takes the results that
+are still moving. In the same way the input buffer takes the candidates that
+arrive in the cycle before ``cand_ready`` falls.
+
+A candidate that loses the map cycle to a reader of higher priority waits in
+the map address stage, and the stages behind it hold. A capture register is
+loaded in the cycle after its read whatever a stall does. When a candidate is
+held in the capture stage and a newer candidate's word is about to land on
+top of it, the held candidate's own 12-bit code is saved first, so a stall
+never gives one candidate another's code. A candidate's size check and code
+always come from the map that was complete when its read was issued.
+
+BIST entry waits until the constrainer is empty, which is when every accepted
+candidate has been delivered.
+
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+=======  ======  =======  ==================================================
+Clock    Port    Period   Registers
+=======  ======  =======  ==================================================
+Core     clk     7.5 ns   Everything but the two below, and every macro
+AHB      hclk    10 ns    ``ahb_if``
+TAP      tck     50 ns    ``jtag_tap``
+=======  ======  =======  ==================================================
+
+The three clocks are asynchronous to each other. Every crossing uses a
+two-flop ``sync_2ff`` on a toggle or a handshake while its data is held
+stable, and is bounded by a maximum delay of 7.5 ns. There are three
+crossings: the register access between ``hclk`` and ``clk``, the BIST request
+and status between ``tck`` and ``clk``, and the resets. The macros' A_CLK and
+A_BIST_CLK both take ``clk``. The lanes run on a gated copy of ``clk``
+through ``clock_gate``, enabled while the spectrum engine works.
+
+Resets
+------
+
+Each clock has its own active-low reset port, asserted asynchronously.
+
+* ``rst_n`` goes through a ``reset_sync`` in ``clk`` (two flops on the
+  release).
+* ``hresetn`` is released synchronously to ``hclk`` by the AHB fabric, so the
+  bus interface uses it directly, and its release is timed as a recovery
+  check against ``hclk``. Without a synchronizer in the way, a transfer in
+  the first cycle after release is taken.
+* ``trst_n`` goes through a ``reset_sync`` in ``tck``.
+* In test mode both ``reset_sync`` outputs are the reset ports themselves.
+* Each end of a crossing takes the other domain's reset through a plain
+  two-flop synchronizer, which also delays its assertion, and applies it as
+  a synchronous clear of its control state. Payload registers have no reset
+  and are held until the receiving end is idle.
+
+So a reset of one domain never clears, in the middle of a cycle, logic that
+the running domain samples. Without the last rule, an AHB reset that arrived
+while a threshold write was being taken could leave the threshold with some
+bits old and some new. All registers live in the core domain, so a core reset
+returns them to their defaults and an AHB reset alone touches only the bus
+interface. What each reset alone does at the ports is given in the interface
+page.
+
+Modes
+-----
+
+======  ================  ===================================  =======================
+Mode    Name              Clocks                               Held
+======  ================  ===================================  =======================
+func    functional        clk 7.5, hclk 10, tck 50 ns          test_mode 0, scan_en 0
+shift   scan shift        all three at 40 ns (25 MHz)          test_mode 1, scan_en 1
+mbist   memory BIST       as func                              test_mode 0, scan_en 0
+======  ================  ===================================  =======================
+
+In the mbist mode the BIST paths into the macros are timed at ``clk`` as
+well. Setup uncertainty is 3% of each period (0.225 ns on ``clk``) and hold
+uncertainty 50 ps. Timing is checked in every mode at the slow corner
+(1.08 V, 125 C) and the fast corner with 5% on-chip variation.
+
+
+Memory BIST
+===========
+
+A run is requested through the TAP and carried out by the engine in ``clk``.
+
+1. The engine raises its hold, which drops ``luma_ready`` and ``cand_ready``,
+   aborts the frame and clears MAP_VALID.
+2. It waits until the constrainer is empty.
+3. After two idle cycles it sets BIST mode, and each collar registers
+   A_BIST_EN. After two more idle cycles the march starts.
+4. It runs March C- on each selected macro in index order, one macro at a
+   time: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0).
+   That is 10 x 256 = 2,560 cycles a macro, with all-zero and all-one words
+   and the full mask.
+5. It drains the last compare, clears BIST mode, idles two cycles, releases
+   the hold and sets done.
+
+Macros P0 to P7 are numbered 0 to 7 and M0 to M5 are 8 to 13. The engine
+broadcasts address, operation and background to the collar in each pair's
+channel. The collar registers them, drives the pair's A_BIST pins from
+registers, captures A_DOUT the cycle after a read, compares it one cycle later
+and keeps a sticky fail flag for each of its two macros. A_BIST_EN comes from
+a register in the collar because the macro's timing model has no check on it,
+so only a short, registered path can be trusted to change it within the idle
+cycles that the datasheet asks for.
+
+We test one macro at a time. All fourteen at once would draw far more than
+the functional peak that the power grid is sized for. One macro accessed
+every cycle stays below that peak, in which the accumulating bank, the
+spectrum reads, the map writes and the constrainer's reads keep several
+macros busy in the same cycle. A run over all fourteen takes 35,840 cycles
+plus entry and exit, about 270 us. A TAP reset or a core reset aborts a run and returns the macros to
+their functional ports.
+
+
+Scan
+====
+
+There are eight scan chains. ``scan_in[5:0]`` and ``scan_out[5:0]`` are the
+core chains, balanced so that the shortest is at least 80% of the longest.
+``scan_in[6]`` is the ``hclk`` chain and ``scan_in[7]`` the ``tck`` chain.
+No chain mixes clocks, and no chain ends on the first stage of a
+synchronizer. Reset asserts asynchronously and releases synchronously, and in
+test mode the reset ports reach the registers directly so that the tester
+controls them. These are the practices of "Scan Chain Design, Advanced:
+Multiple Chains, Balancing, Clock and Reset", sections 4.2 to 4.5.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with ``scan_en`` on
+the test enable. In test mode both enables of every macro are held low. The
+RTL ties ``scan_out`` low, and the chains are stitched by location after the
+first global placement.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+We expect about 0.5 mm² of standard cells at the first synthesis (estimate),
+and the macros take 8 x 70,850 + 6 x 93,181 um² = 1.126 mm². Utilization is
+cells plus macros over the core, so 53% gives
+
+* core area = (0.5 + 1.126) / 0.53 = 3.07 mm²,
+* height = sqrt(3.07 / 1.2) = 1.60 mm, width = 1.2 x 1.60 = 1.92 mm.
+
+The outline is computed again from the synthesized area and frozen at RTL
+freeze.
+
+Macro pairs
+-----------
+
+A macro is 118.78 um tall, 596.48 um (256x48) or 784.48 um (256x64) wide, with
+all its pins on one long edge on Metal2 and Metal1 to Metal4 blocked over it.
+We stack the macros in pairs that face each other across an 80 um channel.
+The lower macro of each pair is mirrored about the x axis (MX) so that its
+pins face up, and the upper one is placed unrotated. A pair is
+2 x 118.78 + 80 = 317.56 um tall.
+
+The channel holds the bank or map mux, the capture registers, the BIST
+collar, the field enables that build the write masks, and the hold buffers on
+the macro inputs. The macros' input hold reaches about 1 ns at the slow corner
+(1.38 ns at the slowest slews of their tables), so nearly every input needs
+delay cells, about 3,400 in all. The floorplan script sets a 10 um halo on
+every macro edge that faces rows of cells and none where two pairs abut, so
+60 um of the channel's height is left for rows. The channel content (estimate)
+is about 25,000 um², against 35,800 um² of rows in a projection channel
+(60 x 596) and 47,100 um² in a map channel (60 x 784).
+
+Columns
+-------
+
+* West: the four projection pairs P0/P4, P1/P5, P2/P6 and P3/P7 in one column,
+  4 x 317.56 = 1,270 um tall. Two pairs sit north and two south of a band that
+  takes the rest of the height, 1,600 - 1,270 = 330 um now, and at least
+  200 um of rows. The band holds every west pin, the luma port and the
+  accumulator. The column fits any core of at least 1,270 + 20 + 200 = 1,490
+  um, which needs only 0.29 mm² of cells at 53%.
+* East: the three map pairs M0/M3, M1/M4 and M2/M5 in one column,
+  3 x 317.56 = 953 um tall, in the north-east. The constrainer sits below them
+  in the south-east, 636 um by 784 um, next to the candidate and result pins.
+* Middle: the rest, 1,920 - 596 - 784 - 2 x 10 = 520 um wide. The bus
+  interface, registers, TAP and BIST engine sit at its west side, and the
+  sample fetch, lanes and peak picker fill the rest.
+
+Pins
+----
+
+========  =========================================================  ====
+Edge      Ports                                                      Pins
+========  =========================================================  ====
+West      ``clk``, ``rst_n``, luma, AHB, TAP, scan                   149
+East      candidates and results                                     98
+North     ``pass_in``, within the middle column                      136
+South     ``pass_out``, within the middle column                     136
+========  =========================================================  ====
+
+The 149 west pins fit the 330 um band at a pitch of about 2.2 um.
+
+Read path
+---------
+
+The macros' access time is about 5.5 ns at the slow corner (5.26 to 5.57 ns
+over the slews and loads of the timing model), so their outputs
+go straight into the capture registers in the channel. The path is the
+access time, the pair's 2:1 mux (about 0.3 ns), a short wire (about 0.1 ns)
+and the setup of a scan flop (about 0.4 ns), 6.3 ns in all, or 6.6 ns with
+5% derate. That is against 7.5 - 0.225 = 7.275 ns, which leaves about 0.7 ns
+(estimate). A register in the middle column, 300 um or more away, would need
+that margin for its wire alone.
+
+Channel wiring
+--------------
+
+Every wire of a pair enters the channel at its ends, because Metal1 to Metal4
+are blocked over the macros. We build the BIST data and the write masks
+inside the channel from a few control wires, so a pair needs about 180
+through wires (write data, two sets of read data, address, enables, field
+enables and the BIST broadcast). The channel's horizontal layers are Metal3
+and Metal5 at a pitch of 0.42 um, which gives 80 / 0.42 = 190 tracks on each.
+After the Metal5 straps and the cells' own use of Metal3 about 300 remain
+(estimate, from the macro abstract's pins and blockages), well above the 180
+that the through wires need. The first placement's global-route map checks
+this.
+
+Passing bus
+-----------
+
+The 136 wires of the passing bus run from the north pins to the south pins
+through the middle column on the vertical layers Metal2 and Metal4. They take
+136 of the 1,080 tracks that one such layer has across 520 um, and never cross
+a macro, so they do not compete with the Metal5 straps. Stage one sits near
+the north pins and stage two near the south pins. The input leaves
+7.5 - 3.75 - 0.225 = 3.53 ns for the pin buffer, the wire and the setup of
+stage one, the output leaves the same for stage two's clock to output and its
+wire, and the 1.6 mm between the stages has a whole cycle. These long nets
+carry the worst antenna exposure of the block and get diodes where the
+router finds them.
+
+Power
+-----
+
+The grid is Metal1 rails, Metal5 horizontal straps, which also cross the
+macros' Metal4 supply pins, and TopMetal1 vertical straps. Signals use Metal1
+to Metal5, and TopMetal2 belongs to the chip. The chip feeds each rail through
+six TopMetal2 taps in a 3 x 2 array over TopMetal1 straps, and those six points
+per rail are the only sources in the IR analysis.
+
+Static drop is linear in current, so 2% at 1.25 times the peak workload is
+2% / 1.25 = 1.6% at the workload itself, which is what we check. The peak
+workload is the sustained picket-fence run with luma every cycle and
+candidates every cycle. The macros' share of the power rests on their scalar
+power values, so the IR figures are estimates.
+
+Decap fills at least 4% of the cell area in every 100 um square of logic. At
+53%, a square holds about 5,300 um² of cells and so needs 212 um² of decap,
+some 17 ``sg13g2_decap_8``. Decap is placed with the cells before routing.
+Spare cells make up about 1% of the instances, some 300 cells with their
+inputs tied. The core has 77 squares of 200 um, of which about 60 hold logic
+(estimate), and each of those gets at least one group of five (NAND, NOR,
+inverter, mux and a flop).
+
+
+Size
+====
+
+The planned counts below come from the unit estimates. The measured column is
+filled from the first synthesis, which counts each unit separately. The hold
+buffers on the macro inputs (about 3,400) are placed by the flow and are not
+counted here.
+
+==================  ======================  =======  ===============================
+Unit                Module                  Planned  Measured
+==================  ======================  =======  ===============================
+Luma port           ``luma_if``                 600  to be filled by first synthesis
+Accumulator         ``proj_acc``              2,500  to be filled by first synthesis
+Projection store    ``proj_store``            1,500  to be filled by first synthesis
+Sample fetch        ``spec_fetch``            1,500  to be filled by first synthesis
+DFT lanes           ``spec_lane`` x 4         5,600  to be filled by first synthesis
+Peak picker         ``peak_pick``             3,500  to be filled by first synthesis
+Map store           ``map_store``             1,000  to be filled by first synthesis
+Constrainer         ``constrainer``           4,000  to be filled by first synthesis
+Registers           ``ctrl_regs``             1,500  to be filled by first synthesis
+AHB interface       ``ahb_if``                1,000  to be filled by first synthesis
+TAP                 ``jtag_tap``                600  to be filled by first synthesis
+Memory BIST         ``mbist``                 1,000  to be filled by first synthesis
+BIST collars        ``mbist_collar`` x 7      2,100  to be filled by first synthesis
+Passing bus         ``pass_pipe``               400  to be filled by first synthesis
+Wrappers                                        300  to be filled by first synthesis
+Total at 4 lanes                             27,100  to be filled by first synthesis
+==================  ======================  =======  ===============================
+
+A lane is planned at 1,400 cells, so three lanes give 25,700 and six give
+29,900. ``LANES`` is set after the first synthesis to the accepted value whose
+measured total is nearest 30,000. The specification's cell limit of 60,000 is
+looser than that on purpose, since synthesis settings alone can move the count
+by half, and this sizing rule and the per-unit table are what hold the size.
