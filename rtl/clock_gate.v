@@ -1,0 +1,17 @@
+// Latch-based clock gate, scan_en forces the clock on
+
+module clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire scan_en,
+    output wire gclk
+);
+
+    sg13g2_slgcp_1 u_cell (
+        .GATE (enable),
+        .SCE  (scan_en),
+        .CLK  (clk),
+        .GCLK (gclk)
+    );
+
+endmodule

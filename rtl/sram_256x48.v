@@ -1,0 +1,46 @@
+// Projection store macro behind the project's own ports
+
+module sram_256x48 (
+    input  wire        clk,
+    input  wire        test_mode,
+    input  wire        men,
+    input  wire        wen,
+    input  wire        ren,
+    input  wire [7:0]  addr,
+    input  wire [47:0] din,
+    input  wire [47:0] bm,
+    output wire [47:0] dout,
+    input  wire        bist_en,
+    input  wire        bist_men,
+    input  wire        bist_wen,
+    input  wire        bist_ren,
+    input  wire [7:0]  bist_addr,
+    input  wire [47:0] bist_din,
+    input  wire [47:0] bist_bm
+);
+
+    // The tester owns every flop in test mode, so both ports of the macro are disabled.
+    wire macro_men = men & ~test_mode;
+    wire macro_bist_men = bist_men & ~test_mode;
+
+    RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (macro_men),
+        .A_WEN       (wen),
+        .A_REN       (ren),
+        .A_ADDR      (addr),
+        .A_DIN       (din),
+        .A_DLY       (1'b1),
+        .A_DOUT      (dout),
+        .A_BM        (bm),
+        .A_BIST_CLK  (clk),
+        .A_BIST_EN   (bist_en),
+        .A_BIST_MEN  (macro_bist_men),
+        .A_BIST_WEN  (bist_wen),
+        .A_BIST_REN  (bist_ren),
+        .A_BIST_ADDR (bist_addr),
+        .A_BIST_DIN  (bist_din),
+        .A_BIST_BM   (bist_bm)
+    );
+
+endmodule
