@@ -1,7 +1,7 @@
 // Phalanger-PDC periodicity detector and vector constrainer
 
 module pdc #(
-    parameter LANES = 4
+    parameter LANES = 6
 ) (
     input  wire         clk,
     input  wire         rst_n,

@@ -1,0 +1,102 @@
+# Phalanger-PDC, stage by stage
+# The programs and their commands are named in tools/, the bench rules come from tools/sim.mk and
+# the layout stages from flow/layout.mk.
+
+TOP = pdc
+MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+RTL_LIST = rtl/files.f
+RTL_FILES = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST) 2>/dev/null)
+SYNTH_SDC = constraints/func.sdc
+SDC_FILES = $(wildcard constraints/*.sdc)
+SIGNOFF = signoff
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+CI_CHECKS = lock,design,bench
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include tools/sim.mk
+include flow/layout.mk
+
+# Placed design, as the layout stages leave it
+PLACED_DB = $(PNR_DIR)/3_place.odb
+PLACED_DEF = $(PNR_DIR)/3_place.def
+
+.PHONY: all lint bench synth eqcheck equiv-place floorplan place early check ci clean FORCE
+all: place
+
+# Stamps
+# A stage runs again when the content of its inputs changes, never for a date alone. Its stamp
+# holds the hashes of the inputs and the settings, and is rewritten only when these differ.
+define stamp
+@mkdir -p $(dir $@)
+@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Lint
+KIT_MODELS = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v) \
+    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+build/lint/kit.vlt:
+	@mkdir -p $(dir $@)
+	printf '`verilator_config\nlint_off -file "$(KIT)/*"\n' > $@
+
+lint: build/lint/kit.vlt
+	verilator --lint-only -Wall -Wno-SPECIFYIGN -DFUNCTIONAL --timescale 1ns/1ps --top-module $(TOP) \
+	    build/lint/kit.vlt -f $(RTL_LIST) $(KIT_MODELS)
+
+# Synthesis
+# The run writes into build/syn/run, and the netlist and cell count are copied up only when they
+# differ, so the layout stages behind them see a new date only for a new netlist.
+build/syn/inputs.sha256: $(RTL_LIST) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SLOW_LIBS) FORCE
+	$(call stamp,$(SYNTH_VERSION))
+
+build/syn/synthesized: build/syn/inputs.sha256
+	$(call synthesize,build/syn/run)
+	touch $@
+
+build/syn/$(TOP).v build/syn/cells.txt &: build/syn/synthesized
+	cmp -s build/syn/run/$(TOP).v build/syn/$(TOP).v || cp build/syn/run/$(TOP).v build/syn/$(TOP).v
+	cmp -s build/syn/run/cells.txt build/syn/cells.txt || cp build/syn/run/cells.txt build/syn/cells.txt
+
+synth: build/syn/$(TOP).v
+
+# Equivalence with the RTL, of the synthesized and of the placed netlist
+EQUIV_INPUTS = $(RTL_LIST) $(RTL_FILES) $(EQUIV_FILES) $(SLOW_LIBS)
+
+build/eq/synth/inputs.sha256: build/syn/$(TOP).v $(EQUIV_INPUTS) FORCE
+	$(call stamp,$(SYNTH_VERSION) $(EQUIV_VERSION))
+
+build/eq/synth/proved: build/eq/synth/inputs.sha256
+	rm -f $@
+	$(call prove_equivalence,build/syn/$(TOP).v,build/eq/synth,build/syn/run/stages)
+	touch $@
+
+eqcheck: build/eq/synth/proved
+
+build/eq/place/$(TOP).v: $(PLACED_DB)
+	mkdir -p $(dir $@)
+	$(call netlist_from_db,$<,$@)
+
+build/eq/place/inputs.sha256: build/eq/place/$(TOP).v build/syn/$(TOP).v $(EQUIV_INPUTS) FORCE
+	$(call stamp,$(SYNTH_VERSION) $(EQUIV_VERSION))
+
+build/eq/place/proved: build/eq/place/inputs.sha256
+	rm -f $@
+	$(call prove_equivalence,build/eq/place/$(TOP).v,build/eq/place,build/syn/run/stages)
+	touch $@
+
+equiv-place: build/eq/place/proved
+
+# Sign-off of the constraints on the placed design
+early: place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+# Continuous integration
+ci: lint
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
+	$(MAKE) --no-print-directory place check equiv-place early
+
+clean:
+	rm -rf build/lint build/syn build/eq build/pnr build/bench build/signoff

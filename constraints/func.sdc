@@ -1,0 +1,31 @@
+# Functional mode of pdc
+
+# Core clock
+create_clock -name clk -period 7.5 [get_ports clk]
+set_clock_uncertainty -setup 0.225 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# AHB fabric clock
+create_clock -name hclk -period 10.0 [get_ports hclk]
+set_clock_uncertainty -setup 0.3 [get_clocks hclk]
+set_clock_uncertainty -hold 0.05 [get_clocks hclk]
+
+# TAP clock
+create_clock -name tck -period 50.0 [get_ports tck]
+set_clock_uncertainty -setup 1.5 [get_clocks tck]
+set_clock_uncertainty -hold 0.05 [get_clocks tck]
+
+# Test controls
+# The chip ties test_mode and scan_en low outside test, which selects the synchronized resets,
+# enables the macros and leaves the clock gates to their functional enables.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] environment.sdc]
+
+# The collars hold every macro's BIST enable low outside a BIST run, so the BIST port checks
+# of the macros are timed in the memory-BIST mode and not here.
+set_case_analysis 0 [register_pins data */u_macro/A_BIST_MEN]
+
+source [file join [file dirname [info script]] interfaces.sdc]
+source [file join [file dirname [info script]] crossings.sdc]

@@ -1,0 +1,81 @@
+# Sign-off of pdc, one flat level
+include = "signoff/pdc.limits.toml"
+design = "design.json"
+
+# The layout defaults to the routed database. Placement stages can be judged early with
+# -D layout=build/pnr/3_place.
+[vars]
+layout = "build/pnr/final"
+
+[files]
+synth = "build/syn/pdc.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan ports stand in the RTL unconnected, and the chains are stitched after placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "trst_n"]
+modes = ["func", "mbist"]
+reason = "asynchronous reset ports, each released through the reset_sync of its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ahb_if/bus_alive", "u_ctrl_regs/core_in_reset", "u_jtag_tap/tap_alive"]
+reason = "the reset state of each domain, a flag that its own reset clears, reaches the other end of its crossings through a sync_2ff"
+
+# Bus crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_if/req", "u_ctrl_regs/ack", "u_ctrl_regs/core_ready"]
+reason = "request and acknowledge toggles and the core-ready flag of the register access handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_if/req_addr", "u_ahb_if/req_write", "u_ahb_if/req_wdata"]
+reason = "write payload held from before req toggles until ack returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl_regs/rdata"]
+reason = "read data held from before ack toggles until the next request"
+
+# Memory BIST crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_jtag_tap/bist_req", "u_mbist/ack", "u_mbist/ready"]
+reason = "run request toggle, its acknowledge and the engine's ready flag"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist/running", "u_mbist/done", "u_mbist/status_fail"]
+reason = "engine status, each bit through its own two flops; running and done change once a run and the fail flags are sticky, so a capture sees either value of a bit that moves"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_jtag_tap/bist_mask"]
+reason = "macro mask held from Update-DR, before the run request toggles, until the next run"
