@@ -235,8 +235,8 @@ selects IDCODE.
      - MBIST_CTRL
      - 16
      - [13:0] macro mask, [14] START. Update-DR with START set requests a run
-       on the macros in the mask. Capture-DR loads the last mask with bits
-       15:14 clear.
+       on the macros in the mask. Capture-DR loads the mask of the last
+       Update-DR (0 after a TAP reset) with bits 15:14 clear.
    * - 1001
      - MBIST_STATUS
      - 16

@@ -153,7 +153,7 @@ four beats (one region). That is at most three of every four cycles, so at
 least one cycle in four is free on every macro. The accumulator always wins,
 and a spectrum read waits at most three cycles. A region needs 16 spectrum
 reads (8 words of column sums and 4 of row sums for each of the two rows) in
-its 256 cycles at four lanes, so these waits hardly matter.
+its 290 cycles at four lanes, so these waits hardly matter.
 
 Each pair has two capture registers, one for the accumulator and one for the
 spectrum engine. Each is loaded in the cycle after its own read, with the
@@ -268,14 +268,20 @@ Lane l (0 to LANES-1) computes bin k = l + 1 + p x LANES in pass p, for p = 0
 to ceil(16/LANES) - 1. Bins above 16 are computed and dropped. All lanes see
 the same windowed sample each cycle, and each forms its own phase (k n) mod 32
 by adding k every cycle. The horizontal passes come first, then the vertical
-ones, so a region takes 2 x ceil(16/LANES) x 32 cycles plus any read waits.
+ones. Each pass takes 32 sample cycles, and then one cycle for each of its
+bins up to bin 16, in which the lanes shift their sums down to lane 0, which drives the bin
+stream. The first pass of each axis takes one more cycle for the bin-1
+correction. A region therefore takes 2 x (32 x ceil(16/LANES) + 17) cycles
+plus any read waits. We spend
+these 34 cycles rather than a second result register in every lane (about
+240 flops at four lanes).
 
 =====  ======  ===============  ===================
 LANES  Passes  Cycles a region  Cycles a region row
 =====  ======  ===============  ===================
-3      6       384              30,720
-4      4       256              20,480
-6      3       192              15,360
+3      6       418              33,440
+4      4       290              23,200
+6      3       226              18,080
 =====  ======  ===============  ===================
 
 Five lanes would still need four passes, so they gain nothing over four. All

@@ -144,6 +144,8 @@ module jtag_tap (
                 dr_shift <= IDCODE_VALUE;
             end else if (select_status) begin
                 dr_shift <= {16'd0, status_sync};
+            end else if (select_control) begin
+                dr_shift <= {18'd0, control_mask};
             end else begin
                 dr_shift <= 32'd0;
             end
@@ -164,6 +166,17 @@ module jtag_tap (
             tap_alive <= 1'b0;
         end else begin
             tap_alive <= 1'b1;
+        end
+    end
+
+    // Last control update, read back by Capture-DR
+    reg [13:0] control_mask;
+
+    always @(posedge tck or negedge rst_n) begin
+        if (!rst_n) begin
+            control_mask <= 14'd0;
+        end else if ((state == UPDATE_DR) & select_control) begin
+            control_mask <= dr_shift[13:0];
         end
     end
 
