@@ -1,0 +1,41 @@
+# Power grid of pdc
+
+source flow/settings.tcl
+set_thread_count $NUM_CORES
+
+read_db $RESULTS_DIR/1_scan.odb
+
+# Supply connections
+add_global_connection -net $PWR_NET -pin_pattern {^VDD$} -power
+add_global_connection -net $PWR_NET -pin_pattern {^VDD!$}
+add_global_connection -net $PWR_NET -pin_pattern {^VDDARRAY!$}
+add_global_connection -net $GND_NET -pin_pattern {^VSS$} -ground
+add_global_connection -net $GND_NET -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power $PWR_NET -ground $GND_NET
+
+# Standard-cell grid
+# TopMetal1 straps are the block's supply pins, where the chip's TopMetal2 taps land. The rails reach
+# TopMetal1 through via stacks, so each Metal5 strap lies in the gap between two rails, a row from the
+# other net's strap. A strap over a rail, or one wider than 1.2 um, leaves rails without a stack.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer Metal5 -width 1.2 -spacing 2.58 -pitch 75.6 -offset 20.2 -starts_with POWER
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 75.6 -offset 30.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
+# Macro grid
+# The macros bring their supplies up as Metal4 columns over their full height. Metal5 straps cross
+# every column and meet the TopMetal1 straps above.
+define_pdn_grid -name macros -macro -cells $MACROS -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_stripe -grid macros -layer Metal5 -width 2.0 -spacing 2.0 -pitch 28.0 -offset 8.0
+add_pdn_connect -grid macros -layers {Metal4 Metal5}
+add_pdn_connect -grid macros -layers {Metal5 TopMetal1}
+
+pdngen
+
+check_power_grid -net $PWR_NET -floorplanning
+check_power_grid -net $GND_NET -floorplanning
+
+write_db $RESULTS_DIR/2_pdn.odb

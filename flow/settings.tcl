@@ -1,0 +1,73 @@
+# Layout flow settings for pdc, by stage
+
+# Design and kit
+# The views of the kit come from the flow platform's copy, which the sign-off checks also read.
+set DESIGN_NAME pdc
+set PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set TECH_LEF $PLATFORM_DIR/lef/sg13g2_tech.lef
+set SC_LEF $PLATFORM_DIR/lef/sg13g2_stdcell.lef
+set MACROS {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set ADDITIONAL_LEFS {}
+set SLOW_LIB_FILES [list $PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set FAST_LIB_FILES [list $PLATFORM_DIR/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach macro $MACROS {
+  lappend ADDITIONAL_LEFS $PLATFORM_DIR/lef/$macro.lef
+  lappend SLOW_LIB_FILES $PLATFORM_DIR/lib/${macro}_slow_1p08V_125C.lib
+  lappend FAST_LIB_FILES $PLATFORM_DIR/lib/${macro}_fast_1p32V_m55C.lib
+}
+set LIB_FILES $SLOW_LIB_FILES
+
+# Inputs and results
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)]} { return $::env($name) }
+  return $default
+}
+set SYNTH_NETLIST_FILES [setting_from_env SYNTH_NETLIST_FILES build/syn/pdc.v]
+set SDC_FILE [setting_from_env SDC_FILE constraints/func.sdc]
+set RESULTS_DIR [setting_from_env RESULTS_DIR build/pnr]
+set NUM_CORES [setting_from_env NUM_CORES 4]
+
+# Floorplan
+# Utilization counts standard cells and macros over the core.
+set CORE_UTILIZATION 53
+# Height over width, as initialize_floorplan counts it: the outline is 1.2 times as wide as it is tall.
+set CORE_ASPECT_RATIO [expr {1.0 / 1.2}]
+# One row of margin, so that no routing corridor runs along the macro columns outside the core.
+set CORE_MARGIN 3.78
+set PLACE_SITE CoreSite
+set MACRO_PLACE_CHANNEL 80.0
+set MACRO_PLACE_HALO 10.0
+set PROJECTION_BAND_MIN 200.0
+set CHANNEL_MOUTH 20.0
+
+# Tracks and routing layers
+set TRACK_PITCH_X 0.48
+set TRACK_PITCH_Y 0.42
+set MIN_ROUTING_LAYER Metal2
+set MAX_ROUTING_LAYER Metal5
+set IO_PLACER_H Metal3
+set IO_PLACER_V Metal4
+
+# Power grid
+set PWR_NET VDD
+set GND_NET VSS
+
+# Scan
+set SCAN_FLOP_MAP {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set SCAN_ENABLE_PORT scan_en
+
+# Placement
+set DONT_USE_CELLS {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set PLACE_DENSITY 0.75
+set GPL_TIMING_DRIVEN 1
+set GPL_ROUTABILITY_DRIVEN 1
+
+# Global routing
+# One small adjustment on every layer. The channels need most of their tracks, and larger
+# adjustments on Metal2 and Metal3 overflowed every channel end in the first placement.
+set ROUTING_LAYER_ADJUSTMENTS {Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.15}
