@@ -2066,8 +2066,9 @@ module pdc_tb;
         int          one;
         int          bars;
         int          tall;
-        int          hysteresis_only;
+        int          stale_differs;
         logic [11:0] kept [MAP_SIZE];
+        logic [11:0] expected [MAP_SIZE];
 
         // one frame at a time from power-up contents
         load_case("frames_small", small_slot);
@@ -2150,11 +2151,24 @@ module pdc_tb;
         send_case_frames(small_slot, 1, 1, 0);
         sync_state(100000);
         check_map();
-        hysteresis_only = 0;
+
+        // The check only has teeth where the stale codes would change the result.
+        for (int i = 0; i < MAP_SIZE; i++) begin
+            expected[i] = map_code[i];
+            map_code[i] = kept[i];
+        end
+        map_valid = 1'b1;
+        reference_frame(case_sof(small_slot, 1), case_cols[small_slot], case_rows[small_slot]);
+        stale_differs = 0;
+        for (int r = 0; r < case_rows[small_slot]; r++)
+            for (int c = 0; c < case_cols[small_slot]; c++)
+                if (reference_code[r * MAX_COLS + c] !== expected[r * MAX_COLS + c])
+                    stale_differs = stale_differs + 1;
         for (int i = 0; i < MAP_SIZE; i++)
-            if (kept[i][11] != map_code[i][11] || kept[i][5] != map_code[i][5])
-                hysteresis_only = hysteresis_only + 1;
-        $display("regions whose confidence differs from the filled map: %0d", hysteresis_only);
+            map_code[i] = expected[i];
+        $display("regions whose code a stale previous map would change: %0d", stale_differs);
+        if (stale_differs == 0)
+            fail("bench: the stale map would change no code, so the never-written map went untested");
         check_counters();
     endtask
 
