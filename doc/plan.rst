@@ -153,7 +153,7 @@ four beats (one region). That is at most three of every four cycles, so at
 least one cycle in four is free on every macro. The accumulator always wins,
 and a spectrum read waits at most three cycles. A region needs 16 spectrum
 reads (8 words of column sums and 4 of row sums for each of the two rows) in
-its 290 cycles at four lanes, so these waits hardly matter.
+its 226 cycles at six lanes, so these waits hardly matter.
 
 Each pair has two capture registers, one for the accumulator and one for the
 spectrum engine. Each is loaded in the cycle after its own read, with the
@@ -729,34 +729,36 @@ inverter, mux and a flop).
 Size
 ====
 
-The planned counts below come from the unit estimates. The measured column is
-filled from the first synthesis, which counts each unit separately. The hold
+The planned counts below come from the unit estimates, and the measured ones
+from synthesis at six lanes (run r01 in runs/, commit 0b60657). The hold
 buffers on the macro inputs (about 3,400) are placed by the flow and are not
 counted here.
 
-==================  ======================  =======  ===============================
+==================  ======================  =======  ========
 Unit                Module                  Planned  Measured
-==================  ======================  =======  ===============================
-Luma port           ``luma_if``                 600  to be filled by first synthesis
-Accumulator         ``proj_acc``              2,500  to be filled by first synthesis
-Projection store    ``proj_store``            1,500  to be filled by first synthesis
-Sample fetch        ``spec_fetch``            1,500  to be filled by first synthesis
-DFT lanes           ``spec_lane`` x 4         5,600  to be filled by first synthesis
-Peak picker         ``peak_pick``             3,500  to be filled by first synthesis
-Map store           ``map_store``             1,000  to be filled by first synthesis
-Constrainer         ``constrainer``           4,000  to be filled by first synthesis
-Registers           ``ctrl_regs``             1,500  to be filled by first synthesis
-AHB interface       ``ahb_if``                1,000  to be filled by first synthesis
-TAP                 ``jtag_tap``                600  to be filled by first synthesis
-Memory BIST         ``mbist``                 1,000  to be filled by first synthesis
-BIST collars        ``mbist_collar`` x 7      2,100  to be filled by first synthesis
-Passing bus         ``pass_pipe``               400  to be filled by first synthesis
-Wrappers                                        300  to be filled by first synthesis
-Total at 4 lanes                             27,100  to be filled by first synthesis
-==================  ======================  =======  ===============================
+==================  ======================  =======  ========
+Luma port           ``luma_if``                 600       649
+Accumulator         ``proj_acc``              2,500       803
+Projection store    ``proj_store``            1,500     2,284
+Sample fetch        ``spec_fetch``            1,500     1,575
+DFT lanes           ``spec_lane`` x 6         8,400    10,338
+Peak picker         ``peak_pick``             3,500     3,524
+Map store           ``map_store``             1,000     1,114
+Constrainer         ``constrainer``           4,000     3,912
+Registers           ``ctrl_regs``             1,500     1,424
+AHB interface       ``ahb_if``                1,000       285
+TAP                 ``jtag_tap``                600       312
+Memory BIST         ``mbist``                 1,000       359
+BIST collars        ``mbist_collar`` x 7      2,100     2,492
+Passing bus         ``pass_pipe``               400       272
+Wrappers and glue                               300     1,493
+Total at 6 lanes                             29,900    30,836
+==================  ======================  =======  ========
 
-A lane is planned at 1,400 cells, so three lanes give 25,700 and six give
-29,900. ``LANES`` is set after the first synthesis to the accepted value whose
-measured total is nearest 30,000. The specification's cell limit of 60,000 is
-looser than that on purpose, since synthesis settings alone can move the count
-by half, and this sizing rule and the per-unit table are what hold the size.
+A lane was planned at 1,400 cells and measures 1,723, because the library has
+no full-adder cell. The first synthesis gave 25,332 cells at three lanes,
+27,029 at four and 30,799 at six, so ``LANES`` is 6, the accepted value whose
+total is nearest 30,000. A region then takes 226 cycles. The specification's
+cell limit of 60,000 is looser than that on purpose, since synthesis settings
+alone can move the count by half, and this sizing rule and the per-unit table
+are what hold the size.

@@ -1,0 +1,57 @@
+====
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner (1.08 V, 125 C) with the
+specification's uncertainty and 5% derate, in the functional mode unless the record says
+otherwise. Placement figures use placement parasitics and ideal clocks. Overflow is the global
+router's total. The record of each run gives its commit, the report lines and what followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+   * - `r01 <r01_first_synthesis.rst>`_ first synthesis, four lanes
+     - 290d255
+     - synthesis
+     - +0.16 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 0.44
+   * - `r02 <r02_channel_congestion.rst>`_ first floorplan, four lanes
+     - 83766b5 (flow as it stood)
+     - global route
+     - -2.05
+     - -12.59
+     - -0.23 (ideal clocks)
+     - 15,858
+     - not run
+     - 0.44
+   * - `r02 <r02_channel_congestion.rst>`_ fenced channels, four lanes
+     - 83766b5
+     - global route
+     - -1.45
+     - -7.37
+     - -0.24 (ideal clocks)
+     - 1,315
+     - not run
+     - 0.44
+   * - `r03 <r03_six_lanes_placed.rst>`_ six lanes
+     - 83766b5
+     - global route
+     - +0.597
+     - 0
+     - -0.388 (ideal clocks)
+     - 697
+     - not run
+     - 0.48
