@@ -10,7 +10,7 @@ SYNTH_SDC = constraints/func.sdc
 SDC_FILES = $(wildcard constraints/*.sdc)
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/$(TOP).toml
-CI_CHECKS = lock,design,bench
+CI_CHECKS = lock,design,bench,coverage,mutants
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
@@ -21,7 +21,7 @@ include flow/layout.mk
 PLACED_DB = $(PNR_DIR)/3_place.odb
 PLACED_DEF = $(PNR_DIR)/3_place.def
 
-.PHONY: all lint bench synth eqcheck equiv-place floorplan place early check ci clean FORCE
+.PHONY: all lint bench synth equiv equiv-place floorplan place early check ci clean FORCE
 all: place
 
 # Stamps
@@ -73,7 +73,7 @@ build/eq/synth/proved: build/eq/synth/inputs.sha256
 	$(call prove_equivalence,build/syn/$(TOP).v,build/eq/synth,build/syn/run/stages)
 	touch $@
 
-eqcheck: build/eq/synth/proved
+equiv: build/eq/synth/proved
 
 build/eq/place/$(TOP).v: $(PLACED_DB)
 	mkdir -p $(dir $@)
