@@ -16,12 +16,13 @@ CI_CHECKS = lock,design,bench,coverage,mutants
 include tools/tools.mk
 include tools/sim.mk
 include flow/layout.mk
+include tools/checks.mk
 
 # Placed design, as the layout stages leave it
 PLACED_DB = $(PNR_DIR)/3_place.odb
 PLACED_DEF = $(PNR_DIR)/3_place.def
 
-.PHONY: all lint bench synth equiv equiv-place floorplan place early check ci clean FORCE
+.PHONY: all lint bench synth equiv equiv-place floorplan place early check check-targets own-checks ci clean FORCE
 all: place
 
 # Stamps
@@ -97,6 +98,12 @@ early: place
 ci: lint
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
 	$(MAKE) --no-print-directory place check equiv-place early
+
+# Targets that sign-off does not measure, on the final layout
+check-targets: $(PNR_DIR)/final.def $(PNR_DIR)/chains.txt scripts/check_targets.tcl signoff/pdc.toml
+	RESULTS_DIR=$(PNR_DIR) $(OPENROAD) -no_init -exit scripts/check_targets.tcl
+
+own-checks: check-targets scan-shift reset-x
 
 clean:
 	rm -rf build/lint build/syn build/eq build/pnr build/bench build/signoff
