@@ -186,7 +186,9 @@ zero-wait OKAY. Every register is a 32-bit word at ``haddr[11:2]``, and
 All registers live in the core clock, so every accepted transfer crosses to
 ``clk`` and back. ``hreadyout`` is low during the wait states and high in the
 cycle that completes the transfer, with ``hresp`` low and, for a read,
-``hrdata`` valid. ``hrdata`` is defined only in that cycle. The number of wait
+``hrdata`` valid. ``hrdata`` then keeps that value until the next read
+completes with OKAY, and is 0 after ``hresetn``. A write, an IDLE or BUSY
+transfer and an ERROR response leave it unchanged. The number of wait
 states depends on the phase of the two clocks and is at most 16 while the core
 runs. A write has taken effect in the core when its transfer completes, so a
 read that follows returns the new value.
@@ -281,6 +283,12 @@ Input             Output             Clock  Registers
 
 The chains are stitched during layout, and their lengths are given with the
 netlist. In functional use ``test_mode`` and ``scan_en`` are low.
+
+With ``test_mode`` high and ``scan_en`` low the core and the TAP work as in
+functional use, but every macro stays disabled, and a disabled macro keeps
+the output of its last read. A BIST run started in this state therefore
+fails every selected macro, because March C- reads both all-zero and all-one
+words, and leaves the fail flag of every other macro clear.
 
 
 Registers

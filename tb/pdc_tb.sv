@@ -412,9 +412,13 @@ module pdc_tb;
         sampled_hrdata = hrdata;
     end
 
+    // hrdata keeps the last read that ended with OKAY, and 0 after hresetn.
+    logic [31:0] hrdata_held = '0;
+
     always @(negedge hresetn) begin : fabric_reset
         data_owner = OWNER_NONE;
         other_waits = 0;
+        hrdata_held = '0;
     end
 
     // Transfers end in the order they were issued, so a caller waits for the
@@ -438,6 +442,11 @@ module pdc_tb;
                 fail($sformatf("read of %s returned unknown bits (%h)", name, sampled_hrdata));
             if (!sampled_hresp && req_check[slot] == CHECK_VALUE && sampled_hrdata !== req_expect[slot])
                 fail($sformatf("%s reads 0x%08h, expected 0x%08h", name, sampled_hrdata, req_expect[slot]));
+            if (!sampled_hresp && !req_write[slot] && req_trans[slot][1])
+                hrdata_held = sampled_hrdata;
+            else if (sampled_hrdata !== hrdata_held)
+                fail($sformatf("hrdata went from 0x%08h to 0x%08h in a transfer to %s that returned no read data",
+                               hrdata_held, sampled_hrdata, name));
         end
         requests_finished = requests_finished + 1;
     endfunction
@@ -798,6 +807,27 @@ module pdc_tb;
         tap_load(IR_MBIST_STATUS);
         tap_dr(16, 64'h0, value, -1);
         status = value[15:0];
+    endtask
+
+    // Test mode with scan_en low disables every macro while the core and the
+    // TAP run on. A disabled macro keeps the output of its last read and the
+    // march expects both backgrounds, so exactly the selected macros fail.
+    task automatic march_in_test_mode(input logic [13:0] mask);
+        logic [15:0] status;
+        test_mode = 1'b1;
+        mbist_start(mask);
+        do
+            mbist_status(status);
+        while (!status[14] && $realtime - bist_request_ns < 200000.0);
+        if (!status[14]) begin
+            fail($sformatf("MBIST_STATUS 0x%04h, a run in test mode never ended", status));
+            finish_bench();
+        end
+        bist_finished();
+        test_mode = 1'b0;
+        if (status !== {2'b01, mask})
+            fail($sformatf("MBIST_STATUS 0x%04h after a march in test mode, expected 0x%04h",
+                           status, {2'b01, mask}));
     endtask
 
     // ------------------------------------------------------------------
@@ -2294,6 +2324,8 @@ module pdc_tb;
         logic [15:0] status;
         logic [3:0]  captured;
         bit          replied_ok;
+        int          ended_error;
+        int          ended_okay;
 
         load_case("stalls_swap", slot);
         load_case("frames_one", one);
@@ -2384,6 +2416,34 @@ module pdc_tb;
         vec_ready_mode = READY_RANDOM;
         send_case_candidates(one, 0);
         wait_drained(2000);
+
+        // Core reset at a point that moves through a read waiting on the
+        // core, so that some resets fall on the cycles where the read's
+        // answer and the reset cross to hclk together.
+        ended_error = 0;
+        ended_okay = 0;
+        for (int i = 0; i < 40; i++) begin
+            expect_register(REG_CTRL, 32'h1);
+            ahb_queue(1'b0, REG_ID, '0, 3'b010, 2'b10, 1'b0, id);
+            while (data_id != id)
+                @(posedge hclk);
+            #(20.0 + i * 2.3);
+            rst_n = 1'b0;
+            ahb_wait(id);
+            ahb_result(id, state, error, value);
+            if (error)
+                ended_error = ended_error + 1;
+            else if (value !== ID_VALUE)
+                fail($sformatf("read of ID ended with OKAY and 0x%08h as the core went into reset", value));
+            else
+                ended_okay = ended_okay + 1;
+            #(110.0 + random_below(7000) / 1000.0);
+            rst_n = 1'b1;
+            repeat (9) @(posedge hclk);
+        end
+        if (ended_error == 0 || ended_okay == 0)
+            fail($sformatf("bench: of the reads cut by a core reset %0d ended with ERROR and %0d with OKAY",
+                           ended_error, ended_okay));
 
         // core reset during a BIST run
         mbist_start(14'h3FFF);
@@ -2727,6 +2787,18 @@ module pdc_tb;
         if (status !== 16'h4000)
             fail($sformatf("MBIST_STATUS 0x%04h after a run with an empty mask, expected 0x4000", status));
         resync_counters();
+        check_counters();
+
+        // One macro of every pair in each run, so each collar flags both of
+        // its macros once. Every macro has been read by the marches above,
+        // because one never read since power-up would give unknown data.
+        march_in_test_mode(14'h15A5);
+        march_in_test_mode(14'h2A5A);
+        resync_counters();
+        begin_case(one);
+        send_case_frames(one, 0, case_frames[one], 0);
+        sync_state(100000);
+        check_map();
         check_counters();
     endtask
 
