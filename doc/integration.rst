@@ -23,7 +23,7 @@ The pins sit on the edges that face their partners.
 * North: ``pass_in``, and south: ``pass_out``, both within the span of the
   middle column.
 
-Signal pins lie on Metal2 to Metal5. Nothing of the block reaches
+Signal pins lie on Metal3 and Metal4. Nothing of the block reaches
 TopMetal2.
 
 
@@ -119,34 +119,64 @@ activity for power analysis.
 Hand-off views
 ==============
 
-The Makefile builds every view from the final layout of the block.
+``make handoff`` writes every view from the final layout of the block into
+``build/handoff/views`` and then checks them. The run takes about half a minute.
 
-============  ==========================================================================
-View          Content
-============  ==========================================================================
-GDS           Filled layout, merged with the macros and standard cells
-LEF           Abstract with pins, Metal1 to Metal5 blockages and the TopMetal1 supply pins
-Liberty       Timing views at the slow, typical and fast corners
-Netlist       Final Verilog netlist with the scan chains stitched
-SPEF          Extracted parasitics at the slow (maximum RC) and fast (minimum RC) corners
-SDC           The block's functional constraints: clocks, crossings and port budgets
-============  ==========================================================================
+=========================================  ==================================================
+File                                       Content
+=========================================  ==================================================
+``pdc.gds``                                Filled layout, merged with the macros and cells
+``pdc.lef``                                Abstract with pins, supply pins and obstructions
+``pdc.v``                                  Final netlist with the scan chains stitched
+``pdc_slow_1p08V_125C.lib``                Timing model at the slow corner
+``pdc_typ_1p20V_25C.lib``                  Timing model at the typical corner
+``pdc_fast_1p32V_m40C.lib``                Timing model at the fast corner
+``pdc_slow.spef``                          Parasitics at maximum RC, for the slow corner
+``pdc_fast.spef``                          Parasitics at minimum RC, for the fast corner
+``pdc_func.sdc``, ``pdc_shift.sdc``,       Constraints of each mode
+``pdc_mbist.sdc``
+=========================================  ==================================================
 
-The corners are 1.08 V and 125 C (slow), 1.2 V and 25 C (typical), and
-1.32 V at low temperature (fast). The GDS is checked for DRC and LVS with the
-kit's rules before it is handed off.
+The abstract blocks every layer that carries metal of the block, fill included,
+over the whole outline, so the chip routes nothing across the block. The signal
+pins keep their shapes at the edges, and VDD and VSS each have their TopMetal1
+straps as pins, which is where the chip's taps land. Every pin carries the
+antenna areas of the net behind it.
+
+The netlist leaves out the filler and decap cells, which have no function, and
+the supply pins. Spare and tie cells stay in it.
+
+The timing models describe the functional mode, with ``test_mode`` and
+``scan_en`` held low. Each corner is written in a session of its own, because
+with several corners loaded the fast model would get the slow clock-to-output.
+The constraints for the models are the functional ones without the driving cell
+of the inputs, because some model writers count it into every arc of a clock
+port. The clock pins carry the block's clock latency as minimum and maximum
+clock tree path arcs. Exceptions given with ``-to`` or ``-through`` are left out
+of the models, which can only make them pessimistic. The macros have no view at
+-40 C, so the fast model uses their -55 C view.
+
+The platform's extraction rules have a single nominal model. The slow SPEF
+scales every capacitance by 1.12 and the fast one by 0.88 through the unit in
+its header (``C_UNIT``). This is the same spread that sign-off applies, so the
+chip sees the wires that the block was signed off with. For flat timing the
+chip reads ``pdc.v`` and the SPEF of the corner with ``read_spef -path`` for the
+instance.
+
+Each mode's SDC is the committed constraint file with the files that it sources
+written in, so the chip gets one file a mode. The port budgets still source the
+helper that finds the mean clock arrival (``/opt/signoff/sdc.tcl``), which must
+be present where the file is read.
+
+At the end the rule checks that every view exists and is not empty. It also
+checks that the pins of each timing model equal the pins of the abstract,
+supplies included, and the ports of the netlist, bit by bit. A mismatch fails
+the make. The GDS is the file that sign-off checks for DRC and LVS.
 
 
 Open points
 ===========
 
-* Every measured figure (size, timing, IR drop and the outline) waits for the
-  first full layout. The outline is frozen at RTL freeze.
-* The block's abstract carries no antenna data for its pins. The chip should
-  place an antenna diode next to each of our inputs and check its nets into
-  the block with the kit's antenna rules.
-* The Makefile's hand-off step, which writes the views above, follows the
-  first full layout.
 * The IDCODE manufacturer field and the chip's arrangement for ``tdo`` are
   the chip's to choose.
 * The tap positions and the chip's share of the IR budget are to be confirmed

@@ -79,3 +79,21 @@ reason = "engine status, each bit through its own two flops; running and done ch
 scheme = "qualified"
 from = ["u_jtag_tap/bist_mask"]
 reason = "macro mask held from Update-DR, before the run request toggles, until the next run"
+
+# Power of the workload run, between the times that the bench prints. The IR analysis feeds each
+# rail only at the chip's six TopMetal2 taps, which land on the rail's TopMetal1 straps in a 3 x 2
+# array. The finish step of the layout prints these points from the grid.
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+sources.VDD = [["TopMetal1", 344.24, 399.74], ["TopMetal1", 949.04, 399.74], ["TopMetal1", 1629.44, 399.74],
+               ["TopMetal1", 344.24, 1199.20], ["TopMetal1", 949.04, 1199.20], ["TopMetal1", 1629.44, 1199.20]]
+sources.VSS = [["TopMetal1", 336.24, 399.74], ["TopMetal1", 941.04, 399.74], ["TopMetal1", 1621.44, 399.74],
+               ["TopMetal1", 336.24, 1199.20], ["TopMetal1", 941.04, 1199.20], ["TopMetal1", 1621.44, 1199.20]]
+
+# Inputs that no register needs
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "the slave takes word accesses only, so the byte address bits select nothing; SEQ and NONSEQ transfers are served alike, so htrans[0] is not needed; and no register has bits above 19"

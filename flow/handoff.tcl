@@ -1,0 +1,206 @@
+# Hand-off views of pdc from the final layout
+# HANDOFF_STEP views writes the abstract, netlist, parasitics and constraints, check compares the
+# finished views with each other.
+
+source flow/settings.tcl
+source flow/scenes.tcl
+set_thread_count $NUM_CORES
+set HANDOFF_STEP [setting_from_env HANDOFF_STEP views]
+set HANDOFF_DIR [setting_from_env HANDOFF_DIR build/handoff]
+set VIEWS_DIR $HANDOFF_DIR/views
+
+# Whole files
+proc read_text {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
+
+proc write_text {path text} {
+  set file [open $path w]
+  puts -nonewline $file $text
+  close $file
+}
+
+# Constraints with their sources resolved
+# A source of another file in the same folder is replaced by that file's text, so that each mode
+# comes as one file. Other sources, such as the helper that finds the mean clock arrival for the
+# port budgets, stay as they are.
+proc resolved_sdc {path} {
+  set text {}
+  foreach line [split [string trimright [read_text $path] \n] \n] {
+    if {[regexp {^\s*source\s+(.+)$} $line -> argument]} {
+      set caller [info script]
+      info script $path
+      set target [subst $argument]
+      info script $caller
+      if {[file dirname [file normalize $target]] == [file dirname [file normalize $path]]} {
+        append text "# [file tail $target]\n" [resolved_sdc $target]
+        continue
+      }
+    }
+    append text $line \n
+  }
+  return $text
+}
+
+# The text without the commands of one name, continued lines included
+proc without_command {text name} {
+  set kept {}
+  set command {}
+  foreach line [split [string trimright $text \n] \n] {
+    append command $line \n
+    if {![info complete $command]} {
+      continue
+    }
+    if {[lindex [regexp -inline {^\s*(\S+)} $command] 1] != $name} {
+      append kept $command
+    }
+    set command {}
+  }
+  return $kept
+}
+
+if {$HANDOFF_STEP == "views"} {
+  file mkdir $VIEWS_DIR
+  read_db $RESULTS_DIR/6_final.odb
+
+  # Abstract
+  # Every layer that carries metal is blocked over the whole outline. The signal pins keep their
+  # shapes at the edges, and the supply pins are the TopMetal1 straps of the grid.
+  write_abstract_lef -bloat_occupied_layers $VIEWS_DIR/$DESIGN_NAME.lef
+
+  # Netlist
+  # Filler and decap cells have no function, so they are left out, and the supply pins with them.
+  set spacers {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] == "CORE_SPACER"} {
+        lappend spacers [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $spacers $VIEWS_DIR/$DESIGN_NAME.v
+
+  # Parasitics
+  # The platform's rules hold a single nominal model. The maximum and minimum RC corners scale every
+  # capacitance by 1.12 and 0.88 through the unit in the header, the spread that sign-off puts on these
+  # rules, so that the chip times the block with the wires it was signed off with.
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
+  write_spef $HANDOFF_DIR/${DESIGN_NAME}_typ.spef
+  set spef [read_text $HANDOFF_DIR/${DESIGN_NAME}_typ.spef]
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    if {![regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF" scaled]} {
+      error "no capacitance unit of 1 PF in the extracted SPEF"
+    }
+    write_text $VIEWS_DIR/${DESIGN_NAME}_$corner.spef $scaled
+  }
+  unset spef scaled
+
+  # Constraints, one file a mode
+  foreach mode $MODES {
+    write_text $VIEWS_DIR/${DESIGN_NAME}_$mode.sdc [resolved_sdc constraints/$mode.sdc]
+  }
+
+  # Constraints of the timing models
+  # The models are written without the drive of the inputs, because some model writers count the
+  # driving cell of a clock port into every arc.
+  write_text $HANDOFF_DIR/timing_model.sdc [without_command [resolved_sdc constraints/func.sdc] set_driving_cell]
+}
+
+if {$HANDOFF_STEP == "check"} {
+  set failures 0
+
+  # Written and not empty
+  foreach view [setting_from_env HANDOFF_VIEWS {}] {
+    if {![file exists $view] || [file size $view] == 0} {
+      puts "Missing or empty: $view"
+      incr failures
+      continue
+    }
+    puts [format "%12d  %s" [file size $view] $view]
+  }
+
+  # Pins of the abstract, split by use
+  set lef_signals {}
+  set lef_supplies {}
+  set pin {}
+  foreach line [split [read_text $VIEWS_DIR/$DESIGN_NAME.lef] \n] {
+    if {[regexp {^\s*PIN\s+(\S+)} $line match pin]} {
+      set use SIGNAL
+      continue
+    }
+    regexp {^\s*USE\s+(\w+)} $line match use
+    if {$pin == "" || ![regexp {^\s*END\s+(\S+)} $line match name] || $name != $pin} {
+      continue
+    }
+    if {$use in {POWER GROUND}} {
+      lappend lef_supplies $pin
+    } else {
+      lappend lef_signals $pin
+    }
+    set pin {}
+  }
+
+  # Ports of the netlist, bit by bit
+  set netlist [read_text $VIEWS_DIR/$DESIGN_NAME.v]
+  regexp "module $DESIGN_NAME\\s.*?\\mendmodule" $netlist netlist
+  set ports {}
+  foreach {match msb lsb name} [regexp -all -inline -line {^\s*(?:input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+)\s*;} $netlist] {
+    if {$msb == ""} {
+      lappend ports $name
+      continue
+    }
+    for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} {
+      lappend ports "$name\[$bit\]"
+    }
+  }
+
+  # Every corner against the abstract and the netlist
+  proc compare {what expected found} {
+    set missing {}
+    set extra {}
+    foreach name [lsort -unique $expected] {
+      if {$name ni $found} {
+        lappend missing $name
+      }
+    }
+    foreach name [lsort -unique $found] {
+      if {$name ni $expected} {
+        lappend extra $name
+      }
+    }
+    if {[llength $missing] == 0 && [llength $extra] == 0} {
+      return 0
+    }
+    puts "$what: [llength $missing] missing [lrange $missing 0 9], [llength $extra] extra [lrange $extra 0 9]"
+    return 1
+  }
+  foreach liberty [lsearch -all -inline -glob [setting_from_env HANDOFF_VIEWS {}] *.lib] {
+    set text [read_text $liberty]
+    set pins {}
+    foreach {match name} [regexp -all -inline {\mpin\s*\(\s*"?([^")]+)"?\s*\)} $text] {
+      lappend pins $name
+    }
+    set supplies {}
+    foreach {match name} [regexp -all -inline {\mpg_pin\s*\(\s*"?([^")]+)"?\s*\)} $text] {
+      lappend supplies $name
+    }
+    set name [file tail $liberty]
+    set faults [compare "$name against the abstract's signal pins" $lef_signals $pins]
+    incr faults [compare "$name against the abstract's supply pins" $lef_supplies $supplies]
+    incr faults [compare "$name against the netlist's ports" $ports $pins]
+    if {!$faults} {
+      puts "$name: [llength $pins] pins and [llength $supplies] supplies, as in the abstract and the netlist"
+    }
+    incr failures $faults
+  }
+
+  if {$failures} {
+    puts "Hand-off views failed the check with $failures faults"
+    exit 1
+  }
+  puts "Hand-off views: all written, pins equal"
+}
