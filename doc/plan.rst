@@ -610,7 +610,19 @@ cells plus macros over the core, so 53% gives
 * height = sqrt(3.07 / 1.2) = 1.60 mm, width = 1.2 x 1.60 = 1.92 mm.
 
 The outline is computed again from the synthesized area and frozen at RTL
-freeze.
+freeze. The RTL was frozen at commit 8f1371b, with 484,316 um² of synthesized
+cells at six lanes, which gives the frozen outline:
+
+==========  =================  ==============
+            Width x height     Area
+==========  =================  ==============
+Die         1917.00 x 1598.94  3.065 mm²
+Core        1908.96 x 1591.38  3.038 mm²
+==========  =================  ==============
+
+The core sits about 4 um inside the die on every side. After freeze an
+RTL change needs a reason from a report, a review or a failing test, named in
+its commit.
 
 Macro pairs
 -----------
