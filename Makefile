@@ -17,6 +17,7 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/layout.mk
 include tools/checks.mk
+include flow/backend.mk
 include flow/handoff.mk
 
 # Placed design, as the layout stages leave it

@@ -1,0 +1,76 @@
+# Timing and electrical ECO of the routed pdc, timed on extracted wires
+
+source flow/settings.tcl
+set_thread_count $NUM_CORES
+
+foreach lib [concat $SLOW_LIB_FILES $FAST_LIB_FILES] {
+  read_liberty $lib
+}
+read_db $RESULTS_DIR/5_route.odb
+source $PLATFORM_DIR/setRC.tcl
+set_dont_use $DONT_USE_CELLS
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENTS {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+source flow/scenes.tcl
+set ::clock_tree_built 1
+read_modes
+define_scenes
+
+# Extracted wires reach the timer through a SPEF file.
+set RCX_RULES $PLATFORM_DIR/rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+proc extract_wires {} {
+  global RCX_RULES RESULTS_DIR
+  extract_parasitics -ext_model_file $RCX_RULES
+  write_spef $RESULTS_DIR/5_eco.spef
+  read_spef $RESULTS_DIR/5_eco.spef
+}
+extract_wires
+report_scenes "on the routed design"
+
+# ECO rounds
+# Repair runs on the extracted wires with margins for what this stage does not see. Hold keeps a
+# tenth of a nanosecond in hand for the macro inputs. Slew and load keep a fifth of each limit for the
+# metal fill that the finish adds. Sign-off times the slow corner with 1.12 times the extracted
+# capacitance, which cost the worst path 0.46 ns, so setup is repaired to 0.6 ns.
+# The first round always runs, later ones only for misses that remain. The macros' read data pins
+# carry a load limit that no wire meets, so load misses alone start no round. scan_en and test_mode
+# are constant in every mode, and repair leaves such nets alone, so their case analysis is lifted for
+# the electrical repair and read again for timing. The incremental global
+# route takes the wires off every net whose cells changed, and the router joins them again. The
+# database is written before extraction, which drops the router's patches.
+set ECO_ROUNDS 2
+set SETUP_SLACK_MARGIN 0.6
+set HOLD_SLACK_MARGIN 0.1
+set LIMIT_MARGIN 20
+for {set round 0} {$round < $ECO_ROUNDS} {incr round} {
+  if {$round > 0 && [slack max] >= 0.0 && [slack min] >= 0.0 && [sta::max_slew_violation_count] == 0
+      && [sta::max_fanout_violation_count] == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach mode $MODES {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+  repair_design -slew_margin $LIMIT_MARGIN -cap_margin $LIMIT_MARGIN
+  read_modes
+  repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
+  repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -setup_margin 0.0
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+
+  detailed_route -output_drc $RESULTS_DIR/5_eco_drc.rpt -verbose 1
+  global_connect
+  write_db $RESULTS_DIR/5_eco.odb
+  extract_wires
+  report_scenes "after ECO round $round"
+  puts "Slew misses [sta::max_slew_violation_count], fanout misses [sta::max_fanout_violation_count]"
+}
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $RESULTS_DIR/5_eco_electrical.rpt
+report_checks -path_delay max -group_path_count 5 -digits 3 > $RESULTS_DIR/5_eco_timing.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $RESULTS_DIR/5_eco_timing.rpt
