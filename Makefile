@@ -24,7 +24,7 @@ include flow/handoff.mk
 PLACED_DB = $(PNR_DIR)/3_place.odb
 PLACED_DEF = $(PNR_DIR)/3_place.def
 
-.PHONY: all lint bench synth equiv equiv-place floorplan place early check check-targets own-checks ci clean FORCE
+.PHONY: all lint bench synth equiv equiv-place floorplan place early check check-targets own-checks signoff ci clean FORCE
 all: place
 
 # Stamps
@@ -106,6 +106,11 @@ check-targets: $(PNR_DIR)/final.def $(PNR_DIR)/chains.txt scripts/check_targets.
 	RESULTS_DIR=$(PNR_DIR) $(OPENROAD) -no_init -exit scripts/check_targets.tcl
 
 own-checks: check-targets scan-shift reset-x
+
+# Sign-off of the level, from the committed files to the filled GDS
+signoff: $(PNR_DIR)/final.gds build/syn/$(TOP).v
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory own-checks
 
 clean:
 	rm -rf build/lint build/syn build/eq build/pnr build/bench build/signoff

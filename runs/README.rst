@@ -55,3 +55,21 @@ router's total. The record of each run gives its commit, the report lines and wh
      - 697
      - not run
      - 0.48
+   * - `r04 <r04_first_signoff.rst>`_ first route, whole sign-off
+     - 60f656b (flow before its last fixes)
+     - sign-off
+     - -0.192
+     - -0.253
+     - +0.070
+     - 240
+     - 0 router, 12 density
+     - 0.62
+   * - `r05 <r05_second_signoff.rst>`_ whole flow by make, whole sign-off
+     - 60f656b
+     - sign-off
+     - +0.175
+     - 0
+     - +0.112
+     - 167
+     - 0 router, 1 density (Activ)
+     - 0.63
