@@ -84,7 +84,11 @@ First review
      - serious
      - 80 um channels, with the BIST collar and the write masks built inside
        the channel from a few control wires, about 180 wires a pair.
-     - global-route congestion map of the first placement (runs/)
+     - global-route congestion map of the first placement (runs r02, r03).
+       r03: no overflow in the projection channels, 24 to 55 gcells at
+       the map channel mouths. r05: the routed design has 0 router
+       markers and 0 antenna violations, and sign-off's routing check
+       passes.
    * - 8
      - Memory BIST on all fourteen macros at once draws far more than the
        functional peak the grid is sized for, and one capture register per
@@ -134,7 +138,10 @@ First review
        cycles that protect the switch.
      - minor
      - A_BIST_EN is driven from a register in each pair's collar.
-     - mbist-mode timing of the collar paths
+     - mbist-mode timing of the collar paths (run r05). The worst
+       memory-BIST setup slack at the slow corner is +0.175 ns, on a
+       fetch path, and no collar-to-macro path is among the 25 worst;
+       hold at the fast corner is +0.112 ns.
    * - 14
      - With two banks a row's spectrum must end while the next row
        accumulates, so the 720p60 budget is 592 cycles a region, not 617.
