@@ -169,8 +169,9 @@ puts "Spare groups: $groups, $spares gates"
 
 # Decap
 # Every 100 um square that holds logic gets decap worth 5% of its cell area, a point over the
-# specification's 4%. The cells are spread over the square on a fixed quasi-random sequence, so a
-# rerun puts them in the same places.
+# specification's 4%. A square with rows but no logic yet gets one cell, because repair and the
+# router's repeaters can still put a few cells there. The cells are spread over the square on a fixed
+# quasi-random sequence, so a rerun puts them in the same places.
 set DECAP_SQUARE 100.0
 set DECAP_SHARE 0.05
 set decap_cells [list [$db findMaster sg13g2_decap_8] [$db findMaster sg13g2_decap_4]]
@@ -182,13 +183,10 @@ for {set lly [$core yMin]} {$lly < [$core yMax]} {incr lly $square} {
     set urx [expr {min($llx + $square, [$core xMax])}]
     set ury [expr {min($lly + $square, [$core yMax])}]
     set logic [logic_area $llx $lly $urx $ury]
-    if {$logic == 0.0} {
-      continue
-    }
     set window [list $llx $lly $urx $ury]
     set added 0.0
     set tries 0
-    while {$added < $DECAP_SHARE * $logic && $tries < 400} {
+    while {($added < $DECAP_SHARE * $logic || $added == 0.0) && $tries < 400} {
       set x [expr {$llx + round(fmod(0.5 + $tries * 0.6180339887, 1.0) * ($urx - $llx))}]
       set y [expr {$lly + round(fmod(0.5 + $tries * 0.7548776662, 1.0) * ($ury - $lly))}]
       set placed 0
@@ -206,6 +204,9 @@ for {set lly [$core yMin]} {$lly < [$core yMax]} {incr lly $square} {
         break
       }
       incr tries
+    }
+    if {$logic == 0.0} {
+      continue
     }
     set lowest [expr {min($lowest, $added / $logic)}]
     if {$added < 0.04 * $logic} {

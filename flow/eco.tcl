@@ -31,6 +31,47 @@ proc extract_wires {} {
 extract_wires
 report_scenes "on the routed design"
 
+# Dead cells
+# Repair now and then leaves a cell whose output drives nothing. Such cells are removed, and so are the
+# cells that fed only them. Spares are under dont_touch and stay.
+proc remove_dead_cells {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {[$inst isDoNotTouch] || [[$inst getMaster] getType] != "CORE"} {
+        continue
+      }
+      set outputs 0
+      set loads 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          incr outputs
+          set net [$iterm getNet]
+          if {$net != "NULL"} {
+            incr loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+          }
+        }
+      }
+      if {$outputs > 0 && $loads == 0} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net != "NULL" && [$iterm isOutputSignal]} {
+            $iterm disconnect
+            odb::dbNet_destroy $net
+          }
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+        set found 1
+      }
+    }
+  }
+  puts "Dead cells removed: $removed"
+}
+
 # ECO rounds
 # Repair runs on the extracted wires with margins for what this stage does not see. Hold keeps a
 # tenth of a nanosecond in hand for the macro inputs. Slew and load keep a fifth of each limit for the
@@ -60,6 +101,7 @@ for {set round 0} {$round < $ECO_ROUNDS} {incr round} {
   read_modes
   repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
   repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -setup_margin 0.0
+  remove_dead_cells
   detailed_placement
   global_route -end_incremental -allow_congestion
 
