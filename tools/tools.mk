@@ -57,3 +57,8 @@ cp -r $(3) $(2)/in/stages
 sed -e 's|@KIT@|$(KIT)|g' -e 's|@THREADS@|$(THREADS)|g' tools/eqcheck/pdc.yaml.in > $(2)/job.yaml
 cd $$(realpath $(2)) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -n 5 run.log; exit $$status
 endef
+
+# Clock tree builder
+# Left to itself the builder spends skew on timing; the bound keeps the port registers within the
+# sign-off window of the mean clock arrival.
+CTS_ARGS ?= -max_skew 0.2
