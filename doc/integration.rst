@@ -181,3 +181,8 @@ Open points
   the chip's to choose.
 * The tap positions and the chip's share of the IR budget are to be confirmed
   against the chip's grid once it is drawn.
+* TopMetal2 carries the block's density fill, on the filler datatype, because
+  the kit's rules hold every layer of the block to a minimum density. The chip
+  removes that fill where it draws its TopMetal2 grid and taps, and fills the
+  layer itself. The abstract blocks TopMetal2 as written, so the chip's view
+  of the block must drop that obstruction.

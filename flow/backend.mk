@@ -63,3 +63,7 @@ backend: gds
 # Timing and electrical sign-off between layouts, a few minutes
 signoff-layout: $(PNR_DIR)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff/layout
+
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.def flow/picture_final.tcl
+	RESULTS_DIR=$(PNR_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -log $(PNR_DIR)/picture_final.log \
+	    flow/picture_final.tcl > /dev/null

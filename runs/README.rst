@@ -73,3 +73,12 @@ router's total. The record of each run gives its commit, the report lines and wh
      - 167
      - 0 router, 1 density (Activ)
      - 0.63
+   * - `r06 <r06_final_signoff.rst>`_ final layout, whole sign-off
+     - 39f5748
+     - sign-off
+     - +0.290
+     - 0
+     - +0.095
+     - 1,005
+     - 0 router, 1 density (Activ)
+     - 0.63
