@@ -85,3 +85,10 @@ max = 617
 [[goal]]
 figure = "bench_cand_latency_cycles"
 max = 9
+
+# outline frozen with the RTL: the rectangle that 53% starting utilization gives
+# (1917.00 x 1598.94 um); neither shrunk nor grown
+[[goal]]
+figure = "die_area_um2"
+min = 3050000
+max = 3066000
