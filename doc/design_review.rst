@@ -5,8 +5,21 @@ Design review
 The plan was reviewed twice against the requirements, each time by working
 concrete cases through it. Every finding below is a case that failed on the
 plan as it then stood, with its severity, the change made to the plan (or the
-reason for none), and the bench run or check that covers it. Bench runs are
-named by their ``+test`` argument.
+reason for none), and the bench run or check that covers it. Faults that the
+implementation turned up later are listed the same way in the last table.
+
+Bench runs are named by their ``+test`` argument in ``tb/pdc_tb.sv``. The
+sign-off command runs all eleven on the RTL, and again on the synthesized and
+the final netlist from three random start states and from all ones (its gate
+simulation), so a bench run passes in a run only when all of these do. Layout
+and sign-off runs are named as in ``runs/``.
+
+The last column names the newest run in ``runs/`` in which the cover passed.
+It is the only column that a later run changes. When a closure run (r07 on)
+passes the same bench run or check, we put its name there. A row whose cover
+was not repeated in that run keeps the older name, so an old name shows what
+has not been checked again. Where part of a finding has no cover, the cover
+column says so.
 
 
 First review
@@ -14,13 +27,14 @@ First review
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 38 9 31 18
+   :widths: 4 33 8 25 21 9
 
    * - No.
      - Failing case
      - Severity
      - Fix, or reason for none
      - Covered by
+     - Last run
    * - 1
      - ``vec_ready`` falls while ``cand_ready`` is registered and the whole
        pipeline stalls on ``vec_ready``. The candidate taken on the next edge
@@ -30,7 +44,9 @@ First review
      - A two-entry skid buffer at each constrainer port, bypassed when empty.
        ``cand_ready`` is a register and ``vec_ready`` enables only the
        output stage.
-     - ``+test=stalls``
+     - ``+test=stalls``, ``+test=constrainer`` (random and bursty
+       ``vec_ready`` with candidates every cycle)
+     - r06
    * - 2
      - One map capture register per pair. A stalled candidate's word is
        overwritten by a hysteresis or register read of the same macro, or the
@@ -40,7 +56,9 @@ First review
      - Two capture registers per map pair (constrainer, other readers), each
        loaded in the cycle after its own read, with the map select
        registered alongside the read.
-     - ``+test=stalls``
+     - ``+test=stalls``, which fails unless candidates are in flight while
+       a swap is due
+     - r06
    * - 3
      - After reset or BIST, the first frame's hysteresis reads a map that was
        never written. Its power-up contents or the march's last background
@@ -49,7 +67,10 @@ First review
      - A map-valid flag, cleared by reset, BIST and abort, under which every
        previous code counts as no period. An index of 0 with its conf bit set
        is never confident.
-     - ``+test=frames``
+     - ``+test=frames`` (first frames from power-up contents, and both maps
+       filled with confident codes before a core reset), also in the gate
+       simulation from random starts
+     - r06
    * - 4
      - A reset of one clock domain alone. A core reset clears the
        acknowledge toggle and the last AHB access is replayed, an AHB reset
@@ -58,7 +79,9 @@ First review
      - serious
      - All registers in the core domain, the AHB side only a bus interface.
        Both ends of each crossing restart at idle when either side is reset.
-     - ``+test=reset_core``, ``+test=reset_ahb``
+     - ``+test=reset_core``, ``+test=reset_ahb``, ``+test=reset_tap``, and
+       the crossings check of sign-off (reset and handshake crossings)
+     - r06
    * - 5
      - An early ``luma_sof`` leaves a region row half accumulated. The
        spectrum engine waits for it forever or skips it, and two rows later
@@ -68,7 +91,9 @@ First review
      - A cut-short row releases its bank, discards its sums and does not
        advance R. Beats are dropped until ``luma_sof``, and surplus lines are
        dropped and counted.
-     - ``+test=sof``
+     - ``+test=sof``, with BIST in mid-frame in ``+test=mbist`` and a core
+       reset in mid-frame in ``+test=reset_core``
+     - r06
    * - 6
      - One period for both axes. An 8 by 12 pixel grid coded with one period
        of 32 quarter pixels moves y from 0 to 32 for a prediction of 44,
@@ -76,7 +101,9 @@ First review
      - serious
      - A conf bit and a 5-bit half-bin index for each axis in the 12-bit
        code. The divide by the period becomes a multiply by (n+1)/256.
-     - ``+test=constrainer``
+     - ``+test=constrainer`` (case ``constrainer_grid``, 8-pixel bars
+       across and 12-pixel bars down)
+     - r06
    * - 7
      - Every wire of a macro pair enters its channel from the ends. A map
        pair with BIST data and masks routed in needs about 354 wires against
@@ -88,7 +115,9 @@ First review
        r03: no overflow in the projection channels, 24 to 55 gcells at
        the map channel mouths. r05: the routed design has 0 router
        markers and 0 antenna violations, and sign-off's routing check
-       passes.
+       passes. r06: the same with an overflow of 1,005 tracks at global
+       route, after the scan and test-mode nets were buffered.
+     - r06
    * - 8
      - Memory BIST on all fourteen macros at once draws far more than the
        functional peak the grid is sized for, and one capture register per
@@ -96,7 +125,12 @@ First review
      - serious
      - The march runs on one macro at a time and is compared in each pair's
        collar into a sticky fail flag.
-     - ``+test=mbist``, also on the final netlist
+     - ``+test=mbist``, also on the final netlist. The march of all
+       fourteen macros must take at least 14 x 2,560 cycles, which shows
+       that the macros run one after another. Not covered: the power of the
+       march itself is never measured, because the power and IR runs use
+       the workload window only.
+     - r06
    * - 9
      - A block outside the programmed picture reads the code of another
        region (block (10, 170) lands on region (6, 5)), a small test frame
@@ -107,6 +141,7 @@ First review
        Geometry is clamped to 1 to 80 and 1 to 45 and takes effect at
        ``luma_sof``.
      - ``+test=edges``, ``+test=frames``
+     - r06
    * - 10
      - Four pairs with 60 um channels and a fixed 400 um band need 1,590 um
        against a core of about 1,600 um, and the default macro halo of 40 um
@@ -115,7 +150,10 @@ First review
      - The band takes the rest of the height, at least 200 um, and holds
        only the pins, the luma port and the accumulator. Halos are set by the
        floorplan script. The column fits any core from 1.49 mm up.
-     - floorplan check script in CI
+     - floorplan check script in CI (``scripts/check_floorplan.tcl``).
+       r03: every item passes, with 301 um of rows in the west band. The
+       record of r06 does not list this check.
+     - r03
    * - 11
      - A cell limit of 60,000 lets a netlist of 90,000 cells through the size
        check.
@@ -123,7 +161,10 @@ First review
      - None to the limit. The count is an estimate that synthesis settings
        alone move by half, and the sizing rule with the per-unit count holds
        the size.
-     - per-unit cell table of the first synthesis (runs/)
+     - per-unit cell table of the first synthesis (r01, 30,836 cells at
+       six lanes), and the size check of sign-off (r06, 29,107 cells
+       without buffers and ties, against 60,000 planned)
+     - r06
    * - 12
      - The unit table's sum was not stated, five lanes gain no cycle over
        four, and the 3,400 hold buffers on the macro inputs were counted
@@ -131,7 +172,11 @@ First review
      - moderate
      - The plan states the sum, allows 3, 4 or 6 lanes, and counts the hold
        buffers separately in the channel area.
-     - per-unit cell table of the first synthesis (runs/)
+     - per-unit cell table of the first synthesis (r01). Not covered: no
+       run records the hold buffers on their own. The final DEF of r06
+       holds 736 cells of the hold repair (instances whose names start
+       with ``hold``), against the plan's 3,400.
+     - r01
    * - 13
      - The macro's timing model has no check on A_BIST_EN, so a net from a
        central engine to a macro 1.9 mm away is never held to the idle
@@ -141,14 +186,20 @@ First review
      - mbist-mode timing of the collar paths (run r05). The worst
        memory-BIST setup slack at the slow corner is +0.175 ns, on a
        fetch path, and no collar-to-macro path is among the 25 worst;
-       hold at the fast corner is +0.112 ns.
+       hold at the fast corner is +0.112 ns. r06: worst memory-BIST setup
+       +0.290 ns on the same fetch path, and the collar-to-macro paths have
+       at least +2.861 ns of setup at the slow corner and +0.115 ns of hold
+       at the fast one. A_BIST_EN itself has no check in the timing model,
+       so the idle cycles around its change rest on the collar register.
+     - r06
    * - 14
      - With two banks a row's spectrum must end while the next row
        accumulates, so the 720p60 budget is 592 cycles a region, not 617.
      - minor
      - The plan states 592 as its own bound, and the measured figure is
        still held to the limit of 617.
-     - ``+test=workload``
+     - ``+test=workload``, 227 cycles (``FIGURE region_cycles``)
+     - r06
 
 The review also recomputed these and found them sound: the projection address
 map (240 of 256 words) and the lifetimes of the row-sum areas, the
@@ -163,13 +214,14 @@ Second review
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 38 9 31 18
+   :widths: 4 33 8 25 21 9
 
    * - Case
      - Failing case
      - Severity
      - Fix, or reason for none
      - Covered by
+     - Last run
    * - 1
      - The window's mean leaks into bin 1. Vertical bars of luma 100 and 160,
        four pixels each, read m_1 = 33.9 M against m_4 = 10.9 M, so an
@@ -179,7 +231,10 @@ Second review
      - 508 x SUM of the unweighted samples is added to re_1, which removes
        the mean exactly for the exact tables. A flat region now leaves at
        most 6% of the ENTER magnitude.
-     - ``+test=frames``
+     - ``+test=frames`` (case ``bars_100_160``, the bars next to flat
+       grey, against the model), and the constant-window check of
+       ``model/check_model.py``
+     - r06
    * - 2
      - Periods in whole quarter pixels. For n = 27 (9.14 quarter pixels)
        and d = 640, k = 70 and a period of 9 move the vector by 630, ten
@@ -187,7 +242,10 @@ Second review
      - serious
      - P_n with 10 fraction bits, k x P_n rounded once to a quarter pixel,
        and ties rounded upward in both steps. The example now gives v' = u.
-     - ``+test=constrainer``, ``+test=edges``
+     - ``+test=constrainer``, ``+test=edges``. The example itself (n = 27,
+       d = 640) is checked only by ``model/check_model.py``, which passes
+       but is run by hand, not by make, CI or sign-off.
+     - r06
    * - 3
      - A crossing end takes the other domain's reset asynchronously. An AHB
        reset just before a ``clk`` edge clears the write strobe and data that
@@ -197,7 +255,9 @@ Second review
      - The other domain's reset is synchronized on assertion too and applied
        as a synchronous clear. Payload registers have no reset and are held
        until the receiving end is idle.
-     - ``+test=reset_ahb``, ``+test=reset_core``
+     - ``+test=reset_ahb``, ``+test=reset_core``, and the crossings check
+       of sign-off
+     - r06
    * - 4
      - A write issued in the first ``hclk`` cycle after ``hresetn`` rises is
        accepted by the fabric while the bus interface is still held by its
@@ -205,7 +265,11 @@ Second review
      - serious
      - ``hresetn`` is used directly, since the fabric releases it
        synchronously, and its release is timed as a recovery check.
-     - ``+test=reset_ahb``
+     - ``+test=reset_ahb`` (the access after release is presented in the
+       first ``hclk`` cycle), and sign-off timing. r06: recovery from
+       ``hresetn`` +3.840 ns at the slow corner, removal +0.254 ns at the
+       fast corner.
+     - r06
    * - 5
      - Candidates A and B read different words of one map pair on
        consecutive cycles. A stalls in the capture stage, B's word lands in
@@ -214,6 +278,7 @@ Second review
      - The held candidate's own 12-bit code is saved before the newer word
        lands, and words are used in order.
      - ``+test=stalls``
+     - r06
    * - 6
      - After two frames at 10 by 5 regions, software programs 80 by 45.
        Map-valid stays set, so a candidate in region (20, 40) reads word 328,
@@ -222,21 +287,28 @@ Second review
      - The picture size is stored with each completed map, and a region
        outside it has no period for the constrainer, the hysteresis read and
        MAP_CODE.
-     - ``+test=frames``, ``+test=edges``
+     - ``+test=frames``, ``+test=edges`` (regions beyond the stored size
+       read code 0, and blocks beyond it pass unchanged until the larger
+       frame completes)
+     - r06
 
 
 Found during implementation
 ===========================
 
+I1 was found in the reference model before the RTL. The others came from the
+layout and sign-off runs, and each is told in the record of its run.
+
 .. list-table::
    :header-rows: 1
-   :widths: 4 38 9 31 18
+   :widths: 4 33 8 25 21 9
 
    * - No.
      - Failing case
      - Severity
      - Fix, or reason for none
      - Covered by
+     - Last run
    * - I1
      - The half-bin step at a neighbour of P/2. A Hann window gives an
        on-bin tone neighbours of exactly P/2, and the rounded tables put
@@ -247,4 +319,89 @@ Found during implementation
      - serious
      - The step moves to a neighbour above 5/7 of the peak, the ratio at a
        quarter-bin offset (7b > 5P).
-     - ``model/check_model.py``, ``+test=workload``, ``+test=frames``
+     - ``model/check_model.py`` (bin-4 tone, run by hand, not by make or
+       CI), ``+test=workload``, ``+test=frames``
+     - r06
+   * - I2
+     - The placer takes a wire across a macro as short, although nothing
+       below Metal5 crosses one. It pulled each pair's logic into the
+       neighbouring channel and let other logic fill the channels, so 350
+       to 960 nets crossed the mouths of the middle channels and global
+       route overflowed 15,858 tracks (r02).
+     - serious
+     - Each pair's own logic is fenced into its channel during global
+       placement, the capture registers are placed first next to their
+       pins, and halos are 10 um.
+     - global route of r02 (1,315 tracks) and r03, detailed route of r05
+       and r06 (0 markers)
+     - r06
+   * - I3
+     - Repair buffered every macro read-data net in vain against the
+       capacitance limit of ``A_DOUT`` (r02).
+     - moderate
+     - The read-data nets are kept out of repair.
+     - electrical check of sign-off. r06: 28 of 28 items pass, and the
+       largest ``A_DOUT`` load is 32.1 fF at the typical corner. Note that
+       the limit is 0.064 pF (64 fF) in the macro's Liberty, not the
+       6.4e-14 pF of the r02 record.
+     - r06
+   * - I4
+     - The four-lane placement put 155 register and 139 peak-picker cells
+       in the M1/M4 map channel, whose wires all leave through its west
+       end. Detailed route stopped with 8,627 markers, 94% of them at that
+       mouth (r04).
+     - serious
+     - The back end moved to the six-lane placement of r03, which routes.
+       The four-lane placement was not mended, since ``LANES`` is 6.
+     - detailed route of r04 on six lanes, r05 and r06 (0 markers, 0
+       antenna violations)
+     - r06
+   * - I5
+     - The ECO stage timed the routed design without its wires. It padded
+       hold on the long BIST broadcast nets and left their slew alone, so
+       sign-off found setup at -0.192 ns (``u_mbist/bist_addr[6]`` to a
+       projection collar), 130 slew and 88 load misses (r04).
+     - serious
+     - The ECO extracts for timing, repairs slew and load with a 20%
+       margin, and repairs setup to 0.6 ns, because sign-off times the slow
+       corner with 1.12 times the extracted capacitance.
+     - slack and electrical checks of sign-off, r04 after the fix
+       (+0.046 ns, no misses), r05 (+0.175 ns) and r06 (+0.290 ns)
+     - r06
+   * - I6
+     - The platform's fill shapes reach only 28.5 to 33.4% on Metal1 to
+       Metal4, against the kit's global minimum of 35% (r04).
+     - serious
+     - ``flow/fill.json`` fills with shapes of 5, 3, 2 and 1 um, 0.6 um
+       apart, which reach 36.1 to 51.4% on Metal1 to Metal5.
+     - DRC of sign-off, where every metal density rule passes in r05 and
+       r06
+     - r06
+   * - I7
+     - 15 AHB inputs are never read and were not listed, so the structure
+       check of sign-off failed (r04).
+     - minor
+     - They are listed under ``[[allow]]`` with the reason.
+     - structure check of sign-off, 15 listed and 0 unlisted unread
+       inputs in r06
+     - r06
+   * - I8
+     - The tck chain ended on the falling-edge ``tdo`` flop and shifted in
+       98 cycles for 99 flops, so the scan shift check failed (r04).
+     - serious
+     - Falling-edge flops start their chain.
+     - scan shift simulation of ``scripts/scan_shift/`` through all eight
+       chains in 1,612 cycles, and the chain checks of
+       ``scripts/check_targets.tcl``, in r05 and r06
+     - r06
+   * - I9
+     - The global Activ density of the filled GDS is 32.8% against the
+       kit's 35% (rule AFil.g). Metal fill adds no Activ, the kit's Activ
+       filler fits in no row, and fill and decap cells carry only 28% and
+       38% (r05, r06).
+     - serious
+     - None yet. Two attempts remain, leaving the open rows of the
+       south-east core free of filler cells so that Activ filler fits
+       there, or a smaller die. The item stands in ``signoff/pending``.
+     - Not covered. DRC of sign-off fails on this rule in r05 and r06.
+     - r06 (fails)
