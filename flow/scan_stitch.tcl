@@ -210,11 +210,149 @@ foreach port {scan_en test_mode} {
     -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
-# Scan enable tree
-# scan_en must reach every enable through buffers of fanout 8 or less. Repair leaves nets under case
-# analysis alone, so the case analysis of the test ports is lifted for this session.
+# Test control trees
+# scan_en and test_mode reach their loads through trees of our own, built by location: the loads are
+# cut along the longer side of their spread into at most eight groups, each group again, until a group
+# holds eight loads or fewer, so no buffer drives more than eight pins (the Liberty's fanout limit)
+# and every wire stays within its own region. Each buffer stands at the load nearest to its group's
+# centre, so that legalisation keeps it inside a channel where its loads are. The drive grows with the
+# span of a buffer's loads. Left to repair, these nets took 1,131 buffers strung along the nets and
+# crowded the channel ends.
+set TREE_FANOUT 8
+set tree_buffers 0
+
+proc tree_driver {span} {
+  if {$span < 150.0} {
+    return sg13g2_buf_2
+  } elseif {$span < 400.0} {
+    return sg13g2_buf_4
+  } elseif {$span < 1000.0} {
+    return sg13g2_buf_8
+  }
+  return sg13g2_buf_16
+}
+
+proc split_loads {loads parts} {
+  if {$parts == 1} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set first_parts [expr {$parts / 2}]
+  set first_count [expr {round(double([llength $sorted]) * $first_parts / $parts)}]
+  return [concat [split_loads [lrange $sorted 0 $first_count-1] $first_parts] \
+    [split_loads [lrange $sorted $first_count end] [expr {$parts - $first_parts}]]]
+}
+
+# A load is {iterm x y} in database units. The result is the input pin of the new buffer, as a load
+# of the level above.
+proc tree_node {loads prefix} {
+  global TREE_FANOUT tree_buffers block dbu
+  set count [llength $loads]
+  if {$count > $TREE_FANOUT} {
+    set levels [expr {int(ceil(log($count) / log($TREE_FANOUT) - 1e-9))}]
+    set group [expr {int(pow($TREE_FANOUT, $levels - 1))}]
+    set parts [expr {min($TREE_FANOUT, int(ceil(double($count) / $group)))}]
+    set loads [lmap part [split_loads $loads $parts] {tree_node $part $prefix}]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set x_min [tcl::mathfunc::min {*}$xs]
+  set x_max [tcl::mathfunc::max {*}$xs]
+  set y_min [tcl::mathfunc::min {*}$ys]
+  set y_max [tcl::mathfunc::max {*}$ys]
+  set center_x [expr {($x_min + $x_max) / 2}]
+  set center_y [expr {($y_min + $y_max) / 2}]
+  set nearest [lindex [lsort -integer -index 0 [lmap load $loads {
+    list [expr {abs([lindex $load 1] - $center_x) + abs([lindex $load 2] - $center_y)}] {*}[lrange $load 1 2]
+  }]] 0]
+  set span [expr {double($x_max - $x_min + $y_max - $y_min) / $dbu}]
+
+  set master [[ord::get_db] findMaster [tree_driver $span]]
+  set inst [odb::dbInst_create $block $master ${prefix}_tree_$tree_buffers]
+  set net [odb::dbNet_create $block ${prefix}_tree_net_$tree_buffers]
+  incr tree_buffers
+  $inst setLocation [lindex $nearest 1] [lindex $nearest 2]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm X] connect $net
+  foreach load $loads {
+    [lindex $load 0] connect $net
+  }
+  set input [$inst findITerm A]
+  return [list $input [lindex $nearest 1] [lindex $nearest 2]]
+}
+
+# Loads of a net, through the buffers and inverters that placement repair put there, which are
+# removed. Each load comes with its polarity, 1 behind an odd number of inverters.
+proc tree_loads {net polarity} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_\d+$} $master -> kind]} {
+      set output [[$inst findITerm [expr {$kind == "buf" ? "X" : "Y"}]] getNet]
+      lappend loads {*}[tree_loads $output [expr {$kind == "buf" ? $polarity : !$polarity}]]
+      $iterm disconnect
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      continue
+    }
+    set box [$inst getBBox]
+    lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+      $polarity]
+  }
+  return $loads
+}
+
+# Loads of the inverted signal hang on a tree of their own behind one inverter at the root.
+proc build_tree {port} {
+  global block tree_buffers
+  set port_net [[$block findBTerm $port] getNet]
+  set port_buffer [[lindex [$port_net getITerms] 0] getInst]
+  set net [[$port_buffer findITerm X] getNet]
+  set loads [tree_loads $net 0]
+  foreach load $loads {
+    [lindex $load 0] disconnect
+  }
+  set before $tree_buffers
+  foreach polarity {0 1} {
+    set group [lmap load $loads {expr {[lindex $load 3] == $polarity ? [lrange $load 0 2] : [continue]}}]
+    if {![llength $group]} {
+      continue
+    }
+    set root [tree_node $group $port]
+    if {$polarity} {
+      set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_4] ${port}_tree_inverter]
+      set inverted [odb::dbNet_create $block ${port}_tree_inverted]
+      $inverter setLocation {*}[lrange $root 1 2]
+      $inverter setPlacementStatus PLACED
+      [$inverter findITerm A] connect $net
+      [$inverter findITerm Y] connect $inverted
+      [lindex $root 0] connect $inverted
+    } else {
+      [lindex $root 0] connect $net
+    }
+    puts [format "%s tree: %d loads%s" $port [llength $group] [expr {$polarity ? " of the inverted signal" : ""}]]
+  }
+  puts [format "%s tree: %d buffers" $port [expr {$tree_buffers - $before}]]
+}
+
+build_tree scan_en
+build_tree test_mode
+
+# Repair
+# Repair leaves nets under case analysis alone, so the case analysis of the test ports is lifted for
+# this session. It then mends only what the trees left over limits, and the nets that stitching made
+# long.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
+puts "Slew misses before repair [sta::max_slew_violation_count], load misses [sta::max_capacitance_violation_count]"
 repair_design
 
 proc widest_fanout {net} {
