@@ -106,17 +106,21 @@ set map_master [[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist]
 set macro_height [expr {double([$projection_master getHeight]) / $dbu}]
 set projection_width [expr {double([$projection_master getWidth]) / $dbu}]
 set map_width [expr {double([$map_master getWidth]) / $dbu}]
-set pair_height [expr {2 * $macro_height + $MACRO_PLACE_CHANNEL}]
+set projection_channel [dict get $MACRO_PLACE_CHANNEL [$projection_master getName]]
+set map_channel [dict get $MACRO_PLACE_CHANNEL [$map_master getName]]
+set projection_pair_height [expr {2 * $macro_height + $projection_channel}]
+set map_pair_height [expr {2 * $macro_height + $map_channel}]
 set channels {}
 
-proc place_pair {lower upper x y} {
-  global macro_height MACRO_PLACE_CHANNEL
+proc place_pair {lower upper x y channel} {
+  global macro_height
   place_macro -macro_name $lower -location [list $x $y] -orientation MX -exact
-  set upper_y [expr {$y + $macro_height + $MACRO_PLACE_CHANNEL}]
+  set upper_y [expr {$y + $macro_height + $channel}]
   place_macro -macro_name $upper -location [list $x $upper_y] -orientation R0 -exact
 }
 
 # West column: P0/P4 and P1/P5 north of the band, P2/P6 and P3/P7 south of it.
+set pair_height $projection_pair_height
 set band_lly [expr {$core_lly + 2 * $pair_height}]
 set band_ury [expr {$core_ury - 2 * $pair_height}]
 set band_rows [expr {$band_ury - $band_lly - 2 * $MACRO_PLACE_HALO}]
@@ -127,22 +131,22 @@ set west_pair_y [list [expr {$core_ury - $pair_height}] $band_ury [expr {$core_l
 set west_urx [expr {$core_llx + $projection_width}]
 for {set pair 0} {$pair < 4} {incr pair} {
   set y [lindex $west_pair_y $pair]
-  place_pair {*}[lindex $projection_pairs $pair] $core_llx $y
+  place_pair {*}[lindex $projection_pairs $pair] $core_llx $y $projection_channel
   set channel_lly [expr {$y + $macro_height}]
-  lappend channels [list $core_llx $channel_lly $west_urx [expr {$channel_lly + $MACRO_PLACE_CHANNEL}] east \
+  lappend channels [list $core_llx $channel_lly $west_urx [expr {$channel_lly + $projection_channel}] east \
     [lindex $projection_pairs $pair]]
 }
 
 # East column: M0/M3, M1/M4 and M2/M5 from the north-east corner down.
 set east_llx [expr {$core_urx - $map_width}]
 for {set pair 0} {$pair < 3} {incr pair} {
-  set y [expr {$core_ury - ($pair + 1) * $pair_height}]
-  place_pair {*}[lindex $map_pairs $pair] $east_llx $y
+  set y [expr {$core_ury - ($pair + 1) * $map_pair_height}]
+  place_pair {*}[lindex $map_pairs $pair] $east_llx $y $map_channel
   set channel_lly [expr {$y + $macro_height}]
-  lappend channels [list $east_llx $channel_lly $core_urx [expr {$channel_lly + $MACRO_PLACE_CHANNEL}] west \
+  lappend channels [list $east_llx $channel_lly $core_urx [expr {$channel_lly + $map_channel}] west \
     [lindex $map_pairs $pair]]
 }
-set map_column_lly [expr {$core_ury - 3 * $pair_height}]
+set map_column_lly [expr {$core_ury - 3 * $map_pair_height}]
 
 # Halos
 # Every macro gets the same halo on all four sides. On an edge where two pairs abut, or on the core

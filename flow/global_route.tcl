@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   set lly [expr {double([$box yMax]) / $dbu}]
-  set ury [expr {$lly + $MACRO_PLACE_CHANNEL}]
+  set ury [expr {$lly + [dict get $MACRO_PLACE_CHANNEL [[$inst getMaster] getName]]}]
   set llx [expr {double([$box xMin]) / $dbu}]
   set urx [expr {double([$box xMax]) / $dbu}]
   if {[$box xMin] == [$core xMin]} {

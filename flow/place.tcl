@@ -58,7 +58,7 @@ foreach lower [$block getInsts] {
     continue
   }
   regexp {^(.*pair\W*\d+\W+)} [$lower getName] -> prefix
-  set middle [expr {[[$lower getBBox] yMax] + round($MACRO_PLACE_CHANNEL * $dbu / 2)}]
+  set middle [expr {[[$lower getBBox] yMax] + round([dict get $MACRO_PLACE_CHANNEL [[$lower getMaster] getName]] * $dbu / 2)}]
   set middle_row [expr {[$core yMin] + (($middle - [$core yMin]) / $row_height) * $row_height}]
   foreach inst [$block getInsts] {
     set name [$inst getName]

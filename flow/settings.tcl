@@ -35,7 +35,10 @@ set CORE_ASPECT_RATIO [expr {1.0 / 1.2}]
 # One row of margin, so that no routing corridor runs along the macro columns outside the core.
 set CORE_MARGIN 3.78
 set PLACE_SITE CoreSite
-set MACRO_PLACE_CHANNEL 80.0
+# Channel between the two macros of a pair, by macro. Every wire of a pair leaves through the open
+# end of its channel, and at 80 um the map channels' ends overflowed by up to a fifth of their
+# horizontal tracks and the projection channels' by a tenth.
+set MACRO_PLACE_CHANNEL {RM_IHPSG13_1P_256x48_c2_bm_bist 88.0 RM_IHPSG13_1P_256x64_c2_bm_bist 100.0}
 set MACRO_PLACE_HALO 10.0
 set PROJECTION_BAND_MIN 200.0
 set CHANNEL_MOUTH 20.0

@@ -95,7 +95,7 @@ foreach store {proj map} {
     set upper_box [$upper getBBox]
     set channel [microns [expr {[$upper_box yMin] - [$lower_box yMax]}]]
     set ok [expr {[$lower getOrient] == "MX" && [$upper getOrient] == "R0"
-                  && [$lower_box xMin] == [$upper_box xMin] && abs($channel - $MACRO_PLACE_CHANNEL) < 0.01
+                  && [$lower_box xMin] == [$upper_box xMin] && abs($channel - [dict get $MACRO_PLACE_CHANNEL $master_name]) < 0.01
                   && [[$lower getMaster] getName] == $master_name && [[$upper getMaster] getName] == $master_name}]
     verdict "$store pair $pair" $ok \
       [format "lower %s, upper %s, channel %.2f um" [$lower getOrient] [$upper getOrient] $channel]
