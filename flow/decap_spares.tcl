@@ -217,6 +217,49 @@ for {set lly [$core yMin]} {$lly < [$core yMax]} {incr lly $square} {
 }
 puts [format "Decap: %d cells, at least %.1f%% of the cell area in every square" $decaps [expr {100.0 * $lowest}]]
 
+# Decap filler
+# The free sites take decap in place of plain fill cells, because the kit's deck asks 35% Activ over
+# the outline and a decap cell carries 42% where a fill cell carries 29%. A square that holds logic
+# keeps a gap of ten sites after every four cells, so the buffers that repair and the ECO add later
+# still find room near their nets. What stays free gets fill cells at the end of the flow.
+set FILLER_RUN 4
+set FILLER_GAP 10
+set filler_cell [$db findMaster sg13g2_decap_8]
+set filler_last [$db findMaster sg13g2_decap_4]
+set fillers 0
+dict for {row intervals} $free {
+  foreach interval $intervals {
+    lassign $interval left right
+    set x [expr {[$core xMin] + (($left - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+    set run 0
+    while {1} {
+      set column [expr {($x - [$core xMin]) / $bin}]
+      set square [expr {($row + $row_height / 2 - [$core yMin]) / $bin}]
+      set with_logic [dict exists $bins "$column $square"]
+      if {$with_logic && $run == $FILLER_RUN} {
+        set x [expr {$x + $FILLER_GAP * $site_width}]
+        set run 0
+        continue
+      }
+      set master $filler_cell
+      if {$x + [$master getWidth] > $right} {
+        set master $filler_last
+        if {$x + [$master getWidth] > $right} {
+          break
+        }
+      }
+      set inst [odb::dbInst_create $block $master decap_fill_$fillers]
+      $inst setOrient [dict get $row_orient $row]
+      $inst setLocation $x $row
+      $inst setPlacementStatus PLACED
+      incr fillers
+      incr run
+      set x [expr {$x + [$master getWidth]}]
+    }
+  }
+}
+puts "Decap filler: $fillers cells"
+
 # Supplies
 add_global_connection -net $PWR_NET -pin_pattern {^VDD$} -power
 add_global_connection -net $GND_NET -pin_pattern {^VSS$} -ground
