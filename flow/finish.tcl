@@ -22,6 +22,37 @@ check_placement -verbose
 set FILL_RULES flow/fill.json
 density_fill -rules $FILL_RULES
 
+# TopMetal2 corridors
+# TopMetal2 is the chip's, and its supply straps cross the block over the two rows of taps. No block
+# fill stays in a band of 60 um centred on each row, at a quarter and three quarters of the die
+# height. The rest of TopMetal2 keeps its fill, which the deck's 25% minimum asks of the block.
+set TM2_CORRIDOR 60.0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set corridors {}
+foreach share {0.25 0.75} {
+  set middle [expr {[$die yMin] + $share * [$die dy]}]
+  lappend corridors [list [expr {round($middle - $TM2_CORRIDOR * $dbu / 2)}] [expr {round($middle + $TM2_CORRIDOR * $dbu / 2)}]]
+}
+set cleared 0
+foreach fill [$block getFills] {
+  if {[[$fill getTechLayer] getName] != "TopMetal2"} {
+    continue
+  }
+  set rect [$fill getRect]
+  foreach corridor $corridors {
+    lassign $corridor bottom top
+    if {[$rect yMax] > $bottom && [$rect yMin] < $top} {
+      odb::dbFill_destroy $fill
+      incr cleared
+      break
+    }
+  }
+}
+puts [format "TopMetal2 corridors: %s um, %d fill shapes cleared" \
+  [join [lmap corridor $corridors {format "%.2f-%.2f" {*}[lmap y $corridor {expr {double($y) / $dbu}}]}] ", "] $cleared]
+
 # Final views
 # The database and DEF are written before extraction, which drops the router's patches.
 write_db $RESULTS_DIR/6_final.odb
