@@ -1,5 +1,5 @@
 # Hand-off views of pdc from the final layout
-# HANDOFF_STEP views writes the abstract, netlist, parasitics and constraints, check compares the
+# HANDOFF_STEP views writes the abstract, netlists, parasitics and constraints, check compares the
 # finished views with each other.
 
 source flow/settings.tcl
@@ -62,17 +62,109 @@ proc without_command {text name} {
   return $kept
 }
 
+# Sum of the areas in a list of {area layer} pairs
+proc area_sum {pairs} {
+  set sum 0.0
+  foreach pair $pairs {
+    set sum [expr {$sum + [lindex $pair 0]}]
+  }
+  return $sum
+}
+
 if {$HANDOFF_STEP == "views"} {
   file mkdir $VIEWS_DIR
   read_db $RESULTS_DIR/6_final.odb
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
 
-  # Abstract
-  # Every layer that carries metal is blocked over the whole outline. The signal pins keep their
-  # shapes at the edges, and the supply pins are the TopMetal1 straps of the grid.
-  write_abstract_lef -bloat_occupied_layers $VIEWS_DIR/$DESIGN_NAME.lef
+  # Abstract as the router writes it
+  # Every layer that carries metal is blocked over the whole outline, the pins included. The abstract
+  # script leaves TopMetal2 to the chip and writes the antenna areas below into the pins.
+  write_abstract_lef -bloat_occupied_layers $HANDOFF_DIR/abstract_raw.lef
 
-  # Netlist
-  # Filler and decap cells have no function, so they are left out, and the supply pins with them.
+  # Antenna areas of the port nets
+  # Gate areas come from the input pins that the net reaches, diffusion areas from its drivers and
+  # diodes, both as the kit's cell and macro views give them.
+  set file [open $HANDOFF_DIR/port_antennas.txt w]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set gate 0.0
+    set diff 0.0
+    foreach iterm [[$bterm getNet] getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm hasDefaultAntennaModel]} {
+        set gate [expr {$gate + [area_sum [[$mterm getDefaultAntennaModel] getGateArea]]}]
+      }
+      set diff [expr {$diff + [area_sum [$mterm getDiffArea]]}]
+    }
+    puts $file [format "%s %s %.4f %.4f" [$bterm getName] [$bterm getIoType] $gate $diff]
+  }
+  close $file
+
+  # TopMetal2 is the chip's
+  # The abstract leaves it open, so nothing of the grid may reach it, only the density fill that the
+  # chip takes over with the layer.
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [expr {[$box getTechVia] != "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+          set layer [[$via getTopLayer] getName]
+        } else {
+          set layer [[$box getTechLayer] getName]
+        }
+        if {$layer == "TopMetal2"} {
+          error "[$net getName] has a special wire on TopMetal2, which the abstract leaves to the chip"
+        }
+      }
+    }
+  }
+
+  # Macro obstructions where the macros stand
+  set file [open $HANDOFF_DIR/macro_obstructions.txt w]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] != "BLOCK"} {
+      continue
+    }
+    set transform [$inst getTransform]
+    foreach box [[$inst getMaster] getObstructions] {
+      if {[$box getTechLayer] == "NULL"} {
+        continue
+      }
+      set rect [$box getBox]
+      $transform apply $rect
+      puts $file [format "%s %s %.3f %.3f %.3f %.3f" [$inst getName] [[$box getTechLayer] getName] \
+        [expr {double([$rect xMin]) / $dbu}] [expr {double([$rect yMin]) / $dbu}] \
+        [expr {double([$rect xMax]) / $dbu}] [expr {double([$rect yMax]) / $dbu}]]
+    }
+  }
+  close $file
+
+  # Supply pins of every cell
+  # The netlist for the chip's LVS carries the supply pins, so every one of them must be on a supply
+  # net here, the macros' array supply included.
+  set open_supplies {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net == "NULL" || [$net getSigType] ni {POWER GROUND}} {
+        lappend open_supplies [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {[llength $open_supplies]} {
+    error "[llength $open_supplies] supply pins are on no supply net, such as [lrange $open_supplies 0 4]"
+  }
+  puts "Supply pins: every cell and macro on VDD and VSS"
+
+  # Netlists
+  # Filler and decap cells have no function, so the functional netlist leaves them out, and the
+  # supply pins with them. The netlist for LVS keeps every cell with its supply pins.
   set spacers {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
@@ -82,6 +174,7 @@ if {$HANDOFF_STEP == "views"} {
     }
   }
   write_verilog -remove_cells $spacers $VIEWS_DIR/$DESIGN_NAME.v
+  write_verilog -include_pwr_gnd $VIEWS_DIR/${DESIGN_NAME}_lvs.v
 
   # Parasitics
   # The platform's rules hold a single nominal model. The maximum and minimum RC corners scale every
@@ -89,8 +182,8 @@ if {$HANDOFF_STEP == "views"} {
   # rules, so that the chip times the block with the wires it was signed off with.
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
-  write_spef $HANDOFF_DIR/${DESIGN_NAME}_typ.spef
-  set spef [read_text $HANDOFF_DIR/${DESIGN_NAME}_typ.spef]
+  write_spef $VIEWS_DIR/${DESIGN_NAME}_typ.spef
+  set spef [read_text $VIEWS_DIR/${DESIGN_NAME}_typ.spef]
   foreach {corner scale} {slow 1.12 fast 0.88} {
     if {![regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF" scaled]} {
       error "no capacitance unit of 1 PF in the extracted SPEF"
@@ -105,9 +198,14 @@ if {$HANDOFF_STEP == "views"} {
   }
 
   # Constraints of the timing models
-  # The models are written without the drive of the inputs, because some model writers count the
-  # driving cell of a clock port into every arc.
-  write_text $HANDOFF_DIR/timing_model.sdc [without_command [resolved_sdc constraints/func.sdc] set_driving_cell]
+  # The models are written without the drive of the inputs, because the model writer counts the
+  # driving cell of a clock port into every arc. That also takes out the only line that names a
+  # library cell, so no line ties the models to the slow corner.
+  set model_sdc [without_command [resolved_sdc constraints/func.sdc] set_driving_cell]
+  if {[regexp -line {^[^#]*(set_driving_cell|-lib_cell|_1p08V_|_1p20V_|_1p32V_)} $model_sdc line]} {
+    error "the constraints of the timing models still name a cell or a corner: $line"
+  }
+  write_text $HANDOFF_DIR/timing_model.sdc $model_sdc
 }
 
 if {$HANDOFF_STEP == "check"} {
@@ -144,21 +242,25 @@ if {$HANDOFF_STEP == "check"} {
     set pin {}
   }
 
-  # Ports of the netlist, bit by bit
-  set netlist [read_text $VIEWS_DIR/$DESIGN_NAME.v]
-  regexp "module $DESIGN_NAME\\s.*?\\mendmodule" $netlist netlist
-  set ports {}
-  foreach {match msb lsb name} [regexp -all -inline -line {^\s*(?:input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+)\s*;} $netlist] {
-    if {$msb == ""} {
-      lappend ports $name
-      continue
+  # Ports of a netlist, bit by bit
+  proc netlist_ports {path top} {
+    set netlist [read_text $path]
+    regexp "module $top\\s.*?\\mendmodule" $netlist netlist
+    set ports {}
+    foreach {match msb lsb name} [regexp -all -inline -line {^\s*(?:input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+)\s*;} $netlist] {
+      if {$msb == ""} {
+        lappend ports $name
+        continue
+      }
+      for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} {
+        lappend ports "$name\[$bit\]"
+      }
     }
-    for {set bit [expr {min($msb, $lsb)}]} {$bit <= max($msb, $lsb)} {incr bit} {
-      lappend ports "$name\[$bit\]"
-    }
+    return $ports
   }
+  set ports [netlist_ports $VIEWS_DIR/$DESIGN_NAME.v $DESIGN_NAME]
 
-  # Every corner against the abstract and the netlist
+  # Every view against the abstract and the netlist
   proc compare {what expected found} {
     set missing {}
     set extra {}
@@ -177,6 +279,12 @@ if {$HANDOFF_STEP == "check"} {
     }
     puts "$what: [llength $missing] missing [lrange $missing 0 9], [llength $extra] extra [lrange $extra 0 9]"
     return 1
+  }
+  set lvs_ports [netlist_ports $VIEWS_DIR/${DESIGN_NAME}_lvs.v $DESIGN_NAME]
+  if {![compare "LVS netlist against the abstract" [concat $lef_signals $lef_supplies] $lvs_ports]} {
+    puts "[file tail $VIEWS_DIR/${DESIGN_NAME}_lvs.v]: [llength $lvs_ports] ports, as in the abstract with its supplies"
+  } else {
+    incr failures
   }
   foreach liberty [lsearch -all -inline -glob [setting_from_env HANDOFF_VIEWS {}] *.lib] {
     set text [read_text $liberty]
