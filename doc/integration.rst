@@ -2,12 +2,13 @@
 Integration notes
 =================
 
-``pdc`` is a hard block with three clock domains, fourteen SRAM macros inside
-its outline, and the frame store's passing bus running through it. It works
-from its reset values without software, since the constrainer is enabled and
-the picture size is 80 by 45 regions after reset. The ports, their budgets
-and their protocols are in the interface page, and the outline and the reasons
-behind it are in the plan.
+``pdc`` is a hard block of 1917.00 by 1598.94 um with three clock domains,
+fourteen SRAM macros inside its outline, and the frame store's passing bus
+running through it. It works from its reset values without software, since
+the constrainer is enabled and the picture size is 80 by 45 regions after
+reset. The ports and their protocols are specified in the interface page, and
+the outline and the reasons behind it in the plan. This page gives what the
+chip must provide and what it gets.
 
 
 Pins
@@ -15,73 +16,284 @@ Pins
 
 The pins sit on the edges that face their partners.
 
-* West: ``clk`` and ``rst_n``, the luma port, the AHB-Lite slave, the TAP and
-  the scan ports, all within the band between the two halves of the west
-  macro column.
-* East: the candidate and result ports, in the south-east below the map
-  macros.
-* North: ``pass_in``, and south: ``pass_out``, both within the span of the
-  middle column.
+========  ====================================================  ====  =========
+Edge      Ports                                                 Pins  Layer
+========  ====================================================  ====  =========
+West      ``clk``, ``rst_n``, luma, AHB, TAP and scan           149   Metal3
+East      candidates and results, in the south-east             98    Metal3
+North     ``pass_in``, within the span of the middle column     136   Metal4
+South     ``pass_out``, within the span of the middle column    136   Metal4
+========  ====================================================  ====  =========
 
-Signal pins lie on Metal3 and Metal4. Nothing of the block reaches
-TopMetal2.
+The west pins all lie in the band between the two halves of the west macro
+column. The block routes its signals on Metal1 to Metal5, and its supply pins
+are the TopMetal1 straps of its grid. TopMetal2 is the chip's, apart from the
+block's fill, which the Power section describes.
 
 
 Clocks
 ======
 
-==========  ======  ======================================================
+==========  ======  =====================================================
 Clock       Period  Source
-==========  ======  ======================================================
+==========  ======  =====================================================
 ``clk``     7.5 ns  Core clock, shared with the motion estimator, the luma
                     source and the frame store
 ``hclk``    10 ns   AHB fabric clock
 ``tck``     50 ns   TAP clock
-==========  ======  ======================================================
+==========  ======  =====================================================
 
-The three clocks are asynchronous to each other, and no phase or frequency
-relation between them is assumed. Every crossing inside the block is
-synchronized. ``hclk`` is needed only for register access and ``tck`` only for
-the TAP, so either may be stopped while unused. The candidate, luma and
-passing-bus ports are all timed against ``clk``, so the chip must deliver
-``clk`` to the block and to those partners from one tree. The block's clock
-latency comes with its timing views.
+The three clocks are asynchronous to each other in functional use and in
+memory BIST, and no phase or frequency relation between them is assumed.
+Every crossing inside the block is synchronized. ``hclk`` is needed only for
+register access and ``tck`` only for the TAP, so either may be stopped while
+unused. A clock may run slower than its period, never faster. In scan shift
+the tester drives all three at 40 ns (25 MHz) from one source, in phase.
+
+The block was timed with a setup uncertainty of 3% of each period and a hold
+uncertainty of 50 ps. The luma, candidate and passing-bus ports are all timed
+against ``clk``, so the chip must deliver ``clk`` to the block and to those
+partners from one tree. Port budgets count from the mean arrival of each
+clock at the block's registers, which the timing models carry as clock tree
+path arcs on the clock pins. The chip balances its partners' registers
+against these arrivals.
+
+.. begin table clock-arrival
+
+Run r06, layout of commit 39f5748, sign-off folder ``full3``.
+
+========  ====================  ==================  ====================
+Clock     slow_1p08V_125C (ns)  typ_1p20V_25C (ns)  fast_1p32V_m40C (ns)
+========  ====================  ==================  ====================
+``clk``   1.893                 1.192               0.791
+``hclk``  0.558                 0.350               0.231
+``tck``   0.711                 0.443               0.289
+========  ====================  ==================  ====================
+
+.. end table clock-arrival
+
+
+Port budgets
+============
+
+A budget is the delay outside the block, from the clock edge to the pin for
+an input and from the pin to the capturing edge for an output. The block met
+every budget below with every input driven by an ``sg13g2_buf_4`` and every
+output loaded with 20 fF. A weaker driver or a larger load takes some of the
+budget, which the chip's own timing of the block's model shows. The least
+outside delay is 0 ns on every port. The block holds an input that changes
+right at the clock edge, and a register of the chip behind an output must need
+no hold time beyond that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 34 8 16
+
+   * - Inputs
+     - Outputs
+     - Clock
+     - Budget each way
+   * - ``luma_valid``, ``luma_data``, ``luma_sof``, ``luma_eol``
+     - ``luma_ready``
+     - clk
+     - 3.0 ns
+   * - ``cand_valid``, ``cand_vector``, ``cand_pred``, ``cand_block``
+     - ``cand_ready``
+     - clk
+     - 3.4 ns
+   * - ``vec_ready``
+     - ``vec_valid``, ``vec_vector``, ``vec_block``, ``vec_replaced``
+     - clk
+     - 3.4 ns
+   * - ``pass_in``
+     - ``pass_out``
+     - clk
+     - 3.75 ns
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hready``, ``hwdata``, ``hresetn``
+     - ``hreadyout``, ``hresp``, ``hrdata``
+     - hclk
+     - 4.0 ns
+   * - ``tms``, ``tdi``
+     - ``tdo``
+     - tck
+     - 10.0 ns
+   * - ``scan_in[5:0]``, ``scan_en``, ``test_mode``
+     - ``scan_out[5:0]``
+     - clk
+     - 1.5 ns
+   * - ``scan_in[6]``
+     - ``scan_out[6]``
+     - hclk
+     - 2.0 ns
+   * - ``scan_in[7]``
+     - ``scan_out[7]``
+     - tck
+     - 10.0 ns
+
+These hold in the functional and memory-BIST modes. The TAP and scan ports
+have 20% of their clock's period, as the specification gives. ``hresetn``
+takes the 4.0 ns of the bus, more than the 20% that the specification asks,
+because the fabric releases it on an ``hclk`` edge like any bus signal.
+``rst_n`` and ``trst_n`` are asynchronous and have no budget. Each reaches only
+its reset synchronizer, within one core period. In scan shift every port,
+the reset ports included, has 20% of the 40 ns shift period (8 ns) on the
+clock of its domain.
 
 
 Resets
 ======
 
-``rst_n`` and ``trst_n`` are asynchronous and may be asserted or released at
-any time. Each goes through a two-flop synchronizer inside the block.
+Each clock has its own active-low reset port, and the domains may be reset in
+any order, together or alone. Every reset must be held low for at least
+100 ns, with ``clk`` and ``hclk`` running, so that the synchronizers at both
+ends of each crossing see it. ``tck`` may be stopped while the TAP is idle.
+``rst_n`` and ``trst_n`` may be asserted and released at any time. ``hresetn`` must be released synchronously to ``hclk``,
+within its 4.0 ns budget, because the bus interface takes it without a
+synchronizer so that it can serve a transfer in the first cycle after
+release.
 
-``hresetn`` must be released synchronously to ``hclk``, as AHB fabrics do,
-within the 20% input budget of the ``hclk`` period (2.0 ns). The bus interface
-uses it without a synchronizer so that it can take a transfer in the first
-cycle after release, and the release is timed as a recovery check.
+At power-up the chip holds all three resets low together. After release:
 
-Each reset must be held for the minimum width that the interface page
-gives. The domains may be reset in any order and alone, with the results that
-the interface page gives.
+1. The core leaves reset on the second or third ``clk`` edge after ``rst_n``
+   rises. An AHB transfer whose address phase comes eight ``hclk`` cycles or
+   more after ``rst_n`` rises gets the normal response, and an earlier one may
+   end with ERROR.
+2. Luma beats are taken and dropped until a beat with ``luma_sof``, and
+   candidates pass unchanged until the first complete frame has been
+   analysed.
+3. The TAP leaves reset on the second or third ``tck`` edge after
+   ``trst_n`` rises. A chip that never uses the TAP may hold ``trst_n`` low.
+
+===========  ==================================================================
+Reset        What it does alone
+===========  ==================================================================
+``rst_n``    Returns every core register, counter and map to reset, loses the
+             candidates in flight and aborts a BIST run. ``luma_ready``,
+             ``cand_ready`` and ``vec_valid`` go low at once, and AHB
+             transfers end with ERROR. The TAP keeps its state.
+``hresetn``  Returns only the bus interface to idle. A register write in
+             flight completes whole or not at all, and luma and candidate
+             traffic go on.
+``trst_n``   Returns the TAP to Test-Logic-Reset with IDCODE selected. A
+             running BIST is aborted and the macros return to functional use
+             within 16 core cycles. Without a run in progress the core sees
+             nothing.
+===========  ==================================================================
+
+The passing-bus stages have no reset and keep flowing through every reset.
+The interface page gives the behaviour at each port in full.
 
 
-Test
-====
+Test controls
+=============
 
-``test_mode`` must be held low in functional use. In scan test the tester
-drives ``test_mode`` high, all three clocks at 40 ns (25 MHz), and ``scan_en``
-high for shift and low for capture. The reset ports then reach the registers
-directly, and the macros are disabled.
+Outside test, ``test_mode`` and ``scan_en`` must be held low from power-up,
+either tied or driven by the chip's test controller. The functional and
+memory-BIST timing of the block is valid only with both low. ``test_mode``
+high passes ``rst_n`` and ``trst_n`` straight to the registers and disables
+every macro, and ``scan_en`` high forces the clock gates open and makes every
+scan flop take its scan input, so a pulse on either corrupts the state.
 
-There are eight chains. ``scan_in[5:0]`` to ``scan_out[5:0]`` are six core
-chains in ``clk``, balanced within 20%, ``scan_in[6]`` to ``scan_out[6]`` is
-the ``hclk`` chain and ``scan_in[7]`` to ``scan_out[7]`` the ``tck`` chain.
-Chain lengths and order come with the final netlist. Only shift is timed at
-25 MHz. Capture uses the functional paths at the shift clock.
+For scan test the tester holds ``test_mode`` high throughout, runs all three
+clocks at 40 ns in phase, and drives ``scan_en`` high to shift and low to
+capture. Only shift is timed at 25 MHz, and capture uses the functional paths
+at the shift clock. The macros stay disabled and keep the output of their
+last read, so pattern generation must treat their outputs as unknown. A BIST
+run started with ``test_mode`` high fails every selected macro.
 
-Memory BIST is reached through the block's own IEEE 1149.1 TAP. ``tdo`` has no
-output enable and carries data only in the shift states, so the chip's test
-access must select or chain it. The IDCODE has its manufacturer field at 0,
-and the chip sets the value it wants there.
+
+Scan chains
+===========
+
+There are eight chains, and none mixes clocks. The six core chains are cut
+from the core flops by height, in bands of equal count numbered from the
+north, and each is stitched in a serpentine through its band. A chain with
+falling-edge flops starts with them, which puts the TAP's ``tdo`` flop first
+in chain 7, and no chain ends on the first stage of a synchronizer. The
+passing-bus stages are part of the core chains, so ``pass_out`` toggles
+during shift. The scan shift simulation of the final netlist passes through
+all eight chains (r06).
+
+.. begin table scan-chains
+
+Run r06, layout of commit 39f5748.
+
+=====  ==============  ===============  =====  =====  ========================================================  ========================================================
+Chain  Input           Output           Clock  Flops  First flop, after the input                               Last flop, before the output
+=====  ==============  ===============  =====  =====  ========================================================  ========================================================
+0      ``scan_in[0]``  ``scan_out[0]``  clk    789    ``u_proj_store/g_pair[1].spec_capture[1]$_DFFE_PP_``      ``u_pass_pipe/stage_one[0]$_DFF_P_``
+1      ``scan_in[1]``  ``scan_out[1]``  clk    790    ``u_ctrl_regs/core_in_reset$_DFF_PP1_``                   ``u_proj_store/g_pair[1].acc_capture[0]$_DFFE_PP_``
+2      ``scan_in[2]``  ``scan_out[2]``  clk    790    ``u_proj_acc/column_write_data[8]$_DFF_P_``               ``u_luma_if/port_data[24]$_DFFE_PP_``
+3      ``scan_in[3]``  ``scan_out[3]``  clk    790    ``g_lane[0].u_spec_lane/phase[2]$_DFFE_PP_``              ``u_spec_fetch/window_weight[0]$_DFFE_PP_``
+4      ``scan_in[4]``  ``scan_out[4]``  clk    790    ``u_proj_store/g_pair[2].u_collar/capture[2]$_DFFE_PP_``  ``u_proj_store/g_pair[2].u_collar/capture[1]$_DFFE_PP_``
+5      ``scan_in[5]``  ``scan_out[5]``  clk    790    ``u_pass_pipe/stage_two[0]$_DFF_P_``                      ``g_lane[4].u_spec_lane/phase[1]$_DFFE_PP_``
+6      ``scan_in[6]``  ``scan_out[6]``  hclk   88     ``u_ahb_if/hreadyout$_DFFE_PN1P_``                        ``u_ahb_if/req_addr[5]$_DFFE_PP_``
+7      ``scan_in[7]``  ``scan_out[7]``  tck    113    ``u_jtag_tap/tdo$_DFF_NP0_``                              ``u_jtag_tap/u_status_sync/stable[0]$_DFF_PP0_``
+=====  ==============  ===============  =====  =====  ========================================================  ========================================================
+
+.. end table scan-chains
+
+A pattern takes as many shift cycles as the longest chain has flops. The order
+of every chain, flop by flop, is in the chain list that the scan stitch writes
+beside the final layout (``chains.txt``). Each line holds the chain, the
+position counted from ``scan_in`` (0 is the first flop after the input), the
+flop's instance name and its clock.
+
+
+Memory BIST
+===========
+
+Memory BIST is reached through the block's own IEEE 1149.1 TAP. ``tdo`` has
+no output enable and carries data only in Shift-IR and Shift-DR, so the chip's
+test access must select or chain it. The instruction register is 4 bits wide
+and every register shifts its bit 0 first.
+
+====  ============  ==  ================================================================
+IR    Instruction   DR  Data register
+====  ============  ==  ================================================================
+0001  IDCODE        32  Captures 0x10000001 (version 1, part 0, manufacturer 0). Selected
+                        after a TAP reset.
+1000  MBIST_CTRL    16  [13:0] macro mask, [14] START. Update-DR with START set requests
+                        a run. Capture-DR returns the mask of the last update.
+1001  MBIST_STATUS  16  Captures [13:0] fail flags, [14] done, [15] running.
+1111  BYPASS        1   Captures 0. Every other code selects BYPASS too.
+====  ============  ==  ================================================================
+
+Bit i of the mask and of the fail flags stands for one macro.
+
+=====  =======  ==================================================
+Bits   Macros   Instances
+=====  =======  ==================================================
+0-3    P0-P3    ``u_proj_store/g_pair[0]`` to ``[3]``, ``u_low``
+4-7    P4-P7    ``u_proj_store/g_pair[0]`` to ``[3]``, ``u_high``
+8-10   M0-M2    ``u_map_store/pair[0]`` to ``[2]``, ``u_map0``
+11-13  M3-M5    ``u_map_store/pair[0]`` to ``[2]``, ``u_map1``
+=====  =======  ==================================================
+
+A run of all fourteen macros goes as follows, with ``test_mode`` low and
+``clk`` at its functional period.
+
+1. Reset the TAP, with ``trst_n`` or five ``tck`` cycles with ``tms`` high.
+   A DR scan now reads the IDCODE.
+2. Load the instruction 1000. Capture-IR shifts out 0001.
+3. Scan 0x7FFF into the data register (mask 0x3FFF, START set). Update-DR
+   requests the run.
+4. Load the instruction 1001 and scan the data register until bit 14 (done)
+   is set. Bit 15 (running) is set while the run goes on.
+5. The expected result is 0x4000: done, and no fail flag. A set bit i of
+   [13:0] names a failing macro.
+
+A run takes 2,560 core cycles for each selected macro plus the entry and
+exit. In the testbench's run ``+test=mbist`` all fourteen macros were done
+within 36,261 cycles (272 us), and that run passes on the RTL and on the
+final netlist (r06). While the run goes on, ``luma_ready`` and ``cand_ready``
+are low. Entry waits until every accepted candidate has been delivered, so
+the motion estimator must keep taking results through ``vec_ready``. The run
+aborts the frame in progress and clears the map, so afterwards beats are
+dropped until ``luma_sof`` and candidates pass unchanged until a new frame is
+complete. Only ``trst_n`` and a core reset abort a run. Test-Logic-Reset
+reached through ``tms`` does not, and a second request during a run is
+ignored.
 
 
 Passing bus
@@ -92,9 +304,10 @@ block as two pipeline stages in ``clk``. Stage one sits near the north pins
 and stage two near the south pins, so a value on ``pass_in`` appears on
 ``pass_out`` two cycles later. The frame store and the interpolator must
 count these two cycles in their own pipelines. Each side has 3.75 ns of the
-7.5 ns cycle outside the block. The stages have no reset and no enable and
-keep flowing through every reset and mode. In scan shift they are part of the
-core chains, so ``pass_out`` toggles during shift.
+7.5 ns cycle outside the block, and the 1.6 mm between the stages is the
+block's. The stages have no reset and no enable and keep flowing through
+every reset and mode. Their content is unknown for the first two cycles of
+``clk``.
 
 
 Power
@@ -102,76 +315,108 @@ Power
 
 The block has one supply, VDD at 1.2 V (1.08 V at the slow corner), and its
 ground VSS. The macros' array supply is joined to VDD inside the block. The
-grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
-straps, and the TopMetal1 straps are the block's supply pins.
+supply pins are the TopMetal1 straps of the grid, 25 for each rail, 4 um wide
+at a pitch of 75.6 um, and each VSS strap lies 8 um west of a VDD strap,
+centre to centre.
 
-The chip feeds each rail from TopMetal2 at six tap points. The block's IR
-analysis places them in an even 3 x 2 array over the TopMetal1 straps, and the
-chip's taps must land on the same points. The block's
-own static drop from those taps is at most 2% at 1.25 times the peak
-workload, which is 1.6% at the workload itself. The drop of the chip's grid
-down to the taps adds to this, so the chip's own share must be budgeted on
-top. The peak workload is the sustained run on a picket-fence picture with
-luma and candidates every cycle, and the testbench's workload run gives the
-activity for power analysis.
+The chip feeds each rail from TopMetal2 at six tap points, through TopVia2
+onto the TopMetal1 straps. The block's IR analysis takes these points, and
+only these, as its sources, so the chip's taps must land on exactly the points
+that the power grid page lists. The specification allows 2% of static drop at
+1.25 times the peak workload, and the drops of the chip's grid down to the
+taps and of the block's own grid add up. The power grid page gives the block's
+share. The chip's grid may take the rest, which is 1.53% (18 mV) with the
+block's 0.47% of r06. The peak workload is the sustained run on a
+picket-fence picture with luma and candidates every cycle, and the
+testbench's workload run gives the activity for power analysis.
+
+TopMetal2 is the chip's, and the block carries TopMetal2 only as density fill,
+because the kit's rules hold the block on its own to a global TopMetal2
+density of at least 25% (TM2.c). The layout of r06 still carries that fill
+over the whole block. From the next layout on, two horizontal corridors across
+the whole width of the block stay free of it, for the chip's TopMetal2 supply
+straps. Each is 60 um tall and centred on a row of taps.
+
+========  ===================  ==================  ====================
+Corridor  Row of taps, y (um)  From y to y (um)    From x to x (um)
+========  ===================  ==================  ====================
+South     399.74               369.74 to 429.74    0 to 1917.00
+North     1199.20              1169.20 to 1229.20  0 to 1917.00
+========  ===================  ==================  ====================
+
+The chip may draw TopMetal2 over the block only inside these corridors, and
+nowhere else over the block.
 
 
 Hand-off views
 ==============
 
 ``make handoff`` writes every view from the final layout of the block into
-``build/handoff/views`` and then checks them. The run takes about half a minute.
+``build/handoff/views`` and then checks them.
 
 =========================================  ==================================================
 File                                       Content
 =========================================  ==================================================
 ``pdc.gds``                                Filled layout, merged with the macros and cells
-``pdc.lef``                                Abstract with pins, supply pins and obstructions
+``pdc.lef``                                Abstract with pins, supply pins, obstructions and
+                                           antenna data
 ``pdc.v``                                  Final netlist with the scan chains stitched
+``pdc_lvs.v``                              Final netlist with every cell and its supply pins
 ``pdc_slow_1p08V_125C.lib``                Timing model at the slow corner
 ``pdc_typ_1p20V_25C.lib``                  Timing model at the typical corner
 ``pdc_fast_1p32V_m40C.lib``                Timing model at the fast corner
-``pdc_slow.spef``                          Parasitics at maximum RC, for the slow corner
-``pdc_fast.spef``                          Parasitics at minimum RC, for the fast corner
+``pdc_slow.spef``, ``pdc_typ.spef``,       Parasitics at maximum, nominal and minimum RC
+``pdc_fast.spef``
 ``pdc_func.sdc``, ``pdc_shift.sdc``,       Constraints of each mode
 ``pdc_mbist.sdc``
 =========================================  ==================================================
 
-The abstract blocks every layer that carries metal of the block, fill included,
-over the whole outline, so the chip routes nothing across the block. The signal
-pins keep their shapes at the edges, and VDD and VSS each have their TopMetal1
-straps as pins, which is where the chip's taps land. Every pin carries the
-antenna areas of the net behind it.
+The abstract blocks Metal1 to TopMetal1 over the whole outline, with the pins
+cut out of the obstructions, so the chip routes nothing across the block. It
+leaves TopMetal2 open, so the corridor rule of the Power section is not in the
+abstract and the chip must keep it itself, for example with a TopMetal2
+routing blockage over the block outside the corridors. VDD and VSS have their
+TopMetal1 straps as pins, and the hand-off checks that every tap point lands
+on a strap of its own net.
 
-The netlist leaves out the filler and decap cells, which have no function, and
-the supply pins. Spare and tie cells stay in it.
+Every signal pin of the abstract carries its antenna data. ANTENNAGATEAREA
+gives the gate area that the pin's net reaches inside the block, and
+ANTENNADIFFAREA the diffusion of its drivers and diodes, both summed from the
+kit's cell and macro views. Every input has a gate area, which is zero for the
+AHB inputs that no register reads, and every output has a diffusion area. The
+pins also keep the partial metal areas of the block's own wire and its area
+ratios, so the chip's router can judge a net that crosses the edge as a whole.
+Inside the block, sign-off found no net that breaks an antenna rule (r06).
+
+The netlist leaves out the filler and decap cells, which have no function,
+and the supply pins. Spare and tie cells stay in it. The LVS netlist keeps
+every cell with its supply pins.
 
 The timing models describe the functional mode, with ``test_mode`` and
 ``scan_en`` held low. Each corner is written in a session of its own, because
 with several corners loaded the fast model would get the slow clock-to-output.
-The constraints for the models are the functional ones without the driving cell
-of the inputs, because some model writers count it into every arc of a clock
-port. The clock pins carry the block's clock latency as minimum and maximum
-clock tree path arcs. Exceptions given with ``-to`` or ``-through`` are left out
-of the models, which can only make them pessimistic. The macros have no view at
+The constraints for the models are the functional ones without the driving
+cell of the inputs, because the model writer counts it into every arc of a
+clock port. Exceptions given with ``-to`` or ``-through`` are left out of the
+models, which can only make them pessimistic. The macros have no view at
 -40 C, so the fast model uses their -55 C view.
 
 The platform's extraction rules have a single nominal model. The slow SPEF
 scales every capacitance by 1.12 and the fast one by 0.88 through the unit in
 its header (``C_UNIT``). This is the same spread that sign-off applies, so the
 chip sees the wires that the block was signed off with. For flat timing the
-chip reads ``pdc.v`` and the SPEF of the corner with ``read_spef -path`` for the
-instance.
+chip reads ``pdc.v`` and the SPEF of the corner with ``read_spef -path`` for
+the instance.
 
-Each mode's SDC is the committed constraint file with the files that it sources
-written in, so the chip gets one file a mode. The port budgets still source the
-helper that finds the mean clock arrival (``/opt/signoff/sdc.tcl``), which must
-be present where the file is read.
+Each mode's SDC is the committed constraint file with the files that it
+sources written in, so the chip gets one file a mode. The port budgets still
+source the sign-off command's script that finds the mean clock arrival
+(``/opt/signoff/sdc.tcl``), which must be present where the file is read.
 
 At the end the rule checks that every view exists and is not empty. It also
 checks that the pins of each timing model equal the pins of the abstract,
-supplies included, and the ports of the netlist, bit by bit. A mismatch fails
-the make. The GDS is the file that sign-off checks for DRC and LVS.
+supplies included, and the ports of both netlists, bit by bit. A mismatch
+fails the make. The GDS is the file that sign-off checks for DRC and LVS.
 
 
 Open points
@@ -181,8 +426,5 @@ Open points
   the chip's to choose.
 * The tap positions and the chip's share of the IR budget are to be confirmed
   against the chip's grid once it is drawn.
-* TopMetal2 carries the block's density fill, on the filler datatype, because
-  the kit's rules hold every layer of the block to a minimum density. The chip
-  removes that fill where it draws its TopMetal2 grid and taps, and fills the
-  layer itself. The abstract blocks TopMetal2 as written, so the chip's view
-  of the block must drop that obstruction.
+* The chip must keep its TopMetal2 within the two corridors by its own
+  blockage, since the abstract leaves the layer open.

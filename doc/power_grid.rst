@@ -1,0 +1,221 @@
+======================
+Power grid and IR drop
+======================
+
+``pdc`` has one supply, VDD at 1.2 V (1.08 V at the slow corner), and its
+ground VSS. The grid carries both from the chip's TopMetal2 taps down to every
+cell and macro on three layers: Metal1 rails along the rows, horizontal Metal5
+straps, and vertical TopMetal1 straps, which are also the block's supply pins.
+The fourteen SRAM macros bring their supplies up as Metal4 columns, and a macro
+grid of Metal5 straps crosses those columns and joins the TopMetal1 straps
+above. The grid is drawn by ``flow/pdn.tcl``. TopMetal2 is left to the chip.
+
+
+Grid as built
+=============
+
+The tables are measured from the final layout. The pitch is that of one rail,
+and the gap is the space between a VDD wire and the nearest VSS wire of the
+same kind.
+
+.. begin table grid-wires
+
+Run r06, layout of commit 39f5748.
+
+=========  ============  ==========  ==========  ==========  ========  ==================  ===  ===
+Layer      Wires         Direction   Width (um)  Pitch (um)  Gap (um)  Median length (um)  VDD  VSS
+=========  ============  ==========  ==========  ==========  ========  ==================  ===  ===
+Metal1     rails         horizontal  0.44        7.56        3.34      1302.2              211  211
+Metal5     macro straps  horizontal  2.00        28.00       2.00      588.0               56   52
+Metal5     straps        horizontal  1.20        75.60       2.58      1213.6              21   21
+TopMetal1  straps        vertical    4.00        75.60       4.00      1591.8              25   25
+=========  ============  ==========  ==========  ==========  ========  ==================  ===  ===
+
+.. end table grid-wires
+
+The TopMetal1 pitch of 75.6 um is twenty rows. Every rail meets a TopMetal1
+strap of its own net each 75.6 um and climbs to it through a full stack of
+vias, so the current of a row never runs far in Metal1. The core Metal5 straps
+are 1.2 um wide and lie in the gap between two rails, one row away from the
+strap of the other net. A wider strap, or one over a rail, would leave that
+rail without room for its stack. The core straps stop at the macros. Over each
+macro the macro grid has three or four 2 um straps of each net, and every one
+of them crosses all the Metal4 supply columns of the macro.
+
+.. begin table grid-vias
+
+Run r06, layout of commit 39f5748.
+
+=======  ===================  ======  ==================  ====  ====
+Cut      Layers               Cuts    Lower landing (um)  VDD   VSS
+=======  ===================  ======  ==================  ====  ====
+Via1     Metal1 to Metal2     1 x 10  3.98 x 0.44         3077  3117
+Via2     Metal2 to Metal3     1 x 10  3.89 x 0.29         3077  3117
+Via3     Metal3 to Metal4     1 x 10  3.98 x 0.20         3077  3117
+Via4     Metal4 to Metal5     4 x 6   2.81 x 2.00         2912  3056
+Via4     Metal4 to Metal5     1 x 10  3.89 x 0.29         3077  3117
+TopVia1  Metal5 to TopMetal1  1 x 4   3.14 x 0.62         3077  3117
+TopVia1  Metal5 to TopMetal1  1 x 4   3.14 x 1.20         313   303
+TopVia1  Metal5 to TopMetal1  1 x 4   3.14 x 2.00         496   460
+=======  ===================  ======  ==================  ====  ====
+
+.. end table grid-vias
+
+The 1 x 10 arrays and the TopVia1 arrays on the small 0.62 um Metal5 pads are
+the rail stacks, one where a rail crosses a TopMetal1 strap of its net. The
+other TopVia1 arrays join the core straps (1.2 um) and the macro straps (2 um)
+to TopMetal1, and the 4 x 6 Via4 arrays join the macro straps to the macros'
+Metal4 columns.
+
+The grid is sized so that the rails and stacks take little of the drop. At the
+workload each rail carries 54.1 mW / 1.2 V = 45 mA (r06). Spread over the
+232 mm of Metal1 rail of one net, that is 0.19 uA per um. A 0.44 um rail
+(0.31 ohm per um) fed from both ends of a 75.6 um span drops
+0.19 uA/um x 0.31 ohm/um x 75.6² um² / 8 = 43 uV in the middle. A stack
+carries 45 mA / 3,077 = 15 uA through about 9 ohm (ten cuts of 20 ohm on each
+of Via1 to Via4, four of 4 ohm on TopVia1), which adds 0.13 mV. Nearly all of
+the drop therefore builds up in the straps on the way from the six taps, and
+the drop map follows the distance to the nearest tap and the density of the
+logic.
+
+
+Supply taps
+===========
+
+The chip feeds each rail through six TopMetal2 taps in a 3 x 2 array, and the
+IR analysis takes these points as the only sources. The finish step of the
+flow (``flow/finish.tcl``) puts each tap on the rail's TopMetal1 strap nearest
+to a sixth, a half and five sixths of the die width, at a quarter and three
+quarters of its height, and prints the points. They are copied into the
+``[power]`` table of ``signoff/pdc.toml``. ``scripts/check_targets.tcl``
+checks that each point lies on a TopMetal1 wire of its rail and that the
+points form the array. A VDD tap and its VSS neighbour sit on adjacent straps,
+8 um apart.
+
+.. begin table supply-taps
+
+Run r06, layout of commit 39f5748, sign-off folder ``full3``.
+
+===  ============================  ============================
+Tap  VDD, layer (x, y in um)       VSS, layer (x, y in um)
+===  ============================  ============================
+1    TopMetal1 (344.24, 399.74)    TopMetal1 (336.24, 399.74)
+2    TopMetal1 (949.04, 399.74)    TopMetal1 (941.04, 399.74)
+3    TopMetal1 (1629.44, 399.74)   TopMetal1 (1621.44, 399.74)
+4    TopMetal1 (344.24, 1199.20)   TopMetal1 (336.24, 1199.20)
+5    TopMetal1 (949.04, 1199.20)   TopMetal1 (941.04, 1199.20)
+6    TopMetal1 (1629.44, 1199.20)  TopMetal1 (1621.44, 1199.20)
+===  ============================  ============================
+
+.. end table supply-taps
+
+
+Workload and power
+==================
+
+Sign-off computes the power at the typical corner (1.20 V, 25 C) in the
+functional mode, with the activity of the testbench's workload run. That run
+offers luma every cycle on a picket-fence picture and a candidate every cycle,
+which is the specification's peak workload, and the window is the one between
+the two times that the bench prints. The activity comes from a run without
+cell delays, so glitch power is left out.
+
+.. begin table power-window
+
+Run r06, layout of commit 39f5748, sign-off folder ``full3``.
+
+===========================  ================================
+Figure                       Value
+===========================  ================================
+Workload                     testbench run ``+test=workload``
+Mode and corner              func, typ_1p20V_25C
+Window                       40,944 to 620,294 ns (579.4 us)
+Energy in the window         31.3 uJ
+Pins annotated from the run  100% of 138,504
+===========================  ================================
+
+.. end table power-window
+
+The groups are those of the power analysis. The clock group holds the cells of
+the clock trees, the clock gates among them, while the registers' own clock
+pins count with the registers. The SRAM row rests on the scalar access
+energies of the kit's SRAM timing models, so it is an estimate, and so are the
+drop figures below, whose current includes it. Leakage is part of every group.
+
+.. begin table power-groups
+
+Run r06, layout of commit 39f5748, sign-off folder ``full3``.
+
+===========================  ==========  ======
+Group                        Power (mW)  Share
+===========================  ==========  ======
+Registers                    29.91       55.3%
+Combinational logic          11.00       20.3%
+Clock trees and clock gates  10.71       19.8%
+SRAM macros (estimate)       2.45        4.5%
+Total                        54.08       100%
+of which internal            38.252      70.73%
+of which switching           15.814      29.24%
+of which leakage             0.012       0.02%
+===========================  ==========  ======
+
+.. end table power-groups
+
+
+Static drop
+===========
+
+The specification allows a static drop of 2% on each rail at 1.25 times the
+peak workload. Static drop is linear in the current, so sign-off checks 1.6%
+at the workload itself. The drop at 1.25 times is the run's figure scaled by
+1.25, not a run of its own. Percentages are of the 1.2 V supply, and the
+figures are estimates because the SRAM current is.
+
+.. begin table static-drop
+
+Run r06, layout of commit 39f5748, sign-off folder ``full3``.
+
+====  =====================  ====================  =========================================  ====================  ===================
+Rail  Worst at the workload  Mean at the workload  Worst place (um)                           Scaled to 1.25 times  Limit at 1.25 times
+====  =====================  ====================  =========================================  ====================  ===================
+VDD   4.50 mV, 0.375%        2.83 mV               ``clkbuf_leaf_307_clk`` (826.151, 22.957)  5.62 mV, 0.468%       2.0%
+VSS   4.45 mV, 0.371%        2.82 mV               ``_2962_`` (718.93, 329.107)               5.56 mV, 0.464%       2.0%
+====  =====================  ====================  =========================================  ====================  ===================
+
+.. end table static-drop
+
+In the chip, the drop of the chip's own grid down to the taps adds to the
+block's. The integration notes give the share of the 2% that this leaves to
+the chip.
+
+The map shows the worst drop of the supply pins in each 10 um square. The
+drop is highest in the south half of the middle column, where the six lanes
+sit between the two western tap columns and draw the most current, and along
+the south edge below them, which is the farthest point from any tap.
+
+.. begin table drop-map
+
+.. image:: ir_drop.png
+   :width: 100%
+
+Run r06, layout of commit 39f5748, sign-off folder ``full3``. VDD is on the left and VSS on the right, the taps are black squares and the macros are outlined. The bands are in millivolts.
+
+.. end table drop-map
+
+
+What was not run
+================
+
+* The drop at 1.25 times the workload is scaled, not analysed.
+* Only the static drop is analysed. Sign-off writes the current of every grid
+  segment but judges no current density, and we have not checked it either.
+* The memory-BIST mode has no power run of its own. The plan keeps it below
+  the workload by testing one macro at a time, which is not measured.
+* The SRAM power, and with it every drop figure, rests on the kit's SRAM
+  timing models and is an estimate.
+
+The tables of this page are written into it by
+``scripts/power_grid_tables.tcl``, and the map by ``scripts/ir_map.py``, from
+a routed layout and the sign-off run that read it. Both stop when the
+sign-off report names another layout. ``scripts/README.rst`` gives the
+commands.

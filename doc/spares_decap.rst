@@ -1,0 +1,242 @@
+=====================
+Spare cells and decap
+=====================
+
+Two kinds of cells in ``pdc`` take no part in its function. Spare gates wait
+for a fix that must be made in the metal layers alone, and decap cells hold
+the supply steady where the logic switches. Both are placed by
+``flow/decap_spares.tcl`` into the free sites of the design after the clock
+trees and before routing. The specification asks for spare cells of about 1%
+of the instances, tied off, with at least one group in every 200 um square,
+and for decap of at least 4% of the standard-cell area in every 100 um square
+of logic.
+
+
+Spare groups
+============
+
+The flow cuts the core into 200 um squares from its lower left corner and puts
+one group near the middle of every square that holds logic. A group is one
+tie-low cell and six gates: a NAND, a NOR, an inverter, a buffer, an
+AND-OR-invert and a 2:1 mux. All their inputs hang on the tie cell's net
+(``spare_N_low`` for group N), their outputs are left open, and they are
+marked do-not-touch, so that repair and the router leave them alone.
+
+The tables count spares as ``scripts/check_targets.tcl`` does. A gate is a
+spare when its outputs drive nothing and its inputs hang on a tie cell, which
+names its group. A group stands in the 200 um square that holds the mean
+centre of its gates. The share is of all placed standard cells other than
+decap and fill.
+
+.. begin table spare-summary
+
+Run r06, layout of commit 39f5748.
+
+=================================  ===================
+Figure                             Value
+=================================  ===================
+Spare groups                       65
+Spare gates                        390
+Tie cells of the groups            65 ``sg13g2_tielo``
+Standard cells (no decap or fill)  39,194
+Share of spare gates               1.00%
+200 um squares that hold logic     65
+Of these, without a group          0
+=================================  ===================
+
+.. end table spare-summary
+
+.. begin table spare-cells
+
+Run r06, layout of commit 39f5748.
+
+==================  ======  ==========  =============
+Cell                Inputs  Width (um)  In the layout
+==================  ======  ==========  =============
+``sg13g2_a21oi_2``  3       3.84        65
+``sg13g2_buf_2``    1       2.40        65
+``sg13g2_inv_2``    1       1.92        65
+``sg13g2_mux2_1``   3       4.80        65
+``sg13g2_nand2_2``  2       2.88        65
+``sg13g2_nor2_2``   2       2.88        65
+==================  ======  ==========  =============
+
+.. end table spare-cells
+
+In the group table the square is named by its lower left corner, and the
+centre is the mean of the group's gates.
+
+.. begin table spare-groups
+
+Run r06, layout of commit 39f5748. Every group holds one of each cell of the usual set.
+
+============  ================  =============  =====  ===========
+Tie cell      Centre (um)       200 um square  Gates  Inputs tied
+============  ================  =============  =====  ===========
+spare_0_tie   (104.7, 142.4)    (4, 4)         6      12
+spare_1_tie   (302.7, 142.4)    (204, 4)       6      12
+spare_2_tie   (502.5, 144.9)    (404, 4)       6      12
+spare_3_tie   (703.6, 105.2)    (604, 4)       6      12
+spare_4_tie   (903.9, 105.2)    (804, 4)       6      12
+spare_5_tie   (1103.5, 105.2)   (1004, 4)      6      12
+spare_6_tie   (705.9, 307.4)    (604, 204)     6      12
+spare_7_tie   (908.1, 301.8)    (804, 204)     6      12
+spare_8_tie   (1104.0, 306.2)   (1004, 204)    6      12
+spare_9_tie   (1503.3, 306.2)   (1404, 204)    6      12
+spare_10_tie  (1702.9, 298.0)   (1604, 204)    6      12
+spare_11_tie  (1858.6, 306.2)   (1804, 204)    6      12
+spare_12_tie  (102.2, 500.2)    (4, 404)       6      12
+spare_13_tie  (306.4, 497.1)    (204, 404)     6      12
+spare_14_tie  (504.4, 500.2)    (404, 404)     6      12
+spare_15_tie  (704.3, 505.3)    (604, 404)     6      12
+spare_16_tie  (906.8, 505.3)    (804, 404)     6      12
+spare_17_tie  (1103.1, 507.8)   (1004, 404)    6      12
+spare_18_tie  (1303.3, 505.3)   (1204, 404)    6      12
+spare_19_tie  (1504.5, 505.9)   (1404, 404)    6      12
+spare_20_tie  (1702.9, 507.8)   (1604, 404)    6      12
+spare_21_tie  (1856.4, 504.0)   (1804, 404)    6      12
+spare_22_tie  (103.6, 705.6)    (4, 604)       6      12
+spare_23_tie  (304.5, 706.2)    (204, 604)     6      12
+spare_24_tie  (502.8, 705.0)    (404, 604)     6      12
+spare_25_tie  (700.6, 702.5)    (604, 604)     6      12
+spare_26_tie  (904.4, 703.1)    (804, 604)     6      12
+spare_27_tie  (1100.0, 703.1)   (1004, 604)    6      12
+spare_28_tie  (1303.2, 729.5)   (1204, 604)    6      12
+spare_29_tie  (1502.4, 680.4)   (1404, 604)    6      12
+spare_30_tie  (1704.4, 728.3)   (1604, 604)    6      12
+spare_31_tie  (1855.8, 727.6)   (1804, 604)    6      12
+spare_32_tie  (105.2, 905.9)    (4, 804)       6      12
+spare_33_tie  (302.8, 902.8)    (204, 804)     6      12
+spare_34_tie  (505.9, 907.8)    (404, 804)     6      12
+spare_35_tie  (704.2, 896.5)    (604, 804)     6      12
+spare_36_tie  (906.2, 909.1)    (804, 804)     6      12
+spare_37_tie  (1108.0, 908.5)   (1004, 804)    6      12
+spare_38_tie  (1305.6, 822.8)   (1204, 804)    6      12
+spare_39_tie  (1502.8, 820.9)   (1404, 804)    6      12
+spare_40_tie  (1704.0, 822.8)   (1604, 804)    6      12
+spare_41_tie  (1859.4, 822.8)   (1804, 804)    6      12
+spare_42_tie  (106.8, 1104.4)   (4, 1004)      6      12
+spare_43_tie  (302.5, 1106.9)   (204, 1004)    6      12
+spare_44_tie  (504.7, 1102.5)   (404, 1004)    6      12
+spare_45_tie  (703.6, 1105.7)   (604, 1004)    6      12
+spare_46_tie  (901.2, 1105.0)   (804, 1004)    6      12
+spare_47_tie  (1103.2, 1108.8)  (1004, 1004)   6      12
+spare_48_tie  (1306.2, 1103.8)  (1204, 1004)   6      12
+spare_49_tie  (1503.9, 1104.4)  (1404, 1004)   6      12
+spare_50_tie  (1702.1, 1103.8)  (1604, 1004)   6      12
+spare_51_tie  (1859.4, 1105.0)  (1804, 1004)   6      12
+spare_52_tie  (705.2, 1305.4)   (604, 1204)    6      12
+spare_53_tie  (903.9, 1306.0)   (804, 1204)    6      12
+spare_54_tie  (1105.1, 1305.4)  (1004, 1204)   6      12
+spare_55_tie  (105.0, 1457.2)   (4, 1404)      6      12
+spare_56_tie  (300.0, 1454.7)   (204, 1404)    6      12
+spare_57_tie  (502.2, 1458.5)   (404, 1404)    6      12
+spare_58_tie  (704.2, 1500.7)   (604, 1404)    6      12
+spare_59_tie  (903.2, 1500.7)   (804, 1404)    6      12
+spare_60_tie  (1104.0, 1500.7)  (1004, 1404)   6      12
+spare_61_tie  (1305.4, 1457.2)  (1204, 1404)   6      12
+spare_62_tie  (1497.9, 1457.2)  (1404, 1404)   6      12
+spare_63_tie  (1702.3, 1457.8)  (1604, 1404)   6      12
+spare_64_tie  (1856.9, 1458.5)  (1804, 1404)   6      12
+============  ================  =============  =====  ===========
+
+.. end table spare-groups
+
+
+Decap
+=====
+
+Every 100 um square that holds logic gets decap worth 5% of its cell area, a
+point above the specification's 4%. The cells are spread over the square on a
+fixed quasi-random sequence, so a rerun puts them in the same places. A square
+of rows without logic still gets one cell, because repair and the router can
+add buffers there later.
+
+A square holds logic when it holds a standard cell other than decap, fill, a
+spare gate or a spare's tie cell, and a cell belongs to the square that holds
+its centre. The share of a square is its decap area over its logic area.
+Spare gates never switch, so they need no decap of their own. Decap is told
+from fill by its cell name, and every decap cell of the layout counts,
+whichever step placed it.
+
+.. begin table decap-summary
+
+Run r06, layout of commit 39f5748.
+
+===================================  ==============================================================
+Figure                               Value
+===================================  ==============================================================
+Decap cells                          2,583 ``sg13g2_decap_8``
+Decap area                           32,806 um2
+Logic area                           628,456 um2
+Decap over logic, whole core         5.22%
+100 um squares that hold logic       220
+Lowest square                        4.06% at (1504, 804) um, 64 um2 of decap on 1,566 um2 of logic
+Tenth percentile, median, ninetieth  4.96%, 5.18%, 9.86%
+Highest square                       233.33% at (1104, 1204) um
+Squares with decap but no logic      32
+===================================  ==============================================================
+
+.. end table decap-summary
+
+The spread below counts the squares that hold logic by their share. The
+squares far above 5% hold little logic, as the median logic area of each band
+shows, and one decap cell is already a large share of it.
+
+.. begin table decap-spread
+
+Run r06, layout of commit 39f5748.
+
+================  =======  =======================
+Decap over logic  Squares  Median logic area (um2)
+================  =======  =======================
+0% to under 4%    0        -
+4% to under 5%    35       3,344
+5% to under 6%    136      2,936
+6% to under 8%    20       513
+8% to under 12%   9        230
+12% to under 20%  4        83
+20% to under 50%  7        45
+50% or more       9        15
+================  =======  =======================
+
+.. end table decap-spread
+
+
+Using a spare in a metal-only ECO
+=================================
+
+A metal-only ECO changes wires and vias and leaves every cell where it is, so
+the base layers of the GDS stay as taped out. Such an ECO is a script on the
+final database (``6_final.odb``) with a sign-off configuration of its own, and
+an RTL change that it mirrors is kept as a patch in ``eco/``. A spare is taken
+into the logic as follows.
+
+1. Pick the group nearest to the fix from the group table. Its gates are
+   named after the group (``spare_N_nand2_2`` and so on).
+2. Disconnect the inputs of the chosen gate from ``spare_N_low`` and connect
+   them and its output to the nets of the fix. The other gates stay tied. A
+   cell that the fix takes out of the logic stays in place with its inputs
+   moved to a tie net, since removing it would change the base layers.
+3. Route only the touched nets: start an incremental global route, destroy
+   the wires of each touched net, end the incremental route and run the
+   detailed router.
+4. Cut back the metal fill where the new wires run and fill those windows
+   again, on the metal layers only.
+5. Mend an antenna fault on a new net by taking the route to a higher layer
+   near the gate. A diode would be a new cell.
+6. Run the ECO's sign-off and the own checks. An XOR of the base layers
+   (Activ, GatPoly, Cont and the wells) against the GDS as taped out must be
+   empty.
+
+The gates are do-not-touch in the database, not in the DEF, so the ECO works
+on the database. Decap and fill cells cannot be turned into logic without a
+base-layer change.
+
+
+Regenerating the tables
+=======================
+
+The tables of this page are written into it by
+``scripts/spare_decap_tables.tcl`` from a routed layout. ``scripts/README.rst``
+gives the command.
