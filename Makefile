@@ -114,3 +114,20 @@ signoff: $(PNR_DIR)/final.gds build/syn/$(TOP).v
 
 clean:
 	rm -rf build/lint build/syn build/eq build/pnr build/bench build/signoff
+
+# Tables and the drop map of the power-grid, spare and integration pages, from a routed layout and
+# the whole sign-off run that read it
+DOC_RUN ?= r06
+DOC_COMMIT ?= 39f5748
+DOC_LAYOUT ?= build/r06
+DOC_SIGNOFF ?= build/signoff/full3
+DOC_SETTINGS = RUN_NAME=$(DOC_RUN) RUN_COMMIT=$(DOC_COMMIT) LAYOUT_DIR=$(DOC_LAYOUT) SIGNOFF_DIR=$(DOC_SIGNOFF) \
+    NUM_CORES=$(THREADS)
+
+.PHONY: doc-tables
+doc-tables:
+	@mkdir -p build
+	$(DOC_SETTINGS) $(OPENROAD) -no_init -exit scripts/power_grid_tables.tcl > build/doc_tables.log
+	$(DOC_SETTINGS) $(OPENROAD) -no_init -exit scripts/spare_decap_tables.tcl >> build/doc_tables.log
+	$(DOC_SETTINGS) tclsh scripts/integration_tables.tcl
+	python3 scripts/ir_map.py $(DOC_LAYOUT) $(DOC_SIGNOFF) $(SIGNOFF_CONFIG) doc/ir_drop.png

@@ -12,3 +12,7 @@ with its floorplan and clocking.
   what it gets
 * `Design review <design_review.rst>`_: the faults found in the plan and
   what covers each
+* `Power grid and IR drop <power_grid.rst>`_: the grid as built, supply taps,
+  power and static drop
+* `Spare cells and decap <spares_decap.rst>`_: spare groups, decap per square
+  and metal-only ECOs
