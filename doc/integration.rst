@@ -234,10 +234,10 @@ Chain  Input           Output           Clock  Flops  First flop, after the inpu
 .. end table scan-chains
 
 A pattern takes as many shift cycles as the longest chain has flops. The order
-of every chain, flop by flop, is in the chain list that the scan stitch writes
-beside the final layout (``chains.txt``). Each line holds the chain, the
-position counted from ``scan_in`` (0 is the first flop after the input), the
-flop's instance name and its clock.
+of every chain, flop by flop, is in the chain list of the hand-off views
+(``pdc_chains.txt``), which is the list that the scan stitch writes beside the
+final layout. Each line holds the chain, the position counted from ``scan_in``
+(0 is the first flop after the input), the flop's instance name and its clock.
 
 
 Memory BIST
@@ -332,10 +332,10 @@ testbench's workload run gives the activity for power analysis.
 
 TopMetal2 is the chip's, and the block carries TopMetal2 only as density fill,
 because the kit's rules hold the block on its own to a global TopMetal2
-density of at least 25% (TM2.c). The layout of r06 still carries that fill
-over the whole block. From the next layout on, two horizontal corridors across
-the whole width of the block stay free of it, for the chip's TopMetal2 supply
-straps. Each is 60 um tall and centred on a row of taps.
+density of at least 25% (TM2.c). Two horizontal corridors across the whole
+width of the block are kept free of that fill, for the chip's TopMetal2 supply
+straps. Each is cleared 60 um tall and centred on a row of taps. The layout of
+r06 was made before the corridors and carries the fill over the whole block.
 
 ========  ===================  ==================  ====================
 Corridor  Row of taps, y (um)  From y to y (um)    From x to x (um)
@@ -344,22 +344,27 @@ South     399.74               369.74 to 429.74    0 to 1917.00
 North     1199.20              1169.20 to 1229.20  0 to 1917.00
 ========  ===================  ==================  ====================
 
-The chip may draw TopMetal2 over the block only inside these corridors, and
-nowhere else over the block.
+The chip may draw TopMetal2 over the block only inside these corridors. The
+rest of the block keeps its fill, so the chip must not draw TopMetal2 there,
+neither straps nor wires nor fill of its own. The abstract carries this rule
+as TopMetal2 obstructions, which the next section describes.
 
 
 Hand-off views
 ==============
 
 ``make handoff`` writes every view from the final layout of the block into
-``build/handoff/views`` and then checks them.
+``build/handoff/views`` and then checks them. ``make views`` does the same and
+copies the abstract and the three timing models into ``views/``, which is
+committed, so the chip can take them without running the flow. The other views
+are large and are made again from the layout when needed.
 
 =========================================  ==================================================
 File                                       Content
 =========================================  ==================================================
 ``pdc.gds``                                Filled layout, merged with the macros and cells
-``pdc.lef``                                Abstract with pins, supply pins, obstructions and
-                                           antenna data
+``pdc.lef``                                Abstract with pins, supply pins, antenna data and
+                                           obstructions, open on TopMetal2 in the corridors
 ``pdc.v``                                  Final netlist with the scan chains stitched
 ``pdc_lvs.v``                              Final netlist with every cell and its supply pins
 ``pdc_slow_1p08V_125C.lib``                Timing model at the slow corner
@@ -369,15 +374,33 @@ File                                       Content
 ``pdc_fast.spef``
 ``pdc_func.sdc``, ``pdc_shift.sdc``,       Constraints of each mode
 ``pdc_mbist.sdc``
+``pdc_chains.txt``                         Scan chains, flop by flop from ``scan_in`` to
+                                           ``scan_out``
 =========================================  ==================================================
 
-The abstract blocks Metal1 to TopMetal1 over the whole outline, with the pins
-cut out of the obstructions, so the chip routes nothing across the block. It
-leaves TopMetal2 open, so the corridor rule of the Power section is not in the
-abstract and the chip must keep it itself, for example with a TopMetal2
-routing blockage over the block outside the corridors. VDD and VSS have their
-TopMetal1 straps as pins, and the hand-off checks that every tap point lands
-on a strap of its own net.
+The GDS is the filled layout as it leaves the flow, and it is the file that
+sign-off checks for DRC and LVS.
+
+Abstract
+--------
+
+The abstract starts from the one that the router writes from the final
+database. It blocks Metal1 to TopMetal1 over the whole outline, so the chip
+routes nothing across the block on these layers. VDD and VSS have their
+TopMetal1 straps as pins, and the hand-off checks that every tap point of the
+IR analysis lands on a strap of its own net.
+
+On TopMetal2 the abstract blocks the whole outline except the two corridors of
+the Power section, so the chip's router keeps to that rule without a blockage
+of its own. The corridors are not typed into the flow. The hand-off finds them
+in the final database as the bands across the whole width where the TopMetal2
+fill leaves out at least one whole row. The fill rows lie on an 8 um pitch, so
+the 3 um gaps between rows and the narrow margins at the top and bottom of the
+die do not count. The make fails unless there are exactly two such bands, with
+no other TopMetal2 shape (wire, pin or cell) inside them and every tap point
+in one of them. Because the fill is removed by whole rows, each open band is a
+few micrometres taller than the 60 um that the layout clears. The obstructions
+end at the fill, and the chip's router keeps its spacing from them.
 
 Every signal pin of the abstract carries its antenna data. ANTENNAGATEAREA
 gives the gate area that the pin's net reaches inside the block, and
@@ -388,35 +411,74 @@ pins also keep the partial metal areas of the block's own wire and its area
 ratios, so the chip's router can judge a net that crosses the edge as a whole.
 Inside the block, sign-off found no net that breaks an antenna rule (r06).
 
+Netlists and scan chains
+------------------------
+
 The netlist leaves out the filler and decap cells, which have no function,
 and the supply pins. Spare and tie cells stay in it. The LVS netlist keeps
-every cell with its supply pins.
+every cell with its supply pins, and the hand-off fails if any supply pin of
+a cell or macro is on no supply net.
 
-The timing models describe the functional mode, with ``test_mode`` and
-``scan_en`` held low. Each corner is written in a session of its own, because
-with several corners loaded the fast model would get the slow clock-to-output.
-The constraints for the models are the functional ones without the driving
-cell of the inputs, because the model writer counts it into every arc of a
-clock port. Exceptions given with ``-to`` or ``-through`` are left out of the
-models, which can only make them pessimistic. The macros have no view at
--40 C, so the fast model uses their -55 C view.
+The chain list is the one that the scan stitch writes, sorted by chain and
+position, so each chain reads from its ``scan_in`` to its ``scan_out``. The
+Scan chains section gives its lines. Names are written as the layout database
+holds them, with a backslash before each bracket that is part of the name, so
+``u_luma_if/port_data\[24\]$_DFFE_PP_`` is the cell
+``\u_luma_if/port_data[24]$_DFFE_PP_`` of the netlist.
 
-The platform's extraction rules have a single nominal model. The slow SPEF
-scales every capacitance by 1.12 and the fast one by 0.88 through the unit in
-its header (``C_UNIT``). This is the same spread that sign-off applies, so the
-chip sees the wires that the block was signed off with. For flat timing the
-chip reads ``pdc.v`` and the SPEF of the corner with ``read_spef -path`` for
-the instance.
+Parasitics and constraints
+--------------------------
+
+The typical SPEF is extracted from the final database with the platform's
+rules, which have a single nominal model. The slow and fast SPEF are copies of
+it with every capacitance scaled by 1.12 and 0.88 through the unit in the
+header (``C_UNIT``), and the resistances are left as they are. This is the
+same spread that sign-off applies, so the chip sees the wires that the block
+was signed off with. For flat timing the chip reads ``pdc.v`` and the SPEF of
+the corner with ``read_spef -path`` for the instance.
 
 Each mode's SDC is the committed constraint file with the files that it
 sources written in, so the chip gets one file a mode. The port budgets still
 source the sign-off command's script that finds the mean clock arrival
 (``/opt/signoff/sdc.tcl``), which must be present where the file is read.
 
-At the end the rule checks that every view exists and is not empty. It also
-checks that the pins of each timing model equal the pins of the abstract,
-supplies included, and the ports of both netlists, bit by bit. A mismatch
-fails the make. The GDS is the file that sign-off checks for DRC and LVS.
+Timing models
+-------------
+
+The timing models describe the functional mode, with ``test_mode`` and
+``scan_en`` held low. Each corner is written in a session that loads only that
+corner's libraries and SPEF, because with several corners loaded the fast
+model would get the slow clock-to-output. The models are written from the
+functional constraints without the driving cell of the inputs, because the
+model writer counts it into every arc of a clock port. Exceptions given with
+``-to`` or ``-through`` are left out of the models, which can only make them
+pessimistic. The macros have no view at -40 C, so the fast model uses their
+-55 C view.
+
+The setup and hold arcs of a model already include the block's 5% derates.
+Its clock-to-output arcs are nominal, so the chip's own derates act on them as
+on the arcs of any cell. The chip must not derate the block's setup and hold
+times a second time.
+
+``make handoff-record``, which ``make handoff`` also runs, compares each model
+with the routed block at its own corner and writes the result as
+``build/handoff/record.rst``. Both sides are timed alike, with zero port delay
+against each clock port, the output loads and derates of the constraints and
+no clock uncertainty. The record gives, for each group of ports, the worst
+setup time, hold time and late and early clock-to-output of the block and of
+the model, and the largest difference of any one port. The make fails where a
+model differs from the block by more than 10 ps. The record of the final
+layout is kept with the runs.
+
+Checks
+------
+
+At the end the hand-off checks that every view exists and is not empty. It
+also checks that the pins of each timing model equal the pins of the abstract,
+supplies included, and the ports of both netlists, bit by bit, and that the
+chain list has a chain for every ``scan_in`` bit, counts each chain from 0
+without a gap and names only cells of the netlist, each once. A mismatch fails
+the make.
 
 
 Open points
@@ -426,5 +488,3 @@ Open points
   the chip's to choose.
 * The tap positions and the chip's share of the IR budget are to be confirmed
   against the chip's grid once it is drawn.
-* The chip must keep its TopMetal2 within the two corridors by its own
-  blockage, since the abstract leaves the layer open.

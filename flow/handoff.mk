@@ -12,14 +12,15 @@ HANDOFF_SDC = $(foreach mode,func shift mbist,$(HANDOFF_VIEWS_DIR)/$(TOP)_$(mode
 HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS_DIR)/$(TOP)_$(corner).spef)
 HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS_DIR)/$(TOP)_$(HANDOFF_CORNER_$(corner)).lib)
 HANDOFF_VIEWS = $(HANDOFF_VIEWS_DIR)/$(TOP).gds $(HANDOFF_VIEWS_DIR)/$(TOP).lef $(HANDOFF_VIEWS_DIR)/$(TOP).v \
-    $(HANDOFF_VIEWS_DIR)/$(TOP)_lvs.v $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_LIBERTY)
+    $(HANDOFF_VIEWS_DIR)/$(TOP)_lvs.v $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_LIBERTY) \
+    $(HANDOFF_VIEWS_DIR)/$(TOP)_chains.txt
 HANDOFF_RECORD = $(HANDOFF_DIR)/record.rst
 
 # The final layout
 # With HANDOFF_AS_BUILT=1 the layout in PNR_DIR is taken as it stands and never remade, for a layout
 # that was copied there without the stages before it. A stamp of its files then stands in for them.
 HANDOFF_AS_BUILT ?= 0
-HANDOFF_LAYOUT_FILES = $(PNR_DIR)/6_final.odb $(PNR_DIR)/final.gds
+HANDOFF_LAYOUT_FILES = $(PNR_DIR)/6_final.odb $(PNR_DIR)/final.gds $(PNR_DIR)/chains.txt
 ifeq ($(HANDOFF_AS_BUILT),1)
 HANDOFF_LAYOUT = $(HANDOFF_DIR)/layout.sha256
 else
@@ -39,23 +40,29 @@ $(HANDOFF_VIEWS_DIR)/$(TOP).gds: $(HANDOFF_LAYOUT)
 	@mkdir -p $(dir $@)
 	cp $(PNR_DIR)/final.gds $@
 
+# Scan chains, each flop by flop from scan_in to scan_out
+$(HANDOFF_VIEWS_DIR)/$(TOP)_chains.txt: $(HANDOFF_LAYOUT)
+	@mkdir -p $(dir $@)
+	sort -s -n -k 1,1 -k 2,2 $(PNR_DIR)/chains.txt > $@
+
 # Netlists, parasitics, constraints and the router's abstract
 $(HANDOFF_VIEWS_DIR)/$(TOP).v $(HANDOFF_VIEWS_DIR)/$(TOP)_lvs.v $(HANDOFF_SPEF) $(HANDOFF_SDC) \
     $(HANDOFF_DIR)/abstract_raw.lef $(HANDOFF_DIR)/port_antennas.txt $(HANDOFF_DIR)/macro_obstructions.txt \
-    $(HANDOFF_DIR)/timing_model.sdc &: $(HANDOFF_INPUTS) flow/handoff.tcl
+    $(HANDOFF_DIR)/topmetal2_corridors.txt $(HANDOFF_DIR)/timing_model.sdc &: $(HANDOFF_INPUTS) flow/handoff.tcl
 	@mkdir -p $(HANDOFF_VIEWS_DIR)
 	HANDOFF_STEP=views HANDOFF_DIR=$(HANDOFF_DIR) NUM_CORES=$(THREADS) \
 	    $(call pnr_stage,flow/handoff.tcl,$(HANDOFF_DIR)/views.log)
-	@grep -E '^Supply pins' $(HANDOFF_DIR)/views.log
+	@grep -E '^(Supply pins|TopMetal2 corridors)' $(HANDOFF_DIR)/views.log
 
-# Abstract with antenna areas on every signal pin and TopMetal2 left to the chip, and the supply taps
-# of the sign-off configuration checked against its pins
+# Abstract with antenna areas on every signal pin and TopMetal2 open only in the two corridors, and
+# the supply taps of the sign-off configuration checked against its pins and corridors
 $(HANDOFF_VIEWS_DIR)/$(TOP).lef: $(HANDOFF_DIR)/abstract_raw.lef $(HANDOFF_DIR)/port_antennas.txt \
-    $(HANDOFF_DIR)/macro_obstructions.txt $(SIGNOFF_CONFIG) scripts/handoff_abstract.py
+    $(HANDOFF_DIR)/macro_obstructions.txt $(HANDOFF_DIR)/topmetal2_corridors.txt $(SIGNOFF_CONFIG) \
+    scripts/handoff_abstract.py
 	python3 scripts/handoff_abstract.py $(HANDOFF_DIR)/abstract_raw.lef $(HANDOFF_DIR)/port_antennas.txt \
-	    $(HANDOFF_DIR)/macro_obstructions.txt $(SIGNOFF_CONFIG) $@ > $(HANDOFF_DIR)/abstract.log \
-	    || { cat $(HANDOFF_DIR)/abstract.log; exit 1; }
-	@grep -E '^(Abstract|Obstructions|Antenna)' $(HANDOFF_DIR)/abstract.log
+	    $(HANDOFF_DIR)/macro_obstructions.txt $(HANDOFF_DIR)/topmetal2_corridors.txt $(SIGNOFF_CONFIG) $@ \
+	    > $(HANDOFF_DIR)/abstract.log || { cat $(HANDOFF_DIR)/abstract.log; exit 1; }
+	@grep -E '^(Abstract|Obstructions|Corridors|Antenna)' $(HANDOFF_DIR)/abstract.log
 
 # Timing models, one session a corner
 TIMING_MODEL_INPUTS = $(HANDOFF_LAYOUT) $(PNR_SETTINGS) $(HANDOFF_DIR)/timing_model.sdc flow/handoff_timing.tcl \

@@ -104,8 +104,7 @@ if {$HANDOFF_STEP == "views"} {
   close $file
 
   # TopMetal2 is the chip's
-  # The abstract leaves it open, so nothing of the grid may reach it, only the density fill that the
-  # chip takes over with the layer.
+  # The block carries only density fill on it, so nothing of the grid may reach it.
   foreach net [$block getNets] {
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
@@ -116,11 +115,140 @@ if {$HANDOFF_STEP == "views"} {
           set layer [[$box getTechLayer] getName]
         }
         if {$layer == "TopMetal2"} {
-          error "[$net getName] has a special wire on TopMetal2, which the abstract leaves to the chip"
+          error "[$net getName] has a special wire on TopMetal2, which is the chip's"
         }
       }
     }
   }
+
+  # TopMetal2 corridors
+  # The finishing step clears the fill from two bands across the block for the chip's supply straps.
+  # A band is a gap in the fill, over the whole width, that is taller than the fill's row pitch, so
+  # that at least one whole row is missing. The abstract opens these two bands and blocks the rest.
+  set spans {}
+  foreach fill [$block getFills] {
+    if {[[$fill getTechLayer] getName] == "TopMetal2"} {
+      set rect [$fill getRect]
+      lappend spans [list [$rect yMin] [$rect yMax]]
+    }
+  }
+  set spans [lsort -integer -index 0 $spans]
+  set rows [lsort -integer -unique [lmap span $spans {lindex $span 0}]]
+  if {[llength $rows] < 2} {
+    error "[llength $spans] TopMetal2 fill shapes in the final database, too few to find the corridors"
+  }
+
+  # Row pitch, the most common step between the bottoms of the fill rows
+  set steps {}
+  foreach lower [lrange $rows 0 end-1] upper [lrange $rows 1 end] {
+    dict incr steps [expr {$upper - $lower}]
+  }
+  set pitch [lindex [lsort -integer -stride 2 -index 1 -decreasing $steps] 0]
+
+  set die [$block getDieArea]
+  set corridors {}
+  set other_gap 0
+  set reach [$die yMin]
+  foreach span [concat $spans [list [list [$die yMax] [$die yMax]]]] {
+    lassign $span bottom top
+    if {$bottom - $reach > $pitch} {
+      lappend corridors [list $reach $bottom]
+    } elseif {$bottom > $reach} {
+      set other_gap [expr {max($other_gap, $bottom - $reach)}]
+    }
+    set reach [expr {max($reach, $top)}]
+  }
+  proc microns {values} {
+    return [lmap value $values {format %.3f [expr {double($value) / $::dbu}]}]
+  }
+  if {[llength $corridors] != 2} {
+    set bands [lmap corridor $corridors {join [microns $corridor] -}]
+    error [format "TopMetal2 fill leaves %d bands free across the block, not two (row pitch %s um, bands %s)" \
+      [llength $corridors] [microns $pitch] [expr {[llength $bands] ? [join $bands {, }] : "none"}]]
+  }
+
+  # No other TopMetal2 in a corridor
+  # Wires, pins and cell shapes are all looked at, although the block routes no signal on the layer.
+  proc in_corridor {corridors bottom top} {
+    foreach corridor $corridors {
+      lassign $corridor lower upper
+      if {$top > $lower && $bottom < $upper} {
+        return 1
+      }
+    }
+    return 0
+  }
+  set intruders {}
+  set shape_iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire == "NULL"} {
+      continue
+    }
+    $shape_iterator begin $wire
+    while {[$shape_iterator next $shape]} {
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] != "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        set layer [[$via getTopLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer == "TopMetal2" && [in_corridor $corridors [$shape yMin] [$shape yMax]]} {
+        lappend intruders "wire of [$net getName]"
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] == "TopMetal2" && [in_corridor $corridors [$box yMin] [$box yMax]]} {
+          lappend intruders "pin [$bterm getName]"
+        }
+      }
+    }
+  }
+  set master_shapes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set boxes [$master getObstructions]
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          lappend boxes {*}[$mpin getGeometry]
+        }
+      }
+      foreach box $boxes {
+        if {[$box getTechLayer] != "NULL" && [[$box getTechLayer] getName] == "TopMetal2"} {
+          dict lappend master_shapes [$master getName] $box
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![dict exists $master_shapes $master_name]} {
+      continue
+    }
+    foreach box [dict get $master_shapes $master_name] {
+      set rect [$box getBox]
+      [$inst getTransform] apply $rect
+      if {[in_corridor $corridors [$rect yMin] [$rect yMax]]} {
+        lappend intruders "cell [$inst getName]"
+      }
+    }
+  }
+  if {[llength $intruders]} {
+    error "[llength $intruders] TopMetal2 shapes lie in the corridors, such as [lrange [lsort -unique $intruders] 0 4]"
+  }
+
+  set file [open $HANDOFF_DIR/topmetal2_corridors.txt w]
+  puts $file "outline [microns [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]"
+  foreach corridor $corridors {
+    puts $file "corridor [microns [list [$die xMin] [lindex $corridor 0] [$die xMax] [lindex $corridor 1]]]"
+  }
+  close $file
+  puts [format "TopMetal2 corridors: %s um across the whole width, fill row pitch %s um, other gaps up to %s um" \
+    [join [lmap corridor $corridors {join [microns $corridor] -}] {, }] [microns $pitch] [microns $other_gap]]
 
   # Macro obstructions where the macros stand
   set file [open $HANDOFF_DIR/macro_obstructions.txt w]
@@ -304,6 +432,47 @@ if {$HANDOFF_STEP == "check"} {
       puts "$name: [llength $pins] pins and [llength $supplies] supplies, as in the abstract and the netlist"
     }
     incr failures $faults
+  }
+
+  # Chain list against the netlist
+  # Each chain of a scan_in port is listed from position 0 without a gap, and every flop that it
+  # names is a cell of the netlist, on no other chain.
+  set cells {}
+  foreach {match name} [regexp -all -inline -line {^\s*\S+\s+\\?(\S+)\s*\(} [read_text $VIEWS_DIR/$DESIGN_NAME.v]] {
+    dict set cells $name 1
+  }
+  set chain_faults {}
+  set listed {}
+  set chained {}
+  foreach line [split [string trim [read_text $VIEWS_DIR/${DESIGN_NAME}_chains.txt]] \n] {
+    lassign [regexp -all -inline {\S+} $line] chain position flop clock
+    set flop [string map {\\ {}} $flop]
+    if {$position != ([dict exists $listed $chain] ? [llength [dict get $listed $chain]] : 0)} {
+      lappend chain_faults "chain $chain lists $flop at position $position"
+    }
+    if {![dict exists $cells $flop]} {
+      lappend chain_faults "chain $chain lists $flop, which is not in the netlist"
+    }
+    if {[dict exists $chained $flop]} {
+      lappend chain_faults "$flop is listed twice"
+    }
+    dict lappend listed $chain $flop
+    dict set chained $flop 1
+  }
+  set scan_inputs {}
+  foreach port $ports {
+    if {[regexp {^scan_in\[(\d+)\]$} $port -> bit]} {
+      lappend scan_inputs $bit
+    }
+  }
+  if {[lsort -integer [dict keys $listed]] != [lsort -integer $scan_inputs]} {
+    lappend chain_faults "chains [lsort -integer [dict keys $listed]] listed for scan inputs [lsort -integer $scan_inputs]"
+  }
+  if {[llength $chain_faults]} {
+    puts "Chain list: [llength $chain_faults] faults, such as [lrange $chain_faults 0 4]"
+    incr failures
+  } else {
+    puts "[file tail $VIEWS_DIR/${DESIGN_NAME}_chains.txt]: [dict size $listed] chains of [join [lmap {chain flops} $listed {llength $flops}] {, }] flops, every one a cell of the netlist"
   }
 
   if {$failures} {

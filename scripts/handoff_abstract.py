@@ -5,9 +5,9 @@ import re
 import sys
 import tomllib
 
-# Layers that the block keeps to itself, and the one that is left to the chip
+# Layers that the block keeps to itself, and the chip's layer, which is open only in the corridors
 BLOCKED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
-CHIP_LAYERS = ["TopMetal2"]
+CORRIDOR_LAYER = "TopMetal2"
 HEADING = "# Abstract of pdc for chip integration, written by make views from the final layout"
 UNITS = 1000
 
@@ -71,11 +71,31 @@ def inside(point, rect):
     return rect[0] <= point[0] <= rect[2] and rect[1] <= point[1] <= rect[3]
 
 
+def corridor_obstructions(outline, corridors, faults):
+    if len(corridors) != 2:
+        faults.append(f"{len(corridors)} {CORRIDOR_LAYER} corridors, not two")
+        return [outline]
+    for rect in corridors:
+        if (rect[0], rect[2]) != (outline[0], outline[2]):
+            faults.append(f"{CORRIDOR_LAYER} corridor {format_rect(rect)} does not span the outline's width")
+        if not outline[1] < rect[1] < rect[3] < outline[3]:
+            faults.append(f"{CORRIDOR_LAYER} corridor {format_rect(rect)} is not a band inside the outline")
+    if corridors[0][3] >= corridors[1][1]:
+        faults.append(f"{CORRIDOR_LAYER} corridors {format_rect(corridors[0])} and {format_rect(corridors[1])} overlap")
+    edges = [outline[1]] + [y for rect in corridors for y in (rect[1], rect[3])] + [outline[3]]
+    return [(outline[0], bottom, outline[2], top) for bottom, top in zip(edges[::2], edges[1::2])]
+
+
+def format_rect(rect):
+    return " ".join(map(microns, rect))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("raw", help="abstract as the router writes it")
     parser.add_argument("antennas", help="port, direction, gate area and diffusion area, a line each")
     parser.add_argument("macro_obstructions", help="macro, layer and rectangle in microns, a line each")
+    parser.add_argument("corridors", help="outline and TopMetal2 corridors as rectangles in microns, a line each")
     parser.add_argument("config", help="sign-off configuration with the supply taps")
     parser.add_argument("out")
     args = parser.parse_args()
@@ -83,9 +103,13 @@ def main():
     head, pins, obstructions, tail = parse(args.raw)
     faults = []
 
-    # The taps and the macro obstructions are in die coordinates.
+    # The taps, the macro obstructions and the corridors are in die coordinates.
     if any(line.split()[:1] == ["ORIGIN"] and line.split()[1:3] != ["0", "0"] for line in head):
         sys.exit("error: the abstract has an origin other than 0 0")
+    size = next((line.split() for line in head if line.split()[:1] == ["SIZE"]), None)
+    if size is None or len(size) < 4:
+        sys.exit("error: the abstract has no SIZE")
+    outline = (0, 0, units(size[1]), units(size[3]))
 
     # Antenna areas
     # The areas are written from the kit's cell views, and the log lists every pin where the router's
@@ -135,15 +159,33 @@ def main():
 
     # Obstructions
     # The router blocks each layer that the block uses over the whole outline, pins included, and a
-    # chip route still reaches the pins through it. TopMetal2 carries only the block's density fill,
-    # which the chip takes over with the layer, so it is left open.
+    # chip route still reaches the pins through it. On TopMetal2 the block keeps its density fill
+    # everywhere but in the two corridors that the layout left free for the chip's supply straps.
+    # The router blocks the whole layer for the fill, so its rectangle is replaced by the outline
+    # outside the corridors.
     missing = [layer for layer in BLOCKED_LAYERS if layer not in obstructions]
     if missing:
         faults.append(f"the router's abstract blocks no {', '.join(missing)}")
-    unexpected = [layer for layer in obstructions if layer not in BLOCKED_LAYERS + CHIP_LAYERS]
+    unexpected = [layer for layer in obstructions if layer not in BLOCKED_LAYERS + [CORRIDOR_LAYER]]
     if unexpected:
         faults.append(f"the router's abstract blocks {', '.join(unexpected)}, which is neither the block's nor the chip's")
     blocked = {layer: obstructions.get(layer, []) for layer in BLOCKED_LAYERS}
+
+    corridors = []
+    found_in = None
+    for line in open(args.corridors):
+        kind, *box = line.split()
+        if kind == "outline":
+            found_in = tuple(map(units, box))
+        elif kind == "corridor":
+            corridors.append(tuple(map(units, box)))
+        else:
+            faults.append(f"unexpected line in the corridor list: {line.strip()}")
+    if found_in != outline:
+        faults.append(f"the corridors were found in an outline of {found_in and format_rect(found_in)}, "
+                      f"not in that of the abstract")
+    corridors.sort(key=lambda rect: rect[1])
+    blocked[CORRIDOR_LAYER] = corridor_obstructions(outline, corridors, faults)
 
     # Every macro obstruction lies under the block's own
     macro_shapes = {}
@@ -169,6 +211,8 @@ def main():
             point = (round(x * UNITS), round(y * UNITS))
             if not any(shape[0] == layer and inside(point, shape[1:]) for shape in pin["shapes"]):
                 faults.append(f"tap of {net} at ({x}, {y}) on {layer} lands on no pin shape of {net}")
+            if not any(rect[1] < point[1] < rect[3] for rect in corridors):
+                faults.append(f"tap of {net} at ({x}, {y}) lies in no {CORRIDOR_LAYER} corridor")
             taps += 1
 
     if faults:
@@ -180,7 +224,7 @@ def main():
     for pin in pins:
         out += [f"  PIN {pin['name']}", *pin["lines"], f"  END {pin['name']}"]
     out.append("  OBS")
-    for layer in BLOCKED_LAYERS:
+    for layer in BLOCKED_LAYERS + [CORRIDOR_LAYER]:
         out.append(f"    LAYER {layer} ;")
         out += [f"     RECT  {' '.join(map(microns, rect))} ;" for rect in blocked[layer]]
     out.append("  END")
@@ -192,9 +236,11 @@ def main():
     supplies = [pin for pin in pins if pin["use"] in ("POWER", "GROUND")]
     print(f"Abstract: {len(signals)} signal pins with antenna areas, {len(supplies)} supply pins with "
           f"{sum(len(pin['shapes']) for pin in supplies)} TopMetal1 straps, {taps} taps on them")
-    print(f"Obstructions: {', '.join(f'{layer} {len(blocked[layer])}' for layer in BLOCKED_LAYERS)} rectangles, "
-          f"{sum(len(shapes) for shapes in macro_shapes.values())} macro obstructions under them, "
-          f"{', '.join(CHIP_LAYERS)} left to the chip")
+    print(f"Obstructions: {', '.join(f'{layer} {len(blocked[layer])}' for layer in BLOCKED_LAYERS + [CORRIDOR_LAYER])} "
+          f"rectangles, {sum(len(shapes) for shapes in macro_shapes.values())} macro obstructions under them")
+    print(f"Corridors open on {CORRIDOR_LAYER} across the whole width: "
+          f"{', '.join(f'y {microns(rect[1])} to {microns(rect[3])}' for rect in corridors)} um, "
+          f"every tap inside one")
     print(f"Antenna areas changed from the router's: {len(changed)}")
     for line in changed:
         print(f"  {line}")
