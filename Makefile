@@ -108,7 +108,8 @@ check-targets: $(PNR_DIR)/final.def $(PNR_DIR)/chains.txt scripts/check_targets.
 own-checks: check-targets scan-shift reset-x
 
 # Sign-off of the level, from the committed files to the filled GDS
-signoff: $(PNR_DIR)/final.gds build/syn/$(TOP).v
+# The hand-off views come first, since sign-off compares the committed views with them.
+signoff: $(PNR_DIR)/final.gds build/syn/$(TOP).v handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
 	$(MAKE) --no-print-directory own-checks
 

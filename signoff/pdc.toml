@@ -97,3 +97,12 @@ sources.VSS = [["TopMetal1", 336.24, 399.74], ["TopMetal1", 941.04, 399.74], ["T
 what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "htrans[0]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "the slave takes word accesses only, so the byte address bits select nothing; SEQ and NONSEQ transfers are served alike, so htrans[0] is not needed; and no register has bits above 19"
+
+# The committed abstract and timing models equal those that make handoff writes from the final layout
+[[rebuilt]]
+committed = "views/pdc.lef"
+built = "build/handoff/views/pdc.lef"
+
+[[rebuilt]]
+committed = "views/pdc_*.lib"
+built = "build/handoff/views/pdc_*.lib"
