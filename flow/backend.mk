@@ -67,3 +67,8 @@ signoff-layout: $(PNR_DIR)/final.gds
 $(PNR_DIR)/final.png: $(PNR_DIR)/final.def flow/picture_final.tcl
 	RESULTS_DIR=$(PNR_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -log $(PNR_DIR)/picture_final.log \
 	    flow/picture_final.tcl > /dev/null
+
+# Overflow of the global route after repair, over the placement
+$(PNR_DIR)/5_1_congestion.png: $(PNR_DIR)/5_1_grt.odb flow/congestion_picture.py
+	CONGESTION_REPORT=5_1_grt_congestion.rpt CONGESTION_PICTURE=5_1_congestion.png \
+	    python3 flow/congestion_picture.py $(PNR_DIR) $(PNR_LEFS)

@@ -62,7 +62,7 @@ bands = [(1, 2, 0xffc000), (3, 6, 0xff6000), (7, 10000, 0xd00000)]
 band_layers = [layout.layer(db.LayerInfo(f"overflow {low}")) for low, _, _ in bands]
 marker = re.compile(r"congestion:(\d+)|bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)")
 congestion = 0
-report_path = os.path.join(results, "4_groute_congestion.rpt")
+report_path = os.path.join(results, os.environ.get("CONGESTION_REPORT", "4_groute_congestion.rpt"))
 lines = []
 if os.path.exists(report_path):
     with open(report_path) as report:
@@ -93,4 +93,4 @@ for layer in [macro_layer, cell_layer, die_layer] + band_layers:
     properties.frame_color = styles[layer][0]
     view.insert_layer(view.end_layers(), properties)
 view.zoom_fit()
-view.save_image(os.path.join(results, "4_congestion.png"), 1600, 1360)
+view.save_image(os.path.join(results, os.environ.get("CONGESTION_PICTURE", "4_congestion.png")), 1600, 1360)
