@@ -64,7 +64,7 @@ bench-poppy-%: $(BENCH_DIR)/files.f
 
 bench-verilator: $(addprefix bench-verilator-,$(BENCH_RUNS))
 bench-poppy: $(addprefix bench-poppy-,$(BENCH_RUNS))
-bench: bench-verilator bench-poppy
+bench: bench-verilator bench-poppy bench-fault
 
 bench-summary:
 	@for simulator in verilator poppy; do \
@@ -74,3 +74,46 @@ bench-summary:
 	done
 
 .PHONY: bench bench-verilator bench-poppy bench-verilator-build bench-summary
+
+# Memory BIST bench with a coupling fault in P6
+FAULT_TOP     := pdc_mbist_fault_tb
+FAULT_RUNS    := coupling
+FAULT_SOURCES := tb/pdc_mbist_fault_tb.sv
+
+# The same sources as the main bench, with this bench in its place
+$(BENCH_DIR)/fault_files.f: $(BENCH_DIR)/files.f $(FAULT_SOURCES)
+	{ grep -v -x -F -e '$(BENCH_SOURCES)' $(BENCH_DIR)/files.f; \
+	  for source in $(FAULT_SOURCES); do echo $$source; done; } > $@
+
+# Verilator
+$(VERILATOR_DIR)/V$(FAULT_TOP): $(BENCH_DIR)/fault_files.f $(shell cat $(RTL_LIST) 2>/dev/null | grep '\.s\?v$$') $(FAULT_SOURCES)
+	mkdir -p $(VERILATOR_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	    --top-module $(FAULT_TOP) -f $(BENCH_DIR)/fault_files.f \
+	    -Mdir $(VERILATOR_DIR)/obj_fault --build-jobs $(BENCH_THREADS) -O2 \
+	    -o ../V$(FAULT_TOP) > $(VERILATOR_DIR)/build_fault.log 2>&1 || { tail -30 $(VERILATOR_DIR)/build_fault.log; exit 1; }
+
+bench-fault-verilator-%: $(VERILATOR_DIR)/V$(FAULT_TOP)
+	@start=$$(date +%s.%N); \
+	$(VERILATOR_DIR)/V$(FAULT_TOP) +test=$* +period_ns=$(BENCH_PERIOD) \
+	    > $(VERILATOR_DIR)/fault_$*.log 2> $(VERILATOR_DIR)/fault_$*.err; \
+	end=$$(date +%s.%N); \
+	printf '%s %.1f\n' "$$(grep -v -e '^\s*$$' -e '^- ' $(VERILATOR_DIR)/fault_$*.log | tail -1)" "$$(echo "$$end - $$start" | bc)" > $(VERILATOR_DIR)/fault_$*.result; \
+	echo "verilator fault $*: $$(cat $(VERILATOR_DIR)/fault_$*.result)"; \
+	grep -q '^BENCH PASS' $(VERILATOR_DIR)/fault_$*.result
+
+# Poppy, four-state
+bench-fault-poppy-%: $(BENCH_DIR)/fault_files.f
+	@mkdir -p $(POPPY_DIR)
+	@start=$$(date +%s.%N); \
+	poppy sim -f $(BENCH_DIR)/fault_files.f --top $(FAULT_TOP) --timescale 1ns/1ps --seed $(BENCH_SEED) \
+	    --threads $(BENCH_THREADS) --cache $(POPPY_DIR)/cache_fault \
+	    +test=$* +period_ns=$(BENCH_PERIOD) > $(POPPY_DIR)/fault_$*.log 2> $(POPPY_DIR)/fault_$*.err; \
+	end=$$(date +%s.%N); \
+	printf '%s %.1f\n' "$$(grep -v -e '^\s*$$' -e '^- ' $(POPPY_DIR)/fault_$*.log | tail -1)" "$$(echo "$$end - $$start" | bc)" > $(POPPY_DIR)/fault_$*.result; \
+	echo "poppy fault $*: $$(cat $(POPPY_DIR)/fault_$*.result)"; \
+	grep -q '^BENCH PASS' $(POPPY_DIR)/fault_$*.result
+
+bench-fault: $(addprefix bench-fault-verilator-,$(FAULT_RUNS)) $(addprefix bench-fault-poppy-,$(FAULT_RUNS))
+
+.PHONY: bench-fault
