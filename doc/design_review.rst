@@ -14,6 +14,12 @@ the final netlist from three random start states and from all ones (its gate
 simulation), so a bench run passes in a run only when all of these do. Layout
 and sign-off runs are named as in ``runs/``.
 
+One more run, ``+test=coupling``, has a bench of its own (``tb/pdc_mbist_fault_tb.sv``),
+because it reaches inside the design. It places a coupling fault in the model of macro P6,
+marches all fourteen macros through the TAP, and passes only when MBIST_STATUS reads 0x4040
+(done, P6 failed). March C- finds that fault only while element 3 runs downwards. Sign-off runs it
+on the RTL for coverage and mutants, and not at gate level.
+
 The last column names the newest run in ``runs/`` in which the cover passed.
 It is the only column that a later run changes. When a closure run (r07 on)
 passes the same bench run or check, we put its name there. A row whose cover

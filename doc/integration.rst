@@ -283,6 +283,10 @@ A run of all fourteen macros goes as follows, with ``test_mode`` low and
 5. The expected result is 0x4000: done, and no fail flag. A set bit i of
    [13:0] names a failing macro.
 
+For example, the testbench's run ``+test=coupling`` places a coupling fault
+in the model of P6 (a write that raises a bit of word 0x3C clears bit 29 of
+word 0xC5), and the march then reads 0x4040.
+
 A run takes 2,560 core cycles for each selected macro plus the entry and
 exit. In the testbench's run ``+test=mbist`` all fourteen macros were done
 within 36,261 cycles (272 us), and that run passes on the RTL and on the

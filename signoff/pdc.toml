@@ -36,6 +36,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan ports stand in the RTL unconnected, and the chains are stitched after placement"
 
+# Coupling fault in the model of macro P6. The main bench may not reach inside the design, so
+# this march has a bench of its own.
+[[extra_bench]]
+top = "pdc_mbist_fault_tb"
+files = ["tb/pdc_mbist_fault_tb.sv"]
+plusargs = ["+test=coupling"]
+
 # Resets
 [[crossing]]
 scheme = "reset"
