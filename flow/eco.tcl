@@ -99,6 +99,25 @@ for {set round 0} {$round < $ECO_ROUNDS} {incr round} {
   }
   repair_design -slew_margin $LIMIT_MARGIN -cap_margin $LIMIT_MARGIN
   read_modes
+
+  # Macro input slew
+  # The macros allow 0.595 ns of slew on an input at the slow corner, and sign-off times that corner
+  # with 1.12 times the extracted capacitance. Repair leaves a weak driver with a long wire to an
+  # address pin alone (0.570 ns there in the final layout of r07), so an input whose slew reaches
+  # four fifths of the limit gets a buffer of its own next to the pin.
+  set MACRO_SLEW_LIMIT 0.5952
+  set MACRO_SLEW_SHARE 0.8
+  set sharpened 0
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if {$slew != "" && $slew >= $MACRO_SLEW_SHARE * $MACRO_SLEW_LIMIT} {
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -buffer_name macro_input -net_name macro_input
+        incr sharpened
+      }
+    }
+  }
+  puts "Macro inputs given a buffer: $sharpened"
   repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
   repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -setup_margin 0.0
   remove_dead_cells
