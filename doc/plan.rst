@@ -629,10 +629,19 @@ Macro pairs
 
 A macro is 118.78 um tall, 596.48 um (256x48) or 784.48 um (256x64) wide, with
 all its pins on one long edge on Metal2 and Metal1 to Metal4 blocked over it.
-We stack the macros in pairs that face each other across an 80 um channel.
-The lower macro of each pair is mirrored about the x axis (MX) so that its
-pins face up, and the upper one is placed unrotated. A pair is
-2 x 118.78 + 80 = 317.56 um tall.
+We stack the macros in pairs that face each other across a channel, 88 um
+for a projection pair and 100 um for a map pair. The lower macro of each pair
+is mirrored about the x axis (MX) so that its pins face up, and the upper one
+is placed unrotated. A projection pair is 2 x 118.78 + 88 = 325.56 um tall and
+a map pair 2 x 118.78 + 100 = 337.56 um.
+
+The channels were 80 um at first. Every wire of a pair leaves through the open
+end of its channel, and at 80 um the global route of the first routed layouts
+overflowed there: by up to a fifth of the horizontal tracks at the west ends
+of the map channels and by a tenth at the east ends of the projection
+channels (run r07 in runs/). The map column had room to grow into the open
+south-east and the band between the projection pairs had room to lose 32 um,
+so we widened the channels by those shares.
 
 The channel holds the bank or map mux, the capture registers, the BIST
 collar, the field enables that build the write masks, and the hold buffers on
@@ -640,25 +649,45 @@ the macro inputs. The macros' input hold reaches about 1 ns at the slow corner
 (1.38 ns at the slowest slews of their tables), so nearly every input needs
 delay cells, about 3,400 in all. The floorplan script sets a 10 um halo on
 every macro edge that faces rows of cells and none where two pairs abut, so
-60 um of the channel's height is left for rows. The channel content (estimate)
-is about 25,000 um², against 35,800 um² of rows in a projection channel
-(60 x 596) and 47,100 um² in a map channel (60 x 784).
+68 um of a projection channel's height and 80 um of a map channel's are left
+for rows. The channel content (estimate) is about 25,000 um², against
+40,600 um² of rows in a projection channel (68 x 596) and 62,800 um² in a map
+channel (80 x 784).
 
 Columns
 -------
 
 * West: the four projection pairs P0/P4, P1/P5, P2/P6 and P3/P7 in one column,
-  4 x 317.56 = 1,270 um tall. Two pairs sit north and two south of a band that
-  takes the rest of the height, 1,600 - 1,270 = 330 um now, and at least
-  200 um of rows. The band holds every west pin, the luma port and the
-  accumulator. The column fits any core of at least 1,270 + 20 + 200 = 1,490
-  um, which needs only 0.29 mm² of cells at 53%.
+  4 x 325.56 = 1,302 um tall. Two pairs sit north and two south of a band that
+  takes the rest of the core's height, 1,591 - 1,302 = 289 um, with 269 um of
+  rows inside the halos (at least 200). The band holds every west pin, the
+  luma port and the accumulator.
 * East: the three map pairs M0/M3, M1/M4 and M2/M5 in one column,
-  3 x 317.56 = 953 um tall, in the north-east. The constrainer sits below them
-  in the south-east, 636 um by 784 um, next to the candidate and result pins.
+  3 x 337.56 = 1,013 um tall, in the north-east. The constrainer sits below
+  them in the south-east, next to the candidate and result pins. The rows
+  there are 579 um by 784 um.
 * Middle: the rest, 1,920 - 596 - 784 - 2 x 10 = 520 um wide. The bus
   interface, registers, TAP and BIST engine sit at its west side, and the
   sample fetch, lanes and peak picker fill the rest.
+
+The open south-east
+-------------------
+
+The constrainer takes only the east half of the rows below the map column,
+next to its pins (80% of its cells lie between x = 1,556 and 1,830 um), and
+the rest of those rows, about 0.4 mm², holds no logic. We kept it so, and let
+no unit spread into it, for three reasons that the routed layout r07 shows.
+The global route overflows only at the open ends of the channels and at the
+west and east pins, never inside the middle column (3 tracks in its 100 um
+squares in all), so the lanes and the peak picker gain nothing from more room.
+The lanes feed from the projection store in the west column and into the peak
+picker beside them, so moving them east would lengthen their busiest wires by
+some 500 um. The worst paths run from the sample fetch's load strobe into the
+lanes' accumulators and inside the peak picker (+0.79 ns at the slow corner
+in r07), all within the middle column, and none runs through the south-east.
+The map
+column's wider channels took 60 um of its height, and its rows carry decap
+filler like every free row.
 
 Pins
 ----
@@ -672,7 +701,7 @@ North     ``pass_in``, within the middle column                      136
 South     ``pass_out``, within the middle column                     136
 ========  =========================================================  ====
 
-The 149 west pins fit the 330 um band at a pitch of about 2.2 um.
+The 149 west pins fit the 289 um band at a pitch of about 1.9 um.
 
 Read path
 ---------
@@ -694,11 +723,13 @@ are blocked over the macros. We build the BIST data and the write masks
 inside the channel from a few control wires, so a pair needs about 180
 through wires (write data, two sets of read data, address, enables, field
 enables and the BIST broadcast). The channel's horizontal layers are Metal3
-and Metal5 at a pitch of 0.42 um, which gives 80 / 0.42 = 190 tracks on each.
-After the Metal5 straps and the cells' own use of Metal3 about 300 remain
-(estimate, from the macro abstract's pins and blockages), well above the 180
-that the through wires need. The first placement's global-route map checks
-this.
+and Metal5 at a pitch of 0.42 um, which gives 88 / 0.42 = 209 tracks on each
+in a projection channel and 238 in a map channel. The estimate said that 180
+through wires would leave room at 80 um, but it left out the wires of the
+channel's own cells to the middle column (scan, clock, reset, test control
+and the hold buffers' detours), which all leave at the same end. The global
+route is the check, and after the widening it left 34 tracks of overflow in
+the whole core, at most one track in any gcell (run r07).
 
 Passing bus
 -----------
@@ -719,7 +750,10 @@ Power
 
 The grid is Metal1 rails, Metal5 horizontal straps, which also cross the
 macros' Metal4 supply pins, and TopMetal1 vertical straps. Signals use Metal1
-to Metal5, and TopMetal2 belongs to the chip. The chip feeds each rail through
+to Metal5, and TopMetal2 belongs to the chip. The block still carries
+TopMetal2 fill, because the kit's deck asks at least 25% TopMetal2 density of
+any layout, but two bands of 60 um over the rows of taps are kept free of it
+for the chip's straps (see the integration notes). The chip feeds each rail through
 six TopMetal2 taps in a 3 x 2 array over TopMetal1 straps, and those six points
 per rail are the only sources in the IR analysis.
 
@@ -732,6 +766,15 @@ power values, so the IR figures are estimates.
 Decap fills at least 4% of the cell area in every 100 um square of logic. At
 53%, a square holds about 5,300 um² of cells and so needs 212 um² of decap,
 some 17 ``sg13g2_decap_8``. Decap is placed with the cells before routing.
+
+The kit's deck also asks at least 35% Activ over the outline (rule AFil.g).
+The macros carry 37% Activ, the logic 39%, a decap cell 42% and a fill cell
+only 29%, and the kit's own Activ filler squares fit in no row, so with plain
+fill cells in the free rows the block reached 32.8% (run r06). Every free
+site therefore takes decap in place of a fill cell before routing, with a gap
+of ten sites after every four cells in squares that hold logic so that repair
+and the ECO still find room, and the block reaches 37.1% (run r07). The
+filler decap adds about 60 uW of leakage at the typical corner.
 Spare cells make up about 1% of the instances, some 300 cells with their
 inputs tied. The core has 77 squares of 200 um, of which about 60 hold logic
 (estimate), and each of those gets at least one group of five (NAND, NOR,

@@ -82,3 +82,12 @@ router's total. The record of each run gives its commit, the report lines and wh
      - 1,005
      - 0 router, 1 density (Activ)
      - 0.63
+   * - `r07 <r07_closure.rst>`_ decap filler, own test trees, wider channels
+     - b049768
+     - sign-off
+     - +0.790
+     - 0
+     - +0.127
+     - 34
+     - 0 router, 0 deck
+     - 0.64
