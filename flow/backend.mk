@@ -72,3 +72,7 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/final.def flow/picture_final.tcl
 $(PNR_DIR)/5_1_congestion.png: $(PNR_DIR)/5_1_grt.odb flow/congestion_picture.py
 	CONGESTION_REPORT=5_1_grt_congestion.rpt CONGESTION_PICTURE=5_1_congestion.png \
 	    python3 flow/congestion_picture.py $(PNR_DIR) $(PNR_LEFS)
+
+# Small copy of the picture for the README and the run records
+$(PNR_DIR)/final_small.png: $(PNR_DIR)/final.png
+	magick $< -resize 640x -colors 64 $@
