@@ -157,9 +157,9 @@ First review
        only the pins, the luma port and the accumulator. Halos are set by the
        floorplan script. The column fits any core from 1.49 mm up.
      - floorplan check script in CI (``scripts/check_floorplan.tcl``).
-       r03: every item passes, with 301 um of rows in the west band. The
-       record of r06 does not list this check.
-     - r03
+       r07: every item passes, with channels of 88 and 100 um and 269 um
+       of rows in the west band.
+     - r07
    * - 11
      - A cell limit of 60,000 lets a netlist of 90,000 cells through the size
        check.
@@ -403,11 +403,43 @@ layout and sign-off runs, and each is told in the record of its run.
    * - I9
      - The global Activ density of the filled GDS is 32.8% against the
        kit's 35% (rule AFil.g). Metal fill adds no Activ, the kit's Activ
-       filler fits in no row, and fill and decap cells carry only 28% and
-       38% (r05, r06).
+       filler fits in no row, and fill cells carry only 29% (r05, r06).
      - serious
-     - None yet. Two attempts remain, leaving the open rows of the
-       south-east core free of filler cells so that Activ filler fits
-       there, or a smaller die. The item stands in ``signoff/pending``.
-     - Not covered. DRC of sign-off fails on this rule in r05 and r06.
-     - r06 (fails)
+     - Every free site takes decap (42% Activ) in place of a fill cell
+       before routing, with a gap of ten sites after every four cells in
+       squares with logic. The density is measured on the GDS by
+       ``scripts/activ_density.py``.
+     - DRC of sign-off. r07: 37.06% by the script, and the deck passes,
+       density included.
+     - LAST_RUN
+   * - I10
+     - Repair built the ``scan_en`` tree as 1,131 buffers strung along the
+       net, and the global route reached detailed routing with 1,005
+       tracks of overflow (r06).
+     - moderate
+     - The stitch stage builds its own trees for ``scan_en`` and
+       ``test_mode`` by location, fanout at most 8, 733 buffers for 4,959
+       loads.
+     - stitch stage's fanout check, scan shift run and the electrical
+       check of sign-off. r07: overflow 463 after this change alone.
+     - LAST_RUN
+   * - I11
+     - At 80 um the channels' open ends overflowed the global route by up
+       to a fifth of their horizontal tracks (map channels) and a tenth
+       (projection channels), because every wire of a pair leaves by
+       that end (r06, r07).
+     - moderate
+     - The map channels are 100 um and the projection channels 88 um.
+     - floorplan check and the global route of the layout. r07: 34 tracks
+       of overflow, at most one in any gcell, and 0 markers after detailed
+       routing.
+     - LAST_RUN
+   * - I12
+     - An address input of map macro M0 missed its slew limit at sign-off
+       (0.619 ns against 0.595 ns), driven by an ``o21ai_1`` over a long
+       wire that repair had left alone (r07).
+     - moderate
+     - The ECO gives every macro input that reaches four fifths of its
+       slew limit a buffer beside the pin.
+     - electrical check of sign-off, 28 of 28 items.
+     - LAST_RUN

@@ -91,3 +91,16 @@ router's total. The record of each run gives its commit, the report lines and wh
      - 34
      - 0 router, 0 deck
      - 0.64
+   * - `r08 <r08_clean_signoff.rst>`_ clean make signoff, SIGNOFF PASS
+     - 782cf0d
+     - sign-off
+     - +0.790
+     - 0
+     - +0.126
+     - 34
+     - 0 router, 0 deck
+     - 0.64
+
+The timing models that ``make handoff`` wrote from the r08 layout are compared with the routed
+block in `r08_handoff.rst <r08_handoff.rst>`_. ``signoff.csv`` holds the main figures of the last
+``signoff run --record``, which later runs are compared with.

@@ -48,5 +48,5 @@ open rows of the south-east core without filler cells so that Activ filler fits 
 the die, which 35% would need by about 6.5%, against the specification's starting utilization of
 53%.
 
-.. image:: final.png
+.. image:: final_r06.png
    :width: 600
