@@ -60,14 +60,14 @@ against these arrivals.
 
 .. begin table clock-arrival
 
-Run r06, layout of commit 39f5748, sign-off folder ``full3``.
+Run r08, layout of commit 782cf0d, sign-off folder ``r08``.
 
 ========  ====================  ==================  ====================
 Clock     slow_1p08V_125C (ns)  typ_1p20V_25C (ns)  fast_1p32V_m40C (ns)
 ========  ====================  ==================  ====================
-``clk``   1.893                 1.192               0.791
-``hclk``  0.558                 0.350               0.231
-``tck``   0.711                 0.443               0.289
+``clk``   1.880                 1.198               0.803
+``hclk``  0.549                 0.345               0.228
+``tck``   0.677                 0.424               0.275
 ========  ====================  ==================  ====================
 
 .. end table clock-arrival
@@ -193,6 +193,9 @@ memory-BIST timing of the block is valid only with both low. ``test_mode``
 high passes ``rst_n`` and ``trst_n`` straight to the registers and disables
 every macro, and ``scan_en`` high forces the clock gates open and makes every
 scan flop take its scan input, so a pulse on either corrupts the state.
+Each of the two ports drives a single buffer at its pin. Behind it the scan
+stitch builds a buffer tree by location, with at most eight loads on any
+buffer (733 buffers for the 4,959 loads of ``scan_en`` in run r08).
 
 For scan test the tester holds ``test_mode`` high throughout, runs all three
 clocks at 40 ns in phase, and drives ``scan_en`` high to shift and low to
@@ -212,22 +215,22 @@ falling-edge flops starts with them, which puts the TAP's ``tdo`` flop first
 in chain 7, and no chain ends on the first stage of a synchronizer. The
 passing-bus stages are part of the core chains, so ``pass_out`` toggles
 during shift. The scan shift simulation of the final netlist passes through
-all eight chains (r06).
+all eight chains (run r08, commit 782cf0d).
 
 .. begin table scan-chains
 
-Run r06, layout of commit 39f5748.
+Run r08, layout of commit 782cf0d.
 
 =====  ==============  ===============  =====  =====  ========================================================  ========================================================
 Chain  Input           Output           Clock  Flops  First flop, after the input                               Last flop, before the output
 =====  ==============  ===============  =====  =====  ========================================================  ========================================================
-0      ``scan_in[0]``  ``scan_out[0]``  clk    789    ``u_proj_store/g_pair[1].spec_capture[1]$_DFFE_PP_``      ``u_pass_pipe/stage_one[0]$_DFF_P_``
-1      ``scan_in[1]``  ``scan_out[1]``  clk    790    ``u_ctrl_regs/core_in_reset$_DFF_PP1_``                   ``u_proj_store/g_pair[1].acc_capture[0]$_DFFE_PP_``
-2      ``scan_in[2]``  ``scan_out[2]``  clk    790    ``u_proj_acc/column_write_data[8]$_DFF_P_``               ``u_luma_if/port_data[24]$_DFFE_PP_``
-3      ``scan_in[3]``  ``scan_out[3]``  clk    790    ``g_lane[0].u_spec_lane/phase[2]$_DFFE_PP_``              ``u_spec_fetch/window_weight[0]$_DFFE_PP_``
-4      ``scan_in[4]``  ``scan_out[4]``  clk    790    ``u_proj_store/g_pair[2].u_collar/capture[2]$_DFFE_PP_``  ``u_proj_store/g_pair[2].u_collar/capture[1]$_DFFE_PP_``
-5      ``scan_in[5]``  ``scan_out[5]``  clk    790    ``u_pass_pipe/stage_two[0]$_DFF_P_``                      ``g_lane[4].u_spec_lane/phase[1]$_DFFE_PP_``
-6      ``scan_in[6]``  ``scan_out[6]``  hclk   88     ``u_ahb_if/hreadyout$_DFFE_PN1P_``                        ``u_ahb_if/req_addr[5]$_DFFE_PP_``
+0      ``scan_in[0]``  ``scan_out[0]``  clk    789    ``u_proj_store/g_pair[1].acc_capture[1]$_DFFE_PP_``       ``u_pass_pipe/stage_one[0]$_DFF_P_``
+1      ``scan_in[1]``  ``scan_out[1]``  clk    790    ``u_ctrl_regs/access_addr[7]$_DFFE_PP_``                  ``u_proj_store/g_pair[1].acc_capture[0]$_DFFE_PP_``
+2      ``scan_in[2]``  ``scan_out[2]``  clk    790    ``u_proj_acc/column_write_data[5]$_DFF_P_``               ``u_proj_acc/stage2_pixels[16]$_DFF_P_``
+3      ``scan_in[3]``  ``scan_out[3]``  clk    790    ``u_proj_store/g_pair[2].u_collar/capture[1]$_DFFE_PP_``  ``u_proj_acc/stage2_line[0]$_DFF_P_``
+4      ``scan_in[4]``  ``scan_out[4]``  clk    790    ``g_lane[5].u_spec_lane/phase[1]$_DFFE_PP_``              ``u_proj_store/g_pair[2].u_collar/capture[0]$_DFFE_PP_``
+5      ``scan_in[5]``  ``scan_out[5]``  clk    790    ``u_pass_pipe/stage_two[0]$_DFF_P_``                      ``g_lane[5].u_spec_lane/twiddle_im[0]$_DFF_P_``
+6      ``scan_in[6]``  ``scan_out[6]``  hclk   88     ``u_ahb_if/hresp$_DFFE_PN0P_``                            ``u_ahb_if/address[8]$_DFFE_PN0P_``
 7      ``scan_in[7]``  ``scan_out[7]``  tck    113    ``u_jtag_tap/tdo$_DFF_NP0_``                              ``u_jtag_tap/u_status_sync/stable[0]$_DFF_PP0_``
 =====  ==============  ===============  =====  =====  ========================================================  ========================================================
 
@@ -287,17 +290,17 @@ For example, the testbench's run ``+test=coupling`` places a coupling fault
 in the model of P6 (a write that raises a bit of word 0x3C clears bit 29 of
 word 0xC5), and the march then reads 0x4040.
 
-A run takes 2,560 core cycles for each selected macro plus the entry and
-exit. In the testbench's run ``+test=mbist`` all fourteen macros were done
-within 36,261 cycles (272 us), and that run passes on the RTL and on the
-final netlist (r06). While the run goes on, ``luma_ready`` and ``cand_ready``
-are low. Entry waits until every accepted candidate has been delivered, so
-the motion estimator must keep taking results through ``vec_ready``. The run
-aborts the frame in progress and clears the map, so afterwards beats are
-dropped until ``luma_sof`` and candidates pass unchanged until a new frame is
-complete. Only ``trst_n`` and a core reset abort a run. Test-Logic-Reset
-reached through ``tms`` does not, and a second request during a run is
-ignored.
+A run takes 2,560 core cycles for each selected macro plus the entry and exit.
+In the testbench's run ``+test=mbist`` all fourteen macros were done within
+36,261 cycles (272 us), and that run passes on the RTL and on the final
+netlist (run r08, commit 782cf0d). While the run goes on, ``luma_ready`` and
+``cand_ready`` are low. Entry waits until every accepted candidate has been
+delivered, so the motion estimator must keep taking results through
+``vec_ready``. The run aborts the frame in progress and clears the map, so
+afterwards beats are dropped until ``luma_sof`` and candidates pass unchanged
+until a new frame is complete. Only ``trst_n`` and a core reset abort a run.
+Test-Logic-Reset reached through ``tms`` does not, and a second request during
+a run is ignored.
 
 
 Passing bus
@@ -329,9 +332,9 @@ only these, as its sources, so the chip's taps must land on exactly the points
 that the power grid page lists. The specification allows 2% of static drop at
 1.25 times the peak workload, and the drops of the chip's grid down to the
 taps and of the block's own grid add up. The power grid page gives the block's
-share. The chip's grid may take the rest, which is 1.53% (18 mV) with the
-block's 0.47% of r06. The peak workload is the sustained run on a
-picket-fence picture with luma and candidates every cycle, and the
+share. The chip's grid may take the rest, which is 1.49% (18 mV) with the
+block's 0.51% of run r08 (commit 782cf0d). The peak workload is the sustained
+run on a picket-fence picture with luma and candidates every cycle, and the
 testbench's workload run gives the activity for power analysis.
 
 TopMetal2 is the chip's, and the block carries TopMetal2 only as density fill,
@@ -339,7 +342,8 @@ because the kit's rules hold the block on its own to a global TopMetal2
 density of at least 25% (TM2.c). Two horizontal corridors across the whole
 width of the block are kept free of that fill, for the chip's TopMetal2 supply
 straps. Each is cleared 60 um tall and centred on a row of taps. The layout of
-r06 was made before the corridors and carries the fill over the whole block.
+run r08 (commit 782cf0d) has both corridors, and its filled GDS passes the
+kit's density rules with them.
 
 ========  ===================  ==================  ====================
 Corridor  Row of taps, y (um)  From y to y (um)    From x to x (um)
@@ -403,7 +407,9 @@ the 3 um gaps between rows and the narrow margins at the top and bottom of the
 die do not count. The make fails unless there are exactly two such bands, with
 no other TopMetal2 shape (wire, pin or cell) inside them and every tap point
 in one of them. Because the fill is removed by whole rows, each open band is a
-few micrometres taller than the 60 um that the layout clears. The obstructions
+few micrometres taller than the 60 um that the layout clears. In r08 the open
+bands run from y = 368.9 to 435.9 um and from 1168.9 to 1235.9 um, 67 um
+each. The obstructions
 end at the fill, and the chip's router keeps its spacing from them.
 
 Every signal pin of the abstract carries its antenna data. ANTENNAGATEAREA
@@ -413,7 +419,8 @@ kit's cell and macro views. Every input has a gate area, which is zero for the
 AHB inputs that no register reads, and every output has a diffusion area. The
 pins also keep the partial metal areas of the block's own wire and its area
 ratios, so the chip's router can judge a net that crosses the edge as a whole.
-Inside the block, sign-off found no net that breaks an antenna rule (r06).
+Inside the block, sign-off found no net that breaks an antenna rule (run r08,
+commit 782cf0d).
 
 Netlists and scan chains
 ------------------------

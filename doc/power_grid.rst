@@ -20,7 +20,7 @@ same kind.
 
 .. begin table grid-wires
 
-Run r06, layout of commit 39f5748.
+Run r08, layout of commit 782cf0d.
 
 =========  ============  ==========  ==========  ==========  ========  ==================  ===  ===
 Layer      Wires         Direction   Width (um)  Pitch (um)  Gap (um)  Median length (um)  VDD  VSS
@@ -35,27 +35,29 @@ TopMetal1  straps        vertical    4.00        75.60       4.00      1591.8   
 
 The TopMetal1 pitch of 75.6 um is twenty rows. Every rail meets a TopMetal1
 strap of its own net each 75.6 um and climbs to it through a full stack of
-vias, so the current of a row never runs far in Metal1. The core Metal5 straps
-are 1.2 um wide and lie in the gap between two rails, one row away from the
-strap of the other net. A wider strap, or one over a rail, would leave that
-rail without room for its stack. The core straps stop at the macros. Over each
-macro the macro grid has three or four 2 um straps of each net, and every one
-of them crosses all the Metal4 supply columns of the macro.
+vias, so the current of a row runs only a short way in Metal1. Four rails
+beside the projection macros are the exception, as described at the end of
+this section. The core Metal5 straps are 1.2 um wide and lie in the gap
+between two rails, one row away from the strap of the other net. A wider
+strap, or one over a rail, would leave that rail without room for its stack.
+The core straps stop at the macros. Over each macro the macro grid has three
+or four 2 um straps of each net, and every one of them crosses all the Metal4
+supply columns of the macro.
 
 .. begin table grid-vias
 
-Run r06, layout of commit 39f5748.
+Run r08, layout of commit 782cf0d.
 
 =======  ===================  ======  ==================  ====  ====
 Cut      Layers               Cuts    Lower landing (um)  VDD   VSS
 =======  ===================  ======  ==================  ====  ====
-Via1     Metal1 to Metal2     1 x 10  3.98 x 0.44         3077  3117
-Via2     Metal2 to Metal3     1 x 10  3.89 x 0.29         3077  3117
-Via3     Metal3 to Metal4     1 x 10  3.98 x 0.20         3077  3117
+Via1     Metal1 to Metal2     1 x 10  3.98 x 0.44         3097  3117
+Via2     Metal2 to Metal3     1 x 10  3.89 x 0.29         3097  3117
+Via3     Metal3 to Metal4     1 x 10  3.98 x 0.20         3097  3117
 Via4     Metal4 to Metal5     4 x 6   2.81 x 2.00         2912  3056
-Via4     Metal4 to Metal5     1 x 10  3.89 x 0.29         3077  3117
-TopVia1  Metal5 to TopMetal1  1 x 4   3.14 x 0.62         3077  3117
-TopVia1  Metal5 to TopMetal1  1 x 4   3.14 x 1.20         313   303
+Via4     Metal4 to Metal5     1 x 10  3.89 x 0.29         3097  3117
+TopVia1  Metal5 to TopMetal1  1 x 4   3.14 x 0.62         3097  3117
+TopVia1  Metal5 to TopMetal1  1 x 4   3.14 x 1.20         321   323
 TopVia1  Metal5 to TopMetal1  1 x 4   3.14 x 2.00         496   460
 =======  ===================  ======  ==================  ====  ====
 
@@ -68,15 +70,24 @@ to TopMetal1, and the 4 x 6 Via4 arrays join the macro straps to the macros'
 Metal4 columns.
 
 The grid is sized so that the rails and stacks take little of the drop. At the
-workload each rail carries 54.1 mW / 1.2 V = 45 mA (r06). Spread over the
-232 mm of Metal1 rail of one net, that is 0.19 uA per um. A 0.44 um rail
-(0.31 ohm per um) fed from both ends of a 75.6 um span drops
-0.19 uA/um x 0.31 ohm/um x 75.6² um² / 8 = 43 uV in the middle. A stack
-carries 45 mA / 3,077 = 15 uA through about 9 ohm (ten cuts of 20 ohm on each
-of Via1 to Via4, four of 4 ohm on TopVia1), which adds 0.13 mV. Nearly all of
-the drop therefore builds up in the straps on the way from the six taps, and
-the drop map follows the distance to the nearest tap and the density of the
-logic.
+workload of run r08 (commit 782cf0d) each rail carries
+54.8 mW / 1.2 V = 46 mA. Spread over the 235 mm of Metal1 rail of one net,
+that is 0.19 uA per um. A 0.44 um rail (0.31 ohm per um) fed from both ends
+of a 75.6 um span drops 0.19 uA/um x 0.31 ohm/um x 75.6² um² / 8 = 43 uV in
+the middle. A stack carries 46 mA / 3,097 = 15 uA through about 9 ohm (ten
+cuts of 20 ohm on each of Via1 to Via4, four of 4 ohm on TopVia1), which adds
+0.13 mV. Nearly all of the drop therefore builds up in the straps on the way
+from the six taps, and the drop map follows the distance to the nearest tap
+and the density of the logic.
+
+The exception is four rails in the layout of r08, each the outermost
+full-width rail beside a projection macro: VDD at y = 665.28 um and
+1398.60 um, and VSS at y = 200.34 um and 933.66 um. Over their western
+640 um or so, along the macro column, they have no stack, and they are fed
+along Metal1 from the middle column alone. Two of them hold the worst drop of
+the block. At its west end the VDD rail at y = 665.28 um drops 4.90 mV, while
+the next VDD rail, 7.56 um away, drops 2.30 mV. The VSS rail at
+y = 200.34 um drops 4.45 mV, against 2.17 mV on its neighbour.
 
 
 Supply taps
@@ -94,7 +105,7 @@ points form the array. A VDD tap and its VSS neighbour sit on adjacent straps,
 
 .. begin table supply-taps
 
-Run r06, layout of commit 39f5748, sign-off folder ``full3``.
+Run r08, layout of commit 782cf0d, sign-off folder ``r08``.
 
 ===  ============================  ============================
 Tap  VDD, layer (x, y in um)       VSS, layer (x, y in um)
@@ -122,7 +133,7 @@ cell delays, so glitch power is left out.
 
 .. begin table power-window
 
-Run r06, layout of commit 39f5748, sign-off folder ``full3``.
+Run r08, layout of commit 782cf0d, sign-off folder ``r08``.
 
 ===========================  ================================
 Figure                       Value
@@ -130,8 +141,8 @@ Figure                       Value
 Workload                     testbench run ``+test=workload``
 Mode and corner              func, typ_1p20V_25C
 Window                       40,944 to 620,294 ns (579.4 us)
-Energy in the window         31.3 uJ
-Pins annotated from the run  100% of 138,504
+Energy in the window         31.7 uJ
+Pins annotated from the run  100% of 138,468
 ===========================  ================================
 
 .. end table power-window
@@ -144,19 +155,19 @@ drop figures below, whose current includes it. Leakage is part of every group.
 
 .. begin table power-groups
 
-Run r06, layout of commit 39f5748, sign-off folder ``full3``.
+Run r08, layout of commit 782cf0d, sign-off folder ``r08``.
 
 ===========================  ==========  ======
 Group                        Power (mW)  Share
 ===========================  ==========  ======
-Registers                    29.91       55.3%
-Combinational logic          11.00       20.3%
-Clock trees and clock gates  10.71       19.8%
+Registers                    29.91       54.6%
+Combinational logic          11.28       20.6%
+Clock trees and clock gates  11.13       20.3%
 SRAM macros (estimate)       2.45        4.5%
-Total                        54.08       100%
-of which internal            38.252      70.73%
-of which switching           15.814      29.24%
-of which leakage             0.012       0.02%
+Total                        54.78       100%
+of which internal            38.991      71.18%
+of which switching           15.719      28.69%
+of which leakage             0.070       0.13%
 ===========================  ==========  ======
 
 .. end table power-groups
@@ -173,14 +184,14 @@ figures are estimates because the SRAM current is.
 
 .. begin table static-drop
 
-Run r06, layout of commit 39f5748, sign-off folder ``full3``.
+Run r08, layout of commit 782cf0d, sign-off folder ``r08``.
 
-====  =====================  ====================  =========================================  ====================  ===================
-Rail  Worst at the workload  Mean at the workload  Worst place (um)                           Scaled to 1.25 times  Limit at 1.25 times
-====  =====================  ====================  =========================================  ====================  ===================
-VDD   4.50 mV, 0.375%        2.83 mV               ``clkbuf_leaf_307_clk`` (826.151, 22.957)  5.62 mV, 0.468%       2.0%
-VSS   4.45 mV, 0.371%        2.82 mV               ``_2962_`` (718.93, 329.107)               5.56 mV, 0.464%       2.0%
-====  =====================  ====================  =========================================  ====================  ===================
+====  =====================  ====================  ================================  ====================  ===================
+Rail  Worst at the workload  Mean at the workload  Worst place (um)                  Scaled to 1.25 times  Limit at 1.25 times
+====  =====================  ====================  ================================  ====================  ===================
+VDD   4.90 mV, 0.409%        2.68 mV               ``input8233`` (12.93, 665.447)    6.13 mV, 0.511%       2.0%
+VSS   4.45 mV, 0.370%        2.62 mV               ``rebuffer3486`` (9.143, 200.01)  5.56 mV, 0.463%       2.0%
+====  =====================  ====================  ================================  ====================  ===================
 
 .. end table static-drop
 
@@ -188,17 +199,20 @@ In the chip, the drop of the chip's own grid down to the taps adds to the
 block's. The integration notes give the share of the 2% that this leaves to
 the chip.
 
-The map shows the worst drop of the supply pins in each 10 um square. The
-drop is highest in the south half of the middle column, where the six lanes
-sit between the two western tap columns and draw the most current, and along
-the south edge below them, which is the farthest point from any tap.
+The map shows the worst drop of the supply pins in each 10 um square. Over
+wide areas the drop is highest in the south half of the middle column, where
+the six lanes sit between the two western tap columns and draw the most
+current, and along the south edge below them, which is the farthest point
+from any tap. The worst single points are on the rails without stacks, which
+show as thin lines across the west side of each map (VDD at y = 665 um,
+VSS at y = 200 um).
 
 .. begin table drop-map
 
 .. image:: ir_drop.png
    :width: 100%
 
-Run r06, layout of commit 39f5748, sign-off folder ``full3``. VDD is on the left and VSS on the right, the taps are black squares and the macros are outlined. The bands are in millivolts.
+Run r08, layout of commit 782cf0d, sign-off folder ``r08``. VDD is on the left and VSS on the right, the taps are black squares and the macros are outlined. The bands are in millivolts.
 
 .. end table drop-map
 

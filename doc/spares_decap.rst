@@ -30,17 +30,17 @@ decap and fill.
 
 .. begin table spare-summary
 
-Run r06, layout of commit 39f5748.
+Run r08, layout of commit 782cf0d.
 
 =================================  ===================
 Figure                             Value
 =================================  ===================
-Spare groups                       65
-Spare gates                        390
-Tie cells of the groups            65 ``sg13g2_tielo``
-Standard cells (no decap or fill)  39,194
-Share of spare gates               1.00%
-200 um squares that hold logic     65
+Spare groups                       68
+Spare gates                        408
+Tie cells of the groups            68 ``sg13g2_tielo``
+Standard cells (no decap or fill)  39,176
+Share of spare gates               1.04%
+200 um squares that hold logic     68
 Of these, without a group          0
 =================================  ===================
 
@@ -48,17 +48,17 @@ Of these, without a group          0
 
 .. begin table spare-cells
 
-Run r06, layout of commit 39f5748.
+Run r08, layout of commit 782cf0d.
 
 ==================  ======  ==========  =============
 Cell                Inputs  Width (um)  In the layout
 ==================  ======  ==========  =============
-``sg13g2_a21oi_2``  3       3.84        65
-``sg13g2_buf_2``    1       2.40        65
-``sg13g2_inv_2``    1       1.92        65
-``sg13g2_mux2_1``   3       4.80        65
-``sg13g2_nand2_2``  2       2.88        65
-``sg13g2_nor2_2``   2       2.88        65
+``sg13g2_a21oi_2``  3       3.84        68
+``sg13g2_buf_2``    1       2.40        68
+``sg13g2_inv_2``    1       1.92        68
+``sg13g2_mux2_1``   3       4.80        68
+``sg13g2_nand2_2``  2       2.88        68
+``sg13g2_nor2_2``   2       2.88        68
 ==================  ======  ==========  =============
 
 .. end table spare-cells
@@ -68,76 +68,79 @@ centre is the mean of the group's gates.
 
 .. begin table spare-groups
 
-Run r06, layout of commit 39f5748. Every group holds one of each cell of the usual set.
+Run r08, layout of commit 782cf0d. Every group holds one of each cell of the usual set.
 
 ============  ================  =============  =====  ===========
 Tie cell      Centre (um)       200 um square  Gates  Inputs tied
 ============  ================  =============  =====  ===========
-spare_0_tie   (104.7, 142.4)    (4, 4)         6      12
-spare_1_tie   (302.7, 142.4)    (204, 4)       6      12
-spare_2_tie   (502.5, 144.9)    (404, 4)       6      12
+spare_0_tie   (105.6, 141.1)    (4, 4)         6      12
+spare_1_tie   (303.4, 143.0)    (204, 4)       6      12
+spare_2_tie   (501.7, 141.8)    (404, 4)       6      12
 spare_3_tie   (703.6, 105.2)    (604, 4)       6      12
 spare_4_tie   (903.9, 105.2)    (804, 4)       6      12
 spare_5_tie   (1103.5, 105.2)   (1004, 4)      6      12
-spare_6_tie   (705.9, 307.4)    (604, 204)     6      12
-spare_7_tie   (908.1, 301.8)    (804, 204)     6      12
+spare_6_tie   (704.4, 304.3)    (604, 204)     6      12
+spare_7_tie   (903.1, 309.3)    (804, 204)     6      12
 spare_8_tie   (1104.0, 306.2)   (1004, 204)    6      12
 spare_9_tie   (1503.3, 306.2)   (1404, 204)    6      12
-spare_10_tie  (1702.9, 298.0)   (1604, 204)    6      12
-spare_11_tie  (1858.6, 306.2)   (1804, 204)    6      12
-spare_12_tie  (102.2, 500.2)    (4, 404)       6      12
-spare_13_tie  (306.4, 497.1)    (204, 404)     6      12
-spare_14_tie  (504.4, 500.2)    (404, 404)     6      12
-spare_15_tie  (704.3, 505.3)    (604, 404)     6      12
-spare_16_tie  (906.8, 505.3)    (804, 404)     6      12
-spare_17_tie  (1103.1, 507.8)   (1004, 404)    6      12
-spare_18_tie  (1303.3, 505.3)   (1204, 404)    6      12
-spare_19_tie  (1504.5, 505.9)   (1404, 404)    6      12
-spare_20_tie  (1702.9, 507.8)   (1604, 404)    6      12
-spare_21_tie  (1856.4, 504.0)   (1804, 404)    6      12
+spare_10_tie  (1707.7, 304.3)   (1604, 204)    6      12
+spare_11_tie  (1857.4, 303.0)   (1804, 204)    6      12
+spare_12_tie  (104.6, 507.1)    (4, 404)       6      12
+spare_13_tie  (302.4, 504.0)    (204, 404)     6      12
+spare_14_tie  (503.4, 507.8)    (404, 404)     6      12
+spare_15_tie  (704.5, 506.5)    (604, 404)     6      12
+spare_16_tie  (904.0, 511.6)    (804, 404)     6      12
+spare_17_tie  (1106.0, 504.6)   (1004, 404)    6      12
+spare_18_tie  (1303.4, 505.3)   (1204, 404)    6      12
+spare_19_tie  (1500.1, 504.0)   (1404, 404)    6      12
+spare_20_tie  (1702.4, 507.8)   (1604, 404)    6      12
+spare_21_tie  (1857.1, 504.0)   (1804, 404)    6      12
 spare_22_tie  (103.6, 705.6)    (4, 604)       6      12
-spare_23_tie  (304.5, 706.2)    (204, 604)     6      12
-spare_24_tie  (502.8, 705.0)    (404, 604)     6      12
-spare_25_tie  (700.6, 702.5)    (604, 604)     6      12
-spare_26_tie  (904.4, 703.1)    (804, 604)     6      12
-spare_27_tie  (1100.0, 703.1)   (1004, 604)    6      12
-spare_28_tie  (1303.2, 729.5)   (1204, 604)    6      12
-spare_29_tie  (1502.4, 680.4)   (1404, 604)    6      12
-spare_30_tie  (1704.4, 728.3)   (1604, 604)    6      12
-spare_31_tie  (1855.8, 727.6)   (1804, 604)    6      12
+spare_23_tie  (305.6, 706.9)    (204, 604)     6      12
+spare_24_tie  (502.1, 702.5)    (404, 604)     6      12
+spare_25_tie  (706.1, 703.7)    (604, 604)     6      12
+spare_26_tie  (903.2, 705.6)    (804, 604)     6      12
+spare_27_tie  (1103.6, 702.5)   (1004, 604)    6      12
+spare_28_tie  (1304.0, 718.8)   (1204, 604)    6      12
+spare_29_tie  (1503.4, 721.4)   (1404, 604)    6      12
+spare_30_tie  (1703.6, 720.1)   (1604, 604)    6      12
+spare_31_tie  (1859.2, 717.6)   (1804, 604)    6      12
 spare_32_tie  (105.2, 905.9)    (4, 804)       6      12
-spare_33_tie  (302.8, 902.8)    (204, 804)     6      12
-spare_34_tie  (505.9, 907.8)    (404, 804)     6      12
-spare_35_tie  (704.2, 896.5)    (604, 804)     6      12
-spare_36_tie  (906.2, 909.1)    (804, 804)     6      12
-spare_37_tie  (1108.0, 908.5)   (1004, 804)    6      12
-spare_38_tie  (1305.6, 822.8)   (1204, 804)    6      12
-spare_39_tie  (1502.8, 820.9)   (1404, 804)    6      12
-spare_40_tie  (1704.0, 822.8)   (1604, 804)    6      12
-spare_41_tie  (1859.4, 822.8)   (1804, 804)    6      12
-spare_42_tie  (106.8, 1104.4)   (4, 1004)      6      12
-spare_43_tie  (302.5, 1106.9)   (204, 1004)    6      12
-spare_44_tie  (504.7, 1102.5)   (404, 1004)    6      12
-spare_45_tie  (703.6, 1105.7)   (604, 1004)    6      12
-spare_46_tie  (901.2, 1105.0)   (804, 1004)    6      12
-spare_47_tie  (1103.2, 1108.8)  (1004, 1004)   6      12
-spare_48_tie  (1306.2, 1103.8)  (1204, 1004)   6      12
-spare_49_tie  (1503.9, 1104.4)  (1404, 1004)   6      12
-spare_50_tie  (1702.1, 1103.8)  (1604, 1004)   6      12
-spare_51_tie  (1859.4, 1105.0)  (1804, 1004)   6      12
-spare_52_tie  (705.2, 1305.4)   (604, 1204)    6      12
-spare_53_tie  (903.9, 1306.0)   (804, 1204)    6      12
-spare_54_tie  (1105.1, 1305.4)  (1004, 1204)   6      12
-spare_55_tie  (105.0, 1457.2)   (4, 1404)      6      12
-spare_56_tie  (300.0, 1454.7)   (204, 1404)    6      12
-spare_57_tie  (502.2, 1458.5)   (404, 1404)    6      12
-spare_58_tie  (704.2, 1500.7)   (604, 1404)    6      12
-spare_59_tie  (903.2, 1500.7)   (804, 1404)    6      12
-spare_60_tie  (1104.0, 1500.7)  (1004, 1404)   6      12
-spare_61_tie  (1305.4, 1457.2)  (1204, 1404)   6      12
-spare_62_tie  (1497.9, 1457.2)  (1404, 1404)   6      12
-spare_63_tie  (1702.3, 1457.8)  (1604, 1404)   6      12
-spare_64_tie  (1856.9, 1458.5)  (1804, 1404)   6      12
+spare_33_tie  (303.8, 910.4)    (204, 804)     6      12
+spare_34_tie  (504.5, 904.7)    (404, 804)     6      12
+spare_35_tie  (705.3, 896.5)    (604, 804)     6      12
+spare_36_tie  (901.2, 905.9)    (804, 804)     6      12
+spare_37_tie  (1106.7, 904.0)   (1004, 804)    6      12
+spare_38_tie  (103.2, 1106.9)   (4, 1004)      6      12
+spare_39_tie  (303.7, 1105.0)   (204, 1004)    6      12
+spare_40_tie  (504.8, 1104.4)   (404, 1004)    6      12
+spare_41_tie  (703.6, 1105.7)   (604, 1004)    6      12
+spare_42_tie  (903.2, 1103.8)   (804, 1004)    6      12
+spare_43_tie  (1106.7, 1105.7)  (1004, 1004)   6      12
+spare_44_tie  (1303.1, 1105.0)  (1204, 1004)   6      12
+spare_45_tie  (1504.8, 1105.7)  (1404, 1004)   6      12
+spare_46_tie  (1704.8, 1106.9)  (1604, 1004)   6      12
+spare_47_tie  (1858.5, 1106.9)  (1804, 1004)   6      12
+spare_48_tie  (104.2, 1400.5)   (4, 1204)      6      12
+spare_49_tie  (310.2, 1400.5)   (204, 1204)    6      12
+spare_50_tie  (534.1, 1400.5)   (404, 1204)    6      12
+spare_51_tie  (705.2, 1305.4)   (604, 1204)    6      12
+spare_52_tie  (903.9, 1306.0)   (804, 1204)    6      12
+spare_53_tie  (1105.1, 1305.4)  (1004, 1204)   6      12
+spare_54_tie  (1304.2, 1392.3)  (1204, 1204)   6      12
+spare_55_tie  (1500.8, 1394.8)  (1404, 1204)   6      12
+spare_56_tie  (1703.8, 1391.0)  (1604, 1204)   6      12
+spare_57_tie  (1860.1, 1391.7)  (1804, 1204)   6      12
+spare_58_tie  (103.0, 1455.9)   (4, 1404)      6      12
+spare_59_tie  (304.2, 1449.6)   (204, 1404)    6      12
+spare_60_tie  (503.6, 1457.8)   (404, 1404)    6      12
+spare_61_tie  (704.2, 1500.7)   (604, 1404)    6      12
+spare_62_tie  (903.2, 1500.7)   (804, 1404)    6      12
+spare_63_tie  (1104.0, 1500.7)  (1004, 1404)   6      12
+spare_64_tie  (1304.0, 1458.5)  (1204, 1404)   6      12
+spare_65_tie  (1502.8, 1459.1)  (1404, 1404)   6      12
+spare_66_tie  (1704.4, 1458.5)  (1604, 1404)   6      12
+spare_67_tie  (1859.2, 1459.7)  (1804, 1404)   6      12
 ============  ================  =============  =====  ===========
 
 .. end table spare-groups
@@ -152,6 +155,16 @@ fixed quasi-random sequence, so a rerun puts them in the same places. A square
 of rows without logic still gets one cell, because repair and the router can
 add buffers there later.
 
+The free sites that remain then take decap as filler, ``sg13g2_decap_8`` and
+an ``sg13g2_decap_4`` where a gap is too short for it. We use decap here in
+place of plain fill cells because the kit's deck asks for 35% Activ density
+over the outline, and a decap cell carries 42% Activ where a fill cell
+carries 29%. In a square that holds logic the filler leaves ten sites free
+after every four cells, so that the buffers that repair and the ECO add later
+still find room near their nets. Fill cells take whatever is still free at the
+end of the flow. In run r08 (commit 782cf0d) the first step placed 2,597 decap
+cells and the filler 76,512, and the layout reaches 37.1% Activ.
+
 A square holds logic when it holds a standard cell other than decap, fill, a
 spare gate or a spare's tie cell, and a cell belongs to the square that holds
 its centre. The share of a square is its decap area over its logic area.
@@ -161,44 +174,49 @@ whichever step placed it.
 
 .. begin table decap-summary
 
-Run r06, layout of commit 39f5748.
+Run r08, layout of commit 782cf0d.
 
-===================================  ==============================================================
+===================================  =============================================================
 Figure                               Value
-===================================  ==============================================================
-Decap cells                          2,583 ``sg13g2_decap_8``
-Decap area                           32,806 um2
-Logic area                           628,456 um2
-Decap over logic, whole core         5.22%
-100 um squares that hold logic       220
-Lowest square                        4.06% at (1504, 804) um, 64 um2 of decap on 1,566 um2 of logic
-Tenth percentile, median, ninetieth  4.96%, 5.18%, 9.86%
-Highest square                       233.33% at (1104, 1204) um
-Squares with decap but no logic      32
-===================================  ==============================================================
+===================================  =============================================================
+Decap cells                          71,896 ``sg13g2_decap_8``, 7,213 ``sg13g2_decap_4``
+Decap area                           965,486 um2
+Logic area                           631,584 um2
+Decap over logic, whole core         152.87%
+100 um squares that hold logic       216
+Lowest square                        12.62% at (1904, 404) um, 93 um2 of decap on 733 um2 of logic
+Tenth percentile, median, ninetieth  29.78%, 94.57%, 1675.00%
+Highest square                       135025.00% at (1104, 4) um
+Squares with decap but no logic      34
+===================================  =============================================================
 
 .. end table decap-summary
 
-The spread below counts the squares that hold logic by their share. The
-squares far above 5% hold little logic, as the median logic area of each band
-shows, and one decap cell is already a large share of it.
+With the filler, the share of a square depends mostly on its free sites, so
+the densest squares have the lowest shares. The lowest is a strip 8.8 um wide
+along the east edge of the core, which its logic nearly fills, and it still
+holds three times the specification's 4%. The spread below counts the squares
+that hold logic by their share. The squares at 1000% and more hold little
+logic, often a few repeaters in rows that are otherwise empty, and the filler
+around them is many times their area.
 
 .. begin table decap-spread
 
-Run r06, layout of commit 39f5748.
+Run r08, layout of commit 782cf0d.
 
-================  =======  =======================
-Decap over logic  Squares  Median logic area (um2)
-================  =======  =======================
-0% to under 4%    0        -
-4% to under 5%    35       3,344
-5% to under 6%    136      2,936
-6% to under 8%    20       513
-8% to under 12%   9        230
-12% to under 20%  4        83
-20% to under 50%  7        45
-50% or more       9        15
-================  =======  =======================
+===================  =======  =======================
+Decap over logic     Squares  Median logic area (um2)
+===================  =======  =======================
+0% to under 4%       0        -
+4% to under 5%       0        -
+5% to under 10%      0        -
+10% to under 20%     2        733
+20% to under 50%     52       6,893
+50% to under 100%    63       3,023
+100% to under 200%   48       2,217
+200% to under 1000%  24       1,635
+1000% or more        27       100
+===================  =======  =======================
 
 .. end table decap-spread
 

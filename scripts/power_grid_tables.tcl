@@ -104,15 +104,18 @@ foreach net $rails {
       }
       set key [list [[$box getTechLayer] getName] $kind [expr {$horizontal ? "horizontal" : "vertical"}] $width]
       set middle [expr {$horizontal ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
-      set length [expr {$horizontal ? [$box getDX] : [$box getDY]}]
-      dict lappend wires $key [list $name $middle $length]
+      set start [expr {$horizontal ? [$box xMin] : [$box yMin]}]
+      set end [expr {$horizontal ? [$box xMax] : [$box yMax]}]
+      dict lappend wires $key [list $name $middle [expr {$end - $start}] $start $end]
     }
   }
 }
 
 # Pitch and gap
 # The pitch of a group is the most common distance between neighbouring wires of one net. The gap is
-# the smallest space between a wire of the first net and one of the second.
+# the smallest space between a wire of the first net and one of the second that runs beside it.
+# Straps over the west and east macro columns can lie on one track, and wires that don't overlap
+# along their length are not neighbours.
 proc common_step {places} {
   set places [lsort -integer -unique $places]
   set steps {}
@@ -142,26 +145,35 @@ foreach key [lsort -command {by_layer 1} [dict keys $wires]] {
   set entries [dict get $wires $key]
   set counts {}
   set places {}
+  set spans {}
   set lengths {}
   foreach entry $entries {
-    lassign $entry name middle length
+    lassign $entry name middle length start end
     dict incr counts $name
     dict lappend places $name $middle
+    dict lappend spans $name [list $middle $start $end]
     lappend lengths $length
   }
   set step [common_step [dict get $places [lindex $rail_names 0]]]
   set gap -
-  if {[dict exists $places [lindex $rail_names 1]]} {
+  if {[dict exists $spans [lindex $rail_names 1]]} {
     set nearest {}
-    foreach first [dict get $places [lindex $rail_names 0]] {
-      foreach second [dict get $places [lindex $rail_names 1]] {
-        set distance [expr {abs($first - $second)}]
+    foreach first [dict get $spans [lindex $rail_names 0]] {
+      lassign $first first_middle first_start first_end
+      foreach second [dict get $spans [lindex $rail_names 1]] {
+        lassign $second second_middle second_start second_end
+        if {$first_start >= $second_end || $second_start >= $first_end} {
+          continue
+        }
+        set distance [expr {abs($first_middle - $second_middle)}]
         if {$nearest == {} || $distance < $nearest} {
           set nearest $distance
         }
       }
     }
-    set gap [format "%.2f" [microns [expr {$nearest - $width}]]]
+    if {$nearest != {}} {
+      set gap [format "%.2f" [microns [expr {$nearest - $width}]]]
+    }
   }
   set lengths [lsort -integer $lengths]
   set pitch -

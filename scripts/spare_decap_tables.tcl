@@ -286,7 +286,10 @@ set decap_rows [list \
 set decap_table [rst_table {Figure Value} $decap_rows]
 
 # Spread of the shares
-set BANDS {0 4 5 6 8 12 20 50}
+# The lowest bands hold the specification's 4% and the 5% that the flow aims at. The decap filler
+# takes most free sites, so a square with little logic reaches several hundred percent, and the
+# upper bands go that far.
+set BANDS {0 4 5 10 20 50 100 200 1000}
 set band_rows {}
 foreach low $BANDS high [concat [lrange $BANDS 1 end] [list {}]] {
   set logic_areas {}
