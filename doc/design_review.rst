@@ -179,10 +179,10 @@ First review
      - The plan states the sum, allows 3, 4 or 6 lanes, and counts the hold
        buffers separately in the channel area.
      - per-unit cell table of the first synthesis (r01). Not covered: no
-       run records the hold buffers on their own. The final DEF of r06
-       holds 736 cells of the hold repair (instances whose names start
-       with ``hold``), against the plan's 3,400.
-     - r01
+       run records the hold buffers on their own. The final DEF of r08
+       holds 1,145 cells of the hold repair (instances whose leaf names
+       start with ``hold``), against the plan's 3,400.
+     - r08
    * - 13
      - The macro's timing model has no check on A_BIST_EN, so a net from a
        central engine to a macro 1.9 mm away is never held to the idle
@@ -442,4 +442,17 @@ layout and sign-off runs, and each is told in the record of its run.
      - The ECO gives every macro input that reaches four fifths of its
        slew limit a buffer beside the pin.
      - electrical check of sign-off, 28 of 28 items.
+     - r08
+   * - I13
+     - Four Metal1 rails beside the projection macros, the outermost
+       full-width rail on the band's and the core's side of a macro, have
+       no via stack over the macro column (about 640 um). They are fed
+       along Metal1 from the middle column alone and hold the worst
+       static drop, 4.90 mV on VDD and 4.45 mV on VSS (r08). The grid
+       stage warns about them.
+     - minor
+     - None in this release. The drop passes (0.41% against 1.6%). Cutting
+       the rows farther from those macro edges would give the rails their
+       stacks or remove them.
+     - IR check of sign-off, 2 of 2 items; grid check, 7 of 7.
      - r08
