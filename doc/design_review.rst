@@ -52,7 +52,7 @@ First review
        output stage.
      - ``+test=stalls``, ``+test=constrainer`` (random and bursty
        ``vec_ready`` with candidates every cycle)
-     - r08
+     - r10
    * - 2
      - One map capture register per pair. A stalled candidate's word is
        overwritten by a hysteresis or register read of the same macro, or the
@@ -64,7 +64,7 @@ First review
        registered alongside the read.
      - ``+test=stalls``, which fails unless candidates are in flight while
        a swap is due
-     - r08
+     - r10
    * - 3
      - After reset or BIST, the first frame's hysteresis reads a map that was
        never written. Its power-up contents or the march's last background
@@ -76,7 +76,7 @@ First review
      - ``+test=frames`` (first frames from power-up contents, and both maps
        filled with confident codes before a core reset), also in the gate
        simulation from random starts
-     - r08
+     - r10
    * - 4
      - A reset of one clock domain alone. A core reset clears the
        acknowledge toggle and the last AHB access is replayed, an AHB reset
@@ -87,7 +87,7 @@ First review
        Both ends of each crossing restart at idle when either side is reset.
      - ``+test=reset_core``, ``+test=reset_ahb``, ``+test=reset_tap``, and
        the crossings check of sign-off (reset and handshake crossings)
-     - r08
+     - r10
    * - 5
      - An early ``luma_sof`` leaves a region row half accumulated. The
        spectrum engine waits for it forever or skips it, and two rows later
@@ -99,7 +99,7 @@ First review
        dropped and counted.
      - ``+test=sof``, with BIST in mid-frame in ``+test=mbist`` and a core
        reset in mid-frame in ``+test=reset_core``
-     - r08
+     - r10
    * - 6
      - One period for both axes. An 8 by 12 pixel grid coded with one period
        of 32 quarter pixels moves y from 0 to 32 for a prediction of 44,
@@ -109,7 +109,7 @@ First review
        code. The divide by the period becomes a multiply by (n+1)/256.
      - ``+test=constrainer`` (case ``constrainer_grid``, 8-pixel bars
        across and 12-pixel bars down)
-     - r08
+     - r10
    * - 7
      - Every wire of a macro pair enters its channel from the ends. A map
        pair with BIST data and masks routed in needs about 354 wires against
@@ -123,7 +123,7 @@ First review
        markers and 0 antenna violations, and sign-off's routing check
        passes. r06: the same with an overflow of 1,005 tracks at global
        route, after the scan and test-mode nets were buffered.
-     - r08
+     - r10
    * - 8
      - Memory BIST on all fourteen macros at once draws far more than the
        functional peak the grid is sized for, and one capture register per
@@ -136,7 +136,7 @@ First review
        that the macros run one after another. Not covered: the power of the
        march itself is never measured, because the power and IR runs use
        the workload window only.
-     - r08
+     - r10
    * - 9
      - A block outside the programmed picture reads the code of another
        region (block (10, 170) lands on region (6, 5)), a small test frame
@@ -147,7 +147,7 @@ First review
        Geometry is clamped to 1 to 80 and 1 to 45 and takes effect at
        ``luma_sof``.
      - ``+test=edges``, ``+test=frames``
-     - r08
+     - r10
    * - 10
      - Four pairs with 60 um channels and a fixed 400 um band need 1,590 um
        against a core of about 1,600 um, and the default macro halo of 40 um
@@ -170,7 +170,7 @@ First review
      - per-unit cell table of the first synthesis (r01, 30,836 cells at
        six lanes), and the size check of sign-off (r06, 29,107 cells
        without buffers and ties, against 60,000 planned)
-     - r08
+     - r10
    * - 12
      - The unit table's sum was not stated, five lanes gain no cycle over
        four, and the 3,400 hold buffers on the macro inputs were counted
@@ -197,7 +197,7 @@ First review
        at least +2.861 ns of setup at the slow corner and +0.115 ns of hold
        at the fast one. A_BIST_EN itself has no check in the timing model,
        so the idle cycles around its change rest on the collar register.
-     - r08
+     - r10
    * - 14
      - With two banks a row's spectrum must end while the next row
        accumulates, so the 720p60 budget is 592 cycles a region, not 617.
@@ -205,7 +205,7 @@ First review
      - The plan states 592 as its own bound, and the measured figure is
        still held to the limit of 617.
      - ``+test=workload``, 227 cycles (``FIGURE region_cycles``)
-     - r08
+     - r10
 
 The review also recomputed these and found them sound: the projection address
 map (240 of 256 words) and the lifetimes of the row-sum areas, the
@@ -240,7 +240,7 @@ Second review
      - ``+test=frames`` (case ``bars_100_160``, the bars next to flat
        grey, against the model), and the constant-window check of
        ``model/check_model.py``
-     - r08
+     - r10
    * - 2
      - Periods in whole quarter pixels. For n = 27 (9.14 quarter pixels)
        and d = 640, k = 70 and a period of 9 move the vector by 630, ten
@@ -251,7 +251,7 @@ Second review
      - ``+test=constrainer``, ``+test=edges``. The example itself (n = 27,
        d = 640) is checked only by ``model/check_model.py``, which passes
        but is run by hand, not by make, CI or sign-off.
-     - r08
+     - r10
    * - 3
      - A crossing end takes the other domain's reset asynchronously. An AHB
        reset just before a ``clk`` edge clears the write strobe and data that
@@ -263,7 +263,7 @@ Second review
        until the receiving end is idle.
      - ``+test=reset_ahb``, ``+test=reset_core``, and the crossings check
        of sign-off
-     - r08
+     - r10
    * - 4
      - A write issued in the first ``hclk`` cycle after ``hresetn`` rises is
        accepted by the fabric while the bus interface is still held by its
@@ -275,7 +275,7 @@ Second review
        first ``hclk`` cycle), and sign-off timing. r06: recovery from
        ``hresetn`` +3.840 ns at the slow corner, removal +0.254 ns at the
        fast corner.
-     - r08
+     - r10
    * - 5
      - Candidates A and B read different words of one map pair on
        consecutive cycles. A stalls in the capture stage, B's word lands in
@@ -284,7 +284,7 @@ Second review
      - The held candidate's own 12-bit code is saved before the newer word
        lands, and words are used in order.
      - ``+test=stalls``
-     - r08
+     - r10
    * - 6
      - After two frames at 10 by 5 regions, software programs 80 by 45.
        Map-valid stays set, so a candidate in region (20, 40) reads word 328,
@@ -296,7 +296,7 @@ Second review
      - ``+test=frames``, ``+test=edges`` (regions beyond the stored size
        read code 0, and blocks beyond it pass unchanged until the larger
        frame completes)
-     - r08
+     - r10
 
 
 Found during implementation
@@ -327,7 +327,7 @@ layout and sign-off runs, and each is told in the record of its run.
        quarter-bin offset (7b > 5P).
      - ``model/check_model.py`` (bin-4 tone, run by hand, not by make or
        CI), ``+test=workload``, ``+test=frames``
-     - r08
+     - r10
    * - I2
      - The placer takes a wire across a macro as short, although nothing
        below Metal5 crosses one. It pulled each pair's logic into the
@@ -340,7 +340,7 @@ layout and sign-off runs, and each is told in the record of its run.
        pins, and halos are 10 um.
      - global route of r02 (1,315 tracks) and r03, detailed route of r05
        and r06 (0 markers)
-     - r08
+     - r10
    * - I3
      - Repair buffered every macro read-data net in vain against the
        capacitance limit of ``A_DOUT`` (r02).
@@ -350,7 +350,7 @@ layout and sign-off runs, and each is told in the record of its run.
        largest ``A_DOUT`` load is 32.1 fF at the typical corner. Note that
        the limit is 0.064 pF (64 fF) in the macro's Liberty, not the
        6.4e-14 pF of the r02 record.
-     - r08
+     - r10
    * - I4
      - The four-lane placement put 155 register and 139 peak-picker cells
        in the M1/M4 map channel, whose wires all leave through its west
@@ -361,7 +361,7 @@ layout and sign-off runs, and each is told in the record of its run.
        The four-lane placement was not mended, since ``LANES`` is 6.
      - detailed route of r04 on six lanes, r05 and r06 (0 markers, 0
        antenna violations)
-     - r08
+     - r10
    * - I5
      - The ECO stage timed the routed design without its wires. It padded
        hold on the long BIST broadcast nets and left their slew alone, so
@@ -373,7 +373,7 @@ layout and sign-off runs, and each is told in the record of its run.
        corner with 1.12 times the extracted capacitance.
      - slack and electrical checks of sign-off, r04 after the fix
        (+0.046 ns, no misses), r05 (+0.175 ns) and r06 (+0.290 ns)
-     - r08
+     - r10
    * - I6
      - The platform's fill shapes reach only 28.5 to 33.4% on Metal1 to
        Metal4, against the kit's global minimum of 35% (r04).
@@ -382,7 +382,7 @@ layout and sign-off runs, and each is told in the record of its run.
        apart, which reach 36.1 to 51.4% on Metal1 to Metal5.
      - DRC of sign-off, where every metal density rule passes in r05 and
        r06
-     - r08
+     - r10
    * - I7
      - 15 AHB inputs are never read and were not listed, so the structure
        check of sign-off failed (r04).
@@ -390,7 +390,7 @@ layout and sign-off runs, and each is told in the record of its run.
      - They are listed under ``[[allow]]`` with the reason.
      - structure check of sign-off, 15 listed and 0 unlisted unread
        inputs in r06
-     - r08
+     - r10
    * - I8
      - The tck chain ended on the falling-edge ``tdo`` flop and shifted in
        98 cycles for 99 flops, so the scan shift check failed (r04).
@@ -399,7 +399,7 @@ layout and sign-off runs, and each is told in the record of its run.
      - scan shift simulation of ``scripts/scan_shift/`` through all eight
        chains in 1,612 cycles, and the chain checks of
        ``scripts/check_targets.tcl``, in r05 and r06
-     - r08
+     - r10
    * - I9
      - The global Activ density of the filled GDS is 32.8% against the
        kit's 35% (rule AFil.g). Metal fill adds no Activ, the kit's Activ
@@ -411,7 +411,7 @@ layout and sign-off runs, and each is told in the record of its run.
        ``scripts/activ_density.py``.
      - DRC of sign-off. r07: 37.06% by the script, and the deck passes,
        density included.
-     - r08
+     - r10
    * - I10
      - Repair built the ``scan_en`` tree as 1,131 buffers strung along the
        net, and the global route reached detailed routing with 1,005
@@ -422,7 +422,7 @@ layout and sign-off runs, and each is told in the record of its run.
        loads.
      - stitch stage's fanout check, scan shift run and the electrical
        check of sign-off. r07: overflow 463 after this change alone.
-     - r08
+     - r10
    * - I11
      - At 80 um the channels' open ends overflowed the global route by up
        to a fifth of their horizontal tracks (map channels) and a tenth
@@ -433,7 +433,7 @@ layout and sign-off runs, and each is told in the record of its run.
      - floorplan check and the global route of the layout. r07: 34 tracks
        of overflow, at most one in any gcell, and 0 markers after detailed
        routing.
-     - r08
+     - r10
    * - I12
      - An address input of map macro M0 missed its slew limit at sign-off
        (0.619 ns against 0.595 ns), driven by an ``o21ai_1`` over a long
@@ -442,7 +442,7 @@ layout and sign-off runs, and each is told in the record of its run.
      - The ECO gives every macro input that reaches four fifths of its
        slew limit a buffer beside the pin.
      - electrical check of sign-off, 28 of 28 items.
-     - r08
+     - r10
    * - I13
      - Four Metal1 rails beside the projection macros, the outermost
        full-width rail on the band's and the core's side of a macro, have
@@ -455,4 +455,4 @@ layout and sign-off runs, and each is told in the record of its run.
        the rows farther from those macro edges would give the rails their
        stacks or remove them.
      - IR check of sign-off, 2 of 2 items; grid check, 7 of 7.
-     - r08
+     - r10

@@ -100,6 +100,24 @@ router's total. The record of each run gives its commit, the report lines and wh
      - 34
      - 0 router, 0 deck
      - 0.64
+   * - `r09 <r09_r10_release.rst>`_ record run on the r08 layout, SIGNOFF PASS
+     - 782cf0d (record in 7378527)
+     - sign-off
+     - +0.790
+     - 0
+     - +0.126
+     - 34
+     - 0 router, 0 deck
+     - 0.64
+   * - `r10 <r09_r10_release.rst>`_ release run, release 1.0, SIGNOFF PASS
+     - 7378527
+     - release
+     - +0.790
+     - 0
+     - +0.126
+     - 34
+     - 0 router, 0 deck
+     - 0.64
 
 The timing models that ``make handoff`` wrote from the r08 layout are compared with the routed
 block in `r08_handoff.rst <r08_handoff.rst>`_. ``signoff.csv`` holds the main figures of the last
