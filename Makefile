@@ -118,10 +118,10 @@ clean:
 
 # Tables and the drop map of the power-grid, spare and integration pages, from a routed layout and
 # the whole sign-off run that read it
-DOC_RUN ?= r06
-DOC_COMMIT ?= 39f5748
-DOC_LAYOUT ?= build/r06
-DOC_SIGNOFF ?= build/signoff/full3
+DOC_RUN ?= r08
+DOC_COMMIT ?= 782cf0d
+DOC_LAYOUT ?= build/pnr
+DOC_SIGNOFF ?= build/signoff/pdc
 DOC_SETTINGS = RUN_NAME=$(DOC_RUN) RUN_COMMIT=$(DOC_COMMIT) LAYOUT_DIR=$(DOC_LAYOUT) SIGNOFF_DIR=$(DOC_SIGNOFF) \
     NUM_CORES=$(THREADS)
 
