@@ -11,6 +11,10 @@ set LAYOUT_DEF [required_file [setting_from_env LAYOUT_DEF $LAYOUT_DIR/final.def
 set DOC_FILE [setting_from_env DOC_FILE doc/spares_decap.rst]
 set source_line "Run $RUN_NAME, layout of commit $RUN_COMMIT."
 
+# A layout after a metal-only ECO gets spare tables of its own, with this prefix on their names and a
+# table of the spares that the ECO used. Its decap is 1.0's and is not tabled again.
+set BLOCK_PREFIX [setting_from_env DOC_BLOCK_PREFIX ""]
+
 read_lef $TECH_LEF
 read_lef $SC_LEF
 foreach lef $ADDITIONAL_LEFS {
@@ -308,9 +312,54 @@ foreach low $BANDS high [concat [lrange $BANDS 1 end] [list {}]] {
 }
 set spread_table [rst_table {"Decap over logic" Squares "Median logic area (um2)"} $band_rows]
 
-write_blocks $DOC_FILE [dict create \
-  spare-summary "$source_line\n\n$spare_table" \
-  spare-cells "$source_line\n\n$usual_table" \
-  spare-groups "$source_line $group_note\n\n$group_table" \
-  decap-summary "$source_line\n\n$decap_table" \
-  decap-spread "$source_line\n\n$spread_table"]
+# Spares in use
+# A gate of a group (named spare_N_ by the flow) whose output now drives a net, and a group's tie cell
+# whose net now reaches a pin of the design, serve a fix.
+proc pin_list {net skip} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [regexp {^spare_\d+_} [$inst getName]] || [$inst getName] == $skip} {
+      continue
+    }
+    lappend pins "``[$inst getName]/[[$iterm getMTerm] getName]``"
+  }
+  return $pins
+}
+set used_rows {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![regexp {^(spare_\d+)_} [$inst getName]]} {
+    continue
+  }
+  regexp {^(spare_\d+)_} [$inst getName] -> group
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net == "NULL"} {
+      continue
+    }
+    set pins [pin_list $net [$inst getName]]
+    if {[llength $pins]} {
+      set inputs [lmap input [$inst getITerms] {
+        expr {[$input isInputSignal] && [$input getNet] != "NULL" ? "[[$input getMTerm] getName] on ``[[$input getNet] getName]``" : [continue]}
+      }]
+      lappend used_rows [list $group "``[[$inst getMaster] getName]``" "``[$net getName]``" [join $pins ", "] \
+        [expr {[is_tie [$inst getMaster]] ? "-" : [join $inputs ", "]}]]
+    }
+  }
+}
+set used_table [rst_table {Group Gate "Net it drives" "Pins on that net" Inputs} \
+  [expr {[llength $used_rows] ? $used_rows : [list [list - - - "none in use" -]]}]]
+
+if {$BLOCK_PREFIX == ""} {
+  write_blocks $DOC_FILE [dict create \
+    spare-summary "$source_line\n\n$spare_table" \
+    spare-cells "$source_line\n\n$usual_table" \
+    spare-groups "$source_line $group_note\n\n$group_table" \
+    decap-summary "$source_line\n\n$decap_table" \
+    decap-spread "$source_line\n\n$spread_table"]
+} else {
+  write_blocks $DOC_FILE [dict create \
+    ${BLOCK_PREFIX}spare-used "$source_line\n\n$used_table" \
+    ${BLOCK_PREFIX}spare-summary "$source_line\n\n$spare_table" \
+    ${BLOCK_PREFIX}spare-groups "$source_line $group_note\n\n$group_table"]
+}
