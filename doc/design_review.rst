@@ -456,3 +456,26 @@ layout and sign-off runs, and each is told in the record of its run.
        stacks or remove them.
      - IR check of sign-off, 2 of 2 items; grid check, 7 of 7.
      - r10
+   * - I14
+     - The plan put a flop into every spare group, but the flow places a
+       tie cell, NAND2, NOR2, inverter, buffer, AND-OR-invert and mux and
+       no flop. A metal-only ECO can therefore change logic but never add a
+       register. Found while planning revision 2, which needs none.
+     - minor
+     - The plan's floorplan section now gives the group as built, and
+       ``doc/spares_decap.rst`` says what this means for a fix.
+     - ``scripts/check_targets.tcl`` (spare share and squares), the spare
+       tables of ``doc/spares_decap.rst``
+     - r11
+   * - I15
+     - Revision 2's CONSTRAIN_EN reset of 0 can't come from a flop reset in
+       the metal layers: the kit's flops reset to 0 only, and 1.0 kept the
+       inverse of the bit. A first reading of the change as a new reset
+       value would have needed a new cell.
+     - minor
+     - The ECO turns the flop's storage round with two spare inverters, one
+       before D and one after Q, so the flop holds the bit and resets it to
+       0 (``runs/eco1_plan.rst``).
+     - ``+test=registers``, ``+test=constrainer`` and ``+test=reset_core``
+       of revision 2's bench, equivalence of the ECO netlist in sign-off
+     - r12

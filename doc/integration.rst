@@ -4,9 +4,10 @@ Integration notes
 
 ``pdc`` is a hard block of 1917.00 by 1598.94 um with three clock domains,
 fourteen SRAM macros inside its outline, and the frame store's passing bus
-running through it. It works from its reset values without software, since
-the constrainer is enabled and the picture size is 80 by 45 regions after
-reset. The ports and their protocols are specified in the interface page, and
+running through it. Revision 1 (release 1.0) works from its reset values
+without software, since the constrainer is enabled and the picture size is 80
+by 45 regions after reset. Revision 2 (release 1.1) starts with the
+constrainer off, and firmware turns it on (see Revision 2 below). The ports and their protocols are specified in the interface page, and
 the outline and the reasons behind it in the plan. This page gives what the
 chip must provide and what it gets.
 
@@ -490,6 +491,31 @@ supplies included, and the ports of both netlists, bit by bit, and that the
 chain list has a chain for every ``scan_in`` bit, counts each chain from 0
 without a gap and names only cells of the netlist, each once. A mismatch fails
 the make.
+
+
+Revision 2
+==========
+
+Revision 2 is release 1.1. It changes two reset values that software sees and
+nothing else:
+
+* ID reads 0x50444302 (revision 1 reads 0x50444301), so firmware can tell the
+  two apart.
+* CTRL.CONSTRAIN_EN resets to 0. After every core reset the block passes all
+  candidates unchanged, with ``vec_replaced`` low, until software writes
+  CONSTRAIN_EN to 1. Firmware must write GEOMETRY, ENTER and KEEP for the
+  panel first and then CTRL. A firmware that relied on revision 1's enabled
+  constrainer after reset must now write CTRL after each core reset.
+
+The change was made in the metal layers of revision 1's layout, so the
+outline, the pins, the supply straps, the TopMetal2 corridors and the scan
+chains are those of revision 1, and the abstract's pins did not move: the
+revision 2 abstract ``views/rev2/pdc.lef`` equals revision 1's apart from its
+first line. The timing models ``views/rev2/*.lib`` differ from revision 1's by
+well under a picosecond at every port (``runs/eco1_runs.rst``). ``make
+eco-handoff`` writes every view of revision 2 from the ECO layout into
+``build/eco1/handoff/views``, in the same set as above, and ``make eco-views``
+copies its abstract and timing models into ``views/rev2/``.
 
 
 Open points

@@ -297,31 +297,35 @@ Registers
 All registers are 32 bits wide. Bits not listed read 0 and ignore writes, and
 read-only registers ignore writes. Only a core reset returns a register to its
 reset value, and no read has a side effect other than the map read of
-MAP_CODE.
+MAP_CODE. Two reset values differ by revision (see Revisions below), and the
+table gives both.
 
-=======  ==========  ===  ==========  ============================================================
-Address  Name        Acc  Reset       Fields
-=======  ==========  ===  ==========  ============================================================
-0x000    ID          RO   0x50444301  Block identifier
-0x004    CTRL        RW   0x00000001  [0] CONSTRAIN_EN
-0x008    GEOMETRY    RW   0x00002D50  [6:0] cols (1 to 80), [13:8] rows (1 to 45)
-0x00C    ENTER       RW   0x00021000  [15:0] MAG, [19:16] RATIO, thresholds for a new period
-0x010    KEEP        RW   0x00010800  [15:0] MAG, [19:16] RATIO, thresholds for a kept period
-0x014    STATUS      RO   0x00000000  [0] MAP_VALID, [1] write map, [2] BIST, [14:8] map cols,
-                                      [21:16] map rows
-0x018    FRAMES      RO   0x00000000  [15:0] map swaps, wraps
-0x01C    REGIONS     RO   0x00000000  [31:0] codes written into a map, wraps
-0x020    DROPPED     RO   0x00000000  [15:0] SURPLUS lines, [31:16] BAD lines, each saturates
-0x024    ABORTS      RO   0x00000000  [15:0] aborted frames, saturates
-0x028    MAP_REGION  RW   0x00000000  [6:0] column, [13:8] row
-0x02C    MAP_CODE    RO   (none)      [11:0] code, [16] valid, [17] BIST
-0x030    REPLACED    RO   0x00000000  [31:0] results with ``vec_replaced`` high, wraps
-=======  ==========  ===  ==========  ============================================================
+=======  ==========  ===  ==========  ==========  ============================================================
+Address  Name        Acc  Reset r1    Reset r2    Fields
+=======  ==========  ===  ==========  ==========  ============================================================
+0x000    ID          RO   0x50444301  0x50444302  Block identifier and revision
+0x004    CTRL        RW   0x00000001  0x00000000  [0] CONSTRAIN_EN
+0x008    GEOMETRY    RW   0x00002D50  0x00002D50  [6:0] cols (1 to 80), [13:8] rows (1 to 45)
+0x00C    ENTER       RW   0x00021000  0x00021000  [15:0] MAG, [19:16] RATIO, thresholds for a new period
+0x010    KEEP        RW   0x00010800  0x00010800  [15:0] MAG, [19:16] RATIO, thresholds for a kept period
+0x014    STATUS      RO   0x00000000  0x00000000  [0] MAP_VALID, [1] write map, [2] BIST, [14:8] map cols,
+                                                  [21:16] map rows
+0x018    FRAMES      RO   0x00000000  0x00000000  [15:0] map swaps, wraps
+0x01C    REGIONS     RO   0x00000000  0x00000000  [31:0] codes written into a map, wraps
+0x020    DROPPED     RO   0x00000000  0x00000000  [15:0] SURPLUS lines, [31:16] BAD lines, each saturates
+0x024    ABORTS      RO   0x00000000  0x00000000  [15:0] aborted frames, saturates
+0x028    MAP_REGION  RW   0x00000000  0x00000000  [6:0] column, [13:8] row
+0x02C    MAP_CODE    RO   (none)      (none)      [11:0] code, [16] valid, [17] BIST
+0x030    REPLACED    RO   0x00000000  0x00000000  [31:0] results with ``vec_replaced`` high, wraps
+=======  ==========  ===  ==========  ==========  ============================================================
 
 CTRL
   With CONSTRAIN_EN at 0 every candidate passes unchanged. A write applies to
   candidates accepted after the write completes, and candidates in flight
-  may use either value.
+  may use either value. In revision 2 CONSTRAIN_EN resets to 0, so after a
+  core reset every candidate passes unchanged, with ``vec_replaced`` low,
+  until software writes it to 1. Firmware writes GEOMETRY, ENTER and KEEP for
+  the panel first and then sets CONSTRAIN_EN.
 
 GEOMETRY
   A written field is clamped (0 becomes 1, and values above 80 or 45 become
@@ -360,6 +364,27 @@ MAP_REGION and MAP_CODE
 The 12-bit code is {h_conf, h_index[4:0], v_conf, v_index[4:0]} with h_conf in
 bit 11. An index n from 1 to 31 means a period of 256/(n+1) quarter pixels,
 and 0 means no period. The index is stored even when its conf bit is 0.
+
+
+Revisions
+=========
+
+Software tells the revisions apart by ID. Everything that this document
+describes holds for both, except the two reset values below.
+
+========  ===========  ==========  =====================================================
+Revision  Release      ID          Differences
+========  ===========  ==========  =====================================================
+1         1.0          0x50444301  CONSTRAIN_EN resets to 1, so candidates are
+                                   constrained from the first complete map after a core
+                                   reset.
+2         1.1          0x50444302  CONSTRAIN_EN resets to 0, so candidates pass
+                                   unchanged after a core reset until software sets it.
+========  ===========  ==========  =====================================================
+
+Revision 2 is a metal-only change of revision 1's layout (see the plan's
+section on the ECO), and its ports, pins and timing at the ports are those of
+revision 1.
 
 
 Where requests meet

@@ -777,8 +777,11 @@ and the ECO still find room, and the block reaches 37.1% (run r07). The
 filler decap adds about 60 uW of leakage at the typical corner.
 Spare cells make up about 1% of the instances, some 300 cells with their
 inputs tied. The core has 77 squares of 200 um, of which about 60 hold logic
-(estimate), and each of those gets at least one group of five (NAND, NOR,
-inverter, mux and a flop).
+(estimate), and each of those gets at least one group. The plan first put a
+flop into each group. The flow places none, and a group holds a tie cell, a
+NAND2, a NOR2, an inverter, a buffer, an AND-OR-invert and a 2:1 mux, so a
+metal-only fix can change logic but can't add a register (see the section on
+the ECO below).
 
 
 Size
@@ -817,3 +820,42 @@ total is nearest 30,000. A region then takes 226 cycles. The specification's
 cell limit of 60,000 is looser than that on purpose, since synthesis settings
 alone can move the count by half, and this sizing rule and the per-unit table
 are what hold the size.
+
+
+Metal-only ECO (revision 2)
+===========================
+
+Revision 2 resets CTRL.CONSTRAIN_EN to 0 and reads ID as 0x50444302. It was
+made on the signed-off layout of release 1.0 in the metal layers alone, with
+the spare gates, so the base layers, the placement, the clock tree and the
+pins stay as they were and the masks below Metal1 can be reused. The RTL and
+the bench change as patches in ``eco/``, which ``make eco-src`` applies to a
+copy under ``build/``, so release 1.0 still builds from its own files.
+
+Neither change can be copied from a new synthesis, which renames cells all
+over the design. We found the logic by hand in 1.0's final netlist, and the
+plan record (``runs/eco1_plan.rst``) gives every edit:
+
+* The kit's flops reset to 0 only, so 1.0 keeps the inverse of CONSTRAIN_EN,
+  and an inverter gives the bit to its users. The ECO makes the flop hold the
+  bit itself. A NOR2 of group ``spare_36``, both inputs joined, inverts the
+  next value into D, and the group's inverter turns Q back into the inverse in
+  front of the old inverter. The flop then resets the bit to 0, and its users
+  see it with the polarity of before.
+* The ID is folded into the read mux, where bit 0 takes the decode of
+  ``access_addr`` = 0 on one pin of an AND-OR-invert. The ECO ties that pin
+  low from the tie cell of group ``spare_35`` and ORs the same decode into bit
+  1 with the group's mux (X = S ? A1 : A0, with S and A1 on the decode).
+
+The scripted stage ``flow/eco_rev2.tcl`` reads 1.0's final database, makes
+the thirteen pin edits, destroys the wires of the nine nets that they touch,
+routes those nets again after an incremental global route, and draws the
+metal fill again in windows 10 um around them. No cell is added, moved,
+removed or resized. The sign-off configuration ``signoff/pdc_eco1.toml``
+compares the result with 1.0's final DEF: ports, pins, outline, placement,
+the base layers and the clock tree must be equal, and every metal and via
+layer too, apart from the nine nets and the fill. The patched bench covers
+the new reset values, candidates passing unchanged until CTRL is written, the
+first constrained candidate after the write, a core reset in mid-traffic and
+an access in the first cycle after it.
+
