@@ -82,16 +82,23 @@ $(ECO_PNR_DIR)/final.gds: $(ECO_PNR_DIR)/final.def flow/merge_gds.py
 eco-layout: $(ECO_PNR_DIR)/6_final.odb
 eco-gds: $(ECO_PNR_DIR)/final.gds
 
-# Tables of the ECO plan, from the final netlist and DEF of release 1.0 and the edits of the ECO stage
+# Tables of the ECO plan, from the final netlist and DEF of release 1.0 and the edits of the ECO stage,
+# with the edited netlist compared with a flat copy of the patched synthesis
 .PHONY: eco-plan
 ECO_PLAN_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
-$(ECO_DIR)/plan_tables.rst: $(PNR_DIR)/final.v $(PNR_DIR)/final.def flow/eco_rev2.tcl scripts/eco_plan.py
+$(ECO_SYN_DIR)/$(TOP)_flat.v: $(ECO_SYN_DIR)/$(TOP).v scripts/flat_netlist.tcl
+	NETLIST=$< FLAT_NETLIST=$@ $(PNR) -no_init -exit scripts/flat_netlist.tcl > $(ECO_SYN_DIR)/flat.log 2>&1 \
+	    || { tail -n 20 $(ECO_SYN_DIR)/flat.log; exit 1; }
+
+$(ECO_DIR)/plan_tables.rst: $(PNR_DIR)/final.v $(PNR_DIR)/final.def flow/eco_rev2.tcl scripts/eco_plan.py \
+    $(ECO_SYN_DIR)/$(TOP)_flat.v
 	@mkdir -p $(dir $@)
 	python3 scripts/eco_plan.py $(PNR_DIR)/final.v $(PNR_DIR)/final.def flow/eco_rev2.tcl \
 	    $(addprefix --lib ,$(ECO_PLAN_LIBS)) --lef $(PNR_LEF_DIR)/sg13g2_stdcell.lef \
-	    --inverted 'u_ctrl_regs/cfg_constrain_en$$_DFFE_PP1P_' > $@.new && mv $@.new $@
+	    --inverted 'u_ctrl_regs/cfg_constrain_en$$_DFFE_PP1P_' --reference $(ECO_SYN_DIR)/$(TOP)_flat.v > $@.new
+	mv $@.new $@
 	@cat $@
 
 eco-plan: $(ECO_DIR)/plan_tables.rst

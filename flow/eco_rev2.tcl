@@ -36,8 +36,10 @@ set dbu [$block getDbUnitsPerMicron]
 # the read mux and the hold term see keeps its polarity.
 #
 # ID reads 0x50444302. Bit 0 loses the term of the ID decode (access_addr == 0), which is tied low
-# from spare_35's tie cell, and spare_35's MUX2 adds that decode into bit 1 (X = S ? A1 : A0 with
-# S = A1 = decode).
+# from spare_35's tie cell. Bit 1 gains the decode, gated by the access load term _0045_ as every
+# other term of the read word is: spare_35's AND-OR-invert and inverter give
+# _0200_ | (decode & _0045_). Without the gate a state that the design never reaches (WINDOW with
+# access_addr 0) would load the decode, and equivalence fails there.
 set ECO_EDITS {
   {spare_36_inv_2 A _1599_}
   {spare_36_inv_2 Y eco_constrain_en_inverse}
@@ -46,10 +48,12 @@ set ECO_EDITS {
   {spare_36_nor2_2 B u_ctrl_regs/_1138_}
   {spare_36_nor2_2 Y eco_constrain_en_next}
   {u_ctrl_regs/cfg_constrain_en$_DFFE_PP1P_ D eco_constrain_en_next}
-  {spare_35_mux2_1 S net4771}
-  {spare_35_mux2_1 A1 net4771}
-  {spare_35_mux2_1 A0 u_ctrl_regs/_0200_}
-  {spare_35_mux2_1 X eco_read_id_bit1}
+  {spare_35_a21oi_2 A1 net4771}
+  {spare_35_a21oi_2 A2 u_ctrl_regs/_0045_}
+  {spare_35_a21oi_2 B1 u_ctrl_regs/_0200_}
+  {spare_35_a21oi_2 Y eco_read_id_bit1_inverse}
+  {spare_35_inv_2 A eco_read_id_bit1_inverse}
+  {spare_35_inv_2 Y eco_read_id_bit1}
   {u_ctrl_regs/_1348_ A1 eco_read_id_bit1}
   {u_ctrl_regs/_1232_ B1 spare_35_low}
 }

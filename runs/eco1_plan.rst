@@ -31,8 +31,10 @@ design, and it can't be copied into the layout. It shows what has to change, tho
   decoder's ``_0088_``) on pin B1 of ``u_ctrl_regs/_1232_``, an AND-OR-invert at the bottom of
   the bit's OR tree. Bit 1 has no ID term. Revision 2 ties that pin low and ORs the decode into
   bit 1 ahead of its load gate ``u_ctrl_regs/_1348_``, on the net ``u_ctrl_regs/_0200_``, which
-  holds the read word's bit 1 for an access and the window data's bit 1 for a MAP_CODE read. The
-  window read has ``access_addr`` = 11, so the decode is low then.
+  holds the read word's bit 1 for an access and the window data's bit 1 for a MAP_CODE read.
+  The decode is gated by ``u_ctrl_regs/_0045_`` (an access that loads the read word), as every
+  other term of the read word is. Without that gate the decode would also reach the window data's
+  load in a state that the design never enters (see the amendment below).
 
 .. begin table eco-decode
 
@@ -56,10 +58,10 @@ Each group holds a tie-low cell, a NAND2, a NOR2, an inverter, a buffer, an AND-
 
 * ``spare_36`` (centre 901.2, 905.9 um) for CONSTRAIN_EN: its inverter on Q and its NOR2, both
   inputs joined, as the inverter on D.
-* ``spare_35`` (centre 705.3, 896.5 um) for ID: its mux as the OR of bit 1 (X = S ? A1 : A0,
-  with S = A1 = the decode and A0 = the old bit) and its tie cell for the pin of bit 0.
+* ``spare_35`` (centre 705.3, 896.5 um) for ID: its AND-OR-invert and inverter as the gated OR
+  of bit 1 (``_0200_ | (decode & _0045_)``), and its tie cell for the pin of bit 0.
 
-Each group keeps its other gates (four in ``spare_36``, five in ``spare_35``) for a later fix.
+Each group keeps its other four gates for a later fix.
 A spare group holds no flip-flop, so a metal-only ECO can never add a register. Revision 2 needs
 none.
 
@@ -82,19 +84,21 @@ spare_36_nor2_2                           sg13g2_nor2_2     A    spare_36_low   
 spare_36_nor2_2                           sg13g2_nor2_2     B    spare_36_low        u_ctrl_regs/_1138_        151
 spare_36_nor2_2                           sg13g2_nor2_2     Y    (open)              eco_constrain_en_next     109
 u_ctrl_regs/cfg_constrain_en$_DFFE_PP1P_  sg13g2_sdfrbpq_1  D    u_ctrl_regs/_1138_  eco_constrain_en_next     109
-spare_35_mux2_1                           sg13g2_mux2_1     S    spare_35_low        net4771                   154
-spare_35_mux2_1                           sg13g2_mux2_1     A1   spare_35_low        net4771                   154
-spare_35_mux2_1                           sg13g2_mux2_1     A0   spare_35_low        u_ctrl_regs/_0200_        231
-spare_35_mux2_1                           sg13g2_mux2_1     X    (open)              eco_read_id_bit1          110
-u_ctrl_regs/_1348_                        sg13g2_a22oi_1    A1   u_ctrl_regs/_0200_  eco_read_id_bit1          110
+spare_35_a21oi_2                          sg13g2_a21oi_2    A1   spare_35_low        net4771                   147
+spare_35_a21oi_2                          sg13g2_a21oi_2    A2   spare_35_low        u_ctrl_regs/_0045_        173
+spare_35_a21oi_2                          sg13g2_a21oi_2    B1   spare_35_low        u_ctrl_regs/_0200_        224
+spare_35_a21oi_2                          sg13g2_a21oi_2    Y    (open)              eco_read_id_bit1_inverse  9
+spare_35_inv_2                            sg13g2_inv_2      A    spare_35_low        eco_read_id_bit1_inverse  9
+spare_35_inv_2                            sg13g2_inv_2      Y    (open)              eco_read_id_bit1          111
+u_ctrl_regs/_1348_                        sg13g2_a22oi_1    A1   u_ctrl_regs/_0200_  eco_read_id_bit1          111
 u_ctrl_regs/_1232_                        sg13g2_a21oi_1    B1   net4771             spare_35_low              153
 ========================================  ================  ===  ==================  ========================  =================
 
 .. end table eco-edits
 
-The ECO routes nine nets again: those that lose a pin, those that gain one, and the three new
+The ECO routes eleven nets again: those that lose a pin, those that gain one, and the four new
 ones. Sign-off counts the metal fill that is drawn again around them as one more, so the ECO's
-goal is ``nets_rerouted`` at most 10, with ``cells_added``, ``cells_removed`` and ``cells_moved``
+goal is ``nets_rerouted`` at most 12, with ``cells_added``, ``cells_removed`` and ``cells_moved``
 at 0.
 
 .. begin table eco-nets
@@ -105,11 +109,13 @@ Net                       Pins in 1.0  Pins after  HPWL in 1.0 (um)  HPWL after 
 _1599_                    3            3           28                100
 eco_constrain_en_inverse  0            2           0                 102
 eco_constrain_en_next     0            2           0                 109
-eco_read_id_bit1          0            2           0                 110
-net4771                   6            7           99                178
-spare_35_low              13           11          24                155
+eco_read_id_bit1          0            2           0                 111
+eco_read_id_bit1_inverse  0            2           0                 9
+net4771                   6            6           99                175
+spare_35_low              13           10          24                153
 spare_36_low              13           10          32                32
-u_ctrl_regs/_0200_        2            2           121               231
+u_ctrl_regs/_0045_        6            7           22                173
+u_ctrl_regs/_0200_        2            2           121               224
 u_ctrl_regs/_1138_        2            3           42                151
 ========================  ===========  ==========  ================  ===============
 
@@ -119,7 +125,7 @@ u_ctrl_regs/_1138_        2            3           42                151
 Slack of the touched paths
 ==========================
 
-The paths add one gate at most and up to about 230 um of new wire (on ``u_ctrl_regs/_0200_``).
+The paths add up to two gates and about 230 um of new wire (on ``u_ctrl_regs/_0200_``).
 They had this slack in 1.0, read by the ECO stage from 1.0's database and extracted wires before
 its edits (worst over all modes and corners):
 
@@ -139,10 +145,10 @@ path to keep positive setup slack, and hold only grows with the new gates.
 Check of the plan
 =================
 
-Before any routing the script applies the edits to 1.0's netlist and simulates both netlists
-with 4,096 random states of every register, port and macro output (scan_en and test_mode low),
-drawn at densities of ones from 1/32 to 31/32 so that the address decode is often high. The
-CONSTRAIN_EN flop is compared inverted, since it holds the bit after the ECO and the inverse
+Before any routing the script applies the edits to 1.0's netlist and simulates the netlists with
+16,384 random states of every register, port and macro output (scan_en and test_mode low), drawn
+at densities of ones from 1/32 to 31/32 so that the address decode is often high. Against 1.0,
+the CONSTRAIN_EN flop is compared inverted, since it holds the bit after the ECO and the inverse
 before. Only the two read-data bits then change their next state, where the access reads ID:
 
 .. begin table eco-registers
@@ -150,11 +156,42 @@ before. Only the two read-data bits then change their next state, where the acce
 ==============================  ==================
 Register                        States that differ
 ==============================  ==================
-u_ctrl_regs/rdata[0]$_DFFE_PP_  37 of 4096
-u_ctrl_regs/rdata[1]$_DFFE_PP_  39 of 4096
+u_ctrl_regs/rdata[0]$_DFFE_PP_  120 of 16384
+u_ctrl_regs/rdata[1]$_DFFE_PP_  120 of 16384
 ==============================  ==================
 
 .. end table eco-registers
 
+Against a flat copy of the patched RTL's synthesis, with registers paired by name, no register
+differs:
+
+.. begin table eco-reference
+
+========  ==================
+Register  States that differ
+========  ==================
+(none)    -
+========  ==================
+
+.. end table eco-reference
+
 This is a plan check, not a proof. Sign-off's equivalence checks prove the ECO layout's netlist
 against the patched synthesis and against the patched RTL.
+
+
+Amendment after run r12
+=======================
+
+The plan as first committed (b8c7c63) made bit 1 with ``spare_35``'s mux, X = decode ? decode :
+``_0200_``, and its check compared the edited netlist with 1.0's alone. The first sign-off run
+of the ECO layout (r12) then failed equivalence and the RTL check on one register,
+``u_ctrl_regs.rdata[1]``, while the bench and gate simulation passed. The counterexample is a
+state that the design never reaches: the access state machine in WINDOW with ``access_addr`` =
+0, where the window data's bit 1 was ORed with the decode. Sign-off compares next states from any
+matching start state, so such a state counts.
+
+The amended plan gates the decode with ``_0045_``, which is low outside an access that loads the
+read word, using the group's AND-OR-invert and inverter in place of its mux. Two nets more are
+routed again (``u_ctrl_regs/_0045_`` and the new ``eco_read_id_bit1_inverse``). The check of the
+plan gained the comparison with the patched synthesis. Run on the first plan's edits, it finds
+``u_ctrl_regs/rdata[1]`` different in 4 of 16,384 states, so it would have caught the fault.

@@ -1,6 +1,7 @@
 """Tables of the metal-only ECO plan, from the final netlist and DEF of release 1.0.
 
 python3 scripts/eco_plan.py NETLIST DEF ECO_SCRIPT --lib LIBERTY ... --lef LEF ... [--inverted REGISTER ...]
+    [--reference FLAT_NETLIST]
 
 The edits are the rows of ECO_EDITS in the ECO script. The tables give, in RST:
 - the decoded value of each edited net whose logic reaches back to access_addr alone,
@@ -11,6 +12,9 @@ The edits are the rows of ECO_EDITS in the ECO script. The tables give, in RST:
   simulating every cell of the netlist with 4,096 random states of all registers, ports and macro
   outputs (at several densities of ones), with scan_en and test_mode low. A register named with --inverted holds the inverse of
   its old value after the ECO, so its output is compared inverted.
+- with --reference, the registers whose next state differs between the edited netlist and a flat
+  netlist of the patched RTL's synthesis, from the same random states. Registers pair by name
+  without synthesis's suffix, macro outputs by instance and pin, ports by name.
 The simulation is a plan check, not a proof: equivalence is proved by sign-off on the ECO layout.
 Any netlist line, cell or pin that can't be read stops the script with an error.
 """
@@ -19,7 +23,7 @@ import random
 import re
 import sys
 
-PATTERNS = 4096
+PATTERNS = 16384
 MASK = (1 << PATTERNS) - 1
 HELD_LOW = ("scan_en", "test_mode")
 
@@ -273,6 +277,58 @@ def random_sources(netlist, rng):
     return sources
 
 
+def base_name(register):
+    return re.sub(r"\$_.*$", "", register)
+
+
+def shared_sources(netlist, rng_values):
+    """Source values of a netlist from values keyed by register, macro pin and port names."""
+    sources = {}
+    for name, (cell, pins) in netlist.instances.items():
+        directions, sequential = netlist.cells[cell]
+        if sequential:
+            key = ("register", base_name(name))
+        elif any(direction == "output" and function is None for direction, function in directions.values()):
+            key = ("macro", name)
+        else:
+            continue
+        for pin, net in pins.items():
+            if net is not None and netlist.driver.get(net) == (name, pin):
+                sources[net] = rng_values(key + (pin,))
+    for port in netlist.inputs:
+        sources[port] = 0 if port in HELD_LOW else rng_values(("port", port))
+    return sources
+
+
+def compare_reference(edited, reference_path, cells):
+    inputs, instances = read_netlist(reference_path)
+    reference = Netlist(inputs, instances, cells)
+    rng = random.Random(2)
+    drawn = {}
+
+    def values(key):
+        if key not in drawn:
+            drawn[key] = random_word(rng)
+        return drawn[key]
+
+    edited_registers = {base_name(name): name for name in edited.registers() if "D" in edited.instances[name][1]}
+    reference_registers = {base_name(name): name for name in reference.registers()
+                           if "D" in reference.instances[name][1]}
+    paired = sorted(set(edited_registers) & set(reference_registers))
+    missing = sorted(set(reference_registers) - set(edited_registers))
+    if missing:
+        fail(f"registers of the patched synthesis missing from the edited netlist: {', '.join(missing[:5])}")
+    edited_states, _ = next_states(edited, shared_sources(edited, values), [edited_registers[b] for b in paired])
+    reference_states, _ = next_states(reference, shared_sources(reference, values),
+                                      [reference_registers[b] for b in paired])
+    rows = []
+    for register in paired:
+        differ = edited_states[edited_registers[register]] ^ reference_states[reference_registers[register]]
+        if differ:
+            rows.append([register, f"{bin(differ).count('1')} of {PATTERNS}"])
+    return rows, len(paired)
+
+
 def rst_table(headings, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(headings, *rows)]
     rule = "  ".join("=" * width for width in widths)
@@ -291,6 +347,7 @@ def main():
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--inverted", nargs="*", default=[])
+    parser.add_argument("--reference")
     arguments = parser.parse_args()
 
     cells = {}
@@ -410,6 +467,9 @@ def main():
         differ = before ^ after
         if differ:
             change_rows.append([register, f"{bin(differ).count('1')} of {PATTERNS}"])
+    reference_rows = None
+    if arguments.reference:
+        reference_rows, paired = compare_reference(edited, arguments.reference, cells)
     print("Decoded nets\n")
     print(rst_table(["Net", "High when"], decode_rows))
     print("\nEdits\n")
@@ -419,6 +479,10 @@ def main():
     print(f"\nRegisters whose next state differs, of {len(registers)}, in {PATTERNS} random states"
           f"{' (inverted: ' + ', '.join(arguments.inverted) + ')' if arguments.inverted else ''}\n")
     print(rst_table(["Register", "States that differ"], change_rows or [["(none)", "-"]]))
+    if reference_rows is not None:
+        print(f"\nRegisters whose next state differs from the patched synthesis, of {paired} paired, in "
+              f"{PATTERNS} random states\n")
+        print(rst_table(["Register", "States that differ"], reference_rows or [["(none)", "-"]]))
 
 
 if __name__ == "__main__":

@@ -15,14 +15,16 @@ gds = "$layout.gds"
 
 # The ECO keeps 1.0's ports, pins, outline, placement, cells under the metal and clock tree. Every
 # metal and via layer is compared with 1.0's as well, less the nets that the ECO routes again and the
-# metal fill, which is drawn anew around them. The ECO plan in runs/ names these nets.
+# metal fill, which is drawn anew around them. The ECO plan in runs/ names these nets. Sign-off counts
+# the fill as one more rerouted net.
 [frozen]
 start = "build/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
           "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["_1599_", "u_ctrl_regs._1138_", "u_ctrl_regs._0200_", "net4771", "spare_35_low", "spare_36_low",
-          "eco_constrain_en_inverse", "eco_constrain_en_next", "eco_read_id_bit1", "fill"]
+except = ["_1599_", "u_ctrl_regs._1138_", "u_ctrl_regs._0200_", "u_ctrl_regs._0045_", "net4771", "spare_35_low",
+          "spare_36_low", "eco_constrain_en_inverse", "eco_constrain_en_next", "eco_read_id_bit1_inverse",
+          "eco_read_id_bit1", "fill"]
 reason = "revision 2 is made with spare gates and new wires alone; the nets excepted are those that the ECO routes again, and the fill is drawn again in windows around them"
 
 [[goal]]
@@ -39,7 +41,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 10
+max = 12
 
 [[mode]]
 name = "func"
