@@ -845,16 +845,18 @@ plan record (``runs/eco1_plan.rst``) gives every edit:
 * The ID is folded into the read mux, where bit 0 takes the decode of
   ``access_addr`` = 0 on one pin of an AND-OR-invert. The ECO ties that pin
   low from the tie cell of group ``spare_35`` and ORs the same decode into bit
-  1 with the group's mux (X = S ? A1 : A0, with S and A1 on the decode).
+  1 with the group's AND-OR-invert and inverter. The decode is gated there by
+  the access load term, as every other term of the read word is, so that no
+  other state of the access machine sees it.
 
 The scripted stage ``flow/eco_rev2.tcl`` reads 1.0's final database, makes
-the thirteen pin edits, destroys the wires of the nine nets that they touch,
+the fifteen pin edits, destroys the wires of the eleven nets that they touch,
 routes those nets again after an incremental global route, and draws the
 metal fill again in windows 10 um around them. No cell is added, moved,
 removed or resized. The sign-off configuration ``signoff/pdc_eco1.toml``
 compares the result with 1.0's final DEF: ports, pins, outline, placement,
 the base layers and the clock tree must be equal, and every metal and via
-layer too, apart from the nine nets and the fill. The patched bench covers
+layer too, apart from the eleven nets and the fill. The patched bench covers
 the new reset values, candidates passing unchanged until CTRL is written, the
 first constrained candidate after the write, a core reset in mid-traffic and
 an access in the first cycle after it.

@@ -150,40 +150,42 @@ Spares in revision 2
 ====================
 
 Revision 2 was made on 1.0's layout as a metal-only ECO (see the plan's section on it), and it
-took five gates and one tie net out of two groups. Group ``spare_36`` gives CONSTRAIN_EN its
+took four gates and one tie net out of two groups. Group ``spare_36`` gives CONSTRAIN_EN its
 inverters, one on D and one on Q, where the NOR2 with both inputs joined serves as the first.
-Group ``spare_35`` gives the ID read its mux, and its tie cell holds the pin of bit 0 low.
+Group ``spare_35`` gives bit 1 of the ID read its gated OR, an AND-OR-invert and an inverter, and
+its tie cell holds the pin of bit 0 low.
 
 .. begin table rev2-spare-used
 
-Run r11, layout of commit b8c7c63.
+Run r11, layout of commit 1bb5513.
 
-========  =================  ============================  ==============================================  =================================================================
-Group     Gate               Net it drives                 Pins on that net                                Inputs
-========  =================  ============================  ==============================================  =================================================================
-spare_35  ``sg13g2_mux2_1``  ``eco_read_id_bit1``          ``u_ctrl_regs/_1348_/A1``                       A0 on ``u_ctrl_regs/_0200_``, A1 on ``net4771``, S on ``net4771``
-spare_35  ``sg13g2_tielo``   ``spare_35_low``              ``u_ctrl_regs/_1232_/B1``                       -
-spare_36  ``sg13g2_inv_2``   ``eco_constrain_en_inverse``  ``_2689_/A``                                    A on ``_1599_``
-spare_36  ``sg13g2_nor2_2``  ``eco_constrain_en_next``     ``u_ctrl_regs/cfg_constrain_en$_DFFE_PP1P_/D``  A on ``u_ctrl_regs/_1138_``, B on ``u_ctrl_regs/_1138_``
-========  =================  ============================  ==============================================  =================================================================
+========  ==================  ============================  ==============================================  =============================================================================
+Group     Gate                Net it drives                 Pins on that net                                Inputs
+========  ==================  ============================  ==============================================  =============================================================================
+spare_35  ``sg13g2_a21oi_2``  ``eco_read_id_bit1_inverse``  ``spare_35_inv_2/A``                            B1 on ``u_ctrl_regs/_0200_``, A2 on ``u_ctrl_regs/_0045_``, A1 on ``net4771``
+spare_35  ``sg13g2_inv_2``    ``eco_read_id_bit1``          ``u_ctrl_regs/_1348_/A1``                       A on ``eco_read_id_bit1_inverse``
+spare_35  ``sg13g2_tielo``    ``spare_35_low``              ``u_ctrl_regs/_1232_/B1``                       -
+spare_36  ``sg13g2_inv_2``    ``eco_constrain_en_inverse``  ``_2689_/A``                                    A on ``_1599_``
+spare_36  ``sg13g2_nor2_2``   ``eco_constrain_en_next``     ``u_ctrl_regs/cfg_constrain_en$_DFFE_PP1P_/D``  A on ``u_ctrl_regs/_1138_``, B on ``u_ctrl_regs/_1138_``
+========  ==================  ============================  ==============================================  =============================================================================
 
 .. end table rev2-spare-used
 
-A gate in use no longer counts as a spare, so the two groups now hold four and five gates, and
-the tables below list them. Every 200 um square that holds logic still has a group.
+A gate in use no longer counts as a spare, so the two groups now hold four gates each, and the
+tables below list them. Every 200 um square that holds logic still has a group.
 
 A spare group holds no flip-flop, so a metal-only ECO can change logic but never add a register.
 A later fix that needs one has to place a new cell.
 
 .. begin table rev2-spare-summary
 
-Run r11, layout of commit b8c7c63.
+Run r11, layout of commit 1bb5513.
 
 =================================  ===================
 Figure                             Value
 =================================  ===================
 Spare groups                       68
-Spare gates                        405
+Spare gates                        404
 Tie cells of the groups            68 ``sg13g2_tielo``
 Standard cells (no decap or fill)  39,176
 Share of spare gates               1.03%
@@ -195,80 +197,80 @@ Of these, without a group          0
 
 .. begin table rev2-spare-groups
 
-Run r11, layout of commit b8c7c63. The cells of 2 groups differ from the usual set and are listed.
+Run r11, layout of commit 1bb5513. The cells of 2 groups differ from the usual set and are listed.
 
-============  ================  =============  =========================================================================  ===========
-Tie cell      Centre (um)       200 um square  Gates                                                                      Inputs tied
-============  ================  =============  =========================================================================  ===========
-spare_0_tie   (105.6, 141.1)    (4, 4)         6                                                                          12
-spare_1_tie   (303.4, 143.0)    (204, 4)       6                                                                          12
-spare_2_tie   (501.7, 141.8)    (404, 4)       6                                                                          12
-spare_3_tie   (703.6, 105.2)    (604, 4)       6                                                                          12
-spare_4_tie   (903.9, 105.2)    (804, 4)       6                                                                          12
-spare_5_tie   (1103.5, 105.2)   (1004, 4)      6                                                                          12
-spare_6_tie   (704.4, 304.3)    (604, 204)     6                                                                          12
-spare_7_tie   (903.1, 309.3)    (804, 204)     6                                                                          12
-spare_8_tie   (1104.0, 306.2)   (1004, 204)    6                                                                          12
-spare_9_tie   (1503.3, 306.2)   (1404, 204)    6                                                                          12
-spare_10_tie  (1707.7, 304.3)   (1604, 204)    6                                                                          12
-spare_11_tie  (1857.4, 303.0)   (1804, 204)    6                                                                          12
-spare_12_tie  (104.6, 507.1)    (4, 404)       6                                                                          12
-spare_13_tie  (302.4, 504.0)    (204, 404)     6                                                                          12
-spare_14_tie  (503.4, 507.8)    (404, 404)     6                                                                          12
-spare_15_tie  (704.5, 506.5)    (604, 404)     6                                                                          12
-spare_16_tie  (904.0, 511.6)    (804, 404)     6                                                                          12
-spare_17_tie  (1106.0, 504.6)   (1004, 404)    6                                                                          12
-spare_18_tie  (1303.4, 505.3)   (1204, 404)    6                                                                          12
-spare_19_tie  (1500.1, 504.0)   (1404, 404)    6                                                                          12
-spare_20_tie  (1702.4, 507.8)   (1604, 404)    6                                                                          12
-spare_21_tie  (1857.1, 504.0)   (1804, 404)    6                                                                          12
-spare_22_tie  (103.6, 705.6)    (4, 604)       6                                                                          12
-spare_23_tie  (305.6, 706.9)    (204, 604)     6                                                                          12
-spare_24_tie  (502.1, 702.5)    (404, 604)     6                                                                          12
-spare_25_tie  (706.1, 703.7)    (604, 604)     6                                                                          12
-spare_26_tie  (903.2, 705.6)    (804, 604)     6                                                                          12
-spare_27_tie  (1103.6, 702.5)   (1004, 604)    6                                                                          12
-spare_28_tie  (1304.0, 718.8)   (1204, 604)    6                                                                          12
-spare_29_tie  (1503.4, 721.4)   (1404, 604)    6                                                                          12
-spare_30_tie  (1703.6, 720.1)   (1604, 604)    6                                                                          12
-spare_31_tie  (1859.2, 717.6)   (1804, 604)    6                                                                          12
-spare_32_tie  (105.2, 905.9)    (4, 804)       6                                                                          12
-spare_33_tie  (303.8, 910.4)    (204, 804)     6                                                                          12
-spare_34_tie  (504.5, 904.7)    (404, 804)     6                                                                          12
-spare_35_tie  (705.0, 897.0)    (604, 804)     sg13g2_a21oi_2, sg13g2_buf_2, sg13g2_inv_2, sg13g2_nand2_2, sg13g2_nor2_2  10
-spare_36_tie  (901.6, 905.3)    (804, 804)     sg13g2_a21oi_2, sg13g2_buf_2, sg13g2_mux2_1, sg13g2_nand2_2                9
-spare_37_tie  (1106.7, 904.0)   (1004, 804)    6                                                                          12
-spare_38_tie  (103.2, 1106.9)   (4, 1004)      6                                                                          12
-spare_39_tie  (303.7, 1105.0)   (204, 1004)    6                                                                          12
-spare_40_tie  (504.8, 1104.4)   (404, 1004)    6                                                                          12
-spare_41_tie  (703.6, 1105.7)   (604, 1004)    6                                                                          12
-spare_42_tie  (903.2, 1103.8)   (804, 1004)    6                                                                          12
-spare_43_tie  (1106.7, 1105.7)  (1004, 1004)   6                                                                          12
-spare_44_tie  (1303.1, 1105.0)  (1204, 1004)   6                                                                          12
-spare_45_tie  (1504.8, 1105.7)  (1404, 1004)   6                                                                          12
-spare_46_tie  (1704.8, 1106.9)  (1604, 1004)   6                                                                          12
-spare_47_tie  (1858.5, 1106.9)  (1804, 1004)   6                                                                          12
-spare_48_tie  (104.2, 1400.5)   (4, 1204)      6                                                                          12
-spare_49_tie  (310.2, 1400.5)   (204, 1204)    6                                                                          12
-spare_50_tie  (534.1, 1400.5)   (404, 1204)    6                                                                          12
-spare_51_tie  (705.2, 1305.4)   (604, 1204)    6                                                                          12
-spare_52_tie  (903.9, 1306.0)   (804, 1204)    6                                                                          12
-spare_53_tie  (1105.1, 1305.4)  (1004, 1204)   6                                                                          12
-spare_54_tie  (1304.2, 1392.3)  (1204, 1204)   6                                                                          12
-spare_55_tie  (1500.8, 1394.8)  (1404, 1204)   6                                                                          12
-spare_56_tie  (1703.8, 1391.0)  (1604, 1204)   6                                                                          12
-spare_57_tie  (1860.1, 1391.7)  (1804, 1204)   6                                                                          12
-spare_58_tie  (103.0, 1455.9)   (4, 1404)      6                                                                          12
-spare_59_tie  (304.2, 1449.6)   (204, 1404)    6                                                                          12
-spare_60_tie  (503.6, 1457.8)   (404, 1404)    6                                                                          12
-spare_61_tie  (704.2, 1500.7)   (604, 1404)    6                                                                          12
-spare_62_tie  (903.2, 1500.7)   (804, 1404)    6                                                                          12
-spare_63_tie  (1104.0, 1500.7)  (1004, 1404)   6                                                                          12
-spare_64_tie  (1304.0, 1458.5)  (1204, 1404)   6                                                                          12
-spare_65_tie  (1502.8, 1459.1)  (1404, 1404)   6                                                                          12
-spare_66_tie  (1704.4, 1458.5)  (1604, 1404)   6                                                                          12
-spare_67_tie  (1859.2, 1459.7)  (1804, 1404)   6                                                                          12
-============  ================  =============  =========================================================================  ===========
+============  ================  =============  ===========================================================  ===========
+Tie cell      Centre (um)       200 um square  Gates                                                        Inputs tied
+============  ================  =============  ===========================================================  ===========
+spare_0_tie   (105.6, 141.1)    (4, 4)         6                                                            12
+spare_1_tie   (303.4, 143.0)    (204, 4)       6                                                            12
+spare_2_tie   (501.7, 141.8)    (404, 4)       6                                                            12
+spare_3_tie   (703.6, 105.2)    (604, 4)       6                                                            12
+spare_4_tie   (903.9, 105.2)    (804, 4)       6                                                            12
+spare_5_tie   (1103.5, 105.2)   (1004, 4)      6                                                            12
+spare_6_tie   (704.4, 304.3)    (604, 204)     6                                                            12
+spare_7_tie   (903.1, 309.3)    (804, 204)     6                                                            12
+spare_8_tie   (1104.0, 306.2)   (1004, 204)    6                                                            12
+spare_9_tie   (1503.3, 306.2)   (1404, 204)    6                                                            12
+spare_10_tie  (1707.7, 304.3)   (1604, 204)    6                                                            12
+spare_11_tie  (1857.4, 303.0)   (1804, 204)    6                                                            12
+spare_12_tie  (104.6, 507.1)    (4, 404)       6                                                            12
+spare_13_tie  (302.4, 504.0)    (204, 404)     6                                                            12
+spare_14_tie  (503.4, 507.8)    (404, 404)     6                                                            12
+spare_15_tie  (704.5, 506.5)    (604, 404)     6                                                            12
+spare_16_tie  (904.0, 511.6)    (804, 404)     6                                                            12
+spare_17_tie  (1106.0, 504.6)   (1004, 404)    6                                                            12
+spare_18_tie  (1303.4, 505.3)   (1204, 404)    6                                                            12
+spare_19_tie  (1500.1, 504.0)   (1404, 404)    6                                                            12
+spare_20_tie  (1702.4, 507.8)   (1604, 404)    6                                                            12
+spare_21_tie  (1857.1, 504.0)   (1804, 404)    6                                                            12
+spare_22_tie  (103.6, 705.6)    (4, 604)       6                                                            12
+spare_23_tie  (305.6, 706.9)    (204, 604)     6                                                            12
+spare_24_tie  (502.1, 702.5)    (404, 604)     6                                                            12
+spare_25_tie  (706.1, 703.7)    (604, 604)     6                                                            12
+spare_26_tie  (903.2, 705.6)    (804, 604)     6                                                            12
+spare_27_tie  (1103.6, 702.5)   (1004, 604)    6                                                            12
+spare_28_tie  (1304.0, 718.8)   (1204, 604)    6                                                            12
+spare_29_tie  (1503.4, 721.4)   (1404, 604)    6                                                            12
+spare_30_tie  (1703.6, 720.1)   (1604, 604)    6                                                            12
+spare_31_tie  (1859.2, 717.6)   (1804, 604)    6                                                            12
+spare_32_tie  (105.2, 905.9)    (4, 804)       6                                                            12
+spare_33_tie  (303.8, 910.4)    (204, 804)     6                                                            12
+spare_34_tie  (504.5, 904.7)    (404, 804)     6                                                            12
+spare_35_tie  (705.2, 895.9)    (604, 804)     sg13g2_buf_2, sg13g2_mux2_1, sg13g2_nand2_2, sg13g2_nor2_2   9
+spare_36_tie  (901.6, 905.3)    (804, 804)     sg13g2_a21oi_2, sg13g2_buf_2, sg13g2_mux2_1, sg13g2_nand2_2  9
+spare_37_tie  (1106.7, 904.0)   (1004, 804)    6                                                            12
+spare_38_tie  (103.2, 1106.9)   (4, 1004)      6                                                            12
+spare_39_tie  (303.7, 1105.0)   (204, 1004)    6                                                            12
+spare_40_tie  (504.8, 1104.4)   (404, 1004)    6                                                            12
+spare_41_tie  (703.6, 1105.7)   (604, 1004)    6                                                            12
+spare_42_tie  (903.2, 1103.8)   (804, 1004)    6                                                            12
+spare_43_tie  (1106.7, 1105.7)  (1004, 1004)   6                                                            12
+spare_44_tie  (1303.1, 1105.0)  (1204, 1004)   6                                                            12
+spare_45_tie  (1504.8, 1105.7)  (1404, 1004)   6                                                            12
+spare_46_tie  (1704.8, 1106.9)  (1604, 1004)   6                                                            12
+spare_47_tie  (1858.5, 1106.9)  (1804, 1004)   6                                                            12
+spare_48_tie  (104.2, 1400.5)   (4, 1204)      6                                                            12
+spare_49_tie  (310.2, 1400.5)   (204, 1204)    6                                                            12
+spare_50_tie  (534.1, 1400.5)   (404, 1204)    6                                                            12
+spare_51_tie  (705.2, 1305.4)   (604, 1204)    6                                                            12
+spare_52_tie  (903.9, 1306.0)   (804, 1204)    6                                                            12
+spare_53_tie  (1105.1, 1305.4)  (1004, 1204)   6                                                            12
+spare_54_tie  (1304.2, 1392.3)  (1204, 1204)   6                                                            12
+spare_55_tie  (1500.8, 1394.8)  (1404, 1204)   6                                                            12
+spare_56_tie  (1703.8, 1391.0)  (1604, 1204)   6                                                            12
+spare_57_tie  (1860.1, 1391.7)  (1804, 1204)   6                                                            12
+spare_58_tie  (103.0, 1455.9)   (4, 1404)      6                                                            12
+spare_59_tie  (304.2, 1449.6)   (204, 1404)    6                                                            12
+spare_60_tie  (503.6, 1457.8)   (404, 1404)    6                                                            12
+spare_61_tie  (704.2, 1500.7)   (604, 1404)    6                                                            12
+spare_62_tie  (903.2, 1500.7)   (804, 1404)    6                                                            12
+spare_63_tie  (1104.0, 1500.7)  (1004, 1404)   6                                                            12
+spare_64_tie  (1304.0, 1458.5)  (1204, 1404)   6                                                            12
+spare_65_tie  (1502.8, 1459.1)  (1404, 1404)   6                                                            12
+spare_66_tie  (1704.4, 1458.5)  (1604, 1404)   6                                                            12
+spare_67_tie  (1859.2, 1459.7)  (1804, 1404)   6                                                            12
+============  ================  =============  ===========================================================  ===========
 
 .. end table rev2-spare-groups
 

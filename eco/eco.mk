@@ -128,7 +128,7 @@ eco-views: eco-handoff
 
 # Spare tables of revision 2, from the ECO layout
 ECO_DOC_RUN ?= r11
-ECO_DOC_COMMIT ?= b8c7c63
+ECO_DOC_COMMIT ?= 1bb5513
 
 .PHONY: eco-doc-tables
 eco-doc-tables:

@@ -315,11 +315,22 @@ set spread_table [rst_table {"Decap over logic" Squares "Median logic area (um2)
 # Spares in use
 # A gate of a group (named spare_N_ by the flow) whose output now drives a net, and a group's tie cell
 # whose net now reaches a pin of the design, serve a fix.
+proc drives_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net != "NULL" && [llength [$net getITerms]] > 1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc pin_list {net skip} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || [regexp {^spare_\d+_} [$inst getName]] || [$inst getName] == $skip} {
+    if {[$iterm isOutputSignal] || [$inst getName] == $skip
+        || ([regexp {^spare_\d+_} [$inst getName]] && ![drives_net $inst])} {
       continue
     }
     lappend pins "``[$inst getName]/[[$iterm getMTerm] getName]``"
