@@ -16,3 +16,20 @@ pdc,setup_slack_ns,0.790275
 pdc,synth_cells,30836
 pdc,timed_endpoints,36547
 pdc,wire_length_um,3.39737e+06
+pdc_eco1,bench_cand_latency_cycles,9
+pdc_eco1,bench_region_cycles,227
+pdc_eco1,bench_workload_end_ns,620625
+pdc_eco1,bench_workload_start_ns,41275
+pdc_eco1,cell_area_um2,636889
+pdc_eco1,core_area_um2,3.03788e+06
+pdc_eco1,die_area_um2,3.06517e+06
+pdc_eco1,excepted_endpoints,432
+pdc_eco1,exceptions,17
+pdc_eco1,hold_slack_ns,0.125605
+pdc_eco1,max_delays_ns,7.5
+pdc_eco1,period_ns,7.5
+pdc_eco1,power_mw,54.781
+pdc_eco1,setup_slack_ns,0.790066
+pdc_eco1,synth_cells,30786
+pdc_eco1,timed_endpoints,36547
+pdc_eco1,wire_length_um,3.39836e+06
