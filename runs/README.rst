@@ -118,7 +118,54 @@ router's total. The record of each run gives its commit, the report lines and wh
      - 34
      - 0 router, 0 deck
      - 0.64
+   * - `r11 <eco1_runs.rst>`_ revision 2, ECO stage on the 1.0 database
+     - 1bb5513
+     - ECO route
+     - +0.820 (flow's timing)
+     - 0
+     - +0.115 (flow's timing)
+     - 1.0's
+     - 0 router
+     - 0.64
+   * - `r12 <eco1_runs.rst>`_ revision 2, sign-off runs in the working tree
+     - 6e890e4, then 1300fdf
+     - sign-off
+     - +0.790
+     - 0
+     - +0.126
+     - 1.0's
+     - 0 router, 0 deck (first layout)
+     - 0.64
+   * - `r13 <eco1_runs.rst>`_ clean make signoff of 1.0 and revision 2, SIGNOFF PASS for both
+     - bf762b9
+     - sign-off
+     - +0.790
+     - 0
+     - +0.126
+     - 34 (1.0)
+     - 0 router, 0 deck
+     - 0.64
+   * - `r14 <eco1_runs.rst>`_ record run of revision 2, SIGNOFF PASS
+     - bf762b9
+     - sign-off
+     - +0.790
+     - 0
+     - +0.126
+     - 1.0's
+     - 0 router, 0 deck
+     - 0.64
+   * - `r15 <eco1_runs.rst>`_ release run of revision 2, release 1.1
+     - eaa3482
+     - release
+     - +0.790
+     - 0
+     - +0.126
+     - 1.0's
+     - 0 router, 0 deck (extra rules in r13, r14)
+     - 0.64
 
 The timing models that ``make handoff`` wrote from the r08 layout are compared with the routed
 block in `r08_handoff.rst <r08_handoff.rst>`_. ``signoff.csv`` holds the main figures of the last
-``signoff run --record``, which later runs are compared with.
+``signoff run --record`` of each configuration (``pdc`` from r09, ``pdc_eco1`` from r12 and r14),
+which later runs are compared with. Revision 2's runs r11 to r15 and its plan are in
+`eco1_runs.rst <eco1_runs.rst>`_ and `eco1_plan.rst <eco1_plan.rst>`_.

@@ -46,8 +46,8 @@ Pin                                                Setup, 1.0   Hold, 1.0   Setu
 =================================================  ===========  ==========  =========  ========
 
 Bit 1 of the read data lost 0.6 ns to the two spare gates and the wire of about 230 um to
-spare_35, and keeps 1.2 ns. The stage repeats exactly at the same thread count: a second run
-into a scratch folder wrote a DEF equal to the first, byte for byte.
+spare_35, and keeps 1.2 ns. The stage repeats exactly at the same thread count: the clean run
+r13 rebuilt the amended ECO layout with a DEF equal to the working tree's, byte for byte.
 
 
 r12, sign-off runs in the working tree
@@ -106,3 +106,101 @@ a few thousand table values, all by less than a picosecond (``scripts/views_diff
 
 The models agree with the ECO block within 3.2 ps at every port and corner, as 1.0's do
 (``build/eco1/handoff/record.rst``).
+
+
+r13, clean make signoff of both releases
+========================================
+
+A fresh clone of commit bf762b9, with ``build/`` linked to an empty folder under
+``/var/cache``, an empty ``HOME``, and ``make signoff THREADS=8``. It rebuilt release 1.0 from
+synthesis to the filled GDS and its views, signed it off and ran the own checks, then built
+revision 2 (patched copy, its synthesis, the ECO stage on the rebuilt 1.0 database, GDS and
+views), signed it off and ran the own checks on the ECO layout and the patched RTL.
+
+The rebuilt 1.0 DEF equals that of commit 782cf0d byte for byte (SHA-256 d9c44dff...61ea81, as in
+r08), and the rebuilt ECO DEF equals the working tree's of r11 and r12 (5777988...94b1e0).
+
+.. code-block:: text
+
+   SIGNOFF PASS pdc: 31 passed; not applicable: frozen, levels, faults
+   Target check passed
+   SCAN SHIFT PASS: 8 chains, 1612 cycles at 25 MHz
+   rtl/files.f: RESET X PASS: 1070 samples of six control outputs, none unknown
+   build/pnr/final.v: RESET X PASS: 1070 samples of six control outputs, none unknown
+   SIGNOFF PASS pdc_eco1: 32 passed; not applicable: levels, faults
+   PASS spare share: 404 spare gates in 68 groups, 1.03% of 39176 instances, about 1% asked
+   Target check passed
+   SCAN SHIFT PASS: 8 chains, 1612 cycles at 25 MHz
+   build/eco1/src/rtl/files.f: RESET X PASS: 1070 samples of six control outputs, none unknown
+   build/eco1/pnr/final.v: RESET X PASS: 1070 samples of six control outputs, none unknown
+
+Revision 2's run in r13 passed every check it has, 32, with the frozen check at 21 of 21 and the
+goals at 8 of 8. Its DRC, with the kit's extra rules and the density deck, passed at 4,223 s.
+
+The whole make took 151 min 52 s. The record run r14, the release run r15 and a CI run went beside it in
+the working tree and a second clone, so each was slower than alone.
+
+
+r14, record run of revision 2
+=============================
+
+``signoff run signoff/pdc_eco1.toml --record`` on commit bf762b9 in the working tree gave
+SIGNOFF PASS, 31 passed, in 73 min 33 s. DRC finished last, at 4,402 s (density and the kit's
+extra rules included). The 17 figures it wrote equal those of the partial record of r12, so
+``runs/signoff.csv`` did not change.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 232 s
+   PASS  frozen       21 of 21 items passed, 469 s
+   PASS  rtl          7 of 7 items passed, 1403 s
+   PASS  lvs          11 of 11 items passed, 2085 s
+   PASS  routing      6 of 6 items passed, 2869 s
+   PASS  drc          3 of 3 items passed, 4402 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS pdc_eco1: 31 passed; not applicable: levels, faults, record
+
+
+r15, release run of revision 2
+==============================
+
+``signoff run signoff/pdc_eco1.toml --release`` on commit eaa3482 in the working tree, the same
+files as r13 and r14 apart from ``eco/README.rst``, gave SIGNOFF PASS with nothing open, in
+50 min 27 s. Release 1.1 is commit eaa3482.
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 7 s
+   PASS  equiv        6 of 6 items passed, 381 s
+   PASS  slack        63 of 63 items passed, 593 s
+   PASS  coverage     3 of 3 items passed, 627 s
+   PASS  frozen       21 of 21 items passed, 791 s
+   PASS  mutants      2 of 2 items passed, 1048 s
+   PASS  rtl          7 of 7 items passed, 1656 s
+   PASS  ir           2 of 2 items passed, 1960 s
+   PASS  lvs          11 of 11 items passed, 2149 s
+   PASS  routing      6 of 6 items passed, 2788 s
+   PASS  drc          3 of 3 items passed, 3016 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS pdc_eco1: 32 passed; not applicable: levels, faults
+
+A release counts the main bench alone, which catches 28 of 30 mutants (mutant 29 only falls to
+the memory-BIST bench) and 17 of 20 in control logic, as for 1.0. The extra rules of the kit's
+deck were left out by the release run, and they passed on the same GDS in r13 and r14.
+
+=====================================  ===============================  ===============================
+Figure                                 1.0 (r10)                        1.1 (r15)
+=====================================  ===============================  ===============================
+Setup, worst                           +0.790 ns, func, slow            +0.790 ns, func, slow
+Hold, worst                            +0.126 ns, fast                  +0.126 ns, fast
+Power at the workload                  54.78 mW                         54.78 mW
+Static IR drop                         0.41% (4.90 mV)                  0.41% (4.90 mV)
+Cells after synthesis                  30,836                           30,786 (patched RTL)
+Wire length                            3.397 m                          3.398 m
+Coverage, lines and branches           97.5%, 95.6%                     97.5%, 95.6%
+Mutants at release, all and control    28 of 30, 17 of 20               28 of 30, 17 of 20
+Cells added, removed, moved            -                                0, 0, 0
+Nets rerouted                          -                                13 (12 and the fill)
+=====================================  ===============================  ===============================
