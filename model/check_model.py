@@ -52,6 +52,15 @@ index = model.half_bin_index(magnitudes, peak_bin)
 check("tone at bin 4", peak_bin == 4 and index == 7,
       f"peak bin {peak_bin}, index {index}, neighbours {magnitudes[2]} {magnitudes[4]} of {peak}")
 
+# CONSTRAIN_EN resets to 0, so a confident map changes nothing until it is set
+pdc = model.Pdc(1, 1)
+pdc.maps.write(0, 0, model.pack_code(True, 7, True, 3))
+pdc.maps.swap(1, 1)
+vector, prediction, block = model.pack_vector(0, 0), model.pack_vector(20, 40), model.pack_block(1, 1)
+check("constrainer off after reset", pdc.constrain(vector, prediction, block) == (False, vector))
+pdc.constrain_enable = True
+check("constrainer on once enabled", pdc.constrain(vector, prediction, block)[0])
+
 # Mirroring at both picture edges
 for cols in (1, 5, 80):
     width = model.REGION * cols

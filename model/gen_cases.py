@@ -186,6 +186,9 @@ def write_hex(path, values, digits):
 
 
 def write_case(name, pdc, beats, first_frame, candidates):
+    # The bench turns the constrainer on after it has written the case's
+    # geometry and thresholds, as firmware does, so the results assume it on.
+    pdc.constrain_enable = True
     frames = pdc.completed[first_frame:]
     cols, rows = pdc.cols, pdc.rows
     results = []

@@ -246,7 +246,7 @@ class Pdc:
         self.maps = FrameMaps()
         self.enter = enter
         self.keep = keep
-        self.constrain_enable = True
+        self.constrain_enable = False
         self.set_geometry(cols, rows)
         self.frames = 0
         self.regions = 0
