@@ -19,14 +19,13 @@ include flow/layout.mk
 include tools/checks.mk
 include flow/backend.mk
 include flow/handoff.mk
-include eco/eco.mk
 
 # Placed design, as the layout stages leave it
 PLACED_DB = $(PNR_DIR)/3_place.odb
 PLACED_DEF = $(PNR_DIR)/3_place.def
 
 .PHONY: all lint bench synth equiv equiv-place floorplan place early check check-targets own-checks signoff \
-    signoff-base signoff-eco ci clean FORCE
+    ci clean FORCE
 all: place
 
 # Stamps
@@ -99,11 +98,8 @@ early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # Continuous integration
-# Revision 2's function checks run on its patched copy, so that a change to 1.0's bench or to the
-# patches that breaks revision 2 fails here.
-ci: lint eco-src
+ci: lint
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only $(CI_CHECKS)
 	$(MAKE) --no-print-directory place check equiv-place early
 
 # Targets that sign-off does not measure, on the final layout
@@ -112,23 +108,14 @@ check-targets: $(PNR_DIR)/final.def $(PNR_DIR)/chains.txt scripts/check_targets.
 
 own-checks: check-targets scan-shift reset-x
 
-# Sign-off of release 1.0 and of revision 2, from the committed files to the filled GDS of each
-# The hand-off views come first, since sign-off compares the committed views with them. Revision 2's
-# own checks run on its layout and patched RTL. Its files there are made by the ECO's rules and taken
-# as they stand.
-signoff: signoff-base signoff-eco
-
-signoff-base: $(PNR_DIR)/final.gds build/syn/$(TOP).v handoff
+# Sign-off, from the committed files to the filled GDS
+# The hand-off views come first, since sign-off compares the committed views with them.
+signoff: $(PNR_DIR)/final.gds build/syn/$(TOP).v handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
 	$(MAKE) --no-print-directory own-checks
 
-signoff-eco: $(ECO_PNR_DIR)/final.gds $(ECO_SYN_DIR)/$(TOP).v eco-handoff | signoff-base
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG)
-	$(MAKE) --no-print-directory own-checks PNR_DIR=$(ECO_PNR_DIR) CHECKS_DIR=$(ECO_DIR)/checks \
-	    RTL_LIST=$(ECO_RTL_LIST) -o $(ECO_PNR_DIR)/final.def -o $(ECO_PNR_DIR)/final.v -o $(ECO_PNR_DIR)/chains.txt
-
 clean:
-	rm -rf build/lint build/syn build/eq build/pnr build/bench build/signoff build/handoff build/checks $(ECO_DIR)
+	rm -rf build/lint build/syn build/eq build/pnr build/bench build/signoff build/handoff build/checks
 
 # Tables and the drop map of the power-grid, spare and integration pages, from a routed layout and
 # the whole sign-off run that read it
