@@ -164,6 +164,16 @@ router's total. The record of each run gives its commit, the report lines and wh
      - 0 router, 0 deck (extra rules in r13, r14)
      - 0.64
 
+   * - `r16 <r16_power_analysis.rst>`_ power of release 1.1 by unit and register group (power check only)
+     - bf762b9
+     - power, 54.78 mW
+     - not run
+     - not run
+     - not run
+     - 1.0's
+     - not run
+     - 0.64
+
 The timing models that ``make handoff`` wrote from the r08 layout are compared with the routed
 block in `r08_handoff.rst <r08_handoff.rst>`_. ``signoff.csv`` holds the main figures of the last
 ``signoff run --record`` of each configuration (``pdc`` from r09, ``pdc_eco1`` from r12 and r14),
