@@ -829,8 +829,10 @@ Revision 2 resets CTRL.CONSTRAIN_EN to 0 and reads ID as 0x50444302. It was
 made on the signed-off layout of release 1.0 in the metal layers alone, with
 the spare gates, so the base layers, the placement, the clock tree and the
 pins stay as they were and the masks below Metal1 can be reused. The RTL and
-the bench change as patches in ``eco/``, which ``make eco-src`` applies to a
-copy under ``build/``, so release 1.0 still builds from its own files.
+the bench changed as patches in ``eco/``, applied to a copy under ``build/``,
+so release 1.0 still built from its own files. Release 1.2 folded the patches
+into the main line, and the ECO's files now stand only at release 1.1's
+commit (eaa3482).
 
 Neither change can be copied from a new synthesis, which renames cells all
 over the design. We found the logic by hand in 1.0's final netlist, and the
@@ -861,3 +863,143 @@ the new reset values, candidates passing unchanged until CTRL is written, the
 first constrained candidate after the write, a core reset in mid-traffic and
 an access in the first cycle after it.
 
+
+
+Power recovery (release 1.2)
+============================
+
+Release 1.1 draws 54.78 mW on the workload (run r15). Release 1.2 is the same
+revision 2, implemented again from synthesis, at 43.8 mW or less, so we have
+to find 10.98 mW. The workload, its window, the typical corner and the bench
+stay as they are. Power comes down only where registers load nothing or logic
+computes a result that nobody takes.
+
+Where the power goes
+--------------------
+
+Run r16 split 1.1's power run by cell (``scripts/power_groups.py``, record
+``runs/r16_power_analysis.rst``). The registers draw 29.92 mW, the clock tree
+11.14 mW, the combinational logic 11.22 mW and the SRAM macros 2.45 mW. Of
+the register power, 22.0 mW is the clock pins alone: a scan flop costs
+21 fJ a clock edge whether it loads or not, which is 2.8 uW at 133 MHz, and
+its leaf clock buffer adds about a third of that again. Only 19 clock gates
+stood in front of 4,940 flops, so most registers that load once a frame were
+clocked 7.5 million times a second.
+
+Of the 4,940 flops, 2,754 load in every cycle and cannot be gated without a
+new function: the passing bus (5.3 mW with its clock and buffers), the lanes'
+products and sums, whose gate ``u_lane_gate`` is open in 89% of the cycles,
+and the constrainer's back stages, whose gate is open in every cycle of the
+workload. The rest is spread over about 120 register groups that load in a
+few percent of the cycles or never in the workload.
+
+Clock gates
+-----------
+
+Each register group that has a load condition gets one ``clock_gate`` whose
+enable is that condition, and the flops lose their own load term. The gate's
+test enable is ``scan_en``, so every flop shifts. The estimate for a group
+is its flops' clock-pin power and their share of the leaf buffers, times the
+fraction of cycles in which the group does not load, less 2 uW for the gate
+itself. The fractions are the enables' duty in the workload run of the RTL.
+
+=====================  ====================================================  =====  =========  ========
+Unit                   Gated groups                                          Flops  Loads      Estimate
+=====================  ====================================================  =====  =========  ========
+``mbist_collar``       read capture of the 7 collars                         384    never      2.84 mW
+``proj_store``         accumulator and spectrum captures of the 4 pairs      384    5 to 8%    2.52 mW
+``ctrl_regs``          access, read data, 4 setting and 6 event registers,   270    0 to 38%   1.74 mW
+                       map window
+``peak_pick``          result code, threshold sum, 3 stages (see below)      207    0 to 13%   1.33 mW
+``proj_acc``           pending write, 3 stages (see below)                   202    6 to 25%   1.10 mW
+``luma_if``            port, beat, frame and row-done registers              131    0 to 47%   0.71 mW
+``spec_fetch``         row, issue, request and tag registers                 67     0 to 19%   0.40 mW
+``ahb_if``             request payload and read data (hclk)                  63     8%         0.31 mW
+``mbist``              selected macros and status                            28     never      0.20 mW
+``map_store``          map swap                                              14     never      0.14 mW
+``jtag_tap``           data shift, control and mask registers (tck)          60     never      0.06 mW
+Total                  53 gates                                              1,810             11.33 mW
+=====================  ====================================================  =====  =========  ========
+
+Against the 54.78 mW of 1.1 the estimate gives 43.45 mW, which leaves only
+0.35 mW in hand. Two effects are not counted and work in our favour: the
+tree above the gates drives 53 gate pins where it drove 1,810 flops, so
+upper levels of the tree shrink, and the held stage registers below keep the
+logic behind them still. Operand isolation of the lanes' multipliers is held
+in reserve: their results are used in 90% of the cycles, so holding their
+inputs in the other 10% would give at most 0.40 mW, plus 0.16 mW for the
+sums. The layout's own power run decides whether the reserve is needed.
+
+Groups that stay on the free clock, and why:
+
+* The lanes and the constrainer's back stages load in nearly every cycle
+  behind their existing gates.
+* The collars' address and data registers (77 flops) have no load term. A
+  gate on BIST mode would be a new function, and with its enable held at 0
+  the bench still passes for four collars, so a stuck gate would go unseen.
+* The window and sample registers of the spectrum fetch load in 76% of the
+  cycles.
+* The AHB address phase registers take their enable straight from the bus
+  pins, which leaves no time for the gate's latch.
+* Groups of fewer than eight flops with no enable shared with a larger group.
+
+Operand isolation
+-----------------
+
+Three pipeline stages of the peak picker (``abs``, ``split`` and
+``magnitude``, 157 flops), three of the accumulator (``stage1``, ``stage2``
+and ``column_write``, 176 flops) and the threshold sum (38 flops) had no load
+term and took a new value in every cycle, valid or not. Every reader of these
+registers qualifies them with the valid of the same stage, so we let each
+stage load only when its valid is set. The register then holds, and with it
+the inputs of the logic that reads it, which is the operand isolation of the
+magnitude, compare and adder logic behind. No port and no register that is
+read sees another value, and the locked bench runs unchanged. Their clock
+savings are in the table above (1.93 mW of the 11.33 mW); the logic behind
+them is not credited.
+
+Where the gates sit in the tree
+-------------------------------
+
+A gate is placed with its group, since it drives every flop of it. The tree
+builder treats its clock pin as one sink of the ``clk`` tree and builds a
+subtree of its own below the gated net, in clusters of at most eight sinks
+as everywhere. A group of 48 flops therefore has six leaf buffers and one
+level above them, so its gate sees the clock edge about two buffer delays
+(0.2 to 0.4 ns at the slow corner) before the flops do. The enable must
+settle at the gate's latch before that edge, which leaves about 6.5 ns for
+the enable's logic. The deepest enables (the beat check of the luma port and
+the end of an access in the register file) are six or seven gates deep, well
+inside that. The gates of ``ahb_if`` and ``jtag_tap`` sit on the ``hclk``
+and ``tck`` trees in the same way.
+
+Modes and resets
+----------------
+
+* Scan shift: ``scan_en`` forces every gate open, so each chain shifts
+  through gated and free flops alike. A gated branch of ``clk`` is still
+  ``clk``, so no chain mixes clocks and the chains are stitched by location
+  as before, within 20% of each other.
+* Scan capture: the gates follow their enables, so a flop captures only
+  where its group would load in functional use, as the old load term did.
+* Memory BIST: the collars' capture enables are the BIST read strobes, which
+  are the load condition they had. The address and data registers stay on
+  the free clock.
+* Resets: every flop keeps its asynchronous reset. Gated groups on ``clk``
+  and ``tck`` with a reset also enable their gate while the synchronized
+  reset is low. The reason is the two-state simulators, where the
+  synchronized reset starts low and never falls, so a flop only takes its
+  reset value on a clock edge. In silicon the extra edges fall in reset and
+  change nothing.
+* A stopped ``hclk`` or ``tck`` stops their gates too, and nothing in
+  ``clk`` waits on them.
+
+Layout
+------
+
+The layout is made again on 1.0's floorplan: the same outline, pins and
+macro places, so the abstract's pins equal 1.0's. Two findings of 1.0's
+review are closed on the way. Every spare group gains a flip-flop, with
+its clock, data and reset tied off and off the chains, so that a later
+metal-only fix can add a register. The four Metal1 rails beside the
+projection macros get via stacks over the macro column (finding I13).
