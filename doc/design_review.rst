@@ -2,8 +2,8 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements, each time by working
-concrete cases through it. Every finding below is a case that failed on the
+The plan was reviewed twice against the requirements, and its power section
+of release 1.2 once more, each time by working concrete cases through it. Every finding below is a case that failed on the
 plan as it then stood, with its severity, the change made to the plan (or the
 reason for none), and the bench run or check that covers it. Faults that the
 implementation turned up later are listed the same way in the last table.
@@ -451,22 +451,26 @@ layout and sign-off runs, and each is told in the record of its run.
        static drop, 4.90 mV on VDD and 4.45 mV on VSS (r08). The grid
        stage warns about them.
      - minor
-     - None in this release. The drop passes (0.41% against 1.6%). Cutting
-       the rows farther from those macro edges would give the rails their
-       stacks or remove them.
+     - None in releases 1.0 and 1.1, where the drop passed (0.41% against
+       1.6%). In release 1.2 the macro grid's halo stops 0.5 um short of the
+       macros' placement halo above and below them, which gives the four
+       rails 32 via stacks and changes no other supply shape. The grid stage
+       no longer warns.
      - IR check of sign-off, 2 of 2 items; grid check, 7 of 7.
-     - r10
+     - none yet
    * - I14
      - The plan put a flop into every spare group, but the flow places a
        tie cell, NAND2, NOR2, inverter, buffer, AND-OR-invert and mux and
        no flop. A metal-only ECO can therefore change logic but never add a
        register. Found while planning revision 2, which needs none.
      - minor
-     - The plan's floorplan section now gives the group as built, and
-       ``doc/spares_decap.rst`` says what this means for a fix.
-     - ``scripts/check_targets.tcl`` (spare share and squares), the spare
-       tables of ``doc/spares_decap.rst``
-     - r11
+     - In release 1.2 every spare group holds a ``sg13g2_dfrbp_1`` as well,
+       with its clock, data and reset on the group's tie net and on no chain,
+       placed after the clock tree. ``doc/spares_decap.rst`` lists the flop
+       of each group.
+     - ``scripts/check_targets.tcl`` (spare share, squares and a flop in
+       every group), the spare tables of ``doc/spares_decap.rst``
+     - none yet
    * - I15
      - Revision 2's CONSTRAIN_EN reset of 0 can't come from a flop reset in
        the metal layers: the kit's flops reset to 0 only, and 1.0 kept the
@@ -479,3 +483,133 @@ layout and sign-off runs, and each is told in the record of its run.
      - ``+test=registers``, ``+test=constrainer`` and ``+test=reset_core``
        of revision 2's bench, equivalence of the ECO netlist in sign-off
      - r12
+
+
+Power review (release 1.2)
+==========================
+
+The power section of the plan and its RTL (53 clock gates and the held
+pipeline stages) were reviewed once, by working cases through the RTL and the
+routed layout of the first gated netlist (run r17). Each enable was compared
+with the old load condition of its group, every enable was forced to 1 and to
+0 in turn under both locked benches, and the enables, the reset release and
+``scan_en`` were timed on the routed database. No case was found in which a
+gate stops a group that must load, in any mode or under any reset. The
+enables meet their checks on the routed layout of r17 with at least
++1.405 ns of setup (``u_ctrl_regs.u_read_gate``, slow corner) and +0.338 ns
+of hold, and the reset removal at the gated groups with +0.431 ns. Scan
+capture is not a timed mode of the constraints, so the enables were timed in
+the functional and BIST modes only, and a tester's release of ``rst_n`` in
+test mode was not checked against the gated groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 33 8 25 21 9
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Last run
+   * - P1
+     - An enable held at 1 is invisible at the ports for 26 of the 53 new gates. With the
+       ``GATE`` pin of ``u_peak_pick.u_abs_gate`` forced high, the abs stage loads in every
+       cycle as it did in 1.1, and all eleven runs of the main bench and ``+test=coupling``
+       still pass. The same holds for ``u_luma_if`` port and beat, ``u_proj_acc`` stage 1 and
+       column, the four ``u_acc_capture_gate``, all seven collar ``u_capture_gate``,
+       ``u_peak_pick`` split, magnitude, sum and code, ``u_ctrl_regs`` access and window,
+       ``u_mbist`` selected and status, ``u_ahb_if.u_payload_gate`` and
+       ``u_jtag_tap.u_mask_gate``. By the plan's own estimate these gates carry about 7.0 mW
+       of the 11.33 mW, so an enable stuck at 1 there could cost most of the margin to
+       43.8 mW without any check failing. The gate list expects the mutant tool to replace such
+       mutants as proved, but the idle-pin proof did not finish on this design before, and
+       the issue asks for an extra bench instead. Neither the plan nor the gate list
+       describes such a bench.
+     - moderate
+     - The gate bench (``tb/pdc_gate_tb.sv``, ``+test=gates``, an extra bench of sign-off)
+       is the cover, and the plan's section on checking the gates describes it. With each of
+       the 26 enables forced to 1 it fails, naming that gate, in all 26 cases.
+     - Review runs: each new gate forced to 1 in turn, every run of both locked benches in
+       the simulator (seed 1, 7.5 ns), 26 pass. The same 26 mutants under the gate bench, all
+       26 caught (with the rewrite of P6, see there).
+     - none yet
+   * - P2
+     - The plan's derivation does not give its own table. It says a flop costs 21 fJ a clock
+       edge, which is 2.8 uW at 133 MHz, plus a third for the leaf buffer. That would be
+       3.7 uW a flop, or at most 6.8 mW for all 1,810 gated flops even if none ever loaded,
+       well short of 11.33 mW. The table actually uses the 5.6 uW a flop of run r16 (21 fJ on
+       each of the two clock transitions of a cycle). For example, the 384 collar capture
+       flops give 2.15 mW of clock pins and 0.70 mW of leaf buffers in r16, which is the
+       2.84 mW in the table. The operand-isolation paragraph also credits 1.93 mW to the
+       held stages, while the same figures give 1.91 mW without the threshold sum and
+       2.17 mW with it. The gate list, for its part, speaks of five valid groups and marks
+       seven.
+     - minor
+     - The plan now gives 5.6 uW a flop (r16), the leaf share as about a third of that,
+       and the held stages' share with the sum included (2.17 mW). The total 11.33 mW and
+       the margin of 0.35 mW stand.
+     - Review check: the table recomputed from the group figures of r16, unit by unit
+       (sum 11.35 mW against 11.33 mW, within rounding).
+     - r16
+   * - P3
+     - The tree below each gate is about twice what the plan allows for. The plan puts the
+       gate two buffer delays (0.2 to 0.4 ns) ahead of its flops. On the routed layout a new
+       ``clk`` gate sees the edge 0.41 to 0.76 ns before its flops (for example
+       ``u_proj_acc.u_stage2_gate`` at 1.175 ns, its 60 flops at 1.886 to 1.924 ns), the
+       ``hclk`` gates 0.57 ns and the ``tck`` gates 0.44 to 0.50 ns. The clock-tree log reports
+       that ``clk`` reaches a gate up to 908 ps before its last register (CTS-0927). The plan
+       leaves out the gate's own clock-to-output delay. The enables still meet their checks
+       with margin (P4).
+     - minor
+     - None to the design. The plan now gives the measured 0.4 to 0.8 ns and the time left
+       for the enable from it.
+     - Review check: clock arrival at each gate's ``CLK`` and at every register below it,
+       slow corner, routed parasitics of the final layout.
+     - none yet
+   * - P4
+     - The depth column of the gate list does not predict which enables are late. The
+       slowest new enable is ``u_ctrl_regs.u_read_gate``, 13 cells from
+       ``u_map_store/map_cols[1]`` through the map size compare, whose last ``o21ai_1``
+       reaches ``GATE`` with a 1.38 ns slew. ``u_peak_pick.u_abs_gate``, listed at depth 0,
+       arrives at 6.40 ns because ``stage3_drain`` also drives the six lanes and sits behind
+       a long buffer chain. Both meet, at +1.405 ns and +1.799 ns.
+     - minor
+     - None to the design, because every enable meets its check at both corners. The run
+       record of the final layout gives the routed slack of the gate enables.
+     - Review check: clock gating checks of all 72 ``sg13g2_slgcp_1`` cells, func and mbist
+       modes, slow and fast corners, routed parasitics (results below).
+     - none yet
+   * - P5
+     - The ``~rst_n`` term moves the reset release into the timing. The gate is open in the
+       cycle before release, so the 268 flops of the 14 groups with that term get a clock
+       edge at the very edge on which ``rst_n`` rises. In 1.1 their D input was Q at that
+       edge, since no load was possible in reset. Now D is the loaded value, for example
+       ``frames + 1`` or a ``cfg_cols`` decoded from ``access_wdata``, which has no reset. A
+       removal miss at one of these flops would leave FRAMES at 1, or a wrong GEOMETRY,
+       after a reset. The plan's "the extra edges fall in reset and change nothing" is true
+       only because removal is met.
+     - minor
+     - None to the RTL, because removal is met with at least 0.431 ns
+       (``u_ctrl_regs/frames[1]``, fast corner). The plan now names the removal check as the
+       reason the term is safe.
+     - Review check: removal and recovery at the ``RESET_B`` pins of the 14 groups, func
+       mode, both corners, routed parasitics.
+     - none yet
+   * - P6
+     - The enable of the spectrum row, issue and tag gates is unknown after reset in the
+       four-state simulator. ``start`` in ``spec_fetch`` takes ``bank_full[done_count[0]]``,
+       and ``done_count`` has no reset and first loads at the end of the first region row.
+       Until then the index is X, so ``start`` is X even though both bits of ``bank_full``
+       are 0, and the three gates pass X edges to ``row_*``, ``issue_*`` and ``out_*``. In 1.1
+       the ``if (start)`` simply fell through. The registers are unknown at that time anyway,
+       so the locked benches still pass, but the gate bench fails on the unchanged RTL from
+       613.2 ns on ("u_spec_fetch.u_row_gate pulsed while the block was idle", 2,451
+       errors). In silicon ``start`` is 0, so nothing is wrong outside simulation.
+     - minor
+     - The select is now written as ``done_count[0] ? bank_full[1] : bank_full[0]``, which
+       is the same logic and gives 0 when both inputs are 0. Equivalence covers the rewrite,
+       and the gate bench passes on it in the simulator.
+     - Review runs: the gate bench in the simulator on the unchanged RTL (fails) and with
+       the rewritten select (passes). Not run in Verilator.
+     - none yet

@@ -777,11 +777,11 @@ and the ECO still find room, and the block reaches 37.1% (run r07). The
 filler decap adds about 60 uW of leakage at the typical corner.
 Spare cells make up about 1% of the instances, some 300 cells with their
 inputs tied. The core has 77 squares of 200 um, of which about 60 hold logic
-(estimate), and each of those gets at least one group. The plan first put a
-flop into each group. The flow places none, and a group holds a tie cell, a
-NAND2, a NOR2, an inverter, a buffer, an AND-OR-invert and a 2:1 mux, so a
-metal-only fix can change logic but can't add a register (see the section on
-the ECO below).
+(estimate), and each of those gets at least one group. A group holds a tie
+cell, a flip-flop with Q and Q_N, a NAND2, a NOR2, an inverter, a buffer, an
+AND-OR-invert and a 2:1 mux, so a metal-only fix can change logic and add a
+register. Releases 1.0 and 1.1 had no flip-flop in their groups, which came
+with release 1.2.
 
 
 Size
@@ -881,8 +881,8 @@ Run r16 split 1.1's power run by cell (``scripts/power_groups.py``, record
 ``runs/r16_power_analysis.rst``). The registers draw 29.92 mW, the clock tree
 11.14 mW, the combinational logic 11.22 mW and the SRAM macros 2.45 mW. Of
 the register power, 22.0 mW is the clock pins alone: a scan flop costs
-21 fJ a clock edge whether it loads or not, which is 2.8 uW at 133 MHz, and
-its leaf clock buffer adds about a third of that again. Only 19 clock gates
+21 fJ on each clock edge whether it loads or not, which is 5.6 uW at
+133 MHz, and its leaf clock buffer adds about a third of that again. Only 19 clock gates
 stood in front of 4,940 flops, so most registers that load once a frame were
 clocked 7.5 million times a second.
 
@@ -955,8 +955,21 @@ stage load only when its valid is set. The register then holds, and with it
 the inputs of the logic that reads it, which is the operand isolation of the
 magnitude, compare and adder logic behind. No port and no register that is
 read sees another value, and the locked bench runs unchanged. Their clock
-savings are in the table above (1.93 mW of the 11.33 mW); the logic behind
-them is not credited.
+savings are in the table above, and the logic behind
+them is not credited. With the threshold sum, the held stages carry
+2.17 mW of the estimate.
+
+Checking the gates
+------------------
+
+An enable held at 0 stops a group that must load, and the locked bench
+fails for every gate, often in one run only (ENTER and KEEP in
+``registers``, the line counters in ``sof``, the collar captures in
+``mbist``). An enable held at 1 only costs power and shows at no port, so
+a bench of its own (``tb/pdc_gate_tb.sv``) watches every new gated clock
+through a short workload and idle intervals. It fails when a gated clock
+misses a cycle in which its group loads, when it runs while its group is
+idle, or when it never runs at all.
 
 Where the gates sit in the tree
 -------------------------------
@@ -965,12 +978,12 @@ A gate is placed with its group, since it drives every flop of it. The tree
 builder treats its clock pin as one sink of the ``clk`` tree and builds a
 subtree of its own below the gated net, in clusters of at most eight sinks
 as everywhere. A group of 48 flops therefore has six leaf buffers and one
-level above them, so its gate sees the clock edge about two buffer delays
-(0.2 to 0.4 ns at the slow corner) before the flops do. The enable must
-settle at the gate's latch before that edge, which leaves about 6.5 ns for
-the enable's logic. The deepest enables (the beat check of the luma port and
-the end of an access in the register file) are six or seven gates deep, well
-inside that. The gates of ``ahb_if`` and ``jtag_tap`` sit on the ``hclk``
+level above them. With the gate's own delay, a gate on ``clk`` sees the
+clock edge 0.4 to 0.8 ns before its flops in the routed layout, and the
+enable must settle at the gate's latch before that edge. That leaves about
+6 ns for the enable's logic at the slow corner. The slowest enable is the
+end of an access in the register file, which comes through the map size
+compare, and the run record gives the routed slack of every gate. The gates of ``ahb_if`` and ``jtag_tap`` sit on the ``hclk``
 and ``tck`` trees in the same way.
 
 Modes and resets
@@ -989,8 +1002,10 @@ Modes and resets
   and ``tck`` with a reset also enable their gate while the synchronized
   reset is low. The reason is the two-state simulators, where the
   synchronized reset starts low and never falls, so a flop only takes its
-  reset value on a clock edge. In silicon the extra edges fall in reset and
-  change nothing.
+  reset value on a clock edge. The gate is then also open on the edge that
+  releases the reset, where D is already the loaded value (``frames + 1``,
+  say) and no longer the held one, so these flops rely on the removal check
+  at their reset pins, which sign-off times in every mode.
 * A stopped ``hclk`` or ``tck`` stops their gates too, and nothing in
   ``clk`` waits on them.
 
