@@ -9,6 +9,7 @@
 module ahb_if (
     input  wire        hclk,
     input  wire        hresetn,
+    input  wire        scan_en,
     input  wire        hsel,
     input  wire [11:2] haddr,
     input  wire [1:0]  htrans,
@@ -172,21 +173,36 @@ module ahb_if (
 
     // Payload is loaded only while the core end is idle, and has no reset so that an AHB reset
     // never changes what the core end may be sampling.
-    always @(posedge hclk) begin
-        if (launch) begin
-            req_addr <= address;
-            req_write <= write;
-            req_wdata <= hwdata;
-        end
+    wire payload_clock;
+
+    clock_gate u_payload_gate (
+        .clk     (hclk),
+        .enable  (launch),
+        .scan_en (scan_en),
+        .gclk    (payload_clock)
+    );
+
+    always @(posedge payload_clock) begin
+        req_addr <= address;
+        req_write <= write;
+        req_wdata <= hwdata;
     end
 
     // Read data
     wire complete = (state == WAIT) & ~core_reset_seen & crossing_idle;
+    wire read_clock;
 
-    always @(posedge hclk or negedge hresetn) begin
+    clock_gate u_read_gate (
+        .clk     (hclk),
+        .enable  (complete & ~write),
+        .scan_en (scan_en),
+        .gclk    (read_clock)
+    );
+
+    always @(posedge read_clock or negedge hresetn) begin
         if (!hresetn) begin
             hrdata <= 32'd0;
-        end else if (complete & ~write) begin
+        end else begin
             hrdata <= rdata;
         end
     end

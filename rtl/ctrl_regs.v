@@ -9,6 +9,7 @@
 module ctrl_regs (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        bus_alive,
     input  wire        req,
     input  wire [9:0]  req_addr,
@@ -120,12 +121,19 @@ module ctrl_regs (
 
     wire start = (state == IDLE) & ~quiet & (req_seen != ack);
 
-    always @(posedge clk) begin
-        if (start) begin
-            access_addr <= req_addr;
-            access_write <= req_write;
-            access_wdata <= req_wdata;
-        end
+    wire access_clock;
+
+    clock_gate u_access_gate (
+        .clk     (clk),
+        .enable  (start),
+        .scan_en (scan_en),
+        .gclk    (access_clock)
+    );
+
+    always @(posedge access_clock) begin
+        access_addr <= req_addr;
+        access_write <= req_write;
+        access_wdata <= req_wdata;
     end
 
     wire write_strobe = (state == ACCESS) & access_write;
@@ -137,53 +145,108 @@ module ctrl_regs (
     wire [6:0] write_cols = access_wdata[6:0];
     wire [5:0] write_rows = access_wdata[13:8];
 
+    // A gate in front of reset flops also opens while rst_n is low. A simulation that starts with
+    // the synchronized reset already low sees no falling edge, so these flops need a clock edge
+    // to take their reset values.
+    wire write_ctrl = write_strobe & (access_addr == ADDR_CTRL);
+    wire write_geometry = write_strobe & (access_addr == ADDR_GEOMETRY);
+    wire write_enter = write_strobe & (access_addr == ADDR_ENTER);
+    wire write_keep = write_strobe & (access_addr == ADDR_KEEP);
+    wire write_map_region = write_strobe & (access_addr == ADDR_MAP_REGION);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_constrain_en <= 1'b0;
+        end else if (write_ctrl) begin
+            cfg_constrain_en <= access_wdata[0];
+        end
+    end
+
+    wire geometry_clock;
+
+    clock_gate u_geometry_gate (
+        .clk     (clk),
+        .enable  (write_geometry | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (geometry_clock)
+    );
+
+    always @(posedge geometry_clock or negedge rst_n) begin
+        if (!rst_n) begin
             cfg_cols <= MAX_COLS;
             cfg_rows <= MAX_ROWS;
+        end else begin
+            if (write_cols == 7'd0) begin
+                cfg_cols <= 7'd1;
+            end else if (write_cols > MAX_COLS) begin
+                cfg_cols <= MAX_COLS;
+            end else begin
+                cfg_cols <= write_cols;
+            end
+            if (write_rows == 6'd0) begin
+                cfg_rows <= 6'd1;
+            end else if (write_rows > MAX_ROWS) begin
+                cfg_rows <= MAX_ROWS;
+            end else begin
+                cfg_rows <= write_rows;
+            end
+        end
+    end
+
+    wire enter_clock;
+
+    clock_gate u_enter_gate (
+        .clk     (clk),
+        .enable  (write_enter | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (enter_clock)
+    );
+
+    always @(posedge enter_clock or negedge rst_n) begin
+        if (!rst_n) begin
             cfg_enter_mag <= 16'h1000;
             cfg_enter_ratio <= 4'd2;
+        end else begin
+            cfg_enter_mag <= access_wdata[15:0];
+            cfg_enter_ratio <= access_wdata[19:16];
+        end
+    end
+
+    wire keep_clock;
+
+    clock_gate u_keep_gate (
+        .clk     (clk),
+        .enable  (write_keep | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (keep_clock)
+    );
+
+    always @(posedge keep_clock or negedge rst_n) begin
+        if (!rst_n) begin
             cfg_keep_mag <= 16'h0800;
             cfg_keep_ratio <= 4'd1;
+        end else begin
+            cfg_keep_mag <= access_wdata[15:0];
+            cfg_keep_ratio <= access_wdata[19:16];
+        end
+    end
+
+    wire map_region_clock;
+
+    clock_gate u_map_region_gate (
+        .clk     (clk),
+        .enable  (write_map_region | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (map_region_clock)
+    );
+
+    always @(posedge map_region_clock or negedge rst_n) begin
+        if (!rst_n) begin
             region_col <= 7'd0;
             region_row <= 6'd0;
-        end else if (write_strobe) begin
-            case (access_addr)
-                ADDR_CTRL: begin
-                    cfg_constrain_en <= access_wdata[0];
-                end
-                ADDR_GEOMETRY: begin
-                    if (write_cols == 7'd0) begin
-                        cfg_cols <= 7'd1;
-                    end else if (write_cols > MAX_COLS) begin
-                        cfg_cols <= MAX_COLS;
-                    end else begin
-                        cfg_cols <= write_cols;
-                    end
-                    if (write_rows == 6'd0) begin
-                        cfg_rows <= 6'd1;
-                    end else if (write_rows > MAX_ROWS) begin
-                        cfg_rows <= MAX_ROWS;
-                    end else begin
-                        cfg_rows <= write_rows;
-                    end
-                end
-                ADDR_ENTER: begin
-                    cfg_enter_mag <= access_wdata[15:0];
-                    cfg_enter_ratio <= access_wdata[19:16];
-                end
-                ADDR_KEEP: begin
-                    cfg_keep_mag <= access_wdata[15:0];
-                    cfg_keep_ratio <= access_wdata[19:16];
-                end
-                ADDR_MAP_REGION: begin
-                    region_col <= access_wdata[6:0];
-                    region_row <= access_wdata[13:8];
-                end
-                default: begin
-                end
-            endcase
+        end else begin
+            region_col <= access_wdata[6:0];
+            region_row <= access_wdata[13:8];
         end
     end
 
@@ -195,33 +258,106 @@ module ctrl_regs (
     reg [15:0] aborts;
     reg [31:0] replaced;
 
-    always @(posedge clk or negedge rst_n) begin
+    // The saturating counters stop their clock at the top count, so the gate enable carries
+    // the limit check.
+    wire count_dropped = evt_line_dropped & (dropped_lines != 16'hFFFF);
+    wire count_bad = evt_line_bad & (bad_lines != 16'hFFFF);
+    wire count_abort = evt_frame_abort & (aborts != 16'hFFFF);
+
+    wire frames_clock;
+    wire regions_clock;
+    wire dropped_clock;
+    wire bad_clock;
+    wire aborts_clock;
+    wire replaced_clock;
+
+    clock_gate u_frames_gate (
+        .clk     (clk),
+        .enable  (evt_frame_done | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (frames_clock)
+    );
+
+    clock_gate u_regions_gate (
+        .clk     (clk),
+        .enable  (evt_region_done | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (regions_clock)
+    );
+
+    clock_gate u_dropped_gate (
+        .clk     (clk),
+        .enable  (count_dropped | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (dropped_clock)
+    );
+
+    clock_gate u_bad_gate (
+        .clk     (clk),
+        .enable  (count_bad | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (bad_clock)
+    );
+
+    clock_gate u_aborts_gate (
+        .clk     (clk),
+        .enable  (count_abort | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (aborts_clock)
+    );
+
+    clock_gate u_replaced_gate (
+        .clk     (clk),
+        .enable  (evt_replaced | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (replaced_clock)
+    );
+
+    always @(posedge frames_clock or negedge rst_n) begin
         if (!rst_n) begin
             frames <= 16'd0;
+        end else begin
+            frames <= frames + 16'd1;
+        end
+    end
+
+    always @(posedge regions_clock or negedge rst_n) begin
+        if (!rst_n) begin
             regions <= 32'd0;
+        end else begin
+            regions <= regions + 32'd1;
+        end
+    end
+
+    always @(posedge dropped_clock or negedge rst_n) begin
+        if (!rst_n) begin
             dropped_lines <= 16'd0;
+        end else begin
+            dropped_lines <= dropped_lines + 16'd1;
+        end
+    end
+
+    always @(posedge bad_clock or negedge rst_n) begin
+        if (!rst_n) begin
             bad_lines <= 16'd0;
+        end else begin
+            bad_lines <= bad_lines + 16'd1;
+        end
+    end
+
+    always @(posedge aborts_clock or negedge rst_n) begin
+        if (!rst_n) begin
             aborts <= 16'd0;
+        end else begin
+            aborts <= aborts + 16'd1;
+        end
+    end
+
+    always @(posedge replaced_clock or negedge rst_n) begin
+        if (!rst_n) begin
             replaced <= 32'd0;
         end else begin
-            if (evt_frame_done) begin
-                frames <= frames + 16'd1;
-            end
-            if (evt_region_done) begin
-                regions <= regions + 32'd1;
-            end
-            if (evt_line_dropped && dropped_lines != 16'hFFFF) begin
-                dropped_lines <= dropped_lines + 16'd1;
-            end
-            if (evt_line_bad && bad_lines != 16'hFFFF) begin
-                bad_lines <= bad_lines + 16'd1;
-            end
-            if (evt_frame_abort && aborts != 16'hFFFF) begin
-                aborts <= aborts + 16'd1;
-            end
-            if (evt_replaced) begin
-                replaced <= replaced + 32'd1;
-            end
+            replaced <= replaced + 32'd1;
         end
     end
 
@@ -259,26 +395,42 @@ module ctrl_regs (
 
     wire window_read = (state == ACCESS) & ~access_write & (access_addr == ADDR_MAP_CODE) & map_readable;
 
-    always @(posedge clk) begin
-        if (window_read) begin
-            win_word <= {region_row, 4'd0} + {3'd0, col_word};
-            win_field <= col_field;
-        end
+    // window_read and finish come through the map size compare, a cone of about six gates.
+    wire window_clock;
+
+    clock_gate u_window_gate (
+        .clk     (clk),
+        .enable  (window_read),
+        .scan_en (scan_en),
+        .gclk    (window_clock)
+    );
+
+    always @(posedge window_clock) begin
+        win_word <= {region_row, 4'd0} + {3'd0, col_word};
+        win_field <= col_field;
     end
 
     // Held read data
-    always @(posedge clk) begin
-        if (state == ACCESS && !window_read) begin
-            rdata <= read_word;
-        end else if (state == WINDOW && win_ack) begin
+    wire finish = (state == ACCESS && !window_read) || (state == WINDOW && win_ack);
+    wire read_clock;
+
+    clock_gate u_read_gate (
+        .clk     (clk),
+        .enable  (finish),
+        .scan_en (scan_en),
+        .gclk    (read_clock)
+    );
+
+    always @(posedge read_clock) begin
+        if (state == WINDOW) begin
             rdata <= {15'd0, 1'b1, 4'd0, win_code};
+        end else begin
+            rdata <= read_word;
         end
     end
 
     // Access sequence
     reg aborted;
-
-    wire finish = (state == ACCESS && !window_read) || (state == WINDOW && win_ack);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -8,6 +8,7 @@
 module jtag_tap (
     input  wire        tck,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        tms,
     input  wire        tdi,
     output reg         tdo,
@@ -134,9 +135,19 @@ module jtag_tap (
     );
 
     // Data registers share one shift register, which is cut to the selected length.
+    // The gates of reset flops also open in reset, because a start with rst_n already low gives
+    // no falling edge.
     reg [31:0] dr_shift;
+    wire       shift_clock;
 
-    always @(posedge tck or negedge rst_n) begin
+    clock_gate u_shift_gate (
+        .clk     (tck),
+        .enable  ((state == CAPTURE_DR) | (state == SHIFT_DR) | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (shift_clock)
+    );
+
+    always @(posedge shift_clock or negedge rst_n) begin
         if (!rst_n) begin
             dr_shift <= 32'd0;
         end else if (state == CAPTURE_DR) begin
@@ -149,7 +160,7 @@ module jtag_tap (
             end else begin
                 dr_shift <= 32'd0;
             end
-        end else if (state == SHIFT_DR) begin
+        end else begin
             if (select_idcode) begin
                 dr_shift <= {tdi, dr_shift[31:1]};
             end else if (select_bypass) begin
@@ -171,11 +182,19 @@ module jtag_tap (
 
     // Last control update, read back by Capture-DR
     reg [13:0] control_mask;
+    wire       control_clock;
 
-    always @(posedge tck or negedge rst_n) begin
+    clock_gate u_control_gate (
+        .clk     (tck),
+        .enable  (((state == UPDATE_DR) & select_control) | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (control_clock)
+    );
+
+    always @(posedge control_clock or negedge rst_n) begin
         if (!rst_n) begin
             control_mask <= 14'd0;
-        end else if ((state == UPDATE_DR) & select_control) begin
+        end else begin
             control_mask <= dr_shift[13:0];
         end
     end
@@ -193,10 +212,17 @@ module jtag_tap (
     end
 
     // The mask has no reset, because the core end may be sampling it when the TAP is reset.
-    always @(posedge tck) begin
-        if (launch) begin
-            bist_mask <= dr_shift[13:0];
-        end
+    wire mask_clock;
+
+    clock_gate u_mask_gate (
+        .clk     (tck),
+        .enable  (launch),
+        .scan_en (scan_en),
+        .gclk    (mask_clock)
+    );
+
+    always @(posedge mask_clock) begin
+        bist_mask <= dr_shift[13:0];
     end
 
     // Test data out changes on the falling edge.

@@ -9,6 +9,7 @@
 module luma_if (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        luma_valid,
     input  wire [31:0] luma_data,
     input  wire        luma_sof,
@@ -47,12 +48,19 @@ module luma_if (
         end
     end
 
-    always @(posedge clk) begin
-        if (luma_ready) begin
-            port_data <= luma_data;
-            port_sof <= luma_sof;
-            port_eol <= luma_eol;
-        end
+    wire port_clock;
+
+    clock_gate u_port_gate (
+        .clk     (clk),
+        .enable  (luma_ready),
+        .scan_en (scan_en),
+        .gclk    (port_clock)
+    );
+
+    always @(posedge port_clock) begin
+        port_data <= luma_data;
+        port_sof <= luma_sof;
+        port_eol <= luma_eol;
     end
 
     // Frame state
@@ -127,13 +135,20 @@ module luma_if (
         end
     end
 
-    always @(posedge clk) begin
-        if (start) begin
-            frame_cols <= cfg_cols;
-            frame_rows <= cfg_rows;
-            last_row <= cfg_rows - 6'd1;
-            last_beat <= {cfg_cols - 7'd1, 2'b11};
-        end
+    wire frame_clock;
+
+    clock_gate u_frame_gate (
+        .clk     (clk),
+        .enable  (start),
+        .scan_en (scan_en),
+        .gclk    (frame_clock)
+    );
+
+    always @(posedge frame_clock) begin
+        frame_cols <= cfg_cols;
+        frame_rows <= cfg_rows;
+        last_row <= cfg_rows - 6'd1;
+        last_beat <= {cfg_cols - 7'd1, 2'b11};
     end
 
     // Beats to the accumulator
@@ -145,24 +160,39 @@ module luma_if (
         end
     end
 
-    always @(posedge clk) begin
-        if (good) begin
-            beat_data <= port_data;
-            beat_index <= port_sof ? 9'd0 : beat;
-            beat_line <= port_sof ? 4'd0 : line;
-            beat_count <= count;
-            beat_row_end <= row_end;
-        end
+    // The beat check is the deepest enable in this block, about six gates behind the counters.
+    wire beat_clock;
+
+    clock_gate u_beat_gate (
+        .clk     (clk),
+        .enable  (good),
+        .scan_en (scan_en),
+        .gclk    (beat_clock)
+    );
+
+    always @(posedge beat_clock) begin
+        beat_data <= port_data;
+        beat_index <= port_sof ? 9'd0 : beat;
+        beat_line <= port_sof ? 4'd0 : line;
+        beat_count <= count;
+        beat_row_end <= row_end;
     end
 
     // Last completed row, read by the spectrum engine when it starts that row
-    always @(posedge clk) begin
-        if (row_end) begin
-            done_row <= row;
-            done_cols <= frame_cols;
-            done_rows <= frame_rows;
-            done_count <= count;
-        end
+    wire done_clock;
+
+    clock_gate u_done_gate (
+        .clk     (clk),
+        .enable  (row_end),
+        .scan_en (scan_en),
+        .gclk    (done_clock)
+    );
+
+    always @(posedge done_clock) begin
+        done_row <= row;
+        done_cols <= frame_cols;
+        done_rows <= frame_rows;
+        done_count <= count;
     end
 
     // Events

@@ -52,12 +52,22 @@ module map_store (
 );
 
     // Map state
-    always @(posedge clk or negedge rst_n) begin
+    // The gate also opens in reset, because a start with rst_n already low gives no falling edge.
+    wire swap_clock;
+
+    clock_gate u_swap_gate (
+        .clk     (clk),
+        .enable  (map_swap | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (swap_clock)
+    );
+
+    always @(posedge swap_clock or negedge rst_n) begin
         if (!rst_n) begin
             map_wsel <= 1'b0;
             map_cols <= 7'd0;
             map_rows <= 6'd0;
-        end else if (map_swap) begin
+        end else begin
             map_wsel <= ~map_wsel;
             map_cols <= map_swap_cols;
             map_rows <= map_swap_rows;
@@ -147,6 +157,7 @@ module map_store (
             ) u_collar (
                 .clk         (clk),
                 .rst_n       (rst_n),
+                .scan_en     (scan_en),
                 .bist_mode   (bist_mode),
                 .bist_macro  (bist_macro),
                 .bist_addr   (bist_addr),

@@ -9,6 +9,7 @@
 module mbist (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        tap_alive,
     input  wire        req,
     input  wire [13:0] mask,
@@ -209,10 +210,17 @@ module mbist (
     end
 
     // Mask of the accepted run
-    always @(posedge clk) begin
-        if (accept) begin
-            selected <= mask;
-        end
+    wire selected_clock;
+
+    clock_gate u_selected_gate (
+        .clk     (clk),
+        .enable  (accept),
+        .scan_en (scan_en),
+        .gclk    (selected_clock)
+    );
+
+    always @(posedge selected_clock) begin
+        selected <= mask;
     end
 
     // Broadcast to the collars
@@ -240,18 +248,32 @@ module mbist (
             ack <= 1'b0;
             ready <= 1'b0;
             running <= 1'b0;
-            status_fail <= 14'd0;
         end else begin
             if (state == IDLE && (quiet || accept)) begin
                 ack <= req_seen;
             end
             ready <= ~quiet & (state == IDLE) & ~accept;
             running <= (state != IDLE) | accept;
-            if (accept) begin
-                status_fail <= 14'd0;
-            end else if (state != IDLE) begin
-                status_fail <= fail;
-            end
+        end
+    end
+
+    // The gate also opens in reset, because a start with rst_n already low gives no falling edge.
+    wire status_clock;
+
+    clock_gate u_status_gate (
+        .clk     (clk),
+        .enable  (accept | (state != IDLE) | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (status_clock)
+    );
+
+    always @(posedge status_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            status_fail <= 14'd0;
+        end else if (accept) begin
+            status_fail <= 14'd0;
+        end else begin
+            status_fail <= fail;
         end
     end
 

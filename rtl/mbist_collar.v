@@ -12,6 +12,7 @@ module mbist_collar #(
 ) (
     input  wire             clk,
     input  wire             rst_n,
+    input  wire             scan_en,
     input  wire             bist_mode,
     input  wire [3:0]       bist_macro,
     input  wire [7:0]       bist_addr,
@@ -93,10 +94,17 @@ module mbist_collar #(
     end
 
     // Only one macro of a pair is under test at a time, so one capture register serves both.
-    always @(posedge clk) begin
-        if (read_lo | read_hi) begin
-            capture <= read_hi ? dout_hi : dout_lo;
-        end
+    wire capture_clock;
+
+    clock_gate u_capture_gate (
+        .clk     (clk),
+        .enable  (read_lo | read_hi),
+        .scan_en (scan_en),
+        .gclk    (capture_clock)
+    );
+
+    always @(posedge capture_clock) begin
+        capture <= read_hi ? dout_hi : dout_lo;
     end
 
     // Compare and sticky flags

@@ -143,6 +143,7 @@ module pdc #(
     luma_if u_luma_if (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
         .luma_valid       (luma_valid),
         .luma_data        (luma_data),
         .luma_sof         (luma_sof),
@@ -170,6 +171,7 @@ module pdc #(
     proj_acc u_proj_acc (
         .clk               (clk),
         .rst_n             (core_rst_n),
+        .scan_en           (scan_en),
         .bist_hold         (bist_hold),
         .beat_valid        (beat_valid),
         .beat_data         (beat_data),
@@ -212,6 +214,7 @@ module pdc #(
         .clk               (clk),
         .rst_n             (core_rst_n),
         .test_mode         (test_mode),
+        .scan_en           (scan_en),
         .bist_hold         (bist_hold),
         .column_read_en    (column_read_en),
         .column_read_pair  (column_read_pair),
@@ -280,6 +283,7 @@ module pdc #(
     ) u_spec_fetch (
         .clk               (clk),
         .rst_n             (core_rst_n),
+        .scan_en           (scan_en),
         .bist_hold         (bist_hold),
         .bank_full         (bank_full),
         .done_row          (done_row),
@@ -504,6 +508,7 @@ module pdc #(
     ahb_if u_ahb_if (
         .hclk          (hclk),
         .hresetn       (hresetn),
+        .scan_en       (scan_en),
         .hsel          (hsel),
         .haddr         (haddr[11:2]),
         .htrans        (htrans),
@@ -528,6 +533,7 @@ module pdc #(
     ctrl_regs u_ctrl_regs (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
         .bus_alive        (ahb_bus_alive),
         .req              (ahb_req),
         .req_addr         (ahb_req_addr),
@@ -575,6 +581,7 @@ module pdc #(
     jtag_tap u_jtag_tap (
         .tck          (tck),
         .rst_n        (tap_rst_n),
+        .scan_en      (scan_en),
         .tms          (tms),
         .tdi          (tdi),
         .tdo          (tdo),
@@ -594,6 +601,7 @@ module pdc #(
     mbist u_mbist (
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .tap_alive   (tap_alive),
         .req         (tap_req),
         .mask        (tap_mask),

@@ -99,7 +99,18 @@ module peak_pick (
     reg [29:0] abs_re;
     reg [29:0] abs_im;
 
-    always @(posedge clk) begin
+    // Each of these stages is clocked only behind a valid bin. Every reader of a stage is
+    // qualified by that stage's valid, so the held values are never used.
+    wire abs_clock;
+
+    clock_gate u_abs_gate (
+        .clk     (clk),
+        .enable  (bin_valid),
+        .scan_en (scan_en),
+        .gclk    (abs_clock)
+    );
+
+    always @(posedge abs_clock) begin
         abs_axis <= bin_axis;
         abs_first <= bin_k == 5'd1;
         abs_last <= bin_k == 5'd16;
@@ -124,7 +135,16 @@ module peak_pick (
     assign {re_part, re_part_unused} = {1'b0, abs_re} + {abs_re, 1'b0};
     assign {im_part, im_part_unused} = {1'b0, abs_im} + {abs_im, 1'b0};
 
-    always @(posedge clk) begin
+    wire split_clock;
+
+    clock_gate u_split_gate (
+        .clk     (clk),
+        .enable  (abs_valid),
+        .scan_en (scan_en),
+        .gclk    (split_clock)
+    );
+
+    always @(posedge split_clock) begin
         split_axis <= abs_axis;
         split_first <= abs_first;
         split_last <= abs_last;
@@ -139,7 +159,16 @@ module peak_pick (
     reg        magnitude_last;
     reg [29:0] magnitude;
 
-    always @(posedge clk) begin
+    wire magnitude_clock;
+
+    clock_gate u_magnitude_gate (
+        .clk     (clk),
+        .enable  (split_valid),
+        .scan_en (scan_en),
+        .gclk    (magnitude_clock)
+    );
+
+    always @(posedge magnitude_clock) begin
         magnitude_axis <= split_axis;
         magnitude_first <= split_first;
         magnitude_last <= split_last;
@@ -293,10 +322,23 @@ module peak_pick (
 
     always @(posedge clk) begin
         test_step <= axis_end ? 4'd0 : test_step + 4'd1;
-        test_sum <= test_sum_shifted + test_addend;
         if (test_step == 4'd4) begin
             test_enter <= test_pass;
         end
+    end
+
+    // Step 0 clears the sum, so it only needs a clock while the tests run.
+    wire sum_clock;
+
+    clock_gate u_sum_gate (
+        .clk     (clk),
+        .enable  (test_busy),
+        .scan_en (scan_en),
+        .gclk    (sum_clock)
+    );
+
+    always @(posedge sum_clock) begin
+        test_sum <= test_sum_shifted + test_addend;
     end
 
     // Horizontal result
@@ -372,10 +414,17 @@ module peak_pick (
         end
     end
 
-    always @(posedge clk) begin
-        if (region_done) begin
-            wr_code <= {h_conf, horizontal_index, v_conf, test_index};
-        end
+    wire code_clock;
+
+    clock_gate u_code_gate (
+        .clk     (clk),
+        .enable  (region_done),
+        .scan_en (scan_en),
+        .gclk    (code_clock)
+    );
+
+    always @(posedge code_clock) begin
+        wr_code <= {h_conf, horizontal_index, v_conf, test_index};
     end
 
     assign evt_region_done = wr_en;

@@ -9,6 +9,7 @@
 module proj_acc (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        bist_hold,
     input  wire        beat_valid,
     input  wire [31:0] beat_data,
@@ -62,7 +63,18 @@ module proj_acc (
         end
     end
 
-    always @(posedge clk) begin
+    // Each data stage is clocked only behind a valid beat. Every reader of a stage is qualified
+    // by that stage's valid, so the held values are never used.
+    wire stage1_clock;
+
+    clock_gate u_stage1_gate (
+        .clk     (clk),
+        .enable  (beat_valid),
+        .scan_en (scan_en),
+        .gclk    (stage1_clock)
+    );
+
+    always @(posedge stage1_clock) begin
         stage1_pixels <= beat_data;
         stage1_beat_sum <= beat_sum;
         stage1_index <= beat_index;
@@ -88,7 +100,16 @@ module proj_acc (
         end
     end
 
-    always @(posedge clk) begin
+    wire stage2_clock;
+
+    clock_gate u_stage2_gate (
+        .clk     (clk),
+        .enable  (stage1_valid),
+        .scan_en (scan_en),
+        .gclk    (stage2_clock)
+    );
+
+    always @(posedge stage2_clock) begin
         stage2_pixels <= stage1_pixels;
         stage2_index <= stage1_index;
         stage2_line <= stage1_line;
@@ -96,13 +117,11 @@ module proj_acc (
         stage2_row_end <= stage1_row_end;
     end
 
-    always @(posedge clk) begin
-        if (stage1_valid) begin
-            if (stage1_index[1:0] == 2'd0) begin
-                region_sum <= {2'b00, stage1_beat_sum};
-            end else begin
-                region_sum <= region_sum + {2'b00, stage1_beat_sum};
-            end
+    always @(posedge stage2_clock) begin
+        if (stage1_index[1:0] == 2'd0) begin
+            region_sum <= {2'b00, stage1_beat_sum};
+        end else begin
+            region_sum <= region_sum + {2'b00, stage1_beat_sum};
         end
     end
 
@@ -127,7 +146,16 @@ module proj_acc (
         end
     end
 
-    always @(posedge clk) begin
+    wire column_clock;
+
+    clock_gate u_column_gate (
+        .clk     (clk),
+        .enable  (stage2_valid),
+        .scan_en (scan_en),
+        .gclk    (column_clock)
+    );
+
+    always @(posedge column_clock) begin
         column_write_pair <= stage2_index[1:0];
         column_write_bank <= stage2_count[0];
         column_write_addr <= stage2_index[8:2];
@@ -169,15 +197,22 @@ module proj_acc (
         end
     end
 
-    always @(posedge clk) begin
-        if (region_complete) begin
-            pending_pair <= stage2_line[3:2];
-            pending_bank <= stage2_count[0];
-            pending_addr <= area_base + {1'b0, stage2_index[8:2]};
-            pending_field <= stage2_line[1:0];
-            pending_data <= region_sum;
-            pending_row_end <= stage2_row_end;
-        end
+    wire pending_clock;
+
+    clock_gate u_pending_gate (
+        .clk     (clk),
+        .enable  (region_complete),
+        .scan_en (scan_en),
+        .gclk    (pending_clock)
+    );
+
+    always @(posedge pending_clock) begin
+        pending_pair <= stage2_line[3:2];
+        pending_bank <= stage2_count[0];
+        pending_addr <= area_base + {1'b0, stage2_index[8:2]};
+        pending_field <= stage2_line[1:0];
+        pending_data <= region_sum;
+        pending_row_end <= stage2_row_end;
     end
 
     // Row done, one cycle after the last row sum is written

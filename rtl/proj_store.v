@@ -11,6 +11,7 @@ module proj_store (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        test_mode,
+    input  wire        scan_en,
     input  wire        bist_hold,
     input  wire        column_read_en,
     input  wire [1:0]  column_read_pair,
@@ -180,6 +181,7 @@ module proj_store (
             ) u_collar (
                 .clk         (clk),
                 .rst_n       (rst_n),
+                .scan_en     (scan_en),
                 .bist_mode   (bist_mode),
                 .bist_macro  (bist_macro),
                 .bist_addr   (bist_addr),
@@ -224,13 +226,29 @@ module proj_store (
                 spec_capture_bank <= spec_bank;
             end
 
-            always @(posedge clk) begin
-                if (acc_capture_load) begin
-                    acc_capture <= acc_capture_bank ? dout_high : dout_low;
-                end
-                if (spec_capture_load) begin
-                    spec_capture <= spec_capture_bank ? dout_high : dout_low;
-                end
+            wire acc_capture_clock;
+            wire spec_capture_clock;
+
+            clock_gate u_acc_capture_gate (
+                .clk     (clk),
+                .enable  (acc_capture_load),
+                .scan_en (scan_en),
+                .gclk    (acc_capture_clock)
+            );
+
+            clock_gate u_spec_capture_gate (
+                .clk     (clk),
+                .enable  (spec_capture_load),
+                .scan_en (scan_en),
+                .gclk    (spec_capture_clock)
+            );
+
+            always @(posedge acc_capture_clock) begin
+                acc_capture <= acc_capture_bank ? dout_high : dout_low;
+            end
+
+            always @(posedge spec_capture_clock) begin
+                spec_capture <= spec_capture_bank ? dout_high : dout_low;
             end
 
             assign acc_captures[48*pair +: 48] = acc_capture;

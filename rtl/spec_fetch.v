@@ -12,6 +12,7 @@ module spec_fetch #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        bist_hold,
     input  wire [1:0]  bank_full,
     input  wire [5:0]  done_row,
@@ -102,7 +103,10 @@ module spec_fetch #(
     reg [1:0] row_count;
     reg [6:0] last_col;
 
-    wire start = ~busy & ~bist_hold & bank_full[done_count[0]];
+    // done_count has no reset. In a four-state simulation an index by its unknown bit is unknown
+    // even while both banks agree, and the row gate would pass unknown edges. The mux gives the
+    // banks' common value instead.
+    wire start = ~busy & ~bist_hold & (done_count[0] ? bank_full[1] : bank_full[0]);
 
     // Issue counters, running ahead of the samples
     reg       issue_more;
@@ -257,14 +261,21 @@ module spec_fetch #(
         end
     end
 
-    always @(posedge clk) begin
-        if (start) begin
-            row_index <= done_row;
-            row_cols <= done_cols;
-            row_rows <= done_rows;
-            row_count <= done_count;
-            last_col <= done_cols - 7'd1;
-        end
+    wire row_clock;
+
+    clock_gate u_row_gate (
+        .clk     (clk),
+        .enable  (start),
+        .scan_en (scan_en),
+        .gclk    (row_clock)
+    );
+
+    always @(posedge row_clock) begin
+        row_index <= done_row;
+        row_cols <= done_cols;
+        row_rows <= done_rows;
+        row_count <= done_count;
+        last_col <= done_cols - 7'd1;
     end
 
     // Issue counters
@@ -280,13 +291,22 @@ module spec_fetch #(
         end
     end
 
-    always @(posedge clk) begin
+    wire issue_clock;
+
+    clock_gate u_issue_gate (
+        .clk     (clk),
+        .enable  (start | request_load),
+        .scan_en (scan_en),
+        .gclk    (issue_clock)
+    );
+
+    always @(posedge issue_clock) begin
         if (start) begin
             issue_col <= 7'd0;
             issue_axis <= 1'b0;
             issue_pass <= 3'd0;
             issue_word <= 3'd0;
-        end else if (request_load) begin
+        end else begin
             issue_word <= issue_word + 3'd1;
             if (last_word) begin
                 issue_pass <= last_pass ? 3'd0 : issue_pass + 3'd1;
@@ -313,19 +333,26 @@ module spec_fetch #(
         end
     end
 
-    always @(posedge clk) begin
-        if (request_load) begin
-            if (issue_axis) begin
-                request_pair <= vertical_pair;
-                request_bank <= vertical_bank;
-                request_addr <= vertical_addr;
-                request_reverse <= mirror_up;
-            end else begin
-                request_pair <= horizontal_pair;
-                request_bank <= row_count[0];
-                request_addr <= {1'b0, column_word};
-                request_reverse <= mirror_left | mirror_right;
-            end
+    wire request_clock;
+
+    clock_gate u_request_gate (
+        .clk     (clk),
+        .enable  (request_load),
+        .scan_en (scan_en),
+        .gclk    (request_clock)
+    );
+
+    always @(posedge request_clock) begin
+        if (issue_axis) begin
+            request_pair <= vertical_pair;
+            request_bank <= vertical_bank;
+            request_addr <= vertical_addr;
+            request_reverse <= mirror_up;
+        end else begin
+            request_pair <= horizontal_pair;
+            request_bank <= row_count[0];
+            request_addr <= {1'b0, column_word};
+            request_reverse <= mirror_left | mirror_right;
         end
     end
 
@@ -473,12 +500,21 @@ module spec_fetch #(
     reg       out_axis;
     reg [6:0] out_col;
 
-    always @(posedge clk) begin
+    wire tag_clock;
+
+    clock_gate u_tag_gate (
+        .clk     (clk),
+        .enable  (start | stage3_drain),
+        .scan_en (scan_en),
+        .gclk    (tag_clock)
+    );
+
+    always @(posedge tag_clock) begin
         if (start) begin
             out_k <= 5'd1;
             out_axis <= 1'b0;
             out_col <= 7'd0;
-        end else if (stage3_drain) begin
+        end else begin
             out_k <= (out_k == 5'd16) ? 5'd1 : out_k + 5'd1;
             if (out_k == 5'd16) begin
                 out_axis <= ~out_axis;
