@@ -126,11 +126,21 @@ proc logic_area {llx lly urx ury} {
 # One group stands in the middle of every 200 um square that holds logic. Its inputs are tied low
 # by a tie cell of its own and its outputs are left open, so an ECO can take any gate by its metal
 # alone. They are kept out of repair and the router's own changes.
+# Each group also holds a flip-flop, so that an ECO can add a register. Its clock, data and reset
+# hang on the tie net like every other input, which holds it in reset with Q low. It is the kind with
+# Q_N, so a register that resets to one needs no spare inverter. This stage runs after the clock tree
+# because a do-not-touch flop stops the tree builder.
+# The flop is placed first, as it needs the widest gap. The rows of a square along the projection
+# macros have no 14 um gap, so a cell that finds no room in its square takes the nearest gap up to
+# SPARE_REACH outside it.
 set SPARE_SQUARE 200.0
-set SPARE_CELLS {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_2 sg13g2_buf_2 sg13g2_a21oi_2 sg13g2_mux2_1}
+set SPARE_REACH 10.0
+set SPARE_CELLS {sg13g2_dfrbp_1 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_2 sg13g2_buf_2 sg13g2_a21oi_2 sg13g2_mux2_1}
 set square [expr {round($SPARE_SQUARE * $dbu)}]
+set reach [expr {round($SPARE_REACH * $dbu)}]
 set groups 0
 set spares 0
+set flops 0
 for {set lly [$core yMin]} {$lly < [$core yMax]} {incr lly $square} {
   for {set llx [$core xMin]} {$llx < [$core xMax]} {incr llx $square} {
     set urx [expr {min($llx + $square, [$core xMax])}]
@@ -141,6 +151,7 @@ for {set lly [$core yMin]} {$lly < [$core yMax]} {incr lly $square} {
     set x [expr {($llx + $urx) / 2}]
     set y [expr {($lly + $ury) / 2}]
     set window [list $llx $lly $urx $ury]
+    set wider [list [expr {$llx - $reach}] [expr {$lly - $reach}] [expr {$urx + $reach}] [expr {$ury + $reach}]]
     set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] spare_${groups}_tie]
     if {![place_near $tie $x $y $window]} {
       odb::dbInst_destroy $tie
@@ -152,20 +163,26 @@ for {set lly [$core yMin]} {$lly < [$core yMax]} {incr lly $square} {
     foreach cell $SPARE_CELLS {
       set master [$db findMaster $cell]
       set inst [odb::dbInst_create $block $master spare_${groups}_[regsub {^sg13g2_} $cell {}]]
-      place_near $inst $x $y $window
+      if {![place_near $inst $x $y $window] && ![place_near $inst $x $y $wider]} {
+        puts "Error: no room for [$inst getName] within $SPARE_REACH um of its square"
+        exit 1
+      }
       foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] == "SIGNAL" && [$mterm getIoType] == "INPUT"} {
+        if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] == "INPUT"} {
           [$inst findITerm [$mterm getName]] connect $tie_net
         }
       }
       $inst setDoNotTouch true
       incr spares
+      if {[$master findMTerm CLK] != "NULL"} {
+        incr flops
+      }
     }
     $tie_net setDoNotTouch true
     incr groups
   }
 }
-puts "Spare groups: $groups, $spares gates"
+puts "Spare groups: $groups, $spares gates, $flops of them flip-flops"
 
 # Decap
 # Every 100 um square that holds logic gets decap worth 5% of its cell area, a point over the

@@ -83,13 +83,63 @@ proc remove_dead_cells {} {
 # the electrical repair and read again for timing. The incremental global
 # route takes the wires off every net whose cells changed, and the router joins them again. The
 # database is written before extraction, which drops the router's patches.
+# Load limits
+# Sign-off times the slow corner with 1.12 times the extracted capacitance, so a flop output that
+# passes here can fail there (0.321 pF against 0.30 on one capture register's Q in an earlier run).
+# A load miss at the scaled capacitance, outside the macro pins, therefore starts another round. The
+# timer lists the candidates under a design-wide limit a little below the smallest cell limit, and
+# each is then held to its own cell's limit from the Liberty.
+set CAPACITANCE_SCALE 1.12
+set cell_load_limits [dict create]
+set default_load_limit 0.3
+set liberty [open [lindex $SLOW_LIB_FILES 0]]
+set cell {}
+set pin {}
+while {[gets $liberty line] >= 0} {
+  if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> cell]} {
+    set pin {}
+  } elseif {[regexp {^\s*pin\s*\(\s*"?(\w+)"?\s*\)} $line -> pin]} {
+  } elseif {[regexp {^\s*default_max_capacitance\s*:\s*([\d.eE+-]+)} $line -> value]} {
+    set default_load_limit $value
+  } elseif {$pin != {} && [regexp {^\s*max_capacitance\s*:\s*([\d.eE+-]+)} $line -> value]} {
+    dict set cell_load_limits $cell/$pin $value
+  }
+}
+close $liberty
+
+proc load_misses {} {
+  global CAPACITANCE_SCALE cell_load_limits default_load_limit
+  set_max_capacitance [expr {$default_load_limit / $CAPACITANCE_SCALE}] [current_design]
+  utl::redirectStringBegin
+  report_check_types -max_capacitance -violators
+  set text [utl::redirectStringEnd]
+  set_max_capacitance 1000 [current_design]
+  set misses 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-?[\d.]+\s+\(VIOLATED\)} $line -> pin_name load]} {
+      continue
+    }
+    if {[string match */u_macro/* $pin_name]} {
+      continue
+    }
+    set pin [get_pins $pin_name]
+    set key [get_property [get_cells -of_objects $pin] ref_name]/[get_property [get_property $pin liberty_port] name]
+    set limit [expr {[dict exists $cell_load_limits $key] ? [dict get $cell_load_limits $key] : $default_load_limit}]
+    if {$load * $CAPACITANCE_SCALE > $limit} {
+      puts "Load miss at sign-off's capacitance: $pin_name [format %.3f [expr {$load * $CAPACITANCE_SCALE}]] pF against $limit"
+      incr misses
+    }
+  }
+  return $misses
+}
+
 set ECO_ROUNDS 2
 set SETUP_SLACK_MARGIN 0.6
 set HOLD_SLACK_MARGIN 0.1
 set LIMIT_MARGIN 20
 for {set round 0} {$round < $ECO_ROUNDS} {incr round} {
   if {$round > 0 && [slack max] >= 0.0 && [slack min] >= 0.0 && [sta::max_slew_violation_count] == 0
-      && [sta::max_fanout_violation_count] == 0} {
+      && [sta::max_fanout_violation_count] == 0 && [load_misses] == 0} {
     break
   }
   global_route -start_incremental

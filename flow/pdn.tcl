@@ -28,7 +28,13 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # Macro grid
 # The macros bring their supplies up as Metal4 columns over their full height. Metal5 straps cross
 # every column and meet the TopMetal1 straps above.
-define_pdn_grid -name macros -macro -cells $MACROS -voltage_domains CORE -halo {0 0 0 0}
+# The grid's halo is 0.5 um short of the macros' placement halo above and below them. With the full
+# halo, four rails beside the projection macros had no via stack over the macro column, because a
+# stack's landings reach 0.41 um past the rail into the halo. The stacks stay more than 9.5 um from
+# the macros, whose obstructions are on Metal1 to Metal4.
+set grid_halo_y [expr {$MACRO_PLACE_HALO - 0.5}]
+define_pdn_grid -name macros -macro -cells $MACROS -voltage_domains CORE \
+  -halo [list $MACRO_PLACE_HALO $grid_halo_y $MACRO_PLACE_HALO $grid_halo_y]
 add_pdn_stripe -grid macros -layer Metal5 -width 2.0 -spacing 2.0 -pitch 28.0 -offset 8.0
 add_pdn_connect -grid macros -layers {Metal4 Metal5}
 add_pdn_connect -grid macros -layers {Metal5 TopMetal1}

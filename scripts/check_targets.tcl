@@ -113,6 +113,10 @@ proc is_tie {master} {
   return [string match *tie* [$master getName]]
 }
 
+proc is_flop {master} {
+  return [expr {[$master findMTerm CLK] != "NULL" && [$master findMTerm D] != "NULL"}]
+}
+
 proc tie_driver {net} {
   if {$net == "NULL" || [llength [$net getBTerms]] > 0} {
     return {}
@@ -128,6 +132,7 @@ proc tie_driver {net} {
 set groups {}
 set untied {}
 set spare_cells {}
+set group_flops {}
 foreach inst $cells {
   set master [$inst getMaster]
   if {[is_tie $master]} {
@@ -166,6 +171,9 @@ foreach inst $cells {
   dict lappend groups $group [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   dict set spare_cells [$inst getName] 1
   dict set spare_cells $group 1
+  if {[is_flop $master]} {
+    dict incr group_flops $group
+  }
 }
 
 # Logic area
@@ -213,6 +221,21 @@ verdict "spare share" [expr {$share >= 0.5 && $share < 1.5}] \
     $share [llength $cells]]
 verdict "spare inputs" [expr {[llength $untied] == 0}] \
   [expr {[llength $untied] ? "open outputs with inputs not tied: [join [lrange $untied 0 9] {, }]" : "every input of every spare gate tied"}]
+
+# Spare flip-flops
+# Every group must hold one, so that a metal-only ECO can add a register anywhere.
+set flopless {}
+set flops 0
+dict for {tie places} $groups {
+  if {[dict exists $group_flops $tie]} {
+    incr flops [dict get $group_flops $tie]
+  } else {
+    lappend flopless $tie
+  }
+}
+verdict "spare flops" [expr {[dict size $groups] > 0 && [llength $flopless] == 0}] \
+  [format "%d spare flip-flops, %d of %d groups without one%s" $flops [llength $flopless] [dict size $groups] \
+    [expr {[llength $flopless] ? ": [join [lrange $flopless 0 9] {, }]" : ""}]]
 
 set covered {}
 dict for {tie places} $groups {

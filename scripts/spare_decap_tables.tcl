@@ -96,6 +96,10 @@ proc is_tie {master} {
   return [string match *tie* [$master getName]]
 }
 
+proc is_flop {master} {
+  return [expr {[$master findMTerm CLK] != "NULL" && [$master findMTerm D] != "NULL"}]
+}
+
 proc tie_driver {net} {
   if {$net == "NULL" || [llength [$net getBTerms]] > 0} {
     return NULL
@@ -166,7 +170,8 @@ dict for {tie gates} $groups {
 set common_set [lindex [lsort -stride 2 -index 1 -integer -decreasing $common] 0]
 
 # Group table
-# Groups are listed from the south-west corner, row by row of 200 um squares.
+# Groups are listed from the south-west corner, row by row of 200 um squares. The flip-flop of each
+# group is named with its centre, since an ECO that adds a register starts from it.
 set ordered {}
 dict for {tie gates} $groups {
   set x 0
@@ -184,6 +189,7 @@ dict for {tie gates} $groups {
 set group_rows {}
 set covered {}
 set differ 0
+set flopless 0
 foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] {
   lassign $entry row column tie x y gates
   set inputs 0
@@ -199,13 +205,24 @@ foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] {
   } else {
     set cell_list [llength $gates]
   }
+  set group_flops [lmap gate $gates {expr {[is_flop [$gate getMaster]] ? $gate : [continue]}}]
+  set flop_names [join [lmap flop $group_flops {$flop getName}] ", "]
+  set flop_places [join [lmap flop $group_flops {
+    lassign [centre $flop] flop_x flop_y
+    format "(%.1f, %.1f)" [microns $flop_x] [microns $flop_y]
+  }] ", "]
+  if {![llength $group_flops]} {
+    set flop_names none
+    incr flopless
+  }
   dict set covered [list $column $row] 1
   lappend group_rows [list $tie [format "(%.1f, %.1f)" [microns $x] [microns $y]] \
-    [square_corner [list $column $row] $SPARE_SQUARE] $cell_list $inputs]
+    [square_corner [list $column $row] $SPARE_SQUARE] $cell_list $inputs $flop_names $flop_places]
 }
 set group_note [expr {$differ ? "The cells of $differ groups differ from the usual set and are listed." : \
   "Every group holds one of each cell of the usual set."}]
-set group_table [rst_table {"Tie cell" "Centre (um)" "200 um square" Gates "Inputs tied"} $group_rows]
+set group_table [rst_table {"Tie cell" "Centre (um)" "200 um square" Gates "Inputs tied" "Flip-flop" \
+  "Flip-flop centre (um)"} $group_rows]
 
 # Cells of a group
 set usual_rows {}
@@ -239,12 +256,18 @@ dict for {key logic} $logic_large {
   }
 }
 set tie_masters {}
+set spare_flops 0
 dict for {tie gates} $groups {
   dict incr tie_masters [[[$block findInst $tie] getMaster] getName]
+  foreach gate $gates {
+    incr spare_flops [is_flop [$gate getMaster]]
+  }
 }
 set spare_rows [list \
   [list "Spare groups" [dict size $groups]] \
   [list "Spare gates" $spare_count] \
+  [list "Of these, flip-flops" $spare_flops] \
+  [list "Groups without a flip-flop" $flopless] \
   [list "Tie cells of the groups" [join [lmap {name count} $tie_masters {string cat "$count ``$name``"}] ", "]] \
   [list "Standard cells (no decap or fill)" [grouped [llength $cells]]] \
   [list "Share of spare gates" [format "%.2f%%" [expr {100.0 * $spare_count / max(1, [llength $cells])}]]] \
