@@ -43,6 +43,13 @@ top = "pdc_mbist_fault_tb"
 files = ["tb/pdc_mbist_fault_tb.sv"]
 plusargs = ["+test=coupling"]
 
+# Activity of the register-group clock gates. A gate enable held high changes only power, so
+# this bench watches each gated clock through bound probes on the gate cells and macro models.
+[[extra_bench]]
+top = "pdc_gate_tb"
+files = ["tb/pdc_gate_tb.sv"]
+plusargs = ["+test=gates"]
+
 # Resets
 [[crossing]]
 scheme = "reset"
@@ -98,6 +105,11 @@ sources.VDD = [["TopMetal1", 344.24, 399.74], ["TopMetal1", 949.04, 399.74], ["T
                ["TopMetal1", 344.24, 1199.20], ["TopMetal1", 949.04, 1199.20], ["TopMetal1", 1629.44, 1199.20]]
 sources.VSS = [["TopMetal1", 336.24, 399.74], ["TopMetal1", 941.04, 399.74], ["TopMetal1", 1621.44, 399.74],
                ["TopMetal1", 336.24, 1199.20], ["TopMetal1", 941.04, 1199.20], ["TopMetal1", 1621.44, 1199.20]]
+
+# Power target of release 1.2, 20% below release 1.1's 54.78 mW on the same workload and window
+[[goal]]
+figure = "power_mw"
+max = 43.8
 
 # Inputs that no register needs
 [[allow]]
