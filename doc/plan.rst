@@ -622,7 +622,9 @@ Core        1908.96 x 1591.38  3.038 mm²
 
 The core sits about 4 um inside the die on every side. After freeze an
 RTL change needs a reason from a report, a review or a failing test, named in
-its commit.
+its commit. The flow takes the frozen outline as a setting, so a later
+netlist of another size keeps it (release 1.2 synthesizes to 465,775 um²
+of cells, against 484,316 at freeze).
 
 Macro pairs
 -----------
@@ -701,7 +703,10 @@ North     ``pass_in``, within the middle column                      136
 South     ``pass_out``, within the middle column                     136
 ========  =========================================================  ====
 
-The 149 west pins fit the 289 um band at a pitch of about 1.9 um.
+The 149 west pins fit the 289 um band at a pitch of about 1.9 um. The pin
+placer set them for release 1.0 within these sides, and from release 1.2 on
+the flow places every pin where 1.0's abstract has it, so a new netlist
+cannot move a pin.
 
 Read path
 ---------

@@ -30,21 +30,8 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-set site NULL
-foreach lib [[ord::get_db] getLibs] {
-  if {[set found [$lib findSite $PLACE_SITE]] != "NULL"} {
-    set site $found
-  }
-}
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $CORE_UTILIZATION}]
-set core_height [expr {sqrt($core_area * $CORE_ASPECT_RATIO)}]
-set core_width [expr {$core_area / $core_height}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set die_urx [expr {$core_width + 2 * $CORE_MARGIN}]
-set die_ury [expr {$core_height + 2 * $CORE_MARGIN}]
+set die_urx $DIE_WIDTH
+set die_ury $DIE_HEIGHT
 initialize_floorplan -site $PLACE_SITE \
   -die_area [list 0 0 $die_urx $die_ury] \
   -core_area [list $CORE_MARGIN $CORE_MARGIN [expr {$die_urx - $CORE_MARGIN}] [expr {$die_ury - $CORE_MARGIN}]]

@@ -28,10 +28,12 @@ set RESULTS_DIR [setting_from_env RESULTS_DIR build/pnr]
 set NUM_CORES [setting_from_env NUM_CORES 4]
 
 # Floorplan
-# Utilization counts standard cells and macros over the core.
+# Utilization counts standard cells and macros over the core. The outline was frozen with release
+# 1.0's netlist, for which 53% at a width of 1.2 times the height gave 1917.00 x 1598.94 um, and
+# later netlists keep it, so that pins and macros keep their places.
 set CORE_UTILIZATION 53
-# Height over width, as initialize_floorplan counts it: the outline is 1.2 times as wide as it is tall.
-set CORE_ASPECT_RATIO [expr {1.0 / 1.2}]
+set DIE_WIDTH 1917.00
+set DIE_HEIGHT 1598.94
 # One row of margin, so that no routing corridor runs along the macro columns outside the core.
 set CORE_MARGIN 3.78
 set PLACE_SITE CoreSite

@@ -58,10 +58,10 @@ verdict "outline" $same_die "placed die is the floorplan's"
 set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
 verdict "utilization" [expr {abs($utilization - $CORE_UTILIZATION) <= 1.0}] \
   [format "%.2f%% of a %.2f x %.2f um core, target %d%%" $utilization $core_width $core_height $CORE_UTILIZATION]
-set aspect [expr {$core_width / $core_height}]
-set target_aspect [expr {1.0 / $CORE_ASPECT_RATIO}]
-verdict "aspect ratio" [expr {abs($aspect / $target_aspect - 1.0) <= 0.02}] \
-  [format "width over height %.3f, target %.2f" $aspect $target_aspect]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+verdict "outline size" [expr {abs($die_width - $DIE_WIDTH) < 0.001 && abs($die_height - $DIE_HEIGHT) < 0.001}] \
+  [format "%.2f x %.2f um, frozen at %.2f x %.2f um" $die_width $die_height $DIE_WIDTH $DIE_HEIGHT]
 
 # Macros, pairs and orientation
 set pairs {}
