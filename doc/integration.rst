@@ -61,14 +61,14 @@ against these arrivals.
 
 .. begin table clock-arrival
 
-Run r08, layout of commit 782cf0d, sign-off folder ``r08``.
+Run r19, layout of commit c7f7123, sign-off folder ``r19``.
 
 ========  ====================  ==================  ====================
 Clock     slow_1p08V_125C (ns)  typ_1p20V_25C (ns)  fast_1p32V_m40C (ns)
 ========  ====================  ==================  ====================
-``clk``   1.880                 1.198               0.803
-``hclk``  0.549                 0.345               0.228
-``tck``   0.677                 0.424               0.275
+``clk``   1.891                 1.199               0.804
+``hclk``  0.687                 0.423               0.270
+``tck``   0.811                 0.527               0.366
 ========  ====================  ==================  ====================
 
 .. end table clock-arrival
@@ -220,20 +220,20 @@ all eight chains (run r08, commit 782cf0d).
 
 .. begin table scan-chains
 
-Run r08, layout of commit 782cf0d.
+Run r19, layout of commit c7f7123.
 
-=====  ==============  ===============  =====  =====  ========================================================  ========================================================
-Chain  Input           Output           Clock  Flops  First flop, after the input                               Last flop, before the output
-=====  ==============  ===============  =====  =====  ========================================================  ========================================================
-0      ``scan_in[0]``  ``scan_out[0]``  clk    789    ``u_proj_store/g_pair[1].acc_capture[1]$_DFFE_PP_``       ``u_pass_pipe/stage_one[0]$_DFF_P_``
-1      ``scan_in[1]``  ``scan_out[1]``  clk    790    ``u_ctrl_regs/access_addr[7]$_DFFE_PP_``                  ``u_proj_store/g_pair[1].acc_capture[0]$_DFFE_PP_``
-2      ``scan_in[2]``  ``scan_out[2]``  clk    790    ``u_proj_acc/column_write_data[5]$_DFF_P_``               ``u_proj_acc/stage2_pixels[16]$_DFF_P_``
-3      ``scan_in[3]``  ``scan_out[3]``  clk    790    ``u_proj_store/g_pair[2].u_collar/capture[1]$_DFFE_PP_``  ``u_proj_acc/stage2_line[0]$_DFF_P_``
-4      ``scan_in[4]``  ``scan_out[4]``  clk    790    ``g_lane[5].u_spec_lane/phase[1]$_DFFE_PP_``              ``u_proj_store/g_pair[2].u_collar/capture[0]$_DFFE_PP_``
-5      ``scan_in[5]``  ``scan_out[5]``  clk    790    ``u_pass_pipe/stage_two[0]$_DFF_P_``                      ``g_lane[5].u_spec_lane/twiddle_im[0]$_DFF_P_``
-6      ``scan_in[6]``  ``scan_out[6]``  hclk   88     ``u_ahb_if/hresp$_DFFE_PN0P_``                            ``u_ahb_if/address[8]$_DFFE_PN0P_``
-7      ``scan_in[7]``  ``scan_out[7]``  tck    113    ``u_jtag_tap/tdo$_DFF_NP0_``                              ``u_jtag_tap/u_status_sync/stable[0]$_DFF_PP0_``
-=====  ==============  ===============  =====  =====  ========================================================  ========================================================
+=====  ==============  ===============  =====  =====  ======================================================  =================================================
+Chain  Input           Output           Clock  Flops  First flop, after the input                             Last flop, before the output
+=====  ==============  ===============  =====  =====  ======================================================  =================================================
+0      ``scan_in[0]``  ``scan_out[0]``  clk    789    ``u_proj_store/g_pair[1].u_collar/capture[0]$_DFF_P_``  ``u_pass_pipe/stage_one[0]$_DFF_P_``
+1      ``scan_in[1]``  ``scan_out[1]``  clk    790    ``u_ctrl_regs/access_addr[8]$_DFF_P_``                  ``u_proj_store/g_pair[1].acc_capture[0]$_DFF_P_``
+2      ``scan_in[2]``  ``scan_out[2]``  clk    790    ``u_luma_if/port_data[21]$_DFF_P_``                     ``u_ctrl_regs/access_addr[5]$_DFF_P_``
+3      ``scan_in[3]``  ``scan_out[3]``  clk    790    ``u_proj_store/g_pair[2].u_collar/capture[3]$_DFF_P_``  ``u_spec_fetch/sample[1]$_DFFE_PP0P_``
+4      ``scan_in[4]``  ``scan_out[4]``  clk    790    ``u_spec_fetch/pass_base[0]$_DFFE_PP0P_``               ``u_proj_store/g_pair[2].acc_capture[0]$_DFF_P_``
+5      ``scan_in[5]``  ``scan_out[5]``  clk    790    ``u_pass_pipe/stage_two[0]$_DFF_P_``                    ``g_lane[5].u_spec_lane/phase[3]$_DFFE_PP_``
+6      ``scan_in[6]``  ``scan_out[6]``  hclk   88     ``u_ahb_if/address[9]$_DFFE_PN0P_``                     ``u_ahb_if/req_addr[8]$_DFF_P_``
+7      ``scan_in[7]``  ``scan_out[7]``  tck    113    ``u_jtag_tap/tdo$_DFF_NP0_``                            ``u_jtag_tap/u_status_sync/stable[0]$_DFF_PP0_``
+=====  ==============  ===============  =====  =====  ======================================================  =================================================
 
 .. end table scan-chains
 
@@ -507,15 +507,40 @@ nothing else:
   panel first and then CTRL. A firmware that relied on revision 1's enabled
   constrainer after reset must now write CTRL after each core reset.
 
-The change was made in the metal layers of revision 1's layout, so the
-outline, the pins, the supply straps, the TopMetal2 corridors and the scan
-chains are those of revision 1, and the abstract's pins did not move: the
-revision 2 abstract ``views/rev2/pdc.lef`` equals revision 1's apart from its
-first line. The timing models ``views/rev2/*.lib`` differ from revision 1's by
-well under a picosecond at every port (``runs/eco1_runs.rst``). ``make
-eco-handoff`` writes every view of revision 2 from the ECO layout into
-``build/eco1/handoff/views``, in the same set as above, and ``make eco-views``
-copies its abstract and timing models into ``views/rev2/``.
+In release 1.1 the change was made in the metal layers of revision 1's
+layout, so the outline, the pins, the supply straps, the TopMetal2 corridors
+and the scan chains are those of revision 1. Its timing models differ from
+revision 1's by well under a picosecond at every port
+(``runs/eco1_runs.rst``). Its views stand in ``views/rev2/`` at release
+1.1's commit (eaa3482).
+
+
+Release 1.2
+===========
+
+Release 1.2 is revision 2 made again from synthesis, with clock gates on the
+register groups that load in few cycles (see the plan's section on power
+recovery). Registers, reset values, ID and behaviour at the ports are those
+of release 1.1, so firmware and the chip's bench need no change. For the
+chip, three things are worth knowing.
+
+* Power on the workload falls from 54.78 mW (release 1.1, run r15) to
+  42.02 mW (run r19), with the same workload, window, mode and typical
+  corner. The chip's power budget and its IR analysis may use the lower
+  figure.
+* The timing models are new, because the netlist and the clock tree are.
+  ``runs/r17_r19_release12.rst`` compares them with 1.1's at every group of
+  ports. The largest changes are at the luma port (clock to output 1.5 ns
+  shorter at the slow corner, setup 0.4 ns longer) and in the setup and hold
+  of the bus and TAP inputs (up to 0.5 ns). Each still meets the port
+  budgets of the interface, and the chip must read the new models.
+* Nothing changes at the pins. The outline, the pins and the macro places
+  are those of release 1.0: the abstract's pins and outline equal 1.0's in
+  every shape. The supply straps and taps are those of 1.0, with 32 more via
+  stacks inside the block. The scan chains are stitched again, with the same
+  lengths (789 and 790 flops on the core chains, 88 on ``hclk`` and 113 on
+  ``tck``), but the flops along each chain differ, so the tester needs the
+  new ``pdc_chains.txt``.
 
 
 Open points

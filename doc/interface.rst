@@ -380,11 +380,16 @@ Revision  Release      ID          Differences
                                    reset.
 2         1.1          0x50444302  CONSTRAIN_EN resets to 0, so candidates pass
                                    unchanged after a core reset until software sets it.
+2         1.2          0x50444302  Revision 2's registers, reset values and ID, in a new
+                                   layout with clock gates on its register groups. It
+                                   draws less power, and software sees no difference.
 ========  ===========  ==========  =====================================================
 
-Revision 2 is a metal-only change of revision 1's layout (see the plan's
-section on the ECO), and its ports, pins and timing at the ports are those of
-revision 1.
+In release 1.1, revision 2 is a metal-only change of revision 1's layout (see
+the plan's section on the ECO), and its ports, pins and timing at the ports
+are those of revision 1. Release 1.2 makes revision 2 again from synthesis on
+the same floorplan, so its pins and outline are those of revision 1 and its
+timing at the ports is given by its own models (see the integration notes).
 
 
 Where requests meet

@@ -20,7 +20,7 @@ same kind.
 
 .. begin table grid-wires
 
-Run r08, layout of commit 782cf0d.
+Run r19, layout of commit c7f7123.
 
 =========  ============  ==========  ==========  ==========  ========  ==================  ===  ===
 Layer      Wires         Direction   Width (um)  Pitch (um)  Gap (um)  Median length (um)  VDD  VSS
@@ -35,9 +35,9 @@ TopMetal1  straps        vertical    4.00        75.60       4.00      1591.8   
 
 The TopMetal1 pitch of 75.6 um is twenty rows. Every rail meets a TopMetal1
 strap of its own net each 75.6 um and climbs to it through a full stack of
-vias, so the current of a row runs only a short way in Metal1. Four rails
-beside the projection macros are the exception, as described at the end of
-this section. The core Metal5 straps are 1.2 um wide and lie in the gap
+vias, so the current of a row runs only a short way in Metal1. Releases 1.0
+and 1.1 had four rails without stacks beside the projection macros, as
+described at the end of this section. The core Metal5 straps are 1.2 um wide and lie in the gap
 between two rails, one row away from the strap of the other net. A wider
 strap, or one over a rail, would leave that rail without room for its stack.
 The core straps stop at the macros. Over each macro the macro grid has three
@@ -46,17 +46,17 @@ supply columns of the macro.
 
 .. begin table grid-vias
 
-Run r08, layout of commit 782cf0d.
+Run r19, layout of commit c7f7123.
 
 =======  ===================  ======  ==================  ====  ====
 Cut      Layers               Cuts    Lower landing (um)  VDD   VSS
 =======  ===================  ======  ==================  ====  ====
-Via1     Metal1 to Metal2     1 x 10  3.98 x 0.44         3097  3117
-Via2     Metal2 to Metal3     1 x 10  3.89 x 0.29         3097  3117
-Via3     Metal3 to Metal4     1 x 10  3.98 x 0.20         3097  3117
+Via1     Metal1 to Metal2     1 x 10  3.98 x 0.44         3113  3133
+Via2     Metal2 to Metal3     1 x 10  3.89 x 0.29         3113  3133
+Via3     Metal3 to Metal4     1 x 10  3.98 x 0.20         3113  3133
 Via4     Metal4 to Metal5     4 x 6   2.81 x 2.00         2912  3056
-Via4     Metal4 to Metal5     1 x 10  3.89 x 0.29         3097  3117
-TopVia1  Metal5 to TopMetal1  1 x 4   3.14 x 0.62         3097  3117
+Via4     Metal4 to Metal5     1 x 10  3.89 x 0.29         3113  3133
+TopVia1  Metal5 to TopMetal1  1 x 4   3.14 x 0.62         3113  3133
 TopVia1  Metal5 to TopMetal1  1 x 4   3.14 x 1.20         321   323
 TopVia1  Metal5 to TopMetal1  1 x 4   3.14 x 2.00         496   460
 =======  ===================  ======  ==================  ====  ====
@@ -80,14 +80,17 @@ cuts of 20 ohm on each of Via1 to Via4, four of 4 ohm on TopVia1), which adds
 from the six taps, and the drop map follows the distance to the nearest tap
 and the density of the logic.
 
-The exception is four rails in the layout of r08, each the outermost
-full-width rail beside a projection macro: VDD at y = 665.28 um and
-1398.60 um, and VSS at y = 200.34 um and 933.66 um. Over their western
-640 um or so, along the macro column, they have no stack, and they are fed
-along Metal1 from the middle column alone. Two of them hold the worst drop of
-the block. At its west end the VDD rail at y = 665.28 um drops 4.90 mV, while
-the next VDD rail, 7.56 um away, drops 2.30 mV. The VSS rail at
-y = 200.34 um drops 4.45 mV, against 2.17 mV on its neighbour.
+In the layout of r08 (releases 1.0 and 1.1), four rails, each the outermost
+full-width rail beside a projection macro (VDD at y = 665.28 um and
+1398.60 um, and VSS at y = 200.34 um and 933.66 um), had no stack over their
+western 640 um or so, along the macro column, because the macro grid's halo
+covered the stacks' landings. They were fed along Metal1 from the middle
+column alone and held the worst drop of the block, 4.90 mV on VDD and
+4.45 mV on VSS. From release 1.2 the macro grid's halo stops 0.5 um short of
+the macros' placement halo above and below them, which gives these rails 32
+stacks (eight each) and changes no other supply shape. Their drop now
+follows their neighbours', and the worst points of the block lie elsewhere
+(table below).
 
 
 Supply taps
@@ -105,7 +108,7 @@ points form the array. A VDD tap and its VSS neighbour sit on adjacent straps,
 
 .. begin table supply-taps
 
-Run r08, layout of commit 782cf0d, sign-off folder ``r08``.
+Run r19, layout of commit c7f7123, sign-off folder ``r19``.
 
 ===  ============================  ============================
 Tap  VDD, layer (x, y in um)       VSS, layer (x, y in um)
@@ -133,16 +136,16 @@ cell delays, so glitch power is left out.
 
 .. begin table power-window
 
-Run r08, layout of commit 782cf0d, sign-off folder ``r08``.
+Run r19, layout of commit c7f7123, sign-off folder ``r19``.
 
 ===========================  ================================
 Figure                       Value
 ===========================  ================================
 Workload                     testbench run ``+test=workload``
 Mode and corner              func, typ_1p20V_25C
-Window                       40,944 to 620,294 ns (579.4 us)
-Energy in the window         31.7 uJ
-Pins annotated from the run  100% of 138,468
+Window                       41,275 to 620,625 ns (579.4 us)
+Energy in the window         24.3 uJ
+Pins annotated from the run  100% of 131,518
 ===========================  ================================
 
 .. end table power-window
@@ -155,19 +158,19 @@ drop figures below, whose current includes it. Leakage is part of every group.
 
 .. begin table power-groups
 
-Run r08, layout of commit 782cf0d, sign-off folder ``r08``.
+Run r19, layout of commit c7f7123, sign-off folder ``r19``.
 
 ===========================  ==========  ======
 Group                        Power (mW)  Share
 ===========================  ==========  ======
-Registers                    29.91       54.6%
-Combinational logic          11.28       20.6%
-Clock trees and clock gates  11.13       20.3%
-SRAM macros (estimate)       2.45        4.5%
-Total                        54.78       100%
-of which internal            38.991      71.18%
-of which switching           15.719      28.69%
-of which leakage             0.070       0.13%
+Registers                    21.00       50.0%
+Combinational logic          10.32       24.5%
+Clock trees and clock gates  8.25        19.6%
+SRAM macros (estimate)       2.45        5.8%
+Total                        42.02       100%
+of which internal            28.683      68.26%
+of which switching           13.264      31.57%
+of which leakage             0.071       0.17%
 ===========================  ==========  ======
 
 .. end table power-groups
@@ -184,14 +187,14 @@ figures are estimates because the SRAM current is.
 
 .. begin table static-drop
 
-Run r08, layout of commit 782cf0d, sign-off folder ``r08``.
+Run r19, layout of commit c7f7123, sign-off folder ``r19``.
 
-====  =====================  ====================  ================================  ====================  ===================
-Rail  Worst at the workload  Mean at the workload  Worst place (um)                  Scaled to 1.25 times  Limit at 1.25 times
-====  =====================  ====================  ================================  ====================  ===================
-VDD   4.90 mV, 0.409%        2.68 mV               ``input8233`` (12.93, 665.447)    6.13 mV, 0.511%       2.0%
-VSS   4.45 mV, 0.370%        2.62 mV               ``rebuffer3486`` (9.143, 200.01)  5.56 mV, 0.463%       2.0%
-====  =====================  ====================  ================================  ====================  ===================
+====  =====================  ====================  ==========================================================  ====================  ===================
+Rail  Worst at the workload  Mean at the workload  Worst place (um)                                            Scaled to 1.25 times  Limit at 1.25 times
+====  =====================  ====================  ==========================================================  ====================  ===================
+VDD   4.57 mV, 0.381%        2.10 mV               ``clkbuf_leaf_81_u_constrainer__0006_`` (1906.06, 248.988)  5.72 mV, 0.476%       2.0%
+VSS   3.60 mV, 0.300%        2.08 mV               ``clkbuf_leaf_208_clk`` (730.736, 26.765)                   4.50 mV, 0.375%       2.0%
+====  =====================  ====================  ==========================================================  ====================  ===================
 
 .. end table static-drop
 
@@ -203,16 +206,15 @@ The map shows the worst drop of the supply pins in each 10 um square. Over
 wide areas the drop is highest in the south half of the middle column, where
 the six lanes sit between the two western tap columns and draw the most
 current, and along the south edge below them, which is the farthest point
-from any tap. The worst single points are on the rails without stacks, which
-show as thin lines across the west side of each map (VDD at y = 665 um,
-VSS at y = 200 um).
+from any tap. The worst single points are a clock leaf buffer at the east
+edge for VDD and one at the south edge for VSS.
 
 .. begin table drop-map
 
 .. image:: ir_drop.png
    :width: 100%
 
-Run r08, layout of commit 782cf0d, sign-off folder ``r08``. VDD is on the left and VSS on the right, the taps are black squares and the macros are outlined. The bands are in millivolts.
+Run r19, layout of commit c7f7123, sign-off folder ``r19``. VDD is on the left and VSS on the right, the taps are black squares and the macros are outlined. The bands are in millivolts.
 
 .. end table drop-map
 

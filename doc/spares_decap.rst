@@ -17,10 +17,16 @@ Spare groups
 
 The flow cuts the core into 200 um squares from its lower left corner and puts
 one group near the middle of every square that holds logic. A group is one
-tie-low cell and six gates: a NAND, a NOR, an inverter, a buffer, an
-AND-OR-invert and a 2:1 mux. All their inputs hang on the tie cell's net
-(``spare_N_low`` for group N), their outputs are left open, and they are
-marked do-not-touch, so that repair and the router leave them alone.
+tie-low cell, a flip-flop with Q and Q_N (``sg13g2_dfrbp_1``) and six gates:
+a NAND, a NOR, an inverter, a buffer, an AND-OR-invert and a 2:1 mux. All
+their inputs hang on the tie cell's net (``spare_N_low`` for group N), the
+flop's clock, data and reset included, so the flop sits in reset with Q low.
+Their outputs are left open, and they are marked do-not-touch, so that repair
+and the router leave them alone. The flop is on no scan chain, and the groups
+are placed after the clock tree, so the tree builder never sees it. The flop
+is placed first, because it needs the widest gap, and a cell that finds no
+room in its square may take the nearest gap up to 10 um outside it (the rows
+along the projection macros have no 14 um gap).
 
 The tables count spares as ``scripts/check_targets.tcl`` does. A gate is a
 spare when its outputs drive nothing and its inputs hang on a tie cell, which
@@ -30,16 +36,18 @@ decap and fill.
 
 .. begin table spare-summary
 
-Run r08, layout of commit 782cf0d.
+Run r19, layout of commit c7f7123.
 
 =================================  ===================
 Figure                             Value
 =================================  ===================
 Spare groups                       68
-Spare gates                        408
+Spare gates                        476
+Of these, flip-flops               68
+Groups without a flip-flop         0
 Tie cells of the groups            68 ``sg13g2_tielo``
-Standard cells (no decap or fill)  39,176
-Share of spare gates               1.04%
+Standard cells (no decap or fill)  37,494
+Share of spare gates               1.27%
 200 um squares that hold logic     68
 Of these, without a group          0
 =================================  ===================
@@ -48,13 +56,14 @@ Of these, without a group          0
 
 .. begin table spare-cells
 
-Run r08, layout of commit 782cf0d.
+Run r19, layout of commit c7f7123.
 
 ==================  ======  ==========  =============
 Cell                Inputs  Width (um)  In the layout
 ==================  ======  ==========  =============
 ``sg13g2_a21oi_2``  3       3.84        68
 ``sg13g2_buf_2``    1       2.40        68
+``sg13g2_dfrbp_1``  3       13.92       68
 ``sg13g2_inv_2``    1       1.92        68
 ``sg13g2_mux2_1``   3       4.80        68
 ``sg13g2_nand2_2``  2       2.88        68
@@ -68,211 +77,91 @@ centre is the mean of the group's gates.
 
 .. begin table spare-groups
 
-Run r08, layout of commit 782cf0d. Every group holds one of each cell of the usual set.
+Run r19, layout of commit c7f7123. Every group holds one of each cell of the usual set.
 
-============  ================  =============  =====  ===========
-Tie cell      Centre (um)       200 um square  Gates  Inputs tied
-============  ================  =============  =====  ===========
-spare_0_tie   (105.6, 141.1)    (4, 4)         6      12
-spare_1_tie   (303.4, 143.0)    (204, 4)       6      12
-spare_2_tie   (501.7, 141.8)    (404, 4)       6      12
-spare_3_tie   (703.6, 105.2)    (604, 4)       6      12
-spare_4_tie   (903.9, 105.2)    (804, 4)       6      12
-spare_5_tie   (1103.5, 105.2)   (1004, 4)      6      12
-spare_6_tie   (704.4, 304.3)    (604, 204)     6      12
-spare_7_tie   (903.1, 309.3)    (804, 204)     6      12
-spare_8_tie   (1104.0, 306.2)   (1004, 204)    6      12
-spare_9_tie   (1503.3, 306.2)   (1404, 204)    6      12
-spare_10_tie  (1707.7, 304.3)   (1604, 204)    6      12
-spare_11_tie  (1857.4, 303.0)   (1804, 204)    6      12
-spare_12_tie  (104.6, 507.1)    (4, 404)       6      12
-spare_13_tie  (302.4, 504.0)    (204, 404)     6      12
-spare_14_tie  (503.4, 507.8)    (404, 404)     6      12
-spare_15_tie  (704.5, 506.5)    (604, 404)     6      12
-spare_16_tie  (904.0, 511.6)    (804, 404)     6      12
-spare_17_tie  (1106.0, 504.6)   (1004, 404)    6      12
-spare_18_tie  (1303.4, 505.3)   (1204, 404)    6      12
-spare_19_tie  (1500.1, 504.0)   (1404, 404)    6      12
-spare_20_tie  (1702.4, 507.8)   (1604, 404)    6      12
-spare_21_tie  (1857.1, 504.0)   (1804, 404)    6      12
-spare_22_tie  (103.6, 705.6)    (4, 604)       6      12
-spare_23_tie  (305.6, 706.9)    (204, 604)     6      12
-spare_24_tie  (502.1, 702.5)    (404, 604)     6      12
-spare_25_tie  (706.1, 703.7)    (604, 604)     6      12
-spare_26_tie  (903.2, 705.6)    (804, 604)     6      12
-spare_27_tie  (1103.6, 702.5)   (1004, 604)    6      12
-spare_28_tie  (1304.0, 718.8)   (1204, 604)    6      12
-spare_29_tie  (1503.4, 721.4)   (1404, 604)    6      12
-spare_30_tie  (1703.6, 720.1)   (1604, 604)    6      12
-spare_31_tie  (1859.2, 717.6)   (1804, 604)    6      12
-spare_32_tie  (105.2, 905.9)    (4, 804)       6      12
-spare_33_tie  (303.8, 910.4)    (204, 804)     6      12
-spare_34_tie  (504.5, 904.7)    (404, 804)     6      12
-spare_35_tie  (705.3, 896.5)    (604, 804)     6      12
-spare_36_tie  (901.2, 905.9)    (804, 804)     6      12
-spare_37_tie  (1106.7, 904.0)   (1004, 804)    6      12
-spare_38_tie  (103.2, 1106.9)   (4, 1004)      6      12
-spare_39_tie  (303.7, 1105.0)   (204, 1004)    6      12
-spare_40_tie  (504.8, 1104.4)   (404, 1004)    6      12
-spare_41_tie  (703.6, 1105.7)   (604, 1004)    6      12
-spare_42_tie  (903.2, 1103.8)   (804, 1004)    6      12
-spare_43_tie  (1106.7, 1105.7)  (1004, 1004)   6      12
-spare_44_tie  (1303.1, 1105.0)  (1204, 1004)   6      12
-spare_45_tie  (1504.8, 1105.7)  (1404, 1004)   6      12
-spare_46_tie  (1704.8, 1106.9)  (1604, 1004)   6      12
-spare_47_tie  (1858.5, 1106.9)  (1804, 1004)   6      12
-spare_48_tie  (104.2, 1400.5)   (4, 1204)      6      12
-spare_49_tie  (310.2, 1400.5)   (204, 1204)    6      12
-spare_50_tie  (534.1, 1400.5)   (404, 1204)    6      12
-spare_51_tie  (705.2, 1305.4)   (604, 1204)    6      12
-spare_52_tie  (903.9, 1306.0)   (804, 1204)    6      12
-spare_53_tie  (1105.1, 1305.4)  (1004, 1204)   6      12
-spare_54_tie  (1304.2, 1392.3)  (1204, 1204)   6      12
-spare_55_tie  (1500.8, 1394.8)  (1404, 1204)   6      12
-spare_56_tie  (1703.8, 1391.0)  (1604, 1204)   6      12
-spare_57_tie  (1860.1, 1391.7)  (1804, 1204)   6      12
-spare_58_tie  (103.0, 1455.9)   (4, 1404)      6      12
-spare_59_tie  (304.2, 1449.6)   (204, 1404)    6      12
-spare_60_tie  (503.6, 1457.8)   (404, 1404)    6      12
-spare_61_tie  (704.2, 1500.7)   (604, 1404)    6      12
-spare_62_tie  (903.2, 1500.7)   (804, 1404)    6      12
-spare_63_tie  (1104.0, 1500.7)  (1004, 1404)   6      12
-spare_64_tie  (1304.0, 1458.5)  (1204, 1404)   6      12
-spare_65_tie  (1502.8, 1459.1)  (1404, 1404)   6      12
-spare_66_tie  (1704.4, 1458.5)  (1604, 1404)   6      12
-spare_67_tie  (1859.2, 1459.7)  (1804, 1404)   6      12
-============  ================  =============  =====  ===========
+============  ================  =============  =====  ===========  ================  =====================
+Tie cell      Centre (um)       200 um square  Gates  Inputs tied  Flip-flop         Flip-flop centre (um)
+============  ================  =============  =====  ===========  ================  =====================
+spare_0_tie   (101.0, 142.3)    (4, 4)         7      15           spare_0_dfrbp_1   (111.6, 141.8)
+spare_1_tie   (304.0, 143.4)    (204, 4)       7      15           spare_1_dfrbp_1   (293.5, 141.8)
+spare_2_tie   (504.5, 143.4)    (404, 4)       7      15           spare_2_dfrbp_1   (503.8, 149.3)
+spare_3_tie   (703.5, 105.0)    (604, 4)       7      15           spare_3_dfrbp_1   (703.4, 107.7)
+spare_4_tie   (903.8, 105.0)    (804, 4)       7      15           spare_4_dfrbp_1   (903.6, 107.7)
+spare_5_tie   (1103.5, 105.0)   (1004, 4)      7      15           spare_5_dfrbp_1   (1103.8, 107.7)
+spare_6_tie   (704.6, 302.7)    (604, 204)     7      15           spare_6_dfrbp_1   (703.4, 270.3)
+spare_7_tie   (909.1, 305.9)    (804, 204)     7      15           spare_7_dfrbp_1   (908.9, 292.9)
+spare_8_tie   (1103.4, 305.4)   (1004, 204)    7      15           spare_8_dfrbp_1   (1103.8, 308.1)
+spare_9_tie   (1504.0, 305.4)   (1404, 204)    7      15           spare_9_dfrbp_1   (1503.6, 308.1)
+spare_10_tie  (1704.9, 309.1)   (1604, 204)    7      15           spare_10_dfrbp_1  (1726.8, 304.3)
+spare_11_tie  (1860.3, 307.0)   (1804, 204)    7      15           spare_11_dfrbp_1  (1861.7, 296.7)
+spare_12_tie  (104.2, 509.5)    (4, 404)       7      15           spare_12_dfrbp_1  (103.4, 516.0)
+spare_13_tie  (298.3, 506.8)    (204, 404)     7      15           spare_13_dfrbp_1  (283.4, 512.2)
+spare_14_tie  (502.6, 506.2)    (404, 404)     7      15           spare_14_dfrbp_1  (501.8, 512.2)
+spare_15_tie  (702.8, 505.2)    (604, 404)     7      15           spare_15_dfrbp_1  (703.4, 508.4)
+spare_16_tie  (906.0, 504.1)    (804, 404)     7      15           spare_16_dfrbp_1  (915.1, 489.5)
+spare_17_tie  (1108.0, 498.7)   (1004, 404)    7      15           spare_17_dfrbp_1  (1133.5, 481.9)
+spare_18_tie  (1303.5, 505.7)   (1204, 404)    7      15           spare_18_dfrbp_1  (1303.4, 508.4)
+spare_19_tie  (1504.9, 506.2)   (1404, 404)    7      15           spare_19_dfrbp_1  (1514.6, 500.9)
+spare_20_tie  (1702.8, 505.7)   (1604, 404)    7      15           spare_20_dfrbp_1  (1690.8, 508.4)
+spare_21_tie  (1859.7, 507.3)   (1804, 404)    7      15           spare_21_dfrbp_1  (1850.2, 508.4)
+spare_22_tie  (103.5, 706.0)    (4, 604)       7      15           spare_22_dfrbp_1  (103.4, 708.8)
+spare_23_tie  (303.9, 706.0)    (204, 604)     7      15           spare_23_dfrbp_1  (303.6, 708.8)
+spare_24_tie  (502.4, 707.7)    (404, 604)     7      15           spare_24_dfrbp_1  (503.8, 723.9)
+spare_25_tie  (701.8, 708.8)    (604, 604)     7      15           spare_25_dfrbp_1  (687.6, 701.2)
+spare_26_tie  (906.4, 702.3)    (804, 604)     7      15           spare_26_dfrbp_1  (907.9, 678.5)
+spare_27_tie  (1103.9, 705.0)   (1004, 604)    7      15           spare_27_dfrbp_1  (1103.8, 708.8)
+spare_28_tie  (1300.5, 721.2)   (1204, 604)    7      15           spare_28_dfrbp_1  (1308.7, 720.1)
+spare_29_tie  (1502.7, 720.6)   (1404, 604)    7      15           spare_29_dfrbp_1  (1501.2, 720.1)
+spare_30_tie  (1706.1, 719.0)   (1604, 604)    7      15           spare_30_dfrbp_1  (1703.8, 720.1)
+spare_31_tie  (1857.7, 719.0)   (1804, 604)    7      15           spare_31_dfrbp_1  (1858.3, 720.1)
+spare_32_tie  (108.1, 908.0)    (4, 804)       7      15           spare_32_dfrbp_1  (104.9, 928.0)
+spare_33_tie  (303.2, 906.9)    (204, 804)     7      15           spare_33_dfrbp_1  (303.1, 912.9)
+spare_34_tie  (506.8, 904.2)    (404, 804)     7      15           spare_34_dfrbp_1  (518.6, 905.3)
+spare_35_tie  (707.2, 904.2)    (604, 804)     7      15           spare_35_dfrbp_1  (703.4, 901.5)
+spare_36_tie  (906.1, 905.9)    (804, 804)     7      15           spare_36_dfrbp_1  (900.7, 916.6)
+spare_37_tie  (1102.6, 906.9)   (1004, 804)    7      15           spare_37_dfrbp_1  (1103.8, 912.9)
+spare_38_tie  (102.4, 1103.5)   (4, 1004)      7      15           spare_38_dfrbp_1  (104.9, 1117.0)
+spare_39_tie  (303.5, 1103.0)   (204, 1004)    7      15           spare_39_dfrbp_1  (303.6, 1094.3)
+spare_40_tie  (504.2, 1105.1)   (404, 1004)    7      15           spare_40_dfrbp_1  (503.8, 1113.2)
+spare_41_tie  (704.0, 1105.1)   (604, 1004)    7      15           spare_41_dfrbp_1  (703.4, 1109.4)
+spare_42_tie  (902.8, 1105.1)   (804, 1004)    7      15           spare_42_dfrbp_1  (903.1, 1101.9)
+spare_43_tie  (1104.7, 1102.4)  (1004, 1004)   7      15           spare_43_dfrbp_1  (1103.8, 1109.4)
+spare_44_tie  (1304.1, 1106.2)  (1204, 1004)   7      15           spare_44_dfrbp_1  (1303.4, 1098.1)
+spare_45_tie  (1502.8, 1105.1)  (1404, 1004)   7      15           spare_45_dfrbp_1  (1503.6, 1109.4)
+spare_46_tie  (1704.6, 1108.3)  (1604, 1004)   7      15           spare_46_dfrbp_1  (1703.8, 1101.9)
+spare_47_tie  (1858.5, 1105.1)  (1804, 1004)   7      15           spare_47_dfrbp_1  (1858.3, 1109.4)
+spare_48_tie  (122.3, 1401.0)   (4, 1204)      7      15           spare_48_dfrbp_1  (102.0, 1404.3)
+spare_49_tie  (302.7, 1402.1)   (204, 1204)    7      15           spare_49_dfrbp_1  (313.7, 1411.8)
+spare_50_tie  (515.8, 1402.1)   (404, 1204)    7      15           spare_50_dfrbp_1  (503.8, 1411.8)
+spare_51_tie  (704.0, 1306.5)   (604, 1204)    7      15           spare_51_dfrbp_1  (703.4, 1302.2)
+spare_52_tie  (903.9, 1304.9)   (804, 1204)    7      15           spare_52_dfrbp_1  (903.6, 1302.2)
+spare_53_tie  (1103.9, 1306.5)  (1004, 1204)   7      15           spare_53_dfrbp_1  (1103.8, 1302.2)
+spare_54_tie  (1304.2, 1395.6)  (1204, 1204)   7      15           spare_54_dfrbp_1  (1303.4, 1400.5)
+spare_55_tie  (1499.9, 1392.9)  (1404, 1204)   7      15           spare_55_dfrbp_1  (1506.0, 1396.7)
+spare_56_tie  (1703.2, 1389.7)  (1604, 1204)   7      15           spare_56_dfrbp_1  (1703.8, 1392.9)
+spare_57_tie  (1857.4, 1391.8)  (1804, 1204)   7      15           spare_57_dfrbp_1  (1858.3, 1392.9)
+spare_58_tie  (103.2, 1456.1)   (4, 1404)      7      15           spare_58_dfrbp_1  (103.4, 1445.8)
+spare_59_tie  (302.3, 1454.0)   (204, 1404)    7      15           spare_59_dfrbp_1  (303.6, 1453.4)
+spare_60_tie  (502.1, 1458.3)   (404, 1404)    7      15           spare_60_dfrbp_1  (503.8, 1453.4)
+spare_61_tie  (703.5, 1501.5)   (604, 1404)    7      15           spare_61_dfrbp_1  (703.4, 1498.8)
+spare_62_tie  (904.0, 1501.5)   (804, 1404)    7      15           spare_62_dfrbp_1  (903.6, 1498.8)
+spare_63_tie  (1103.4, 1501.5)  (1004, 1404)   7      15           spare_63_dfrbp_1  (1103.8, 1498.8)
+spare_64_tie  (1302.4, 1455.6)  (1204, 1404)   7      15           spare_64_dfrbp_1  (1303.4, 1457.2)
+spare_65_tie  (1502.1, 1459.3)  (1404, 1404)   7      15           spare_65_dfrbp_1  (1499.8, 1457.2)
+spare_66_tie  (1704.6, 1459.3)  (1604, 1404)   7      15           spare_66_dfrbp_1  (1703.8, 1457.2)
+spare_67_tie  (1858.7, 1457.7)  (1804, 1404)   7      15           spare_67_dfrbp_1  (1858.3, 1457.2)
+============  ================  =============  =====  ===========  ================  =====================
 
 .. end table spare-groups
 
 
-Spares in revision 2
-====================
+Spares in release 1.1
+=====================
 
-Revision 2 was made on 1.0's layout as a metal-only ECO (see the plan's section on it), and it
-took four gates and one tie net out of two groups. Group ``spare_36`` gives CONSTRAIN_EN its
-inverters, one on D and one on Q, where the NOR2 with both inputs joined serves as the first.
-Group ``spare_35`` gives bit 1 of the ID read its gated OR, an AND-OR-invert and an inverter, and
-its tie cell holds the pin of bit 0 low.
-
-.. begin table rev2-spare-used
-
-Run r11, layout of commit 1bb5513.
-
-========  ==================  ============================  ==============================================  =============================================================================
-Group     Gate                Net it drives                 Pins on that net                                Inputs
-========  ==================  ============================  ==============================================  =============================================================================
-spare_35  ``sg13g2_a21oi_2``  ``eco_read_id_bit1_inverse``  ``spare_35_inv_2/A``                            B1 on ``u_ctrl_regs/_0200_``, A2 on ``u_ctrl_regs/_0045_``, A1 on ``net4771``
-spare_35  ``sg13g2_inv_2``    ``eco_read_id_bit1``          ``u_ctrl_regs/_1348_/A1``                       A on ``eco_read_id_bit1_inverse``
-spare_35  ``sg13g2_tielo``    ``spare_35_low``              ``u_ctrl_regs/_1232_/B1``                       -
-spare_36  ``sg13g2_inv_2``    ``eco_constrain_en_inverse``  ``_2689_/A``                                    A on ``_1599_``
-spare_36  ``sg13g2_nor2_2``   ``eco_constrain_en_next``     ``u_ctrl_regs/cfg_constrain_en$_DFFE_PP1P_/D``  A on ``u_ctrl_regs/_1138_``, B on ``u_ctrl_regs/_1138_``
-========  ==================  ============================  ==============================================  =============================================================================
-
-.. end table rev2-spare-used
-
-A gate in use no longer counts as a spare, so the two groups now hold four gates each, and the
-tables below list them. Every 200 um square that holds logic still has a group.
-
-A spare group holds no flip-flop, so a metal-only ECO can change logic but never add a register.
-A later fix that needs one has to place a new cell.
-
-.. begin table rev2-spare-summary
-
-Run r11, layout of commit 1bb5513.
-
-=================================  ===================
-Figure                             Value
-=================================  ===================
-Spare groups                       68
-Spare gates                        404
-Tie cells of the groups            68 ``sg13g2_tielo``
-Standard cells (no decap or fill)  39,176
-Share of spare gates               1.03%
-200 um squares that hold logic     68
-Of these, without a group          0
-=================================  ===================
-
-.. end table rev2-spare-summary
-
-.. begin table rev2-spare-groups
-
-Run r11, layout of commit 1bb5513. The cells of 2 groups differ from the usual set and are listed.
-
-============  ================  =============  ===========================================================  ===========
-Tie cell      Centre (um)       200 um square  Gates                                                        Inputs tied
-============  ================  =============  ===========================================================  ===========
-spare_0_tie   (105.6, 141.1)    (4, 4)         6                                                            12
-spare_1_tie   (303.4, 143.0)    (204, 4)       6                                                            12
-spare_2_tie   (501.7, 141.8)    (404, 4)       6                                                            12
-spare_3_tie   (703.6, 105.2)    (604, 4)       6                                                            12
-spare_4_tie   (903.9, 105.2)    (804, 4)       6                                                            12
-spare_5_tie   (1103.5, 105.2)   (1004, 4)      6                                                            12
-spare_6_tie   (704.4, 304.3)    (604, 204)     6                                                            12
-spare_7_tie   (903.1, 309.3)    (804, 204)     6                                                            12
-spare_8_tie   (1104.0, 306.2)   (1004, 204)    6                                                            12
-spare_9_tie   (1503.3, 306.2)   (1404, 204)    6                                                            12
-spare_10_tie  (1707.7, 304.3)   (1604, 204)    6                                                            12
-spare_11_tie  (1857.4, 303.0)   (1804, 204)    6                                                            12
-spare_12_tie  (104.6, 507.1)    (4, 404)       6                                                            12
-spare_13_tie  (302.4, 504.0)    (204, 404)     6                                                            12
-spare_14_tie  (503.4, 507.8)    (404, 404)     6                                                            12
-spare_15_tie  (704.5, 506.5)    (604, 404)     6                                                            12
-spare_16_tie  (904.0, 511.6)    (804, 404)     6                                                            12
-spare_17_tie  (1106.0, 504.6)   (1004, 404)    6                                                            12
-spare_18_tie  (1303.4, 505.3)   (1204, 404)    6                                                            12
-spare_19_tie  (1500.1, 504.0)   (1404, 404)    6                                                            12
-spare_20_tie  (1702.4, 507.8)   (1604, 404)    6                                                            12
-spare_21_tie  (1857.1, 504.0)   (1804, 404)    6                                                            12
-spare_22_tie  (103.6, 705.6)    (4, 604)       6                                                            12
-spare_23_tie  (305.6, 706.9)    (204, 604)     6                                                            12
-spare_24_tie  (502.1, 702.5)    (404, 604)     6                                                            12
-spare_25_tie  (706.1, 703.7)    (604, 604)     6                                                            12
-spare_26_tie  (903.2, 705.6)    (804, 604)     6                                                            12
-spare_27_tie  (1103.6, 702.5)   (1004, 604)    6                                                            12
-spare_28_tie  (1304.0, 718.8)   (1204, 604)    6                                                            12
-spare_29_tie  (1503.4, 721.4)   (1404, 604)    6                                                            12
-spare_30_tie  (1703.6, 720.1)   (1604, 604)    6                                                            12
-spare_31_tie  (1859.2, 717.6)   (1804, 604)    6                                                            12
-spare_32_tie  (105.2, 905.9)    (4, 804)       6                                                            12
-spare_33_tie  (303.8, 910.4)    (204, 804)     6                                                            12
-spare_34_tie  (504.5, 904.7)    (404, 804)     6                                                            12
-spare_35_tie  (705.2, 895.9)    (604, 804)     sg13g2_buf_2, sg13g2_mux2_1, sg13g2_nand2_2, sg13g2_nor2_2   9
-spare_36_tie  (901.6, 905.3)    (804, 804)     sg13g2_a21oi_2, sg13g2_buf_2, sg13g2_mux2_1, sg13g2_nand2_2  9
-spare_37_tie  (1106.7, 904.0)   (1004, 804)    6                                                            12
-spare_38_tie  (103.2, 1106.9)   (4, 1004)      6                                                            12
-spare_39_tie  (303.7, 1105.0)   (204, 1004)    6                                                            12
-spare_40_tie  (504.8, 1104.4)   (404, 1004)    6                                                            12
-spare_41_tie  (703.6, 1105.7)   (604, 1004)    6                                                            12
-spare_42_tie  (903.2, 1103.8)   (804, 1004)    6                                                            12
-spare_43_tie  (1106.7, 1105.7)  (1004, 1004)   6                                                            12
-spare_44_tie  (1303.1, 1105.0)  (1204, 1004)   6                                                            12
-spare_45_tie  (1504.8, 1105.7)  (1404, 1004)   6                                                            12
-spare_46_tie  (1704.8, 1106.9)  (1604, 1004)   6                                                            12
-spare_47_tie  (1858.5, 1106.9)  (1804, 1004)   6                                                            12
-spare_48_tie  (104.2, 1400.5)   (4, 1204)      6                                                            12
-spare_49_tie  (310.2, 1400.5)   (204, 1204)    6                                                            12
-spare_50_tie  (534.1, 1400.5)   (404, 1204)    6                                                            12
-spare_51_tie  (705.2, 1305.4)   (604, 1204)    6                                                            12
-spare_52_tie  (903.9, 1306.0)   (804, 1204)    6                                                            12
-spare_53_tie  (1105.1, 1305.4)  (1004, 1204)   6                                                            12
-spare_54_tie  (1304.2, 1392.3)  (1204, 1204)   6                                                            12
-spare_55_tie  (1500.8, 1394.8)  (1404, 1204)   6                                                            12
-spare_56_tie  (1703.8, 1391.0)  (1604, 1204)   6                                                            12
-spare_57_tie  (1860.1, 1391.7)  (1804, 1204)   6                                                            12
-spare_58_tie  (103.0, 1455.9)   (4, 1404)      6                                                            12
-spare_59_tie  (304.2, 1449.6)   (204, 1404)    6                                                            12
-spare_60_tie  (503.6, 1457.8)   (404, 1404)    6                                                            12
-spare_61_tie  (704.2, 1500.7)   (604, 1404)    6                                                            12
-spare_62_tie  (903.2, 1500.7)   (804, 1404)    6                                                            12
-spare_63_tie  (1104.0, 1500.7)  (1004, 1404)   6                                                            12
-spare_64_tie  (1304.0, 1458.5)  (1204, 1404)   6                                                            12
-spare_65_tie  (1502.8, 1459.1)  (1404, 1404)   6                                                            12
-spare_66_tie  (1704.4, 1458.5)  (1604, 1404)   6                                                            12
-spare_67_tie  (1859.2, 1459.7)  (1804, 1404)   6                                                            12
-============  ================  =============  ===========================================================  ===========
-
-.. end table rev2-spare-groups
+Release 1.1 made revision 2 on 1.0's layout as a metal-only ECO (see the plan's section on it),
+and it took four gates and one tie net out of two groups, ``spare_35`` and ``spare_36``. The
+tables of those groups as used stand in this page at release 1.1's commit (eaa3482). Release 1.2
+is a new layout, and its groups are all unused.
 
 
 Decap
@@ -303,21 +192,21 @@ whichever step placed it.
 
 .. begin table decap-summary
 
-Run r08, layout of commit 782cf0d.
+Run r19, layout of commit c7f7123.
 
-===================================  =============================================================
+===================================  ==============================================================
 Figure                               Value
-===================================  =============================================================
-Decap cells                          71,896 ``sg13g2_decap_8``, 7,213 ``sg13g2_decap_4``
-Decap area                           965,486 um2
-Logic area                           631,584 um2
-Decap over logic, whole core         152.87%
-100 um squares that hold logic       216
-Lowest square                        12.62% at (1904, 404) um, 93 um2 of decap on 733 um2 of logic
-Tenth percentile, median, ninetieth  29.78%, 94.57%, 1675.00%
-Highest square                       135025.00% at (1104, 4) um
-Squares with decap but no logic      34
-===================================  =============================================================
+===================================  ==============================================================
+Decap cells                          73,665 ``sg13g2_decap_8``, 6,707 ``sg13g2_decap_4``
+Decap area                           984,281 um2
+Logic area                           614,501 um2
+Decap over logic, whole core         160.18%
+100 um squares that hold logic       213
+Lowest square                        4.58% at (1904, 304) um, 47 um2 of decap on 1,031 um2 of logic
+Tenth percentile, median, ninetieth  26.41%, 106.69%, 1057.50%
+Highest square                       85200.00% at (904, 1204) um
+Squares with decap but no logic      37
+===================================  ==============================================================
 
 .. end table decap-summary
 
@@ -331,20 +220,20 @@ around them is many times their area.
 
 .. begin table decap-spread
 
-Run r08, layout of commit 782cf0d.
+Run r19, layout of commit c7f7123.
 
 ===================  =======  =======================
 Decap over logic     Squares  Median logic area (um2)
 ===================  =======  =======================
 0% to under 4%       0        -
-4% to under 5%       0        -
+4% to under 5%       1        1,031
 5% to under 10%      0        -
-10% to under 20%     2        733
-20% to under 50%     52       6,893
-50% to under 100%    63       3,023
-100% to under 200%   48       2,217
-200% to under 1000%  24       1,635
-1000% or more        27       100
+10% to under 20%     3        274
+20% to under 50%     45       7,022
+50% to under 100%    53       3,206
+100% to under 200%   54       2,411
+200% to under 1000%  33       942
+1000% or more        24       112
 ===================  =======  =======================
 
 .. end table decap-spread
@@ -363,6 +252,9 @@ into the logic as follows.
    named after the group (``spare_N_nand2_2`` and so on).
 2. Disconnect the inputs of the chosen gate from ``spare_N_low`` and connect
    them and its output to the nets of the fix. The other gates stay tied. A
+   spare flop takes its clock from a leaf net of the tree nearby and its
+   reset from the reset net of its domain, and a register that resets to one
+   uses Q_N with its D inverted. A
    cell that the fix takes out of the logic stays in place with its inputs
    moved to a tie net, since removing it would change the base layers.
 3. Route only the touched nets: start an incremental global route, destroy

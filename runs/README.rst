@@ -174,8 +174,37 @@ router's total. The record of each run gives its commit, the report lines and wh
      - not run
      - 0.64
 
+   * - `r17 <r17_r19_release12.rst>`_ first gated layout of release 1.2, power 43.16 mW; one load miss
+     - 44aa6e5 (before its row-start rewrite)
+     - power, slack, electrical, clocks
+     - +0.735
+     - 0
+     - +0.098
+     - not kept
+     - not run
+     - not kept
+   * - `r18 <r17_r19_release12.rst>`_ spares with flops, I13 stacks; outline and pins found moved
+     - 105b1a7
+     - thirteen layout checks
+     - not kept
+     - 0
+     - not kept
+     - not kept
+     - not run
+     - not kept
+   * - `r19 <r17_r19_release12.rst>`_ final layout of release 1.2, partial record runs, 42.02 mW
+     - c7f7123
+     - sign-off without drc, lvs and the netlist checks
+     - +0.615
+     - 0
+     - +0.103
+     - 4 (global route)
+     - 0 router
+     - 0.62
+
 The timing models that ``make handoff`` wrote from the r08 layout are compared with the routed
 block in `r08_handoff.rst <r08_handoff.rst>`_. ``signoff.csv`` holds the main figures of the last
-``signoff run --record`` of each configuration (``pdc`` from r09, ``pdc_eco1`` from r12 and r14),
-which later runs are compared with. Revision 2's runs r11 to r15 and its plan are in
+``signoff run --record`` of each configuration (``pdc`` from r19, ``pdc_eco1`` of release 1.1
+from r12 and r14), which later runs are compared with. The models of release 1.2 are compared
+with the block in `r19_handoff.rst <r19_handoff.rst>`_. Revision 2's runs r11 to r15 and its plan are in
 `eco1_runs.rst <eco1_runs.rst>`_ and `eco1_plan.rst <eco1_plan.rst>`_.

@@ -1,21 +1,21 @@
 name,figure,value
 pdc,bench_cand_latency_cycles,9
 pdc,bench_region_cycles,227
-pdc,bench_workload_end_ns,620294
-pdc,bench_workload_start_ns,40944
-pdc,cell_area_um2,636889
+pdc,bench_workload_end_ns,620625
+pdc,bench_workload_start_ns,41275
+pdc,cell_area_um2,623384
 pdc,core_area_um2,3.03788e+06
 pdc,die_area_um2,3.06517e+06
 pdc,excepted_endpoints,432
 pdc,exceptions,17
-pdc,hold_slack_ns,0.12561
+pdc,hold_slack_ns,0.102682
 pdc,max_delays_ns,7.5
 pdc,period_ns,7.5
-pdc,power_mw,54.7799
-pdc,setup_slack_ns,0.790275
-pdc,synth_cells,30836
-pdc,timed_endpoints,36547
-pdc,wire_length_um,3.39737e+06
+pdc,power_mw,42.0186
+pdc,setup_slack_ns,0.614738
+pdc,synth_cells,28657
+pdc,timed_endpoints,36700
+pdc,wire_length_um,3.18558e+06
 pdc_eco1,bench_cand_latency_cycles,9
 pdc_eco1,bench_region_cycles,227
 pdc_eco1,bench_workload_end_ns,620625

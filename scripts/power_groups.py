@@ -440,6 +440,9 @@ def classify(instance, clock_cells):
     if cell.gate or instance.name in clock_cells:
         return "clock tree"
     if cell.sequential:
+        # A spare flop drives nothing and holds no state of the design
+        if instance.pins.get("Q") is None and instance.pins.get("Q_N") is None:
+            return "fill, tie, decap"
         return "registers"
     if not cell.functions or all(not inputs for _, inputs in cell.functions.values()):
         return "fill, tie, decap"
@@ -970,7 +973,7 @@ def analyse(run, layout, out, csv_path):
         use = use_of(destination) if isinstance(destination, int) else 1.0
         comb_groups.append({"unit": unit, "feeds": describe(destination), "destination": destination, "watts": watts, "use": use,
                             "saving_w": watts * (1 - use)})
-    comb_groups.sort(key=lambda entry: -entry["watts"])
+    comb_groups.sort(key=lambda entry: (-round(entry["watts"] * 1e9), entry["unit"], entry["feeds"], entry["use"], str(entry["destination"])))
 
     named_groups = []
     for title, unit_pattern, feed_pattern in NAMED:
@@ -1013,7 +1016,7 @@ def analyse(run, layout, out, csv_path):
         rows.append([unit, *(milliwatts(parts.get(kind, 0.0)) for kind in kinds), milliwatts(sum(parts.values())), percent(sum(parts.values()), grand)])
     write(table(rows, ["unit", "registers", "clock tree", "combinational", "SRAM", "fill/tie", "total mW", "%"]))
 
-    groups.sort(key=lambda record: -record["saving_w"])
+    groups.sort(key=lambda record: (-round(record["saving_w"] * 1e9), record["name"]))
     write("\nRegister groups by gating saving\n--------------------------------\n\n")
     rows = []
     for record in groups[:TOP_GROUPS]:
