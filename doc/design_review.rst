@@ -457,7 +457,7 @@ layout and sign-off runs, and each is told in the record of its run.
        rails 32 via stacks and changes no other supply shape. The grid stage
        no longer warns.
      - IR check of sign-off, 2 of 2 items; grid check, 7 of 7.
-     - none yet
+     - r20
    * - I14
      - The plan put a flop into every spare group, but the flow places a
        tie cell, NAND2, NOR2, inverter, buffer, AND-OR-invert and mux and
@@ -470,7 +470,7 @@ layout and sign-off runs, and each is told in the record of its run.
        of each group.
      - ``scripts/check_targets.tcl`` (spare share, squares and a flop in
        every group), the spare tables of ``doc/spares_decap.rst``
-     - none yet
+     - r20
    * - I15
      - Revision 2's CONSTRAIN_EN reset of 0 can't come from a flop reset in
        the metal layers: the kit's flops reset to 0 only, and 1.0 kept the
@@ -533,7 +533,7 @@ test mode was not checked against the gated groups.
      - Review runs: each new gate forced to 1 in turn, every run of both locked benches in
        the simulator (seed 1, 7.5 ns), 26 pass. The same 26 mutants under the gate bench, all
        26 caught (with the rewrite of P6, see there).
-     - none yet
+     - r20
    * - P2
      - The plan's derivation does not give its own table. It says a flop costs 21 fJ a clock
        edge, which is 2.8 uW at 133 MHz, plus a third for the leaf buffer. That would be
@@ -566,7 +566,7 @@ test mode was not checked against the gated groups.
        for the enable from it.
      - Review check: clock arrival at each gate's ``CLK`` and at every register below it,
        slow corner, routed parasitics of the final layout.
-     - none yet
+     - r17
    * - P4
      - The depth column of the gate list does not predict which enables are late. The
        slowest new enable is ``u_ctrl_regs.u_read_gate``, 13 cells from
@@ -579,7 +579,7 @@ test mode was not checked against the gated groups.
        record of the final layout gives the routed slack of the gate enables.
      - Review check: clock gating checks of all 72 ``sg13g2_slgcp_1`` cells, func and mbist
        modes, slow and fast corners, routed parasitics (results below).
-     - none yet
+     - r19
    * - P5
      - The ``~rst_n`` term moves the reset release into the timing. The gate is open in the
        cycle before release, so the 268 flops of the 14 groups with that term get a clock
@@ -595,7 +595,7 @@ test mode was not checked against the gated groups.
        reason the term is safe.
      - Review check: removal and recovery at the ``RESET_B`` pins of the 14 groups, func
        mode, both corners, routed parasitics.
-     - none yet
+     - r19
    * - P6
      - The enable of the spectrum row, issue and tag gates is unknown after reset in the
        four-state simulator. ``start`` in ``spec_fetch`` takes ``bank_full[done_count[0]]``,
@@ -612,4 +612,4 @@ test mode was not checked against the gated groups.
        and the gate bench passes on it in the simulator.
      - Review runs: the gate bench in the simulator on the unchanged RTL (fails) and with
        the rewritten select (passes). Not run in Verilator.
-     - none yet
+     - r20

@@ -202,6 +202,34 @@ router's total. The record of each run gives its commit, the report lines and wh
      - 0 router
      - 0.62
 
+   * - `r20 <r20_r22_release12.rst>`_ clean make signoff of release 1.2, SIGNOFF PASS
+     - dae2102
+     - sign-off
+     - +0.615
+     - 0
+     - +0.103
+     - 4 (global route)
+     - 0 router, 0 deck (extra rules included)
+     - 0.62
+   * - `r21 <r20_r22_release12.rst>`_ release run of release 1.2, SIGNOFF PASS
+     - dae2102
+     - release
+     - +0.615
+     - 0
+     - +0.103
+     - r20's
+     - 0 router, 0 deck
+     - 0.62
+   * - `r22 <r20_r22_release12.rst>`_ record run of release 1.2, SIGNOFF PASS
+     - dae2102
+     - sign-off
+     - +0.615
+     - 0
+     - +0.103
+     - r20's
+     - 0 router, 0 deck
+     - 0.62
+
 The timing models that ``make handoff`` wrote from the r08 layout are compared with the routed
 block in `r08_handoff.rst <r08_handoff.rst>`_. ``signoff.csv`` holds the main figures of the last
 ``signoff run --record`` of each configuration (``pdc`` from r19, ``pdc_eco1`` of release 1.1
