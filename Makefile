@@ -7,10 +7,20 @@ MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 RTL_LIST = rtl/files.f
 RTL_FILES = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST) 2>/dev/null)
 SYNTH_SDC = constraints/func.sdc
-SDC_FILES = $(wildcard constraints/*.sdc)
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 CI_CHECKS = lock,design,bench,coverage,mutants
+
+# Speed grades
+# One layout serves both grades. The constraint files read the grade from the environment
+# (constraints/grade_133.sdc, grade_160.sdc); synthesis and the layout take LAYOUT_GRADE, and each
+# sign-off configuration names its own. build/grade.txt changes only when the grade does, so
+# the stages behind it run again for a new grade and never for a date alone.
+LAYOUT_GRADE = 133
+export PDC_GRADE = $(LAYOUT_GRADE)
+GRADE_CONFIGS = signoff/$(TOP).toml signoff/$(TOP)160.toml
+CI_CHECKS_160 = lock,design,bench
+SDC_FILES = $(wildcard constraints/*.sdc) build/grade.txt
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
@@ -36,6 +46,11 @@ define stamp
 @{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
+
+build/grade.txt: FORCE
+	@mkdir -p $(dir $@)
+	@echo $(LAYOUT_GRADE) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Lint
 KIT_MODELS = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v) \
@@ -95,11 +110,12 @@ equiv-place: build/eq/place/proved
 
 # Sign-off of the constraints on the placed design
 early: place
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	for config in $(GRADE_CONFIGS); do $(SIGNOFF) run $$config --early $(PLACED_DEF) || exit 1; done
 
 # Continuous integration
 ci: lint
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
+	$(SIGNOFF) run signoff/$(TOP)160.toml --only $(CI_CHECKS_160) --out build/signoff/$(TOP)160
 	$(MAKE) --no-print-directory place check equiv-place early
 
 # Targets that sign-off does not measure, on the final layout

@@ -1,8 +1,16 @@
 # Memory-BIST mode of pdc, with the BIST paths to the macros timed at the core clock
 
+# Speed grade
+# Each sign-off configuration and the flow name the grade in the environment (PDC_GRADE: 133 or
+# 160), and its file sets the core clock's period and the port budgets that scale with it.
+if {![info exists ::env(PDC_GRADE)]} {
+    error "PDC_GRADE is not set: name the speed grade, 133 or 160"
+}
+source [file join [file dirname [info script]] grade_$::env(PDC_GRADE).sdc]
+
 # Core clock
-create_clock -name clk -period 7.5 [get_ports clk]
-set_clock_uncertainty -setup 0.225 [get_clocks clk]
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # AHB fabric clock

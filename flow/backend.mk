@@ -2,7 +2,7 @@
 # THREADS comes from tools/tools.mk, PNR_DIR and pnr_stage from flow/layout.mk.
 
 KLAYOUT ?= klayout
-BACKEND_SDC = $(wildcard constraints/*.sdc) flow/scenes.tcl
+BACKEND_SDC = $(SDC_FILES) flow/scenes.tcl
 BACKEND_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 BACKEND_LEFS = $(PNR_LEF_DIR)/sg13g2_tech.lef $(PNR_LEFS)
 KIT_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \

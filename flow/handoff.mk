@@ -27,7 +27,7 @@ else
 HANDOFF_LAYOUT = $(HANDOFF_LAYOUT_FILES)
 endif
 
-HANDOFF_INPUTS = $(HANDOFF_LAYOUT) $(PNR_SETTINGS) flow/scenes.tcl $(wildcard constraints/*.sdc)
+HANDOFF_INPUTS = $(HANDOFF_LAYOUT) $(PNR_SETTINGS) flow/scenes.tcl $(SDC_FILES)
 
 .PHONY: handoff handoff-record views
 

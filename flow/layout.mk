@@ -29,7 +29,7 @@ $(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/1_scan.odb flow/pdn.tcl $(PNR_SETTINGS)
 	$(call pnr_stage,flow/pdn.tcl,$(PNR_DIR)/2_pdn.log)
 
 $(PNR_DIR)/3_place.odb $(PNR_DIR)/3_place.def &: $(PNR_DIR)/2_pdn.odb flow/place.tcl $(PNR_SETTINGS) \
-    $(wildcard constraints/*.sdc)
+    $(SDC_FILES)
 	$(call pnr_stage,flow/place.tcl,$(PNR_DIR)/3_place.log)
 
 $(PNR_DIR)/4_groute.odb: $(PNR_DIR)/3_place.odb flow/global_route.tcl $(PNR_SETTINGS)

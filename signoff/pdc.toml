@@ -1,5 +1,5 @@
-# Sign-off of pdc, one flat level
-include = "signoff/pdc.limits.toml"
+# Sign-off of pdc at 133 MHz, one flat level
+include = ["signoff/pdc.limits.toml", "signoff/pdc_block.toml"]
 design = "design.json"
 
 # The layout defaults to the routed database. Placement stages can be judged early with
@@ -12,116 +12,23 @@ synth = "build/syn/pdc.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
+# Modes, each with the speed grade that the constraint files read
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { PDC_GRADE = "133" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { PDC_GRADE = "133" }
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan ports stand in the RTL unconnected, and the chains are stitched after placement"
-
-# Coupling fault in the model of macro P6. The main bench may not reach inside the design, so
-# this march has a bench of its own.
-[[extra_bench]]
-top = "pdc_mbist_fault_tb"
-files = ["tb/pdc_mbist_fault_tb.sv"]
-plusargs = ["+test=coupling"]
-
-# Activity of the register-group clock gates. A gate enable held high changes only power, so
-# this bench watches each gated clock through bound probes on the gate cells and macro models.
-[[extra_bench]]
-top = "pdc_gate_tb"
-files = ["tb/pdc_gate_tb.sv"]
-plusargs = ["+test=gates"]
-
-# Resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "trst_n"]
-modes = ["func", "mbist"]
-reason = "asynchronous reset ports, each released through the reset_sync of its own domain"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_ahb_if/bus_alive", "u_ctrl_regs/core_in_reset", "u_jtag_tap/tap_alive"]
-reason = "the reset state of each domain, a flag that its own reset clears, reaches the other end of its crossings through a sync_2ff"
-
-# Bus crossing
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb_if/req", "u_ctrl_regs/ack", "u_ctrl_regs/core_ready"]
-reason = "request and acknowledge toggles and the core-ready flag of the register access handshake"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_if/req_addr", "u_ahb_if/req_write", "u_ahb_if/req_wdata"]
-reason = "write payload held from before req toggles until ack returns"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ctrl_regs/rdata"]
-reason = "read data held from before ack toggles until the next request"
-
-# Memory BIST crossing
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_jtag_tap/bist_req", "u_mbist/ack", "u_mbist/ready"]
-reason = "run request toggle, its acknowledge and the engine's ready flag"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_mbist/running", "u_mbist/done", "u_mbist/status_fail"]
-reason = "engine status, each bit through its own two flops; running and done change once a run and the fail flags are sticky, so a capture sees either value of a bit that moves"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_jtag_tap/bist_mask"]
-reason = "macro mask held from Update-DR, before the run request toggles, until the next run"
-
-# Power of the workload run, between the times that the bench prints. The IR analysis feeds each
-# rail only at the chip's six TopMetal2 taps, which land on the rail's TopMetal1 straps in a 3 x 2
-# array. The finish step of the layout prints these points from the grid.
-[power]
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
-sources.VDD = [["TopMetal1", 344.24, 399.74], ["TopMetal1", 949.04, 399.74], ["TopMetal1", 1629.44, 399.74],
-               ["TopMetal1", 344.24, 1199.20], ["TopMetal1", 949.04, 1199.20], ["TopMetal1", 1629.44, 1199.20]]
-sources.VSS = [["TopMetal1", 336.24, 399.74], ["TopMetal1", 941.04, 399.74], ["TopMetal1", 1621.44, 399.74],
-               ["TopMetal1", 336.24, 1199.20], ["TopMetal1", 941.04, 1199.20], ["TopMetal1", 1621.44, 1199.20]]
+vars = { PDC_GRADE = "133" }
 
 # Power target of release 1.2, 20% below release 1.1's 54.78 mW on the same workload and window
 [[goal]]
 figure = "power_mw"
 max = 43.8
-
-# Inputs that no register needs
-[[allow]]
-what = "unread_input"
-names = ["haddr[0]", "haddr[1]", "htrans[0]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
-reason = "the slave takes word accesses only, so the byte address bits select nothing; SEQ and NONSEQ transfers are served alike, so htrans[0] is not needed; and no register has bits above 19"
-
-# The committed abstract and timing models equal those that make handoff writes from the final layout
-[[rebuilt]]
-committed = "views/pdc.lef"
-built = "build/handoff/views/pdc.lef"
-
-[[rebuilt]]
-committed = "views/pdc_*.lib"
-built = "build/handoff/views/pdc_*.lib"

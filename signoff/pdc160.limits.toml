@@ -1,0 +1,97 @@
+# Phalanger-PDC limits of the 160 MHz speed grade: the specification's targets with the core
+# clock at 6.25 ns, and the core-clock port budgets kept at the same fraction of the period
+kind = "block"
+kit = "ihp-sg13g2"
+
+# planned size is about 30,000 cells; synthesis settings alone move the count by half
+cells = 60000
+
+[limits]
+# static drop is linear in current, so 2% at 1.25 times the peak workload is 1.6% at the workload
+ir_drop_pct = 1.6
+
+[timing]
+# one core period bounds every crossing and asynchronous input
+max_delay_ns = 6.25
+
+# functional and memory-BIST modes; setup uncertainty is 3% of each period
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "mbist"]
+period_ns = 6.25
+uncertainty_ns = [0.05, 0.1875]
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["func", "mbist"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = ["tck"]
+modes = ["func", "mbist"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 1.5]
+
+# scan shift at 25 MHz on every clock
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+# core-clock budgets at 133 MHz scaled to 6.25 ns: luma 40%, candidates 45.3%, passing bus 50%
+[[timing.port]]
+name = ["luma_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["cand_*", "vec_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 2.83]
+output_ns = [0.0, 2.83]
+
+[[timing.port]]
+name = ["pass_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.125]
+output_ns = [0.0, 3.125]
+
+# the fabric clock stays at 100 MHz
+[[timing.port]]
+name = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hready", "hwdata*", "hreadyout", "hresp", "hrdata*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# TAP and scan ports, and every port in scan shift
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[decks]
+density = true
+
+# 720p60 gives 740 core cycles per region at 160 MHz
+[[goal]]
+figure = "bench_region_cycles"
+max = 740
+
+[[goal]]
+figure = "bench_cand_latency_cycles"
+max = 9
+
+# the outline of release 1.0, so that the grade drops into the same place on the chip
+[[goal]]
+figure = "die_area_um2"
+min = 3050000
+max = 3066000
