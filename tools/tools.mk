@@ -60,5 +60,7 @@ endef
 
 # Clock tree builder
 # Left to itself the builder spends skew on timing; the bound keeps the port registers within the
-# sign-off window of the mean clock arrival.
-CTS_ARGS ?= -max_skew 0.2
+# sign-off window of the mean clock arrival. -latency_as_skew builds the schedule that the layout
+# sets on the capture registers' clock pins (flow/settings.tcl, CAPTURE_CLOCK_LATE), and the bound
+# leaves room for it.
+CTS_ARGS ?= -max_skew 0.5 -latency_as_skew
