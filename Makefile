@@ -16,7 +16,7 @@ CI_CHECKS = lock,design,bench,coverage,mutants
 # (constraints/grade_133.sdc, grade_160.sdc); synthesis and the layout take LAYOUT_GRADE, and each
 # sign-off configuration names its own. build/grade.txt changes only when the grade does, so
 # the stages behind it run again for a new grade and never for a date alone.
-LAYOUT_GRADE = 133
+LAYOUT_GRADE = 160
 export PDC_GRADE = $(LAYOUT_GRADE)
 GRADE_CONFIGS = signoff/$(TOP).toml signoff/$(TOP)160.toml
 CI_CHECKS_160 = lock,design,bench

@@ -3,9 +3,6 @@
 # Speed grade
 # Each sign-off configuration and the flow name the grade in the environment (PDC_GRADE: 133 or
 # 160), and its file sets the core clock's period and the port budgets that scale with it.
-if {![info exists ::env(PDC_GRADE)]} {
-    error "PDC_GRADE is not set: name the speed grade, 133 or 160"
-}
 source [file join [file dirname [info script]] grade_$::env(PDC_GRADE).sdc]
 
 # Core clock

@@ -1023,3 +1023,120 @@ review are closed on the way. Every spare group gains a flip-flop, with
 its clock, data and reset tied off and off the chains, so that a later
 metal-only fix can add a register. The four Metal1 rails beside the
 projection macros get via stacks over the macro column (finding I13).
+
+
+Speed grade of 160 MHz (release 1.3)
+====================================
+
+A variant of the converter runs the core clock at 160 MHz, where 720p60
+leaves 740 core cycles a region. Release 1.3 is revision 2 made again from
+synthesis so that one layout is signed off at both grades: ``pdc`` with the
+specification's limits at 133 MHz, and ``pdc160`` with the core clock at
+6.25 ns, 3% setup uncertainty, and the core-clock port budgets at the same
+share of the period (luma 2.5 ns, candidates and vectors 2.83 ns, passing bus
+3.125 ns). Function, registers, ID, ports, pins, outline and macro places stay
+those of 1.0 and 1.2, so one abstract and one set of timing models serve both
+chips. Power at 133 MHz stays within 1.2's goal of 43.8 mW, and at 160 MHz
+within 54.78 mW.
+
+Both configurations read the same constraint files. The grade's period,
+uncertainty and budgets come from ``constraints/grade_133.sdc`` or
+``grade_160.sdc``, chosen by ``PDC_GRADE`` in each mode's variables, and the
+layout is made with the 160 MHz file.
+
+1.2's layout at 6.25 ns
+-----------------------
+
+Run r23 timed 1.2's routed layout with pdc160's constraints (sign-off's timing
+checks, and ``scripts/failing_paths.tcl`` with ``scripts/path_classes.py`` for
+the classes). At the slow corner 459 of 11,589 endpoints miss, by
+-0.598 ns at worst and -58.29 ns in all; hold and the fast corner pass. The
+mbist mode gives the same figures.
+
+============  =========  ========  =========  ==============================================
+Class         Endpoints  Worst ns  Total ns   Worst path
+============  =========  ========  =========  ==============================================
+Macro read          358    -0.306     -45.53  P3 ``A_DOUT[10]`` to its collar's capture
+Lanes                77    -0.481      -8.99  ``sample[1]`` to ``window_sample[2]``
+Peak picker          12    -0.234      -1.50  ``peak[2]`` to ``test_index[2]``
+Constrainer           2    -0.129      -0.24  ``round_k_y`` to ``product_y`` (E+7 to E+8)
+Passing bus           0         -          -  3.125 ns each way is met
+Enables               6    -0.598      -1.55  ``u_luma_if/beat_valid`` to P7 ``A_MEN``
+Other                 4    -0.181      -0.47  ``capture_pair`` to ``column_write_data``
+============  =========  ========  =========  ==============================================
+
+The same layout draws 50.31 mW on the workload at 160 MHz (r23), against the
+allowance of 54.78 mW.
+
+Budgets and fixes
+-----------------
+
+Macro read. The kit gives the macros 5.15 to 5.40 ns from ``A_CLK`` to
+``A_DOUT`` at the slow corner for light loads; with the late derate and three
+register inputs on each bit, r23 reads 5.63 ns. The capture register's setup
+is 0.32 ns (a scan flop at the slow corner) and the uncertainty 0.19 ns, so
+6.14 of the 6.25 ns are spent before any wire or mux, and the bank mux
+(0.21 ns in r23) does not fit in a balanced tree. Three ways out were weighed:
+
+* Clocking the macros early, so that the read side gains what the input side
+  gives up. The input side has nothing to give: in r23 the address, enable and
+  read pins of the projection macros have -0.6 to +0.6 ns, and their setup is
+  0.55 ns. This was not taken.
+* Capturing at the macro's pins, with the mux after the registers: each reader
+  of a pair captures both macros' outputs on its own capture edge, with the
+  bank bit held beside them, and picks after the registers. It keeps every
+  port's cycle behaviour, and was built (run r25), but its 1,149 more flops
+  filled the channels: the global route overflowed by 2,938 tracks at the
+  channels' open ends, and by 632 with the muxes kept in the channels, against
+  4 for 1.2. It was dropped.
+* Clocking the capture registers late. The registers that a macro's read data
+  reaches (the accumulator's, the spectrum engine's and the collar's of a
+  projection pair; the constrainer's, the shared reader's and the collar's of
+  a map pair; 1,128 flops) are asked for ``CAPTURE_CLOCK_LATE`` = 0.35 ns more
+  latency than the tree's own, which the tree builder builds as skew. The
+  read path then has 6.25 + 0.35 ns less the tree's spread between a macro and
+  its registers. The paths that leave the capture registers pay the 0.35 ns:
+  the accumulator's column sums to ``column_write_data``, the spectrum word to
+  ``window_sample``, the map words to the constrainer's field select (E+4 to
+  E+5) and the collars' compare. In r23, at 6.25 ns on 1.2's layout, these
+  paths had +0.041 ns (the accumulator's sums), +0.686 ns (the constrainer's
+  words), +1.105 ns (spectrum), +1.122 ns (shared map reader) and +1.496 ns
+  (collars). Only the accumulator's sums must find the 0.35 ns in synthesis
+  and repair at 6.25 ns, whose paths 1.2's netlist was never timed for. This
+  was taken, and the RTL stays that of 1.2.
+
+The registers are found by the timer, as the endpoints in the fanout of the
+macros' ``A_DOUT`` pins, both for the schedule and for the placement, which
+starts them beside their pins in the middle of the pair's channel. The
+schedule holds in the BIST mode, where the collars read. Their data come from
+a macro whose access takes over 1 ns at the fast corner, so hold at their
+data inputs is not at risk. The bank select registers are not on the
+schedule, so their paths into the capture registers gain 0.35 ns of setup and
+lose as much hold, which repair pads at the fast corner.
+
+Lanes, peak picker and enables. These paths were timed for 7.5 ns in 1.2's
+netlist. Synthesis and repair at 6.25 ns with 1.2's RTL (run r24) brought the
+slow corner to -0.177 ns and -26.0 ns in all after the tree, and the five worst
+paths of the core clock were all macro reads. So these classes get no RTL
+change; the runs of the new layout list them again by class.
+
+Constrainer. Its nine edges stay as they are, since the latency of 9 cycles is
+the specification's and no edge can be added. r23's only misses are the
+rounding to the k x P_n products (E+7 to E+8), by 0.13 ns, and synthesis at
+6.25 ns estimates them met (r24). If they miss again, the rounding's final add
+moves into E+8 ahead of the multiplier's partial products, which is a
+rebalancing inside the same edges.
+
+Passing bus. 3.125 ns each way; its registers stay at the pins and r23 met it.
+
+Resets, modes and hold
+----------------------
+
+No register, reset or gate changes, so resets and modes behave as in 1.2. In
+scan shift at 25 MHz the 0.35 ns schedule only moves the hold of the chain
+links into and out of the capture registers, which repair covers at the fast
+corner. Hold is the same at both grades, since no hold check depends on the
+period; the crossings' bounds of one core period differ and are setup checks.
+
+One layout serves both grades: synthesis, placement, the tree and repair use
+the 160 MHz constraints, and both configurations sign off the same database.

@@ -26,10 +26,45 @@ define_scenes
 set CTS_CLUSTER_SIZE 8
 set CTS_CLUSTER_DIAMETER 60
 set CTS_ARGS [setting_from_env CTS_ARGS {}]
+
+# Capture registers of the macros
+# The registers that a macro's read data reaches, found by the timer as the endpoints in the fanout
+# of its A_DOUT pins, get the schedule's latency on their clock pins, which the tree builder builds
+# as skew.
+set capture_clock_pins {}
+set capture_names {}
+foreach end [get_fanout -from [get_pins -hierarchical */u_macro/A_DOUT*] -endpoints_only -flat] {
+  set inst [sta::sta_to_db_inst [$end instance]]
+  if {![[$inst getMaster] isSequential] || [dict exists $capture_names [$inst getName]]} {
+    continue
+  }
+  dict set capture_names [$inst getName] 1
+  foreach pin [get_pins -of_objects [$end instance]] {
+    if {[get_property $pin name] == "CLK"} {
+      lappend capture_clock_pins $pin
+    }
+  }
+}
+puts "Capture registers on the schedule: [llength $capture_clock_pins], $CAPTURE_CLOCK_LATE ns late"
+proc capture_latency {command args} {
+  global MODES capture_clock_pins
+  foreach mode $MODES {
+    set_mode $mode
+    $command {*}$args $capture_clock_pins
+  }
+  set_mode func
+}
+if {$CAPTURE_CLOCK_LATE > 0.0} {
+  capture_latency set_clock_latency $CAPTURE_CLOCK_LATE
+}
+
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
   -repair_clock_nets {*}$CTS_ARGS
 set_propagated_clock [all_clocks]
+if {$CAPTURE_CLOCK_LATE > 0.0} {
+  capture_latency unset_clock_latency
+}
 
 detailed_placement
 estimate_parasitics -placement
@@ -37,9 +72,8 @@ report_clock_skew -digits 3
 report_clock_latency -include_internal_latency -digits 3 > $RESULTS_DIR/4_cts_latency.rpt
 
 # Macro clocks against their capture registers
-# Each pair's macros are balanced against the registers in its channel that capture their read data.
 set capture_arrivals {}
-foreach pin [get_pins -hierarchical *capture*/CLK] {
+foreach pin $capture_clock_pins {
   lappend capture_arrivals [get_property $pin arrival_max_rise]
 }
 set macro_arrivals {}

@@ -132,9 +132,10 @@ proc logic_area {llx lly urx ury} {
 # because a do-not-touch flop stops the tree builder.
 # The flop is placed first, as it needs the widest gap. The rows of a square along the projection
 # macros have no 14 um gap, so a cell that finds no room in its square takes the nearest gap up to
-# SPARE_REACH outside it.
+# SPARE_REACH outside it. The 160 MHz netlist fills the rows beside the capture registers, where
+# one group's flop found no gap within 10 um.
 set SPARE_SQUARE 200.0
-set SPARE_REACH 10.0
+set SPARE_REACH 30.0
 set SPARE_CELLS {sg13g2_dfrbp_1 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_2 sg13g2_buf_2 sg13g2_a21oi_2 sg13g2_mux2_1}
 set square [expr {round($SPARE_SQUARE * $dbu)}]
 set reach [expr {round($SPARE_REACH * $dbu)}]

@@ -320,10 +320,15 @@ if {$HANDOFF_STEP == "views"} {
   }
   unset spef scaled
 
-  # Constraints, one file a mode
-  foreach mode $MODES {
-    write_text $VIEWS_DIR/${DESIGN_NAME}_$mode.sdc [resolved_sdc constraints/$mode.sdc]
+  # Constraints, one file a mode and speed grade: pdc_MODE.sdc at 133 MHz, pdc160_MODE.sdc at 160 MHz
+  set layout_grade $::env(PDC_GRADE)
+  foreach {grade prefix} [list 133 ${DESIGN_NAME} 160 ${DESIGN_NAME}160] {
+    set ::env(PDC_GRADE) $grade
+    foreach mode $MODES {
+      write_text $VIEWS_DIR/${prefix}_$mode.sdc [resolved_sdc constraints/$mode.sdc]
+    }
   }
+  set ::env(PDC_GRADE) $layout_grade
 
   # Constraints of the timing models
   # The models are written without the drive of the inputs, because the model writer counts the

@@ -39,10 +39,11 @@ foreach inst [$block getInsts] {
 }
 
 # Capture registers
-# Each capture register starts beside the read-data pin of its bit and is held there through global
-# placement, so that the fenced logic of its pair gathers around it. The two kinds of a pair take
-# two rows each, even bits in one and odd in the other, because a scan flop is wider than the pin
-# pitch.
+# The registers that a macro's read data reaches are found by the timer, as the endpoints in the
+# fanout of its A_DOUT pins, and each starts beside the pin of its bit in the middle of the channel,
+# held there through global placement so that the fenced logic of its pair gathers around it. A
+# pair's three readers take two rows each, even bits in one and odd in the other, because a scan
+# flop is wider than the pin pitch.
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set site [[lindex [$block getRows] 0] getSite]
@@ -53,31 +54,43 @@ foreach row [$block getRows] {
   dict set row_orient [[$row getBBox] yMin] [$row getOrient]
 }
 set anchored {}
-foreach lower [$block getInsts] {
-  if {![[$lower getMaster] isBlock] || [$lower getOrient] != "MX"} {
+set placed_capture {}
+foreach pin [get_pins -hierarchical */u_macro/A_DOUT*] {
+  if {![regexp {A_DOUT\[(\d+)\]$} [get_full_name $pin] -> bit]} {
     continue
   }
-  regexp {^(.*pair\W*\d+\W+)} [$lower getName] -> prefix
-  set middle [expr {[[$lower getBBox] yMax] + round([dict get $MACRO_PLACE_CHANNEL [[$lower getMaster] getName]] * $dbu / 2)}]
+  set macro [sta::sta_to_db_inst [$pin instance]]
+  set iterm [$macro findITerm "A_DOUT\[$bit\]"]
+  if {[$iterm getNet] == "NULL"} {
+    continue
+  }
+  set box [$macro getBBox]
+  set half_channel [expr {round([dict get $MACRO_PLACE_CHANNEL [[$macro getMaster] getName]] * $dbu / 2)}]
+  set middle [expr {[$macro getOrient] == "MX" ? [$box yMax] + $half_channel : [$box yMin] - $half_channel}]
   set middle_row [expr {[$core yMin] + (($middle - [$core yMin]) / $row_height) * $row_height}]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string first $prefix $name] != 0
-        || ![regexp {\.(acc|spec|cr|other)_capture\\?\[(\d+)\\?\]} $name -> kind bit]} {
-      continue
+  set readers {}
+  foreach end [get_fanout -from $pin -endpoints_only -flat] {
+    set inst [sta::sta_to_db_inst [$end instance]]
+    if {[[$inst getMaster] isSequential] && ![dict exists $placed_capture [$inst getName]]} {
+      lappend readers $inst
     }
-    set pin [[$lower findITerm "A_DOUT\[$bit\]"] getBBox]
+  }
+  set pin_box [$iterm getBBox]
+  set kind 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $readers] {
     set width [[$inst getMaster] getWidth]
-    set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax] - $width) / 2}]
     set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
-    set row [expr {($kind in {acc cr} ? -2 : 0) + $bit % 2}]
-    set y [expr {$middle_row + $row * $row_height}]
+    set y [expr {$middle_row + (2 * $kind + $bit % 2 - 3) * $row_height}]
     $inst setOrient [dict get $row_orient $y]
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     lappend anchored $inst
+    dict set placed_capture [$inst getName] 1
+    incr kind
   }
 }
+puts "Capture registers beside their macros' pins: [llength $anchored]"
 
 # Passing-bus registers
 # Stage one starts under the north pins and stage two above the south pins, six rows deep because a

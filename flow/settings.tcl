@@ -72,6 +72,12 @@ set PLACE_DENSITY 0.75
 set GPL_TIMING_DRIVEN 1
 set GPL_ROUTABILITY_DRIVEN 1
 
+# Clock schedule
+# Registers that capture a macro's read data are clocked this much later than the tree's own
+# arrival. At 160 MHz the read access, the bank mux and the register's setup leave no time for the
+# wire, and the logic behind these registers has the time to spare.
+set CAPTURE_CLOCK_LATE 0.35
+
 # Global routing
 # One small adjustment on every layer. The channels need most of their tracks, and larger
 # adjustments on Metal2 and Metal3 overflowed every channel end in the first placement.
