@@ -29,6 +29,20 @@ top = "pdc_gate_tb"
 files = ["tb/pdc_gate_tb.sv"]
 plusargs = ["+test=gates"]
 
+# Runs of the BIST engine cut short by trst_n and by rst_n and started again, and trst_n swept
+# across the exit of a run, where either outcome is allowed only within a few cycles of the end
+[[extra_bench]]
+top = "pdc_mbist_rerun_tb"
+files = ["tb/pdc_mbist_rerun_tb.sv"]
+plusargs = ["+test=abort_rerun"]
+
+# A coupling fault in M5 that only the last read of the last march element sees, and the same run
+# without it
+[[extra_bench]]
+top = "pdc_mbist_rerun_tb"
+files = ["tb/pdc_mbist_rerun_tb.sv"]
+plusargs = ["+test=last_address"]
+
 # Resets
 [[crossing]]
 scheme = "reset"

@@ -813,7 +813,23 @@ module pdc_gate_tb;
         return 8'(24 + (((x >> 2) & 1) ? 120 : 0) + (((y >> 1) & 1) ? 80 : 0) + frame);
     endfunction
 
+    // Drives start just after a core clock edge. A beat driven late in a cycle, as after a bus
+    // access on hclk, would be taken at the next edge before the predictor had seen it, and again
+    // one edge later, and whether that happens depends on the period.
+    realtime core_rise = 0.0;
+
+    always @(posedge clk)
+        core_rise = $realtime;
+
+    task automatic align_to_core();
+        if ($realtime != core_rise + DRIVE_DELAY) begin
+            @(posedge clk);
+            #(DRIVE_DELAY);
+        end
+    endtask
+
     task automatic send_beat(input logic [31:0] data, input bit sof, input bit eol, input beat_label_t label);
+        align_to_core();
         luma_valid = 1'b1;
         luma_data = data;
         luma_sof = sof;
@@ -874,6 +890,7 @@ module pdc_gate_tb;
 
     task automatic send_candidates(input int count);
         for (int i = 0; i < count; i++) begin
+            align_to_core();
             cand_valid = 1'b1;
             cand_vector = {10'(i * 3), 11'(i * 5)};
             cand_pred = {10'(i), 11'(i * 2)};
