@@ -9,6 +9,8 @@ RTL_FILES = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST) 2>/dev/null)
 SYNTH_SDC = constraints/func.sdc
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/$(TOP).toml
+# The parts of sign-off that both grades share, the power taps among them
+BLOCK_CONFIG = signoff/$(TOP)_block.toml
 CI_CHECKS = lock,design,bench,coverage,mutants
 
 # Speed grades
@@ -19,7 +21,7 @@ CI_CHECKS = lock,design,bench,coverage,mutants
 LAYOUT_GRADE = 160
 export PDC_GRADE = $(LAYOUT_GRADE)
 GRADE_CONFIGS = signoff/$(TOP).toml signoff/$(TOP)160.toml
-CI_CHECKS_160 = lock,design,bench
+CI_CHECKS_160 = lock,design,bench,coverage
 SDC_FILES = $(wildcard constraints/*.sdc) build/grade.txt
 .DEFAULT_GOAL := all
 
@@ -119,15 +121,16 @@ ci: lint
 	$(MAKE) --no-print-directory place check equiv-place early
 
 # Targets that sign-off does not measure, on the final layout
-check-targets: $(PNR_DIR)/final.def $(PNR_DIR)/chains.txt scripts/check_targets.tcl signoff/pdc.toml
+check-targets: $(PNR_DIR)/final.def $(PNR_DIR)/chains.txt scripts/check_targets.tcl $(BLOCK_CONFIG)
 	RESULTS_DIR=$(PNR_DIR) $(OPENROAD) -no_init -exit scripts/check_targets.tcl
 
 own-checks: check-targets scan-shift reset-x
 
 # Sign-off, from the committed files to the filled GDS
-# The hand-off views come first, since sign-off compares the committed views with them.
+# The hand-off views come first, since sign-off compares the committed views with them. One layout
+# is signed off at both grades, 133 MHz first.
 signoff: $(PNR_DIR)/final.gds build/syn/$(TOP).v handoff
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+	for config in $(GRADE_CONFIGS); do $(SIGNOFF) run $$config || exit 1; done
 	$(MAKE) --no-print-directory own-checks
 
 clean:
@@ -148,4 +151,4 @@ doc-tables:
 	$(DOC_SETTINGS) $(OPENROAD) -no_init -exit scripts/power_grid_tables.tcl > build/doc_tables.log
 	$(DOC_SETTINGS) $(OPENROAD) -no_init -exit scripts/spare_decap_tables.tcl >> build/doc_tables.log
 	$(DOC_SETTINGS) tclsh scripts/integration_tables.tcl
-	python3 scripts/ir_map.py $(DOC_LAYOUT) $(DOC_SIGNOFF) $(SIGNOFF_CONFIG) doc/ir_drop.png
+	python3 scripts/ir_map.py $(DOC_LAYOUT) $(DOC_SIGNOFF) $(BLOCK_CONFIG) doc/ir_drop.png

@@ -133,6 +133,12 @@ proc load_misses {} {
   return $misses
 }
 
+# Slow edges
+# The Liberty allows a slew of over 2 ns, and repair left a one-drive gate on 157 fF of wire in the
+# accumulator's column sums, whose 2.0 ns edge cost that path 1.6 ns and sign-off's setup at
+# 160 MHz. Electrical repair here holds every net to a slew of 1 ns.
+set ECO_MAX_SLEW 1.0
+
 set ECO_ROUNDS 2
 set SETUP_SLACK_MARGIN 0.6
 set HOLD_SLACK_MARGIN 0.1
@@ -146,6 +152,7 @@ for {set round 0} {$round < $ECO_ROUNDS} {incr round} {
   foreach mode $MODES {
     set_mode $mode
     unset_case_analysis [get_ports {scan_en test_mode}]
+    set_max_transition $ECO_MAX_SLEW [current_design]
   }
   repair_design -slew_margin $LIMIT_MARGIN -cap_margin $LIMIT_MARGIN
   read_modes
@@ -168,6 +175,46 @@ for {set round 0} {$round < $ECO_ROUNDS} {incr round} {
     }
   }
   puts "Macro inputs given a buffer: $sharpened"
+
+  # Capture clock trim
+  # Sign-off times the slow corner with 1.12 times the extracted capacitance, which moves a macro's
+  # read into its capture registers by up to 0.08 ns more than it moves their clock, and the tree
+  # built the capture registers' schedule only in part where a macro's own clock came late. In the
+  # first round, a capture gate whose registers keep less than CAPTURE_TRIM_MARGIN of setup from the
+  # macros gets a buffer on its gated clock, if the paths that leave them keep twice the margin.
+  if {$round == 0} {
+    set CAPTURE_TRIM_MARGIN 0.12
+    set trimmed 0
+    set capture_ends {}
+    foreach end [get_fanout -from [get_pins -hierarchical */u_macro/A_DOUT*] -endpoints_only -flat] {
+      dict set capture_ends [get_full_name [$end instance]] $end
+    }
+    foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+      set gclk [get_pins -of_objects $gate -filter "direction == output"]
+      set worst_in 1.0e9
+      set worst_out 1.0e9
+      foreach clock_pin [get_fanout -from $gclk -endpoints_only -flat] {
+        set name [get_full_name [$clock_pin instance]]
+        if {![dict exists $capture_ends $name]} {
+          continue
+        }
+        set worst_in [expr {min($worst_in, [get_property [dict get $capture_ends $name] slack_max])}]
+        foreach pin [get_pins -of_objects [$clock_pin instance] -filter "direction == output"] {
+          set slack [get_property $pin slack_max]
+          if {$slack != ""} {
+            set worst_out [expr {min($worst_out, $slack)}]
+          }
+        }
+      }
+      if {$worst_in < $CAPTURE_TRIM_MARGIN && $worst_out > 2 * $CAPTURE_TRIM_MARGIN} {
+        set net [get_nets -of_objects $gclk]
+        insert_buffer -buffer_cell sg13g2_buf_2 -net $net -buffer_name capture_trim -net_name capture_trim
+        puts [format "Capture clock trim: %s, setup %.3f ns in, %.3f ns out" [get_full_name $gate] $worst_in $worst_out]
+        incr trimmed
+      }
+    }
+    puts "Capture gates trimmed: $trimmed"
+  }
   repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
   repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -setup_margin 0.0
   remove_dead_cells
