@@ -1,5 +1,5 @@
 # Hand-off views of pdc for chip integration, from the final layout
-# TOP and SIGNOFF_CONFIG come from the Makefile, PNR and THREADS from tools/tools.mk, PNR_DIR,
+# TOP and BLOCK_CONFIG come from the Makefile, PNR and THREADS from tools/tools.mk, PNR_DIR,
 # PNR_SETTINGS and pnr_stage from flow/layout.mk.
 
 HANDOFF_DIR = build/handoff
@@ -57,10 +57,10 @@ $(HANDOFF_VIEWS_DIR)/$(TOP).v $(HANDOFF_VIEWS_DIR)/$(TOP)_lvs.v $(HANDOFF_SPEF) 
 # Abstract with antenna areas on every signal pin and TopMetal2 open only in the two corridors, and
 # the supply taps of the sign-off configuration checked against its pins and corridors
 $(HANDOFF_VIEWS_DIR)/$(TOP).lef: $(HANDOFF_DIR)/abstract_raw.lef $(HANDOFF_DIR)/port_antennas.txt \
-    $(HANDOFF_DIR)/macro_obstructions.txt $(HANDOFF_DIR)/topmetal2_corridors.txt $(SIGNOFF_CONFIG) \
+    $(HANDOFF_DIR)/macro_obstructions.txt $(HANDOFF_DIR)/topmetal2_corridors.txt $(BLOCK_CONFIG) \
     scripts/handoff_abstract.py
 	python3 scripts/handoff_abstract.py $(HANDOFF_DIR)/abstract_raw.lef $(HANDOFF_DIR)/port_antennas.txt \
-	    $(HANDOFF_DIR)/macro_obstructions.txt $(HANDOFF_DIR)/topmetal2_corridors.txt $(SIGNOFF_CONFIG) $@ \
+	    $(HANDOFF_DIR)/macro_obstructions.txt $(HANDOFF_DIR)/topmetal2_corridors.txt $(BLOCK_CONFIG) $@ \
 	    > $(HANDOFF_DIR)/abstract.log || { cat $(HANDOFF_DIR)/abstract.log; exit 1; }
 	@grep -E '^(Abstract|Obstructions|Corridors|Antenna)' $(HANDOFF_DIR)/abstract.log
 

@@ -5,7 +5,7 @@ set_thread_count $NUM_CORES
 
 set LAYOUT_DEF [setting_from_env LAYOUT_DEF $RESULTS_DIR/final.def]
 set CHAIN_LIST [setting_from_env CHAIN_LIST $RESULTS_DIR/chains.txt]
-set SIGNOFF_CONFIG [setting_from_env SIGNOFF_CONFIG signoff/pdc.toml]
+set SIGNOFF_CONFIG [setting_from_env SIGNOFF_CONFIG signoff/pdc_block.toml]
 
 set failed 0
 

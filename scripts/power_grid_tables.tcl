@@ -11,7 +11,7 @@ set RUN_COMMIT [run_setting RUN_COMMIT]
 set LAYOUT_DIR [setting_from_env LAYOUT_DIR build/pnr]
 set LAYOUT_DEF [required_file [setting_from_env LAYOUT_DEF $LAYOUT_DIR/final.def]]
 set SIGNOFF_DIR [setting_from_env SIGNOFF_DIR build/signoff/pdc]
-set SIGNOFF_CONFIG [required_file [setting_from_env SIGNOFF_CONFIG signoff/pdc.toml]]
+set SIGNOFF_CONFIG [required_file [setting_from_env SIGNOFF_CONFIG signoff/pdc_block.toml]]
 set DOC_FILE [setting_from_env DOC_FILE doc/power_grid.rst]
 
 set file [open [required_file $SIGNOFF_DIR/report.json]]
