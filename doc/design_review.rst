@@ -3,7 +3,8 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements, and its power section
-of release 1.2 once more, each time by working concrete cases through it. Every finding below is a case that failed on the
+of release 1.2 and its speed-grade section of release 1.3 once more, each time by working
+concrete cases through it. Every finding below is a case that failed on the
 plan as it then stood, with its severity, the change made to the plan (or the
 reason for none), and the bench run or check that covers it. Faults that the
 implementation turned up later are listed the same way in the last table.
@@ -613,3 +614,152 @@ test mode was not checked against the gated groups.
      - Review runs: the gate bench in the simulator on the unchanged RTL (fails) and with
        the rewritten select (passes). Not run in Verilator.
      - r20
+
+
+Speed-grade review (release 1.3)
+================================
+
+The 160 MHz section of the plan was reviewed twice, each time by a review that had no part in it.
+The first took the plan's first attempt, in which each reader captured both macros of its pair
+(run r25), and worked cases through the old and the new RTL: a four-state comparison bench ran
+both versions of the two stores and their collars side by side for 5 seeds of 200,000 cycles
+(the accumulator and a spectrum read in one pair in one cycle, all three map readers, BIST,
+``scan_en`` and ``test_mode`` bursts, core resets at random times) and found no output that
+differed, and three planted faults in the new selects were each caught. It also timed 1.2's
+routed layout at 6.25 ns. The second took the plan as it now stands, the late clock of the
+capture registers, and timed the routed layout of r26 with placement parasitics. Findings S1 to
+S7 are the first review's, T1 to T4 the second's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 33 8 25 21 9
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Last run
+   * - S1
+     - With two capture registers for each reader, synthesis may merge a reader's bank mux
+       into its pair select, which spans all pairs, so that two words of every reader leave
+       the channel, and 12 rows of each channel hold fixed capture flops. The channels'
+       cells would fill about 69% of their rows, against 46% in 1.2.
+     - major
+     - The attempt was dropped after its global route overflowed by 2,938 tracks, and by
+       632 with the picked words kept as nets. The plan clocks the capture registers late
+       instead, with 1.2's RTL.
+     - Global route of r25 (overflow 2,938 and 632) and of r26 (11)
+     - r26
+   * - S2
+     - The accumulator's column sums cannot pay for a mux and a late clock: on 1.2's layout at
+       6.25 ns, ``capture_pair`` to ``column_write_data`` already misses by 0.218 ns, and
+       ``acc_capture`` to ``column_write_data`` has +0.023 ns. The stage cannot be pipelined,
+       since a sum goes back into the macro within three cycles of its read.
+     - major
+     - No RTL change. Synthesis and repair at 6.25 ns brought these paths to +0.30 ns or
+       more in the flow's estimate, and the ECO stage trims the clock of a capture gate only
+       while the paths out of its registers keep twice the trim margin (0.335 ns for P0's
+       accumulator gate in r26).
+     - Sign-off's setup check of pdc160, func and mbist, slow corner
+     - r26
+   * - S3
+     - With the split capture, the spectrum engine's held bank puts one more mux level ahead
+       of ``window_sample``, whose select path had only +0.010 ns on 1.2's layout.
+     - moderate
+     - None needed: the split capture was dropped (S1). With 1.2's RTL the paths into
+       ``window_sample`` keep +1.687 ns (second review, estimate).
+     - Sign-off's setup check of pdc160
+     - r26
+   * - S4
+     - The gate bench fails at 6.25 ns, also on 1.2's RTL (DROPPED reads 0x00010002, ABORTS
+       reads 3, and eight gates pulse without their load condition). A beat driven on an
+       ``hclk`` edge after a bus access can fall after the predictor's sample and before the
+       next core edge, so the design takes it and the driver sends it again. pdc160's coverage
+       and mutants checks run this bench.
+     - major
+     - Every beat and candidate now starts just after a core clock edge
+       (``align_to_core`` in ``tb/pdc_gate_tb.sv``). CI runs the coverage check of pdc160 too.
+     - Coverage and mutants of pdc160 (both pass), gate bench at 7.5 and 6.25 ns
+     - r26
+   * - S5
+     - The schedule is asked relative to the tree's own arrival, not to each macro's
+       ``A_CLK``, and nothing checks by pair that the capture registers come after their
+       macros, nor the count of scheduled pins. On 1.2's tree the capture registers ran from
+       0.070 ns before their macro to 0.348 ns after it.
+     - moderate
+     - The ECO stage's capture clock trim buffers the gated clock of a capture gate whose
+       registers keep under 0.12 ns of setup from the macros (three gates of P0 in r26). No
+       check by pair or of the count was added; the count is printed (1,128), and the second
+       review found the same 1,128 by its own query.
+     - Sign-off's setup check of pdc160, and the ECO log
+     - r26
+   * - S6
+     - The mean clock arrival, from which every core-clock budget counts, moves with the
+       scheduled registers: 1,128 of 4,753 registers at +0.35 ns move it by about 0.08 ns.
+     - minor
+     - None. The port paths meet their budgets at both grades.
+     - Sign-off's setup, hold and clocks checks of pdc and pdc160
+     - r26
+   * - S7
+     - The plan and the flow's comments disagree with the project's data: 0.3 ns said to be left
+       for the wire and setup, where the plan's own figures leave 0.11 ns for the wire;
+       access times of 5.15 to 5.40 ns in one section and 5.26 to 5.57 ns in another; three
+       register inputs on each bit, where each bit drove three muxes; ``LAYOUT_GRADE`` still
+       133 in the first attempt.
+     - minor
+     - Corrected: the plan quotes the kit's 5.26 to 5.57 ns, three mux inputs, and the comments
+       of ``flow/settings.tcl`` and ``flow/place.tcl`` no longer give a figure;
+       ``LAYOUT_GRADE`` is 160.
+     - None (documents)
+     - r26
+   * - T1
+     - The stitch by location puts capture registers at chain ends (chain 0 starts and chain
+       1 ends with a projection pair's capture register), so they stand on the scan ports'
+       paths, and the schedule puts them about 0.27 ns above the mean arrival before any
+       spread of the tree. With placement parasitics one of them lies 0.373 ns from the mean,
+       beyond the 300 ps that the clock rule allows a register on a port path.
+     - major
+     - None in the layout. Sign-off's clocks check passes on the routed layout of r26 at both
+       grades (33 of 33 items each), so the rule as sign-off applies it is met; the stitch
+       still lets a capture register end a chain, which a later layout could pay for.
+     - Sign-off's clocks check of pdc and pdc160
+     - r26
+   * - T2
+     - Synthesis and placement never see the schedule, so synthesis works on the read paths
+       that the schedule mends and times the accumulator's sums with 0.35 ns that they will
+       not have.
+     - moderate
+     - None. The repairs after the tree found the time (sums at +0.303 ns in the estimate);
+       the plan now says that only these repairs see the schedule.
+     - Sign-off's setup check of pdc160
+     - r26
+   * - T3
+     - The power claims at both grades rested on r23, which measured 1.2's layout; the new
+       layout has about 1,800 more cells and 2% more movable area after the tree.
+     - moderate
+     - Measured on r26's layout: 42.70 mW at 133 MHz (goal 43.8) and 51.08 mW at 160 MHz
+       (goal 54.78).
+     - Sign-off's power check and goals of pdc and pdc160
+     - r26
+   * - T4
+     - The plan quoted slacks of the paths out of the capture registers that no run record
+       held, and gave the macros' input pins as -0.6 to +0.6 ns, where r23 shows ``A_REN`` at
+       +0.948 ns on P6.
+     - minor
+     - The r23 record now lists the paths out of the capture registers, and the plan gives
+       each projection macro's worst input pin, -0.598 to +0.101 ns.
+     - None (documents)
+     - r26
+
+Both reviews also recorded what they found sound: the 1,128 registers of the fanout query are
+exactly the projection readers' 192 each, the constrainer's and the shared reader's 180 each and
+the map collars' 192, with no other register; hold into the capture registers from the bank
+selects keeps +0.044 ns at the fast corner in the estimate; the macros' fast-corner access
+(1.89 to 2.05 ns) keeps hold at the capture inputs safe; no path runs from a capture register to
+a macro input; the core chains keep 789 or 790 flops with no chain end on a synchronizer's first
+stage; and no hold check depends on the period. Neither review ran the layout flow or a whole
+sign-off run. The second measured on placement parasitics only, since openroad did not annotate
+the flow's SPEF on this netlist, and its estimates show two scan links into capture registers
+below zero in shift mode (-0.035 and -0.006 ns), which sign-off's hold check on extracted
+parasitics does not show.

@@ -383,6 +383,9 @@ Revision  Release      ID          Differences
 2         1.2          0x50444302  Revision 2's registers, reset values and ID, in a new
                                    layout with clock gates on its register groups. It
                                    draws less power, and software sees no difference.
+2         1.3          0x50444302  Revision 2's registers, reset values and ID, in one
+                                   layout for both speed grades: the core clock at
+                                   133 MHz or at 160 MHz. Software sees no difference.
 ========  ===========  ==========  =====================================================
 
 In release 1.1, revision 2 is a metal-only change of revision 1's layout (see
@@ -390,6 +393,10 @@ the plan's section on the ECO), and its ports, pins and timing at the ports
 are those of revision 1. Release 1.2 makes revision 2 again from synthesis on
 the same floorplan, so its pins and outline are those of revision 1 and its
 timing at the ports is given by its own models (see the integration notes).
+Release 1.3 does the same with the core clock at 6.25 ns, and the same layout
+and models serve the chips that clock the block at 133 MHz and at 160 MHz.
+At 160 MHz the core-clock port budgets are 2.5 ns for the luma port, 2.83 ns
+for the candidate and vector ports and 3.125 ns for the passing bus, each way.
 
 
 Where requests meet

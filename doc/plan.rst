@@ -1071,17 +1071,18 @@ allowance of 54.78 mW.
 Budgets and fixes
 -----------------
 
-Macro read. The kit gives the macros 5.15 to 5.40 ns from ``A_CLK`` to
-``A_DOUT`` at the slow corner for light loads; with the late derate and three
-register inputs on each bit, r23 reads 5.63 ns. The capture register's setup
+Macro read. The kit's timing model gives the macros 5.26 to 5.57 ns from
+``A_CLK`` to ``A_DOUT`` at the slow corner over its slews and loads (section
+Read path); with the late derate and three mux inputs on each bit, r23 reads
+5.63 ns. The capture register's setup
 is 0.32 ns (a scan flop at the slow corner) and the uncertainty 0.19 ns, so
 6.14 of the 6.25 ns are spent before any wire or mux, and the bank mux
 (0.21 ns in r23) does not fit in a balanced tree. Three ways out were weighed:
 
 * Clocking the macros early, so that the read side gains what the input side
-  gives up. The input side has nothing to give: in r23 the address, enable and
-  read pins of the projection macros have -0.6 to +0.6 ns, and their setup is
-  0.55 ns. This was not taken.
+  gives up. The input side has nothing to give: in r23 each projection
+  macro's worst input pin (enable, read or address) has -0.598 to +0.101 ns,
+  and their setup is 0.55 ns. This was not taken.
 * Capturing at the macro's pins, with the mux after the registers: each reader
   of a pair captures both macros' outputs on its own capture edge, with the
   bank bit held beside them, and picks after the registers. It keeps every
@@ -1102,8 +1103,11 @@ is 0.32 ns (a scan flop at the slow corner) and the uncertainty 0.19 ns, so
   paths had +0.041 ns (the accumulator's sums), +0.686 ns (the constrainer's
   words), +1.105 ns (spectrum), +1.122 ns (shared map reader) and +1.496 ns
   (collars). Only the accumulator's sums must find the 0.35 ns in synthesis
-  and repair at 6.25 ns, whose paths 1.2's netlist was never timed for. This
-  was taken, and the RTL stays that of 1.2.
+  and repair at 6.25 ns, whose paths 1.2's netlist was never timed for.
+  Synthesis and placement do not see the schedule, which the tree step sets
+  and removes before its repair, so only the repairs after the tree time the
+  sums with the 0.35 ns taken off. This was taken, and the RTL stays that of
+  1.2.
 
 The registers are found by the timer, as the endpoints in the fanout of the
 macros' ``A_DOUT`` pins, both for the schedule and for the placement, which

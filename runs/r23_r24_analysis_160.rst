@@ -78,6 +78,15 @@ worst of the address pins, and the worst path from ``A_DOUT``; ns)::
     M2        +0.425  +1.128  +0.680  +0.010
     M5        +0.206  +0.804  +0.713  +0.050
 
+Worst setup slack of the paths that leave each reader's capture registers, on the same database
+(a timing query of this analysis, ns)::
+
+    accumulator's acc_capture    to u_proj_acc/column_write_data   +0.041
+    constrainer's cr_capture     to u_constrainer/select_conf_x    +0.686
+    spectrum engine's            to u_spec_fetch/window_sample     +1.105
+    shared map reader's          to u_ctrl_regs/rdata              +1.122
+    collars' capture             to the fail flags                 +1.496
+
 The input side of the macros has at most 0.6 ns, so an early macro clock cannot be paid for there
 (``doc/plan.rst``, section Speed grade of 160 MHz).
 
