@@ -128,9 +128,15 @@ own-checks: check-targets scan-shift reset-x
 
 # Sign-off, from the committed files to the filled GDS
 # The hand-off views come first, since sign-off compares the committed views with them. One layout
-# is signed off at both grades, 133 MHz first.
+# is signed off at both grades, the two runs side by side, each with its log in build/. SIGNOFF_ARGS
+# passes options such as --release to both.
+SIGNOFF_ARGS ?=
 signoff: $(PNR_DIR)/final.gds build/syn/$(TOP).v handoff
-	for config in $(GRADE_CONFIGS); do $(SIGNOFF) run $$config || exit 1; done
+	@pids=""; for config in $(GRADE_CONFIGS); do \
+	    log=build/$$(basename $$config .toml).signoff.log; echo "$(SIGNOFF) run $$config $(SIGNOFF_ARGS) > $$log"; \
+	    $(SIGNOFF) run $$config $(SIGNOFF_ARGS) > $$log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(GRADE_CONFIGS); do tail -n 1 build/$$(basename $$config .toml).signoff.log; done; exit $$status
 	$(MAKE) --no-print-directory own-checks
 
 clean:
