@@ -18,7 +18,9 @@ check_placement -verbose
 
 # Metal fill
 # Fill shapes go into the database as FILL, so the DEF and the GDS streamed from it carry the same
-# shapes and the density windows can be judged on either.
+# shapes and the density windows can be judged on either. Metal2 fill keeps 0.6 um from wires, as
+# from other fill: with 1 um, the 160 MHz layout's window around (800, 800) um held 23.8% of Metal2
+# and fill against the 25% that the density deck asks.
 set FILL_RULES flow/fill.json
 density_fill -rules $FILL_RULES
 
