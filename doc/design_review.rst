@@ -627,7 +627,8 @@ both versions of the two stores and their collars side by side for 5 seeds of 20
 ``scan_en`` and ``test_mode`` bursts, core resets at random times) and found no output that
 differed, and three planted faults in the new selects were each caught. It also timed 1.2's
 routed layout at 6.25 ns. The second took the plan as it now stands, the late clock of the
-capture registers, and timed the routed layout of r26 with placement parasitics. Findings S1 to
+capture registers, and timed an earlier routed layout of this flow, before the ECO stage's capture
+clock trim, with placement parasitics. Findings S1 to
 S7 are the first review's, T1 to T4 the second's.
 
 .. list-table::
@@ -649,8 +650,8 @@ S7 are the first review's, T1 to T4 the second's.
      - The attempt was dropped after its global route overflowed by 2,938 tracks, and by
        632 with the picked words kept as nets. The plan clocks the capture registers late
        instead, with 1.2's RTL.
-     - Global route of r25 (overflow 2,938 and 632) and of r26 (11)
-     - r26
+     - Global route of r25 (overflow 2,938 and 632) and of r27 (11)
+     - r28
    * - S2
      - The accumulator's column sums cannot pay for a mux and a late clock: on 1.2's layout at
        6.25 ns, ``capture_pair`` to ``column_write_data`` already misses by 0.218 ns, and
@@ -660,9 +661,9 @@ S7 are the first review's, T1 to T4 the second's.
      - No RTL change. Synthesis and repair at 6.25 ns brought these paths to +0.30 ns or
        more in the flow's estimate, and the ECO stage trims the clock of a capture gate only
        while the paths out of its registers keep twice the trim margin (0.335 ns for P0's
-       accumulator gate in r26).
+       accumulator gate in r27).
      - Sign-off's setup check of pdc160, func and mbist, slow corner
-     - r26
+     - r28
    * - S3
      - With the split capture, the spectrum engine's held bank puts one more mux level ahead
        of ``window_sample``, whose select path had only +0.010 ns on 1.2's layout.
@@ -670,7 +671,7 @@ S7 are the first review's, T1 to T4 the second's.
      - None needed: the split capture was dropped (S1). With 1.2's RTL the paths into
        ``window_sample`` keep +1.687 ns (second review, estimate).
      - Sign-off's setup check of pdc160
-     - r26
+     - r28
    * - S4
      - The gate bench fails at 6.25 ns, also on 1.2's RTL (DROPPED reads 0x00010002, ABORTS
        reads 3, and eight gates pulse without their load condition). A beat driven on an
@@ -681,7 +682,7 @@ S7 are the first review's, T1 to T4 the second's.
      - Every beat and candidate now starts just after a core clock edge
        (``align_to_core`` in ``tb/pdc_gate_tb.sv``). CI runs the coverage check of pdc160 too.
      - Coverage and mutants of pdc160 (both pass), gate bench at 7.5 and 6.25 ns
-     - r26
+     - r28
    * - S5
      - The schedule is asked relative to the tree's own arrival, not to each macro's
        ``A_CLK``, and nothing checks by pair that the capture registers come after their
@@ -689,18 +690,18 @@ S7 are the first review's, T1 to T4 the second's.
        0.070 ns before their macro to 0.348 ns after it.
      - moderate
      - The ECO stage's capture clock trim buffers the gated clock of a capture gate whose
-       registers keep under 0.12 ns of setup from the macros (three gates of P0 in r26). No
+       registers keep under 0.12 ns of setup from the macros (three gates of P0 in r27). No
        check by pair or of the count was added; the count is printed (1,128), and the second
        review found the same 1,128 by its own query.
      - Sign-off's setup check of pdc160, and the ECO log
-     - r26
+     - r28
    * - S6
      - The mean clock arrival, from which every core-clock budget counts, moves with the
        scheduled registers: 1,128 of 4,753 registers at +0.35 ns move it by about 0.08 ns.
      - minor
      - None. The port paths meet their budgets at both grades.
      - Sign-off's setup, hold and clocks checks of pdc and pdc160
-     - r26
+     - r28
    * - S7
      - The plan and the flow's comments disagree with the project's data: 0.3 ns said to be left
        for the wire and setup, where the plan's own figures leave 0.11 ns for the wire;
@@ -712,7 +713,7 @@ S7 are the first review's, T1 to T4 the second's.
        of ``flow/settings.tcl`` and ``flow/place.tcl`` no longer give a figure;
        ``LAYOUT_GRADE`` is 160.
      - None (documents)
-     - r26
+     - r28
    * - T1
      - The stitch by location puts capture registers at chain ends (chain 0 starts and chain
        1 ends with a projection pair's capture register), so they stand on the scan ports'
@@ -720,11 +721,11 @@ S7 are the first review's, T1 to T4 the second's.
        spread of the tree. With placement parasitics one of them lies 0.373 ns from the mean,
        beyond the 300 ps that the clock rule allows a register on a port path.
      - major
-     - None in the layout. Sign-off's clocks check passes on the routed layout of r26 at both
+     - None in the layout. Sign-off's clocks check passes on the routed layout of r27 at both
        grades (33 of 33 items each), so the rule as sign-off applies it is met; the stitch
        still lets a capture register end a chain, which a later layout could pay for.
      - Sign-off's clocks check of pdc and pdc160
-     - r26
+     - r28
    * - T2
      - Synthesis and placement never see the schedule, so synthesis works on the read paths
        that the schedule mends and times the accumulator's sums with 0.35 ns that they will
@@ -733,15 +734,15 @@ S7 are the first review's, T1 to T4 the second's.
      - None. The repairs after the tree found the time (sums at +0.303 ns in the estimate);
        the plan now says that only these repairs see the schedule.
      - Sign-off's setup check of pdc160
-     - r26
+     - r28
    * - T3
      - The power claims at both grades rested on r23, which measured 1.2's layout; the new
        layout has about 1,800 more cells and 2% more movable area after the tree.
      - moderate
-     - Measured on r26's layout: 42.70 mW at 133 MHz (goal 43.8) and 51.08 mW at 160 MHz
+     - Measured on r27's layout: 42.70 mW at 133 MHz (goal 43.8) and 51.08 mW at 160 MHz
        (goal 54.78).
      - Sign-off's power check and goals of pdc and pdc160
-     - r26
+     - r28
    * - T4
      - The plan quoted slacks of the paths out of the capture registers that no run record
        held, and gave the macros' input pins as -0.6 to +0.6 ns, where r23 shows ``A_REN`` at
@@ -750,7 +751,7 @@ S7 are the first review's, T1 to T4 the second's.
      - The r23 record now lists the paths out of the capture registers, and the plan gives
        each projection macro's worst input pin, -0.598 to +0.101 ns.
      - None (documents)
-     - r26
+     - r28
 
 Both reviews also recorded what they found sound: the 1,128 registers of the fanout query are
 exactly the projection readers' 192 each, the constrainer's and the shared reader's 180 each and

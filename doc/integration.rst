@@ -61,14 +61,14 @@ against these arrivals.
 
 .. begin table clock-arrival
 
-Run r19, layout of commit c7f7123, sign-off folder ``r19``.
+Run r27, layout of commit acf15ca, sign-off folder ``pdc``.
 
 ========  ====================  ==================  ====================
 Clock     slow_1p08V_125C (ns)  typ_1p20V_25C (ns)  fast_1p32V_m40C (ns)
 ========  ====================  ==================  ====================
-``clk``   1.891                 1.199               0.804
-``hclk``  0.687                 0.423               0.270
-``tck``   0.811                 0.527               0.366
+``clk``   1.859                 1.178               0.800
+``hclk``  0.729                 0.458               0.305
+``tck``   0.997                 0.644               0.447
 ========  ====================  ==================  ====================
 
 .. end table clock-arrival
@@ -220,20 +220,20 @@ all eight chains (run r08, commit 782cf0d).
 
 .. begin table scan-chains
 
-Run r19, layout of commit c7f7123.
+Run r27, layout of commit acf15ca.
 
-=====  ==============  ===============  =====  =====  ======================================================  =================================================
+=====  ==============  ===============  =====  =====  ======================================================  ==================================================
 Chain  Input           Output           Clock  Flops  First flop, after the input                             Last flop, before the output
-=====  ==============  ===============  =====  =====  ======================================================  =================================================
-0      ``scan_in[0]``  ``scan_out[0]``  clk    789    ``u_proj_store/g_pair[1].u_collar/capture[0]$_DFF_P_``  ``u_pass_pipe/stage_one[0]$_DFF_P_``
-1      ``scan_in[1]``  ``scan_out[1]``  clk    790    ``u_ctrl_regs/access_addr[8]$_DFF_P_``                  ``u_proj_store/g_pair[1].acc_capture[0]$_DFF_P_``
-2      ``scan_in[2]``  ``scan_out[2]``  clk    790    ``u_luma_if/port_data[21]$_DFF_P_``                     ``u_ctrl_regs/access_addr[5]$_DFF_P_``
-3      ``scan_in[3]``  ``scan_out[3]``  clk    790    ``u_proj_store/g_pair[2].u_collar/capture[3]$_DFF_P_``  ``u_spec_fetch/sample[1]$_DFFE_PP0P_``
-4      ``scan_in[4]``  ``scan_out[4]``  clk    790    ``u_spec_fetch/pass_base[0]$_DFFE_PP0P_``               ``u_proj_store/g_pair[2].acc_capture[0]$_DFF_P_``
-5      ``scan_in[5]``  ``scan_out[5]``  clk    790    ``u_pass_pipe/stage_two[0]$_DFF_P_``                    ``g_lane[5].u_spec_lane/phase[3]$_DFFE_PP_``
-6      ``scan_in[6]``  ``scan_out[6]``  hclk   88     ``u_ahb_if/address[9]$_DFFE_PN0P_``                     ``u_ahb_if/req_addr[8]$_DFF_P_``
-7      ``scan_in[7]``  ``scan_out[7]``  tck    113    ``u_jtag_tap/tdo$_DFF_NP0_``                            ``u_jtag_tap/u_status_sync/stable[0]$_DFF_PP0_``
-=====  ==============  ===============  =====  =====  ======================================================  =================================================
+=====  ==============  ===============  =====  =====  ======================================================  ==================================================
+0      ``scan_in[0]``  ``scan_out[0]``  clk    789    ``u_proj_store/g_pair[1].u_collar/capture[1]$_DFF_P_``  ``u_pass_pipe/stage_one[0]$_DFF_P_``
+1      ``scan_in[1]``  ``scan_out[1]``  clk    790    ``u_ctrl_regs/access_wdata[14]$_DFF_P_``                ``u_proj_store/g_pair[1].acc_capture[0]$_DFF_P_``
+2      ``scan_in[2]``  ``scan_out[2]``  clk    790    ``u_luma_if/port_data[21]$_DFF_P_``                     ``u_ctrl_regs/access_addr[9]$_DFF_P_``
+3      ``scan_in[3]``  ``scan_out[3]``  clk    790    ``g_lane[4].u_spec_lane/acc_re[12]$_DFFE_PP_``          ``u_luma_if/port_data[5]$_DFF_P_``
+4      ``scan_in[4]``  ``scan_out[4]``  clk    790    ``u_proj_store/g_pair[2].acc_capture[0]$_DFF_P_``       ``u_proj_store/g_pair[2].spec_capture[0]$_DFF_P_``
+5      ``scan_in[5]``  ``scan_out[5]``  clk    790    ``u_pass_pipe/stage_two[0]$_DFF_P_``                    ``g_lane[5].u_spec_lane/acc_re[19]$_DFFE_PP_``
+6      ``scan_in[6]``  ``scan_out[6]``  hclk   88     ``u_ahb_if/address[7]$_DFFE_PN0P_``                     ``u_ahb_if/address[9]$_DFFE_PN0P_``
+7      ``scan_in[7]``  ``scan_out[7]``  tck    113    ``u_jtag_tap/tdo$_DFF_NP0_``                            ``u_tap_reset/stable$_DFF_PN0_``
+=====  ==============  ===============  =====  =====  ======================================================  ==================================================
 
 .. end table scan-chains
 
@@ -541,6 +541,41 @@ chip, three things are worth knowing.
   lengths (789 and 790 flops on the core chains, 88 on ``hclk`` and 113 on
   ``tck``), but the flops along each chain differ, so the tester needs the
   new ``pdc_chains.txt``.
+
+
+Release 1.3
+===========
+
+Release 1.3 is revision 2 made again from synthesis with the core clock at
+6.25 ns, so that one layout serves both speed grades of the converter: the
+core clock at 133 MHz or at 160 MHz (see the plan's section on the speed
+grade). Registers, reset values, ID and behaviour at the ports are those of
+releases 1.1 and 1.2.
+
+* Constraints by grade. The views hold each mode's constraints for both
+  grades: ``pdc_func.sdc``, ``pdc_shift.sdc`` and ``pdc_mbist.sdc`` with the
+  core clock at 7.5 ns and the specification's budgets, and
+  ``pdc160_func.sdc``, ``pdc160_shift.sdc`` and ``pdc160_mbist.sdc`` with
+  the core clock at 6.25 ns, 0.1875 ns of setup uncertainty, and the
+  core-clock budgets at the same share of the period (luma 2.5 ns,
+  candidates and vectors 2.83 ns, passing bus 3.125 ns, each way). The bus
+  (4.0 ns on ``hclk`` at 100 MHz), the TAP and scan shift at 25 MHz are the
+  same in both. A chip takes the files of its grade; the block is signed off
+  with each set on the same layout.
+* Power on the workload is 42.70 mW at 133 MHz and 51.08 mW at 160 MHz, with
+  the same workload, window, mode and typical corner (run r27). The chip's
+  allowance for the block at 160 MHz is 54.78 mW.
+* One abstract and one set of timing models. The models are written from the
+  layout with the 160 MHz constraints, and their arcs hold at both grades,
+  since a model's delays do not depend on the period. The capture registers
+  of the macros are clocked 0.35 ns later than the tree's own arrival, which
+  is inside the block; the models' clock-to-output and setup at the ports
+  count from the mean arrival, as before.
+* Nothing changes at the pins. The outline, the pins and the macro places
+  are those of release 1.0, and the abstract's outline and pins equal 1.0's.
+  The scan chains are stitched again with the same lengths (789 and 790 flops
+  on the core chains, 88 on ``hclk`` and 113 on ``tck``), so the tester needs
+  the new ``pdc_chains.txt``.
 
 
 Open points

@@ -1144,3 +1144,16 @@ period; the crossings' bounds of one core period differ and are setup checks.
 
 One layout serves both grades: synthesis, placement, the tree and repair use
 the 160 MHz constraints, and both configurations sign off the same database.
+
+Closing
+-------
+
+The first routed layouts left two kinds of misses at 160 MHz, both found only by sign-off's
+parasitics, which read the slow corner with 1.12 times the extracted capacitance. A one-drive gate
+on 157 fF of wire in the accumulator's sums (a 2.0 ns edge) cost 0.055 ns, so the ECO stage holds
+every net to 1 ns of slew. P0's reads into its capture registers missed by 0.041 ns, because the
+tree had built only 0.09 ns of the schedule there, P0's own clock coming late; the ECO stage now
+buffers the gated clock of a capture gate whose registers keep under 0.12 ns of setup from the
+macros in the flow's timing, as long as the paths out of them keep twice that. It took three gates
+of P0. The repairs also left fewer gaps for Metal2 fill, and one density window fell to 23.8%,
+so Metal2 fill keeps 0.6 um from wires. The runs are r26 and r27 (``runs/r26_r28_release13.rst``).

@@ -20,7 +20,7 @@ same kind.
 
 .. begin table grid-wires
 
-Run r19, layout of commit c7f7123.
+Run r27, layout of commit acf15ca.
 
 =========  ============  ==========  ==========  ==========  ========  ==================  ===  ===
 Layer      Wires         Direction   Width (um)  Pitch (um)  Gap (um)  Median length (um)  VDD  VSS
@@ -46,7 +46,7 @@ supply columns of the macro.
 
 .. begin table grid-vias
 
-Run r19, layout of commit c7f7123.
+Run r27, layout of commit acf15ca.
 
 =======  ===================  ======  ==================  ====  ====
 Cut      Layers               Cuts    Lower landing (um)  VDD   VSS
@@ -108,7 +108,7 @@ points form the array. A VDD tap and its VSS neighbour sit on adjacent straps,
 
 .. begin table supply-taps
 
-Run r19, layout of commit c7f7123, sign-off folder ``r19``.
+Run r27, layout of commit acf15ca, sign-off folder ``pdc``.
 
 ===  ============================  ============================
 Tap  VDD, layer (x, y in um)       VSS, layer (x, y in um)
@@ -136,7 +136,7 @@ cell delays, so glitch power is left out.
 
 .. begin table power-window
 
-Run r19, layout of commit c7f7123, sign-off folder ``r19``.
+Run r27, layout of commit acf15ca, sign-off folder ``pdc``.
 
 ===========================  ================================
 Figure                       Value
@@ -144,8 +144,8 @@ Figure                       Value
 Workload                     testbench run ``+test=workload``
 Mode and corner              func, typ_1p20V_25C
 Window                       41,275 to 620,625 ns (579.4 us)
-Energy in the window         24.3 uJ
-Pins annotated from the run  100% of 131,518
+Energy in the window         24.7 uJ
+Pins annotated from the run  100% of 136,364
 ===========================  ================================
 
 .. end table power-window
@@ -158,19 +158,19 @@ drop figures below, whose current includes it. Leakage is part of every group.
 
 .. begin table power-groups
 
-Run r19, layout of commit c7f7123, sign-off folder ``r19``.
+Run r27, layout of commit acf15ca, sign-off folder ``pdc``.
 
 ===========================  ==========  ======
 Group                        Power (mW)  Share
 ===========================  ==========  ======
-Registers                    21.00       50.0%
-Combinational logic          10.32       24.5%
-Clock trees and clock gates  8.25        19.6%
-SRAM macros (estimate)       2.45        5.8%
-Total                        42.02       100%
-of which internal            28.683      68.26%
-of which switching           13.264      31.57%
-of which leakage             0.071       0.17%
+Registers                    20.84       48.8%
+Combinational logic          10.41       24.4%
+Clock trees and clock gates  8.99        21.1%
+SRAM macros (estimate)       2.45        5.7%
+Total                        42.70       100%
+of which internal            28.620      67.03%
+of which switching           14.009      32.81%
+of which leakage             0.069       0.16%
 ===========================  ==========  ======
 
 .. end table power-groups
@@ -187,14 +187,14 @@ figures are estimates because the SRAM current is.
 
 .. begin table static-drop
 
-Run r19, layout of commit c7f7123, sign-off folder ``r19``.
+Run r27, layout of commit acf15ca, sign-off folder ``pdc``.
 
-====  =====================  ====================  ==========================================================  ====================  ===================
-Rail  Worst at the workload  Mean at the workload  Worst place (um)                                            Scaled to 1.25 times  Limit at 1.25 times
-====  =====================  ====================  ==========================================================  ====================  ===================
-VDD   4.57 mV, 0.381%        2.10 mV               ``clkbuf_leaf_81_u_constrainer__0006_`` (1906.06, 248.988)  5.72 mV, 0.476%       2.0%
-VSS   3.60 mV, 0.300%        2.08 mV               ``clkbuf_leaf_208_clk`` (730.736, 26.765)                   4.50 mV, 0.375%       2.0%
-====  =====================  ====================  ==========================================================  ====================  ===================
+====  =====================  ====================  =================================================================  ====================  ===================
+Rail  Worst at the workload  Mean at the workload  Worst place (um)                                                   Scaled to 1.25 times  Limit at 1.25 times
+====  =====================  ====================  =================================================================  ====================  ===================
+VDD   3.73 mV, 0.310%        2.16 mV               ``g_lane[4].u_spec_lane/acc_re[17]$_DFFE_PP_`` (620.212, 437.988)  4.66 mV, 0.388%       2.0%
+VSS   3.53 mV, 0.294%        2.11 mV               ``g_lane[3].u_spec_lane/_2232_`` (828.48, 600.726)                 4.41 mV, 0.367%       2.0%
+====  =====================  ====================  =================================================================  ====================  ===================
 
 .. end table static-drop
 
@@ -214,7 +214,7 @@ edge for VDD and one at the south edge for VSS.
 .. image:: ir_drop.png
    :width: 100%
 
-Run r19, layout of commit c7f7123, sign-off folder ``r19``. VDD is on the left and VSS on the right, the taps are black squares and the macros are outlined. The bands are in millivolts.
+Run r27, layout of commit acf15ca, sign-off folder ``pdc``. VDD is on the left and VSS on the right, the taps are black squares and the macros are outlined. The bands are in millivolts.
 
 .. end table drop-map
 

@@ -230,9 +230,56 @@ router's total. The record of each run gives its commit, the report lines and wh
      - 0 router, 0 deck
      - 0.62
 
+   * - `r23 <r23_r24_analysis_160.rst>`_ release 1.2's layout timed at 6.25 ns (pdc160)
+     - 5c4c1c7
+     - sign-off timing
+     - -0.598
+     - -58.29
+     - +0.103
+     - r20's
+     - not run
+     - 0.62
+   * - `r24 <r23_r24_analysis_160.rst>`_ release 1.2's RTL synthesized and placed at 6.25 ns
+     - 5c4c1c7
+     - global route
+     - -0.298
+     - -73.61
+     - +0.126
+     - 33
+     - not run
+     - not read
+   * - `r25 <r25_split_capture.rst>`_ capture registers split by macro (dropped)
+     - 5c4c1c7 and an RTL change
+     - global route
+     - -0.070
+     - -0.156
+     - +0.100
+     - 632 (2,938 before the kept nets)
+     - not run
+     - not read
+   * - `r26 <r26_r28_release13.rst>`_ late capture clock, sign-off of pdc and pdc160, SIGNOFF FAIL on Metal2 density
+     - 47d3668
+     - sign-off
+     - +1.102 (133 MHz), +0.006 (160 MHz)
+     - 0
+     - +0.086
+     - 11
+     - 0 router; density deck: 1 window
+     - 0.64
+   * - `r27 <r26_r28_release13.rst>`_ Metal2 fill nearer the wires, sign-off of both with --record
+     - acf15ca
+     - sign-off
+     - +1.102 (133 MHz), +0.006 (160 MHz)
+     - 0
+     - +0.086
+     - 11
+     - 0 router, 0 deck
+     - 0.64
+
 The timing models that ``make handoff`` wrote from the r08 layout are compared with the routed
 block in `r08_handoff.rst <r08_handoff.rst>`_. ``signoff.csv`` holds the main figures of the last
-``signoff run --record`` of each configuration (``pdc`` from r19, ``pdc_eco1`` of release 1.1
-from r12 and r14), which later runs are compared with. The models of release 1.2 are compared
-with the block in `r19_handoff.rst <r19_handoff.rst>`_. Revision 2's runs r11 to r15 and its plan are in
+``signoff run --record`` of each configuration (``pdc`` and ``pdc160`` from r27, ``pdc_eco1`` of
+release 1.1 from r12 and r14), which later runs are compared with. The models of release 1.2 are compared
+with the block in `r19_handoff.rst <r19_handoff.rst>`_, those of release 1.3 in
+`r26_handoff.rst <r26_handoff.rst>`_. Revision 2's runs r11 to r15 and its plan are in
 `eco1_runs.rst <eco1_runs.rst>`_ and `eco1_plan.rst <eco1_plan.rst>`_.
