@@ -651,7 +651,7 @@ S7 are the first review's, T1 to T4 the second's.
        632 with the picked words kept as nets. The plan clocks the capture registers late
        instead, with 1.2's RTL.
      - Global route of r25 (overflow 2,938 and 632) and of r27 (11)
-     - r28
+     - r29
    * - S2
      - The accumulator's column sums cannot pay for a mux and a late clock: on 1.2's layout at
        6.25 ns, ``capture_pair`` to ``column_write_data`` already misses by 0.218 ns, and
@@ -663,7 +663,7 @@ S7 are the first review's, T1 to T4 the second's.
        while the paths out of its registers keep twice the trim margin (0.335 ns for P0's
        accumulator gate in r27).
      - Sign-off's setup check of pdc160, func and mbist, slow corner
-     - r28
+     - r29
    * - S3
      - With the split capture, the spectrum engine's held bank puts one more mux level ahead
        of ``window_sample``, whose select path had only +0.010 ns on 1.2's layout.
@@ -671,7 +671,7 @@ S7 are the first review's, T1 to T4 the second's.
      - None needed: the split capture was dropped (S1). With 1.2's RTL the paths into
        ``window_sample`` keep +1.687 ns (second review, estimate).
      - Sign-off's setup check of pdc160
-     - r28
+     - r29
    * - S4
      - The gate bench fails at 6.25 ns, also on 1.2's RTL (DROPPED reads 0x00010002, ABORTS
        reads 3, and eight gates pulse without their load condition). A beat driven on an
@@ -682,7 +682,7 @@ S7 are the first review's, T1 to T4 the second's.
      - Every beat and candidate now starts just after a core clock edge
        (``align_to_core`` in ``tb/pdc_gate_tb.sv``). CI runs the coverage check of pdc160 too.
      - Coverage and mutants of pdc160 (both pass), gate bench at 7.5 and 6.25 ns
-     - r28
+     - r29
    * - S5
      - The schedule is asked relative to the tree's own arrival, not to each macro's
        ``A_CLK``, and nothing checks by pair that the capture registers come after their
@@ -694,14 +694,14 @@ S7 are the first review's, T1 to T4 the second's.
        check by pair or of the count was added; the count is printed (1,128), and the second
        review found the same 1,128 by its own query.
      - Sign-off's setup check of pdc160, and the ECO log
-     - r28
+     - r29
    * - S6
      - The mean clock arrival, from which every core-clock budget counts, moves with the
        scheduled registers: 1,128 of 4,753 registers at +0.35 ns move it by about 0.08 ns.
      - minor
      - None. The port paths meet their budgets at both grades.
      - Sign-off's setup, hold and clocks checks of pdc and pdc160
-     - r28
+     - r29
    * - S7
      - The plan and the flow's comments disagree with the project's data: 0.3 ns said to be left
        for the wire and setup, where the plan's own figures leave 0.11 ns for the wire;
@@ -713,7 +713,7 @@ S7 are the first review's, T1 to T4 the second's.
        of ``flow/settings.tcl`` and ``flow/place.tcl`` no longer give a figure;
        ``LAYOUT_GRADE`` is 160.
      - None (documents)
-     - r28
+     - r29
    * - T1
      - The stitch by location puts capture registers at chain ends (chain 0 starts and chain
        1 ends with a projection pair's capture register), so they stand on the scan ports'
@@ -725,7 +725,7 @@ S7 are the first review's, T1 to T4 the second's.
        grades (33 of 33 items each), so the rule as sign-off applies it is met; the stitch
        still lets a capture register end a chain, which a later layout could pay for.
      - Sign-off's clocks check of pdc and pdc160
-     - r28
+     - r29
    * - T2
      - Synthesis and placement never see the schedule, so synthesis works on the read paths
        that the schedule mends and times the accumulator's sums with 0.35 ns that they will
@@ -734,7 +734,7 @@ S7 are the first review's, T1 to T4 the second's.
      - None. The repairs after the tree found the time (sums at +0.303 ns in the estimate);
        the plan now says that only these repairs see the schedule.
      - Sign-off's setup check of pdc160
-     - r28
+     - r29
    * - T3
      - The power claims at both grades rested on r23, which measured 1.2's layout; the new
        layout has about 1,800 more cells and 2% more movable area after the tree.
@@ -742,7 +742,7 @@ S7 are the first review's, T1 to T4 the second's.
      - Measured on r27's layout: 42.70 mW at 133 MHz (goal 43.8) and 51.08 mW at 160 MHz
        (goal 54.78).
      - Sign-off's power check and goals of pdc and pdc160
-     - r28
+     - r29
    * - T4
      - The plan quoted slacks of the paths out of the capture registers that no run record
        held, and gave the macros' input pins as -0.6 to +0.6 ns, where r23 shows ``A_REN`` at
@@ -751,7 +751,7 @@ S7 are the first review's, T1 to T4 the second's.
      - The r23 record now lists the paths out of the capture registers, and the plan gives
        each projection macro's worst input pin, -0.598 to +0.101 ns.
      - None (documents)
-     - r28
+     - r29
 
 Both reviews also recorded what they found sound: the 1,128 registers of the fanout query are
 exactly the projection readers' 192 each, the constrainer's and the shared reader's 180 each and

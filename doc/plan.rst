@@ -1156,4 +1156,4 @@ tree had built only 0.09 ns of the schedule there, P0's own clock coming late; t
 buffers the gated clock of a capture gate whose registers keep under 0.12 ns of setup from the
 macros in the flow's timing, as long as the paths out of them keep twice that. It took three gates
 of P0. The repairs also left fewer gaps for Metal2 fill, and one density window fell to 23.8%,
-so Metal2 fill keeps 0.6 um from wires. The runs are r26 and r27 (``runs/r26_r28_release13.rst``).
+so Metal2 fill keeps 0.6 um from wires. The runs are r26 and r27 (``runs/r26_r29_release13.rst``).

@@ -257,7 +257,7 @@ router's total. The record of each run gives its commit, the report lines and wh
      - 632 (2,938 before the kept nets)
      - not run
      - not read
-   * - `r26 <r26_r28_release13.rst>`_ late capture clock, sign-off of pdc and pdc160, SIGNOFF FAIL on Metal2 density
+   * - `r26 <r26_r29_release13.rst>`_ late capture clock, sign-off of pdc and pdc160, SIGNOFF FAIL on Metal2 density
      - 47d3668
      - sign-off
      - +1.102 (133 MHz), +0.006 (160 MHz)
@@ -266,8 +266,26 @@ router's total. The record of each run gives its commit, the report lines and wh
      - 11
      - 0 router; density deck: 1 window
      - 0.64
-   * - `r27 <r26_r28_release13.rst>`_ Metal2 fill nearer the wires, sign-off of both with --record
+   * - `r27 <r26_r29_release13.rst>`_ Metal2 fill nearer the wires, sign-off of both with --record
      - acf15ca
+     - sign-off
+     - +1.102 (133 MHz), +0.006 (160 MHz)
+     - 0
+     - +0.086
+     - 11
+     - 0 router, 0 deck
+     - 0.64
+   * - `r28 <r26_r29_release13.rst>`_ clean release runs of both from a fresh clone, without the lock (not the release)
+     - 7d2c3bc
+     - sign-off
+     - +1.102 (133 MHz), +0.006 (160 MHz)
+     - 0
+     - +0.086
+     - 11
+     - 0 router, 0 deck
+     - 0.64
+   * - `r29 <r26_r29_release13.rst>`_ clean release runs of both from a fresh clone: release 1.3
+     - 7d2c3bc
      - sign-off
      - +1.102 (133 MHz), +0.006 (160 MHz)
      - 0

@@ -1,5 +1,5 @@
 =======================================================================
-r26 to r28: release 1.3, one layout signed off at both grades
+r26 to r29: release 1.3, one layout signed off at both grades
 =======================================================================
 
 The layout
@@ -103,3 +103,78 @@ at the slow corner (ns, 1.3 minus 1.2)::
     other ports     tck   setup -0.033  hold +0.038  clock to output late -0.009  early +0.200
 
 Each still meets the port budgets of both grades; the chip must read the new models.
+
+r28: the clean release runs, without the lock
+=============================================
+
+A fresh clone of commit 7d2c3bc, ``build`` linked to an empty folder under ``/var/cache``, on a
+replaced machine, then ``make signoff THREADS=8 SIGNOFF_ARGS=--release``: synthesis, the layout,
+the hand-off views, both release runs side by side and the own checks. The layout's report lines
+equal those of r26 and r27 (above), and the views it wrote equal the committed ones (the sign-off
+command's ``rebuilt``, 4 of 4 items in each run)::
+
+    Capture registers on the schedule: 1128, 0.35 ns late
+    Clock arrival: macros 1.378 to 1.821 ns, capture registers 2.121 to 2.191 ns
+    Timing after repair on global routes, overflow 11  func_slow setup -0.128  hold 0.225
+    Detailed route: 0 markers
+    Capture gates trimmed: 3
+    Timing after ECO round 1                           func_slow setup +0.071  hold 0.182
+    SIGNOFF PASS pdc: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS pdc160: 30 passed; not applicable: lock, frozen, levels, faults
+    pdc    setup_slack_ns=1.1023 hold_slack_ns=0.086248 power_mw=42.697 bench_region_cycles=227
+    pdc160 setup_slack_ns=0.006291 hold_slack_ns=0.086248 power_mw=51.08 bench_region_cycles=226
+
+The own checks after them all passed, with the figures of r27 (decap lowest 12.08%, 483 spare
+gates in 69 groups with 69 spare flip-flops, chains of 789 to 790, 88 and 113 flops, scan shift of
+8 chains, four-state reset of the RTL and of the final netlist).
+
+The clone stood where the sign-off command found no lock to compare, so in both runs the lock
+check was not applicable, where a release run must compare it. ``signoff run --only lock`` of both
+configurations, each with its own ``--out``, in the checkout of the same commit passed (3 of 3
+items each), but that is not the release run. The release runs were made again as r29.
+
+r29: the clean release runs of release 1.3
+==========================================
+
+The same, from another fresh clone of commit 7d2c3bc that stood where the sign-off command
+compares the lock, ``build`` linked to an empty folder under ``/var/cache``:
+``make signoff THREADS=8 SIGNOFF_ARGS=--release``. It built the layout once (4 minutes on this
+machine), wrote the views, ran both release runs side by side (about 20 minutes, the density deck
+the longest at 1141 s) and the own checks. Its ``final.def`` is byte-identical to r28's. Both end
+SIGNOFF PASS with 31 checks passed, the lock's among them::
+
+    PASS  lock         3 of 3 items passed
+    PASS  rebuilt      4 of 4 items passed
+    SIGNOFF PASS pdc: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS pdc160: 31 passed; not applicable: frozen, levels, faults
+
+Figures (the same as r27's)::
+
+    pdc    (133 MHz)  setup +1.1023 ns  hold +0.0862 ns  power 42.697 mW (goal 43.8)
+    pdc160 (160 MHz)  setup +0.0063 ns  hold +0.0862 ns  power 51.08 mW (goal 54.78)
+    bench: region 227 cycles at 7.5 ns, 226 at 6.25 ns; constrainer latency 9 cycles at both
+    synth_cells 29696, cell area 639,480 um2, wire length 3.18 m, 36,700 timed endpoints
+
+A release run counts mutants with the main bench alone. Its survivors are 24 and 28 of all 30, and
+96, 98 and 108 of the 20 in control logic (mutant 97 set aside by the command's rule and redrawn);
+with the extra benches of the record runs, only 24 and 98 survive (r27).
+
+The own checks after them::
+
+    PASS decap: 0 of 222 squares of 100 um under 4%, lowest 12.08% at (1904, 304) um
+    PASS spare share: 483 spare gates in 69 groups, 1.23% of 39300 instances, about 1% asked
+    PASS spare flops: 69 spare flip-flops, 0 of 69 groups without one
+    PASS core chain balance: 789 to 790 flops, shortest 99.9% of longest, at least 80%
+    PASS chain ends: no chain ends on the first stage of a synchronizer
+    PASS taps of VDD: 6 points on its TopMetal1 wires in a 3 x 2 array
+    Target check passed
+    SCAN SHIFT PASS: 8 chains, 1612 cycles at 25 MHz
+    rtl/files.f: RESET X PASS: 1070 samples of six control outputs, none unknown
+    build/pnr/final.v: RESET X PASS: 1070 samples of six control outputs, none unknown
+
+``make check-floorplan THREADS=8`` in the same clone afterwards::
+
+    PASS utilization: 52.68% of a 1908.96 x 1591.38 um core, target 53%
+    PASS outline size: 1917.00 x 1598.94 um, frozen at 1917.00 x 1598.94 um
+
+Release 1.3 is commit 7d2c3bc, the commit of these runs.
