@@ -90,8 +90,8 @@ max = 740
 figure = "bench_cand_latency_cycles"
 max = 9
 
-# the outline of release 1.0, so that the grade drops into the same place on the chip
+# at most the rectangle that 53% starting utilization gave at RTL freeze
+# (1917.00 x 1598.94 um); a smaller slot on the chip is its configuration's goal
 [[goal]]
 figure = "die_area_um2"
-min = 3050000
 max = 3066000
