@@ -87,6 +87,12 @@ scheme = "qualified"
 from = ["u_jtag_tap/bist_mask"]
 reason = "macro mask held from Update-DR, before the run request toggles, until the next run"
 
+# The chip's slot for pdc from release 1.4: at most 2.60 mm2, 15% below release 1.0's outline of
+# 3.065 mm2, which the locked limits keep as the ceiling. Both grades read it from here.
+[[goal]]
+figure = "die_area_um2"
+max = 2600000
+
 # Power of the workload run, between the times that the bench prints. The IR analysis feeds each
 # rail only at the chip's six TopMetal2 taps, which land on the rail's TopMetal1 straps in a 3 x 2
 # array. The finish step of the layout prints these points from the grid.
