@@ -9,7 +9,7 @@ KIT_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds 
     $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
 GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-.PHONY: stitch cts decap route-global route eco final gds backend signoff-layout
+.PHONY: stitch cts decap route-global route eco final gds backend signoff-layout capture-arrivals
 
 $(PNR_DIR)/4_1_stitch.odb $(PNR_DIR)/chains.txt &: $(PNR_DIR)/3_place.odb flow/scan_stitch.tcl $(PNR_SETTINGS)
 	NUM_CORES=$(THREADS) $(call pnr_stage,flow/scan_stitch.tcl,$(PNR_DIR)/4_1_stitch.log)
@@ -76,3 +76,8 @@ $(PNR_DIR)/5_1_congestion.png: $(PNR_DIR)/5_1_grt.odb flow/congestion_picture.py
 # Small copy of the picture for the README and the run records
 $(PNR_DIR)/final_small.png: $(PNR_DIR)/final.png
 	magick $< -resize 640x -colors 64 $@
+
+# Clock arrival at each macro and its capture registers, for the run record
+capture-arrivals: $(PNR_DIR)/6_final.odb scripts/capture_arrivals.tcl
+	PDC_GRADE=$(LAYOUT_GRADE) NUM_CORES=$(THREADS) $(call pnr_stage,scripts/capture_arrivals.tcl,$(PNR_DIR)/capture_arrivals.log)
+	sed -n '/^macro /,$$p' $(PNR_DIR)/capture_arrivals.log
