@@ -1157,3 +1157,222 @@ buffers the gated clock of a capture gate whose registers keep under 0.12 ns of 
 macros in the flow's timing, as long as the paths out of them keep twice that. It took three gates
 of P0. The repairs also left fewer gaps for Metal2 fill, and one density window fell to 23.8%,
 so Metal2 fill keeps 0.6 um from wires. The runs are r26 and r27 (``runs/r26_r29_release13.rst``).
+
+
+Compact outline (release 1.4)
+=============================
+
+The chip's floorplan needs room beside pdc, so release 1.4 moves the block
+into a slot of at most 2.60 mm², 15% below 1.0's outline of 3.065 mm². The
+outline stays a rectangle about 1.2 times as wide as it is tall, and every
+interface keeps its edge and 1.0's order of pins along it. RTL, function,
+registers, ID (0x50444302) and ports are those of 1.2 and 1.3, and the
+netlist comes from the same synthesis at 6.25 ns.
+
+1.3's layout
+------------
+
+Run r30 measured 1.3's routed layout with ``scripts/area_demand.py`` (cell
+area by region from the DEF, and the router's guides across cut lines on the
+gcell edges). Logic is every placed cell but decap and fill.
+
+==================================  =========  =======  ======
+Region                              Area um²   Logic    Share
+==================================  =========  =======  ======
+Four projection channels (88 um)    4 x 52,490  86,173   41%
+Three map channels (100 um)         3 x 78,448  70,707   30%
+West band (289 um)                  172,484     54,878   32%
+Middle column (528 um)              840,249    317,081   38%
+Constrainer, below the map column   234,269     86,199   37%
+Rest of the rows below the maps     219,952     24,445   11%
+==================================  =========  =======  ======
+
+The global route's demand across the channels' ends peaked at 266 tracks of
+Metal3 and Metal5 in a projection channel (P2/P6, 418 tracks at 88 um) and
+305 in a map channel (M1/M4, 476 tracks at 100 um), and 273 across the
+middle of P2/P6. Across the middle column the vertical layers carried at
+most 1,179 of 2,198 tracks (y = 1,001 um). The pin edges used 4% to 14% of
+their tracks. The west pins stood at 0.84 um in clusters over 268 um, the
+east pins at a mean of 2.97 um, and the passing bus at 3.36 um.
+
+So 0.44 mm² of rows below the map column held 111,000 um² of logic, and
+the band and the middle column stood below 40%. Only the channels, which
+must hold their pair's logic, were near their wiring limit.
+
+Area budget
+-----------
+
+The west column sets the height, since the four projection pairs and the
+band are stacked there, and the width follows from the slot at about 1.2
+times the height.
+
+=====================================  ================================
+Item                                   Size
+=====================================  ================================
+Projection pair, channel 84 um         2 x 118.78 + 84 = 321.56 um tall
+West column, four pairs and the band   4 x 321.56 + 161.50 = 1,447.74 um
+Map pair, channel 96 um                2 x 118.78 + 96 = 333.56 um tall
+East column, three pairs               1,000.68 um, 447 um of rows below
+Core                                   1,769.76 x 1,447.74 um
+Margins                                7.56 um west and east, 3.78 um north and south
+Die                                    1,785.12 x 1,455.30 um = 2.598 mm²
+Middle column                          1,769.76 - 596.48 - 784.48 = 388.80 um
+=====================================  ================================
+
+The width is 1.227 times the height. The rows hold about 1.29 mm² against
+1.3's 0.64 mm² of logic after repair and the tree, 5% of it in decap and 1%
+in spare groups, so the rows fill to about 52% on average. Utilization at
+the floorplan (cells and macros over the core) is 62.5%, against 53% at 1.0's
+start.
+
+Arrangement
+-----------
+
+The data flow still runs from west to east, so the arrangement of 1.3 stays.
+Luma and the AHB, TAP and scan ports enter at the west, where the luma port
+and the accumulator sit in the band next to the four projection pairs that
+the accumulator writes. The sample fetch reads all eight macros through the
+channels' open east ends, and the lanes and the peak picker fill the middle
+column. The peak picker writes the map store through the map channels'
+open west ends, and the constrainer sits below the map column beside its
+east pins, where it reads the map words.
+
+Two other arrangements were weighed and dropped. The projection pairs in
+two columns of two would take 2 x 596.48 um beside the 784.48 um map column,
+1,977 um in all and wider than the slot. One projection pair below the map
+column would shorten the west column by a pair, but the accumulator and the
+fetch reach every macro in each region row, so its 180 through wires would
+cross the middle column twice.
+
+Channels
+--------
+
+A channel carries its pair's through wires and the wires of its own cells,
+all through its open end. From r30's demand, 84 um gives the worst
+projection channel 273 of 400 tracks, 83% of what is left after the router's
+adjustment of 0.15 and the straps, and 96 um gives the worst map channel 305
+of 456, 81%. The first compact outline (r31) had no overflow in any channel
+at these widths, and a trial at 80 um (r32) overflowed by 96 tracks at the
+projection channels' open ends.
+
+West and east corridors
+-----------------------
+
+The wires between a projection channel's closed west end and the band, and
+between a map channel's closed east end and the rows below, run in the
+margin between the die edge and the macro column. With one row of margin this
+corridor overflowed by one or two tracks in four gcells of 1.3's global route
+and in four of r31's. The margin is two rows (7.56 um) on the west and the
+east, which doubles the corridor's vertical tracks.
+
+Pins
+----
+
+=====  ===========================  ====  ========  ========================
+Edge   Ports                        Pins  Pitch     Span
+=====  ===========================  ====  ========  ========================
+West   clocks, resets, luma, AHB,   149   0.84 um   124.3 um on the 161.5 um
+       TAP, scan                                    band
+East   candidates and results       98    2.52 um   244.4 um on the 447 um
+                                                    below the map column
+North  ``pass_in``                  136   2.40 um   324.0 um on the 388.8 um
+                                                    middle column
+South  ``pass_out``                 136   2.40 um   the north pins' columns
+=====  ===========================  ====  ========  ========================
+
+The band is 127.5 um shorter than 1.3's, so the west pins move from 1.0's
+clusters to one run at 0.84 um, every other Metal3 track, which 1.0's
+clusters already used. The pin script (``flow/pins.tcl``) finds each edge's
+ports by name, checks them against 1.0's order (``flow/pin_order.tcl``,
+written from 1.0's abstract), and centres them on the band, the rows below
+the map column or the middle column. 1.0's frozen pin places leave the
+flow.
+
+Passing bus
+-----------
+
+The bus keeps its column in the middle of the middle column. Each bit's north
+and south pins share an x, so its wire is one straight Metal2 or Metal4 run,
+and the 136 wires take 136 of the 1,620 vertical tracks of the two layers
+across 388.8 um. The bus crosses no macro, and the Metal5 straps run at right
+angles to it. Stage one starts seven rows under the north pins and stage two
+seven rows above the south pins, since a scan flop (16.8 um) spans seven pins.
+
+Power grid
+----------
+
+The grid keeps 1.3's layers and pitches: Metal1 rails, Metal5 straps of 1.2 um
+at a 75.6 um pitch, TopMetal1 straps of 4.0 um at 75.6 um, and the macro
+grid's Metal5 straps at 28 um. The rails reach TopMetal1 through a via stack
+at every crossing, one every 7.56 um along each strap. A stack as wide as the
+strap took 14 of the 24 vertical tracks of every gcell along it, which is a
+tenth of the core's Metal2 and Metal4, and in the compact outline most
+overflowing gcells lay under a strap (run r35). Two changes follow.
+
+* Each stack has two cuts a level, which leaves its pads under 1 um wide.
+  A rail draws a few milliamperes at most, and the drop in the stacks stays
+  small beside the straps' (the IR check shows it).
+* The TopMetal1 pairs start from the projection column's east edge, so that
+  one pair lies over its last 2 um and the halo. With the pitch started at
+  30 um, a pair fell 38 um east of the column, where the wires from the
+  channels' mouths turn towards the band.
+
+The chip's six TopMetal2 taps per rail stay in a 3 x 2 array, on the TopMetal1
+straps nearest a sixth, a half and five sixths of the width at a quarter and
+three quarters of the height. A tap now feeds a smaller share of the core,
+so static drop does not grow with the higher density.
+
+Speed grade of 160 MHz
+----------------------
+
+Synthesis, the tree and repair keep 1.3's settings. The capture registers are
+found from the macros' read pins and start beside them in the middle of the
+channel, three readers in six rows, which leaves 58 um of a projection
+channel's 64 um of rows and 70 of a map channel's 76 for the collars, the muxes
+and the hold buffers. The tree is asked for 0.35 ns more latency at the
+1,128 capture registers, and the ECO stage keeps its clock trim of capture
+gates and its slew limit. The path classes of r23 meet new distances only in
+the middle column, which is 139 um narrower and about as tall, so the lanes
+and the peak picker sit closer together and the projection reads grow by at
+most the band's share of the height.
+
+Decap
+-----
+
+The decap step adds decap worth 5% of the cell area in every 100 um square
+that holds logic, a point over the 4% limit, before any filler, and the
+filler decap then takes the free sites. A square of the middle column at 55%
+logic needs 275 um² of decap on its 10,000 um², which leaves ample free
+sites. The squares at risk are those of the channels, where the capture
+registers and hold buffers pack tightest.
+
+Judging an outline
+------------------
+
+Each outline is judged before detailed routing, against 1.3's figures. The
+placed design counts once the tree and its repair are in, since the
+placement's own report times long nets before any timing repair and read
+-2.57 ns on 1.3's layout. The routing stage's global route must then show
+setup at the slow corner within 5% of 6.25 ns (-0.31 ns) and an overflow
+no larger than 1.3's 11 tracks.
+
+=====  ======================================  =================  =====  =======  =======  ========
+Run    Change                                  Die (um)           Util.  Placed   Routed   Overflow
+=====  ======================================  =================  =====  =======  =======  ========
+r30    1.3's layout                            1917.00 x 1598.94  52.7%  +0.035   -0.139         11
+r31    channels 84 and 96 um, band 176.6 um    1766.88 x 1470.42  62.2%  +0.113   +0.102         20
+r32    r31 with 80 um projection channels      1785.12 x 1455.30  62.2%  +0.149   -0.296        209
+r33    r31 with placement density 0.65         1766.88 x 1470.42  62.2%  +0.095   +0.126         35
+r34    two-row corridors, band 161.5 um        1785.12 x 1455.30  62.5%  +0.123   +0.013         24
+r35    r34 with the TopMetal1 phase            1785.12 x 1455.30  62.5%  +0.065   +0.046         16
+r36    r35 with two-cut stacks                 1785.12 x 1455.30  62.5%  +0.343   +0.241          3
+=====  ======================================  =================  =====  =======  =======  ========
+
+Placed is the slow corner's setup slack in ns after the tree and its repair,
+routed the same at the routing stage's global route, and overflow is that
+route's overflow in tracks. r31's overflow lay in the corridors, at the map
+column's south-west corner and in the lanes. r32 overflowed at the
+projection channels' mouths, so those keep 84 um. r33 spread the lanes but
+pushed logic into the mouths. r34 cleared the corridors and r35 moved a strap
+out of the turning wires, and r36 gave back the tracks under every strap. The
+layout is r36's.

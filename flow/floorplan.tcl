@@ -34,7 +34,7 @@ set die_urx $DIE_WIDTH
 set die_ury $DIE_HEIGHT
 initialize_floorplan -site $PLACE_SITE \
   -die_area [list 0 0 $die_urx $die_ury] \
-  -core_area [list $CORE_MARGIN $CORE_MARGIN [expr {$die_urx - $CORE_MARGIN}] [expr {$die_ury - $CORE_MARGIN}]]
+  -core_area [list $CORE_MARGIN_X $CORE_MARGIN_Y [expr {$die_urx - $CORE_MARGIN_X}] [expr {$die_ury - $CORE_MARGIN_Y}]]
 
 set core [$block getCoreArea]
 set core_llx [expr {double([$core xMin]) / $dbu}]

@@ -17,7 +17,7 @@ endef
 
 .PHONY: floorplan pdn place global-route pictures check check-floorplan
 
-$(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/1_floorplan.def &: $(PNR_NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pin_places.tcl \
+$(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/1_floorplan.def &: $(PNR_NETLIST) flow/floorplan.tcl flow/pins.tcl flow/pin_order.tcl \
     $(PNR_SETTINGS)
 	@mkdir -p $(PNR_DIR)
 	$(call pnr_stage,flow/floorplan.tcl,$(PNR_DIR)/1_floorplan.log)

@@ -21,8 +21,25 @@ set_voltage_domain -name CORE -power $PWR_NET -ground $GND_NET
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width 1.2 -spacing 2.58 -pitch 75.6 -offset 20.2 -starts_with POWER
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 75.6 -offset 30.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The TopMetal1 pairs are set so that one lies on the projection column's east edge, over the last
+# 2 um of the macros and the halo. A strap's via stacks take 14 of a gcell's 24 vertical tracks where
+# they meet the rails, and with the pitch started at 30 um one pair fell 38 um east of the column,
+# where the wires from the channels' mouths turn towards the band, and overflowed there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set west_urx 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] == "RM_IHPSG13_1P_256x48_c2_bm_bist"} {
+    set west_urx [expr {max($west_urx, [[$inst getBBox] xMax])}]
+  }
+}
+set strap_pitch 75.6
+set core_llx [[$block getCoreArea] xMin]
+set strap_offset [expr {fmod(double($west_urx - $core_llx) / $dbu - 2.0, $strap_pitch)}]
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch $strap_pitch -offset $strap_offset
+# Two cuts a level in each stack from the rails: a stack as wide as the strap took 14 of a gcell's
+# 24 vertical tracks along every strap, where the router overflowed in the compact outline.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Macro grid

@@ -93,18 +93,25 @@ foreach pin [get_pins -hierarchical */u_macro/A_DOUT*] {
 puts "Capture registers beside their macros' pins: [llength $anchored]"
 
 # Passing-bus registers
-# Stage one starts under the north pins and stage two above the south pins, six rows deep because a
-# scan flop is wider than the pin pitch.
+# Stage one starts under the north pins and stage two above the south pins, as many rows deep as a
+# scan flop is wider than the pin pitch (seven at 2.4 um), so that neighbouring bits share no place.
+set pass_width 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_pass_pipe/stage_(one|two)\\?\[(\d+)\\?\]} [$inst getName]]} {
+    set pass_width [expr {max($pass_width, [[$inst getMaster] getWidth])}]
+  }
+}
+set pass_rows [expr {int(ceil(double($pass_width) / $dbu / $PASS_PIN_PITCH - 1e-6))}]
 foreach inst [$block getInsts] {
   if {![regexp {^u_pass_pipe/stage_(one|two)\\?\[(\d+)\\?\]} [$inst getName] -> stage bit]} {
     continue
   }
   if {$stage == "one"} {
     set pin [[$block findBTerm "pass_in\[$bit\]"] getBBox]
-    set y [expr {[$core yMax] - (1 + $bit % 6) * $row_height}]
+    set y [expr {[$core yMax] - (1 + $bit % $pass_rows) * $row_height}]
   } else {
     set pin [[$block findBTerm "pass_out\[$bit\]"] getBBox]
-    set y [expr {[$core yMin] + ($bit % 6) * $row_height}]
+    set y [expr {[$core yMin] + ($bit % $pass_rows) * $row_height}]
   }
   set x [expr {([$pin xMin] + [$pin xMax] - [[$inst getMaster] getWidth]) / 2}]
   set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
@@ -113,7 +120,7 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus FIRM
   lappend anchored $inst
 }
-puts "Registers placed ahead of global placement: [llength $anchored]"
+puts "Registers placed ahead of global placement: [llength $anchored], the passing bus $pass_rows rows deep"
 
 # Global placement
 set placement_options [list -density $PLACE_DENSITY]

@@ -28,22 +28,41 @@ set RESULTS_DIR [setting_from_env RESULTS_DIR build/pnr]
 set NUM_CORES [setting_from_env NUM_CORES 4]
 
 # Floorplan
-# Utilization counts standard cells and macros over the core. The outline was frozen with release
-# 1.0's netlist, for which 53% at a width of 1.2 times the height gave 1917.00 x 1598.94 um, and
-# later netlists keep it, so that pins and macros keep their places.
-set CORE_UTILIZATION 53
-set DIE_WIDTH 1917.00
-set DIE_HEIGHT 1598.94
-# One row of margin, so that no routing corridor runs along the macro columns outside the core.
-set CORE_MARGIN 3.78
+# Release 1.4 moves pdc into the chip's smaller slot of at most 2.60 mm2 (doc/plan.rst, section
+# Compact outline). The height is the west column's: four projection pairs and the band between
+# them. The width is 1.2 times that, and leaves the middle column what the two macro columns do not
+# take. Release 1.0 started from 53% utilization (cells and macros over the core) at 1917.00 x
+# 1598.94 um; this outline starts from about 62% with 1.3's netlist.
+set DIE_WIDTH 1785.12
+set DIE_HEIGHT 1455.30
+set SLOT_AREA_MAX 2600000.0
+set ASPECT_MIN 1.15
+set ASPECT_MAX 1.25
+# Margins between the die and the core. On the west and east the margin is the corridor that carries
+# the wires from a channel's closed end along the macro column to the band or the rows below the map
+# column. With one row (3.78 um) it overflowed by one or two tracks in several gcells of 1.3's global
+# route and of the first compact outline (runs r30 and r31), so it has two rows. North and south
+# keep one row.
+set CORE_MARGIN_X 7.56
+set CORE_MARGIN_Y 3.78
 set PLACE_SITE CoreSite
-# Channel between the two macros of a pair, by macro. Every wire of a pair leaves through the open
-# end of its channel, and at 80 um the map channels' ends overflowed by up to a fifth of their
-# horizontal tracks and the projection channels' by a tenth.
-set MACRO_PLACE_CHANNEL {RM_IHPSG13_1P_256x48_c2_bm_bist 88.0 RM_IHPSG13_1P_256x64_c2_bm_bist 100.0}
+# Channel between the two macros of a pair, by macro, from the wire demand that 1.3's global route
+# gave at the channels' ends and middles (run r30): at most 273 tracks of Metal3 and Metal5 in a
+# projection channel and 305 in a map channel, which 84 and 96 um carry at 83% and 81% of their
+# tracks after the router's adjustment of 0.15 and the straps.
+set MACRO_PLACE_CHANNEL {RM_IHPSG13_1P_256x48_c2_bm_bist 84.0 RM_IHPSG13_1P_256x64_c2_bm_bist 96.0}
 set MACRO_PLACE_HALO 10.0
-set PROJECTION_BAND_MIN 200.0
+set PROJECTION_BAND_MIN 140.0
 set CHANNEL_MOUTH 20.0
+
+# Pins
+# Each edge keeps release 1.0's order of pins (flow/pin_order.tcl) and takes its pitch from the
+# plan: the west pins at 0.84 um, the pitch of 1.0's west clusters, centred on the band between
+# the projection pairs; the east pins at 2.52 um centred on the rows below the map column; the
+# passing bus at 2.4 um centred on the middle column, each bit's north and south pins in one column.
+set WEST_PIN_PITCH 0.84
+set EAST_PIN_PITCH 2.52
+set PASS_PIN_PITCH 2.4
 
 # Tracks and routing layers
 set TRACK_PITCH_X 0.48

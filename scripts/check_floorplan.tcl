@@ -55,13 +55,20 @@ foreach line [split [read $floorplan] "\n"] {
 }
 close $floorplan
 verdict "outline" $same_die "placed die is the floorplan's"
+# Utilization is reported, not held: release 1.0 started from 53%, and the slot sets the outline now.
 set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
-verdict "utilization" [expr {abs($utilization - $CORE_UTILIZATION) <= 1.0}] \
-  [format "%.2f%% of a %.2f x %.2f um core, target %d%%" $utilization $core_width $core_height $CORE_UTILIZATION]
+puts [format "INFO utilization: %.2f%% of a %.2f x %.2f um core (cells and macros at the floorplan)" \
+  $utilization $core_width $core_height]
 set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
+set die_area [expr {$die_width * $die_height}]
 verdict "outline size" [expr {abs($die_width - $DIE_WIDTH) < 0.001 && abs($die_height - $DIE_HEIGHT) < 0.001}] \
-  [format "%.2f x %.2f um, frozen at %.2f x %.2f um" $die_width $die_height $DIE_WIDTH $DIE_HEIGHT]
+  [format "%.2f x %.2f um, the plan's %.2f x %.2f um" $die_width $die_height $DIE_WIDTH $DIE_HEIGHT]
+verdict "slot" [expr {$die_area <= $SLOT_AREA_MAX}] \
+  [format "%.0f um2, at most %.0f" $die_area $SLOT_AREA_MAX]
+set aspect [expr {$die_width / $die_height}]
+verdict "aspect" [expr {$aspect >= $ASPECT_MIN && $aspect <= $ASPECT_MAX}] \
+  [format "width %.4f times the height, %.2f to %.2f" $aspect $ASPECT_MIN $ASPECT_MAX]
 
 # Macros, pairs and orientation
 set pairs {}
@@ -240,6 +247,41 @@ verdict "pin sides" [expr {[llength $wrong_side] == 0}] \
   [expr {[llength $wrong_side] ? [join [lrange $wrong_side 0 9] {, }] : "passing bus north and south, candidates and results east, the rest west"}]
 verdict "pin places" [expr {[llength $misplaced] == 0}] \
   [expr {[llength $misplaced] ? [join [lrange $misplaced 0 9] {, }] : "west pins in the band, east pins below the map column, bus pins in the middle column"}]
+
+# Pin order
+# Each edge keeps release 1.0's order of pins along it: west and east from south to north, north and
+# south from west to east. PIN_ORDER_FILE lets a test give a wrong order.
+if {[info exists ::env(PIN_ORDER_FILE)]} {
+  source $::env(PIN_ORDER_FILE)
+} else {
+  source flow/pin_order.tcl
+}
+foreach edge {west east north south} {
+  set places {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [pin_side $bterm] != $edge} {
+      continue
+    }
+    set box [$bterm getBBox]
+    if {$edge in {west east}} {
+      lappend places [list [expr {[$box yMin] + [$box yMax]}] [$bterm getName]]
+    } else {
+      lappend places [list [expr {[$box xMin] + [$box xMax]}] [$bterm getName]]
+    }
+  }
+  set order [lmap place [lsort -integer -index 0 $places] {lindex $place 1}]
+  set want [dict get $PIN_ORDER $edge pins]
+  set first_difference -1
+  for {set index 0} {$index < max([llength $order], [llength $want])} {incr index} {
+    if {[lindex $order $index] != [lindex $want $index]} {
+      set first_difference $index
+      break
+    }
+  }
+  verdict "pin order $edge" [expr {$first_difference < 0}] \
+    [expr {$first_difference < 0 ? "[llength $order] pins in release 1.0's order" : \
+      "place $first_difference holds [lindex $order $first_difference], release 1.0 has [lindex $want $first_difference]"}]
+}
 
 # Routing layers
 set tech [$db getTech]
