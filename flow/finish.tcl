@@ -20,7 +20,9 @@ check_placement -verbose
 # Fill shapes go into the database as FILL, so the DEF and the GDS streamed from it carry the same
 # shapes and the density windows can be judged on either. Metal2 fill keeps 0.6 um from wires, as
 # from other fill: with 1 um, the 160 MHz layout's window around (800, 800) um held 23.8% of Metal2
-# and fill against the 25% that the density deck asks.
+# and fill against the 25% that the density deck asks. Metal3 fill does the same: on the compact
+# outline the macros take a larger share of the die, and with 1 um Metal3 covered 34.76% of it
+# against the deck's global 35%.
 set FILL_RULES flow/fill.json
 density_fill -rules $FILL_RULES
 
