@@ -100,10 +100,10 @@ max = 2600000
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-sources.VDD = [["TopMetal1", 344.24, 399.74], ["TopMetal1", 949.04, 399.74], ["TopMetal1", 1629.44, 399.74],
-               ["TopMetal1", 344.24, 1199.20], ["TopMetal1", 949.04, 1199.20], ["TopMetal1", 1629.44, 1199.20]]
-sources.VSS = [["TopMetal1", 336.24, 399.74], ["TopMetal1", 941.04, 399.74], ["TopMetal1", 1621.44, 399.74],
-               ["TopMetal1", 336.24, 1199.20], ["TopMetal1", 941.04, 1199.20], ["TopMetal1", 1621.44, 1199.20]]
+sources.VDD = [["TopMetal1", 307.76, 363.82], ["TopMetal1", 912.56, 363.82], ["TopMetal1", 1517.36, 363.82],
+               ["TopMetal1", 307.76, 1091.47], ["TopMetal1", 912.56, 1091.47], ["TopMetal1", 1517.36, 1091.47]]
+sources.VSS = [["TopMetal1", 299.76, 363.82], ["TopMetal1", 904.56, 363.82], ["TopMetal1", 1509.36, 363.82],
+               ["TopMetal1", 299.76, 1091.47], ["TopMetal1", 904.56, 1091.47], ["TopMetal1", 1509.36, 1091.47]]
 
 # Inputs that no register needs
 [[allow]]
