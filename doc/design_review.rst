@@ -3,7 +3,8 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements, and its power section
-of release 1.2 and its speed-grade section of release 1.3 once more, each time by working
+of release 1.2, its speed-grade section of release 1.3 and its compact outline of release 1.4
+once more, each time by working
 concrete cases through it. Every finding below is a case that failed on the
 plan as it then stood, with its severity, the change made to the plan (or the
 reason for none), and the bench run or check that covers it. Faults that the
@@ -764,3 +765,94 @@ sign-off run. The second measured on placement parasitics only, since openroad d
 the flow's SPEF on this netlist, and its estimates show two scan links into capture registers
 below zero in shift mode (-0.035 and -0.006 ns), which sign-off's hold check on extracted
 parasitics does not show.
+
+
+Compact-outline review (release 1.4)
+====================================
+
+The plan's section on the compact outline was reviewed once, by a review that had no part in it,
+against the issue's requirements and r36's routed layout, with 1.3's layout beside it. It computed
+from r36's final DEF, the router's guides and the logs: logic, decap and fill in every 100 um
+square (on the check's grid and in windows stepped by 10 um), the rows of each channel, the
+places of the straps and rail stacks and the stacks' resistance from the kit's technology LEF, the
+passing bus's pins against the stack columns, two enable paths traced in both layouts, and the
+scan chains. It ran no timing, IR or sign-off; its IR figures scaled r27's, and the sign-off run
+r37 then measured them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 33 8 25 21 9
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Last run
+   * - C1
+     - The TopMetal1 pair at the projection column's edge lies over the halo, where no rail
+       runs, so every VDD rail of the middle column has four stacks and one-sided ends of 71 um
+       (36 um in 1.3), and a two-cut stack has about 42 ohm against 9. The plan said that the
+       stack drop stays small and that a tap feeds a smaller share of the core; each tap still
+       carries a sixth of the current. The review estimated about 6.2 mV at 1.3's worst point.
+     - minor
+     - None in the layout, since the drop keeps well within 1.6%: sign-off measured 0.687%
+       (8.24 mV) at 133 MHz and 0.824% at 160 MHz, at the west end of the passing bus's first
+       stage (622.6, 1444.5 um), against 0.31% and 0.37% for 1.3. The plan now gives these
+       figures and the cause. The chip's share of the 2% budget shrinks accordingly.
+     - Sign-off's IR check of pdc and pdc160
+     - r37
+   * - C2
+     - The east corridor beside the map column carries 21 to 23 of its 24 tracks along M2/M5
+       and M1/M4, and r36's whole global-route overflow of 3 tracks lies in it. The plan said
+       that r34 cleared the corridors. A third row of margin (5,501 um²) would break the slot,
+       which leaves 2,115 um².
+     - minor
+     - None in the layout: the detailed route left no violation, and sign-off's routing and DRC
+       checks pass. The plan now says that only the west corridor cleared. Moving the map
+       column a row west was not tried.
+     - Routing stage's global and detailed route, sign-off's routing check
+     - r38
+   * - C3
+     - The plan gave the rows left beside the capture registers as 58 and 70 um; six rows are
+       22.68 um, and the channels hold 16 and 19 whole rows, which leaves 37.8 and 49.1 um.
+     - minor
+     - Corrected: 10 and 13 rows are left, filled to 49% and 33% in r36.
+     - ``scripts/area_demand.py`` channel table, floorplan check
+     - r38
+   * - C4
+     - The densest 100 um square of the block is at the band's west end beside the 149 pins:
+       93% logic, 10% decap and no free site, so a metal-only fix finds no room there. The
+       plan named the channels as the squares at risk, and its Floorplan section still asked
+       for 200 um of band rows.
+     - minor
+     - Corrected in the plan (the 200 um applies to 1.0 to 1.3, the compact band has
+       141.5 um). No blockage was added over the band. The own decap and spare check passes
+       (a group in every 200 um square, decap over 4% everywhere).
+     - Own decap and spare check
+     - r38
+   * - C5
+     - The plan budgeted only the passing bus's 136 vertical tracks, not the middle column's
+       whole vertical demand, and said each bit runs straight; some bus pins sit on a rail
+       stack's column and their bits jog.
+     - note
+     - Added to the plan: 1,377 tracks after the adjustment against 1.3's peak of 1,179 and
+       r36's 1,133, the tightest area at the map column's south-west corner, and the jogs.
+     - ``scripts/area_demand.py`` middle-column cuts
+     - r38
+   * - C6
+     - The plan said the path classes meet longer distances; the middle column is also 144 um
+       shorter, the two traced enable paths shrink (1,227 to 1,069 um and 1,274 to 1,252 um),
+       and what grows is density (-0.977 ns before repair at the global route, against
+       -0.614 ns). The run table did not say that its routed slack is after repair.
+     - note
+     - Corrected in the plan, and the run table's column is labelled.
+     - Sign-off's setup check of pdc160
+     - r38
+
+The review found sound: the pins of every edge at the kit's pitch (149 x 0.84 um on the band's
+141.5 um of rows, 98 x 2.52 um on 447 um, 136 x 2.40 um on 368.8 um between the halos), the
+channels without overflow and with at most 249 of 400 and 301 of 456 tracks at their open ends,
+the area budget (1,447.74 um of west column, 388.80 um of middle column, 2.598 mm², aspect 1.227,
+62.5% at the floorplan), and the core chains of 789 and 790 flops with each chain in one clock
+domain.

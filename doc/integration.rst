@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-``pdc`` is a hard block of 1917.00 by 1598.94 um with three clock domains,
+``pdc`` is a hard block of 1785.12 by 1455.30 um (2.598 mm², release 1.4) with three clock domains,
 fourteen SRAM macros inside its outline, and the frame store's passing bus
 running through it. Revision 1 (release 1.0) works from its reset values
 without software, since the constrainer is enabled and the picture size is 80
@@ -27,7 +27,9 @@ South     ``pass_out``, within the span of the middle column    136   Metal4
 ========  ====================================================  ====  =========
 
 The west pins all lie in the band between the two halves of the west macro
-column. The block routes its signals on Metal1 to Metal5, and its supply pins
+column, at a pitch of 0.84 um, the east pins below the map column at 2.52 um,
+and each bit of the passing bus has its north and south pins in one column, at
+2.40 um. Along every edge the pins keep release 1.0's order. The block routes its signals on Metal1 to Metal5, and its supply pins
 are the TopMetal1 straps of its grid. TopMetal2 is the chip's, apart from the
 block's fill, which the Power section describes.
 
@@ -61,14 +63,14 @@ against these arrivals.
 
 .. begin table clock-arrival
 
-Run r27, layout of commit acf15ca, sign-off folder ``pdc``.
+Run r38, layout of commit d57492f, sign-off folder ``pdc``.
 
 ========  ====================  ==================  ====================
 Clock     slow_1p08V_125C (ns)  typ_1p20V_25C (ns)  fast_1p32V_m40C (ns)
 ========  ====================  ==================  ====================
-``clk``   1.859                 1.178               0.800
-``hclk``  0.729                 0.458               0.305
-``tck``   0.997                 0.644               0.447
+``clk``   1.845                 1.175               0.798
+``hclk``  0.777                 0.486               0.320
+``tck``   0.912                 0.599               0.421
 ========  ====================  ==================  ====================
 
 .. end table clock-arrival
@@ -220,20 +222,20 @@ all eight chains (run r08, commit 782cf0d).
 
 .. begin table scan-chains
 
-Run r27, layout of commit acf15ca.
+Run r38, layout of commit d57492f.
 
-=====  ==============  ===============  =====  =====  ======================================================  ==================================================
-Chain  Input           Output           Clock  Flops  First flop, after the input                             Last flop, before the output
-=====  ==============  ===============  =====  =====  ======================================================  ==================================================
-0      ``scan_in[0]``  ``scan_out[0]``  clk    789    ``u_proj_store/g_pair[1].u_collar/capture[1]$_DFF_P_``  ``u_pass_pipe/stage_one[0]$_DFF_P_``
-1      ``scan_in[1]``  ``scan_out[1]``  clk    790    ``u_ctrl_regs/access_wdata[14]$_DFF_P_``                ``u_proj_store/g_pair[1].acc_capture[0]$_DFF_P_``
-2      ``scan_in[2]``  ``scan_out[2]``  clk    790    ``u_luma_if/port_data[21]$_DFF_P_``                     ``u_ctrl_regs/access_addr[9]$_DFF_P_``
-3      ``scan_in[3]``  ``scan_out[3]``  clk    790    ``g_lane[4].u_spec_lane/acc_re[12]$_DFFE_PP_``          ``u_luma_if/port_data[5]$_DFF_P_``
-4      ``scan_in[4]``  ``scan_out[4]``  clk    790    ``u_proj_store/g_pair[2].acc_capture[0]$_DFF_P_``       ``u_proj_store/g_pair[2].spec_capture[0]$_DFF_P_``
-5      ``scan_in[5]``  ``scan_out[5]``  clk    790    ``u_pass_pipe/stage_two[0]$_DFF_P_``                    ``g_lane[5].u_spec_lane/acc_re[19]$_DFFE_PP_``
-6      ``scan_in[6]``  ``scan_out[6]``  hclk   88     ``u_ahb_if/address[7]$_DFFE_PN0P_``                     ``u_ahb_if/address[9]$_DFFE_PN0P_``
-7      ``scan_in[7]``  ``scan_out[7]``  tck    113    ``u_jtag_tap/tdo$_DFF_NP0_``                            ``u_tap_reset/stable$_DFF_PN0_``
-=====  ==============  ===============  =====  =====  ======================================================  ==================================================
+=====  ==============  ===============  =====  =====  =============================================  ==================================================
+Chain  Input           Output           Clock  Flops  First flop, after the input                    Last flop, before the output
+=====  ==============  ===============  =====  =====  =============================================  ==================================================
+0      ``scan_in[0]``  ``scan_out[0]``  clk    789    ``u_peak_pick/total[4]$_DFF_P_``               ``u_pass_pipe/stage_one[0]$_DFF_P_``
+1      ``scan_in[1]``  ``scan_out[1]``  clk    790    ``u_ctrl_regs/access_wdata[18]$_DFF_P_``       ``u_ctrl_regs/replaced[29]$_DFF_PP0_``
+2      ``scan_in[2]``  ``scan_out[2]``  clk    790    ``u_luma_if/beat_data[14]$_DFF_P_``            ``u_ctrl_regs/access_addr[7]$_DFF_P_``
+3      ``scan_in[3]``  ``scan_out[3]``  clk    790    ``g_lane[1].u_spec_lane/acc_re[4]$_DFFE_PP_``  ``u_spec_fetch/window_weight[4]$_DFFE_PP_``
+4      ``scan_in[4]``  ``scan_out[4]``  clk    790    ``u_spec_fetch/flight_valid$_DFF_PP0_``        ``u_spec_fetch/pass_base[2]$_DFFE_PP0P_``
+5      ``scan_in[5]``  ``scan_out[5]``  clk    790    ``u_pass_pipe/stage_two[0]$_DFF_P_``           ``u_proj_store/g_pair[3].spec_capture[0]$_DFF_P_``
+6      ``scan_in[6]``  ``scan_out[6]``  hclk   88     ``u_ahb_if/hreadyout$_DFFE_PN1P_``             ``u_ahb_if/req_addr[8]$_DFF_P_``
+7      ``scan_in[7]``  ``scan_out[7]``  tck    113    ``u_jtag_tap/tdo$_DFF_NP0_``                   ``u_tap_reset/stable$_DFF_PN0_``
+=====  ==============  ===============  =====  =====  =============================================  ==================================================
 
 .. end table scan-chains
 
@@ -312,7 +314,7 @@ block as two pipeline stages in ``clk``. Stage one sits near the north pins
 and stage two near the south pins, so a value on ``pass_in`` appears on
 ``pass_out`` two cycles later. The frame store and the interpolator must
 count these two cycles in their own pipelines. Each side has 3.75 ns of the
-7.5 ns cycle outside the block, and the 1.6 mm between the stages is the
+7.5 ns cycle outside the block, and the 1.45 mm between the stages is the
 block's. The stages have no reset and no enable and keep flowing through
 every reset and mode. Their content is unknown for the first two cycles of
 ``clk``.
@@ -323,7 +325,7 @@ Power
 
 The block has one supply, VDD at 1.2 V (1.08 V at the slow corner), and its
 ground VSS. The macros' array supply is joined to VDD inside the block. The
-supply pins are the TopMetal1 straps of the grid, 25 for each rail, 4 um wide
+supply pins are the TopMetal1 straps of the grid, 23 for each rail, 4 um wide
 at a pitch of 75.6 um, and each VSS strap lies 8 um west of a VDD strap,
 centre to centre.
 
@@ -343,14 +345,14 @@ because the kit's rules hold the block on its own to a global TopMetal2
 density of at least 25% (TM2.c). Two horizontal corridors across the whole
 width of the block are kept free of that fill, for the chip's TopMetal2 supply
 straps. Each is cleared 60 um tall and centred on a row of taps. The layout of
-run r08 (commit 782cf0d) has both corridors, and its filled GDS passes the
-kit's density rules with them.
+release 1.4 has both corridors, and its filled GDS passes the kit's density
+rules with them (run r37).
 
 ========  ===================  ==================  ====================
 Corridor  Row of taps, y (um)  From y to y (um)    From x to x (um)
 ========  ===================  ==================  ====================
-South     399.74               369.74 to 429.74    0 to 1917.00
-North     1199.20              1169.20 to 1229.20  0 to 1917.00
+South     363.82               333.82 to 393.82    0 to 1785.12
+North     1091.47              1061.47 to 1121.47  0 to 1785.12
 ========  ===================  ==================  ====================
 
 The chip may draw TopMetal2 over the block only inside these corridors. The
@@ -408,9 +410,9 @@ the 3 um gaps between rows and the narrow margins at the top and bottom of the
 die do not count. The make fails unless there are exactly two such bands, with
 no other TopMetal2 shape (wire, pin or cell) inside them and every tap point
 in one of them. Because the fill is removed by whole rows, each open band is a
-few micrometres taller than the 60 um that the layout clears. In r08 the open
-bands run from y = 368.9 to 435.9 um and from 1168.9 to 1235.9 um, 67 um
-each. The obstructions
+few micrometres taller than the 60 um that the layout clears. In release 1.4
+the open bands run from y = 328.9 to 395.9 um and from 1056.9 to 1123.9 um,
+67 um each. The obstructions
 end at the fill, and the chip's router keeps its spacing from them.
 
 Every signal pin of the abstract carries its antenna data. ANTENNAGATEAREA
@@ -576,6 +578,35 @@ releases 1.1 and 1.2.
   The scan chains are stitched again with the same lengths (789 and 790 flops
   on the core chains, 88 on ``hclk`` and 113 on ``tck``), so the tester needs
   the new ``pdc_chains.txt``.
+
+
+Release 1.4
+===========
+
+Release 1.4 puts release 1.3's netlist into the chip's smaller slot: a die of
+1785.12 by 1455.30 um (2.598 mm²) in place of 1917.00 by 1598.94 um (see the
+plan's section on the compact outline). Registers, reset values, ID and
+behaviour at the ports are those of releases 1.1 to 1.3.
+
+* New outline and abstract. Each interface keeps its edge and release 1.0's
+  order of pins along it, and the pins keep their layers and shapes, but
+  every pin moves (``runs/r38_handoff.rst`` gives the spans by edge). The
+  supply straps are 23 a rail, and the six taps a rail and the two TopMetal2
+  corridors move with the outline (Power above). The chip takes the new
+  ``pdc.lef``.
+* The same constraints by grade. The views hold each mode's constraints for
+  133 MHz and for 160 MHz as in release 1.3, with the same port budgets.
+* New timing models. The netlist is 1.3's, but placement, the tree and the
+  wires are new, and the models move by up to 0.71 ns at a port group (the
+  bus interface's clock to output at the slow corner). Each port still meets
+  its budget at both grades, and the chip must read the new models.
+* Power on the workload is P133 mW at 133 MHz and P160 mW at 160 MHz, with
+  the same workload, window, mode and typical corner (run r38). The block's
+  static drop rises to IRV133% at 133 MHz and IRV160% at 160 MHz, so the chip's
+  share of the 2% budget is smaller than with release 1.3.
+* The scan chains are stitched again with the same lengths (789 and 790
+  flops on the core chains, 88 on ``hclk`` and 113 on ``tck``), so the
+  tester needs the new ``pdc_chains.txt``.
 
 
 Open points

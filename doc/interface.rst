@@ -386,6 +386,10 @@ Revision  Release      ID          Differences
 2         1.3          0x50444302  Revision 2's registers, reset values and ID, in one
                                    layout for both speed grades: the core clock at
                                    133 MHz or at 160 MHz. Software sees no difference.
+2         1.4          0x50444302  Revision 2's registers, reset values and ID, in a
+                                   compact layout of 2.598 mm² for the chip's smaller
+                                   slot, at both speed grades. Software sees no
+                                   difference.
 ========  ===========  ==========  =====================================================
 
 In release 1.1, revision 2 is a metal-only change of revision 1's layout (see
@@ -397,6 +401,9 @@ Release 1.3 does the same with the core clock at 6.25 ns, and the same layout
 and models serve the chips that clock the block at 133 MHz and at 160 MHz.
 At 160 MHz the core-clock port budgets are 2.5 ns for the luma port, 2.83 ns
 for the candidate and vector ports and 3.125 ns for the passing bus, each way.
+Release 1.4 is 1.3's netlist on a smaller outline, with every port on the
+same edge in the same order, so the chip takes a new abstract and new timing
+models and the same constraints for each grade.
 
 
 Where requests meet

@@ -662,7 +662,8 @@ Columns
 * West: the four projection pairs P0/P4, P1/P5, P2/P6 and P3/P7 in one column,
   4 x 325.56 = 1,302 um tall. Two pairs sit north and two south of a band that
   takes the rest of the core's height, 1,591 - 1,302 = 289 um, with 269 um of
-  rows inside the halos (at least 200). The band holds every west pin, the
+  rows inside the halos (at least 200 in releases 1.0 to 1.3; the compact
+  outline of 1.4 has 141.5). The band holds every west pin, the
   luma port and the accumulator.
 * East: the three map pairs M0/M3, M1/M4 and M2/M5 in one column,
   3 x 337.56 = 1,013 um tall, in the north-east. The constrainer sits below
@@ -1263,7 +1264,11 @@ between a map channel's closed east end and the rows below, run in the
 margin between the die edge and the macro column. With one row of margin this
 corridor overflowed by one or two tracks in four gcells of 1.3's global route
 and in four of r31's. The margin is two rows (7.56 um) on the west and the
-east, which doubles the corridor's vertical tracks.
+east, which doubles the corridor's vertical tracks. That cleared the west
+corridor. The east one still carries 21 to 23 of its 24 tracks along M2/M5 and
+M1/M4, and it holds r36's whole overflow of 3 tracks, beside M2/M5, which the
+detailed route then cleared. A third row would take 5,501 um² and break the
+slot, which leaves 2,115 um².
 
 Pins
 ----
@@ -1292,10 +1297,15 @@ Passing bus
 -----------
 
 The bus keeps its column in the middle of the middle column. Each bit's north
-and south pins share an x, so its wire is one straight Metal2 or Metal4 run,
-and the 136 wires take 136 of the 1,620 vertical tracks of the two layers
-across 388.8 um. The bus crosses no macro, and the Metal5 straps run at right
-angles to it. Stage one starts seven rows under the north pins and stage two
+and south pins share an x, and the 136 wires take 136 of the 1,620 vertical
+tracks of the two layers across 388.8 um. The bus crosses no macro, and the
+Metal5 straps run at right angles to it. The TopMetal1 straps run along it,
+and since 75.6 um is 31.5 pin pitches some pins (``pass_in[52]``,
+``pass_in[115]``) sit on a rail stack's column, so those bits jog by a track
+or two. The middle column as a whole has 1,377 vertical tracks after the
+router's adjustment, against 1.3's peak demand of 1,179 (86%). r36 peaks at
+1,133 (82%) across y = 187 um, and the router's tightest area is the map
+column's south-west corner, where bits 122 to 135 pass. Stage one starts seven rows under the north pins and stage two
 seven rows above the south pins, since a scan flop (16.8 um) spans seven pins.
 
 Power grid
@@ -1310,8 +1320,8 @@ tenth of the core's Metal2 and Metal4, and in the compact outline most
 overflowing gcells lay under a strap (run r35). Two changes follow.
 
 * Each stack has two cuts a level, which leaves its pads under 1 um wide.
-  A rail draws a few milliamperes at most, and the drop in the stacks stays
-  small beside the straps' (the IR check shows it).
+  A stack then has about 42 ohm against 9, and its mean drop rises from
+  0.13 mV to about 0.9 mV.
 * The TopMetal1 pairs start from the projection column's east edge, so that
   one pair lies over its last 2 um and the halo. With the pitch started at
   30 um, a pair fell 38 um east of the column, where the wires from the
@@ -1319,22 +1329,31 @@ overflowing gcells lay under a strap (run r35). Two changes follow.
 
 The chip's six TopMetal2 taps per rail stay in a 3 x 2 array, on the TopMetal1
 straps nearest a sixth, a half and five sixths of the width at a quarter and
-three quarters of the height. A tap now feeds a smaller share of the core,
-so static drop does not grow with the higher density.
+three quarters of the height. Each tap still carries a sixth of the block's
+current. The strap pair at the projection column's edge lies over the halo,
+where no rail runs, so the middle column's rails start 71 um from their first
+stack, against 36 um in 1.3. Static drop grows with both: the worst point
+moves to the west end of the passing bus's first stage, at 0.69% at 133 MHz
+and 0.82% at 160 MHz (run r37), against 0.31% and 0.37% for 1.3 and the
+limit of 1.6%.
 
 Speed grade of 160 MHz
 ----------------------
 
 Synthesis, the tree and repair keep 1.3's settings. The capture registers are
 found from the macros' read pins and start beside them in the middle of the
-channel, three readers in six rows, which leaves 58 um of a projection
-channel's 64 um of rows and 70 of a map channel's 76 for the collars, the muxes
-and the hold buffers. The tree is asked for 0.35 ns more latency at the
+channel, three readers in six rows (22.68 um). A projection channel holds 16
+whole rows and a map channel 19, so 10 and 13 rows are left for the collars,
+the muxes and the hold buffers, which r36 fills to 49% and 33%. The tree is asked for 0.35 ns more latency at the
 1,128 capture registers, and the ECO stage keeps its clock trim of capture
-gates and its slew limit. The path classes of r23 meet new distances only in
-the middle column, which is 139 um narrower and about as tall, so the lanes
-and the peak picker sit closer together and the projection reads grow by at
-most the band's share of the height.
+gates and its slew limit. No path class of r23 gets longer. The middle column is 139 um narrower and
+144 um shorter, and the two enable paths traced in both layouts shrink
+(``pending_valid`` to P7's ``A_MEN`` from 1,227 to 1,069 um of Manhattan
+route, the constrainer's ``address_word`` to M1's ``A_MEN`` from 1,274 to
+1,252 um). What grows is density: before repair the routing stage's global
+route read -0.977 ns at the slow corner against 1.3's -0.614 ns, with the
+worst endpoints at the map macros' enables, the accumulator's sums, the
+lanes' products and the map capture registers. The repair closes them.
 
 Decap
 -----
@@ -1343,8 +1362,12 @@ The decap step adds decap worth 5% of the cell area in every 100 um square
 that holds logic, a point over the 4% limit, before any filler, and the
 filler decap then takes the free sites. A square of the middle column at 55%
 logic needs 275 um² of decap on its 10,000 um², which leaves ample free
-sites. The squares at risk are those of the channels, where the capture
-registers and hold buffers pack tightest.
+sites.
+
+The densest square is not in a channel but at the band's west end, next to
+the 149 pins, where the luma port, the accumulator, the bus interface and the
+pin buffers leave no free site (93% logic in r36). Its decap (1,094 um², over
+10%) was placed before the filler, but a metal-only fix finds no room there.
 
 Judging an outline
 ------------------
@@ -1369,8 +1392,8 @@ r36    r35 with two-cut stacks                 1785.12 x 1455.30  62.5%  +0.343 
 =====  ======================================  =================  =====  =======  =======  ========
 
 Placed is the slow corner's setup slack in ns after the tree and its repair,
-routed the same at the routing stage's global route, and overflow is that
-route's overflow in tracks. r31's overflow lay in the corridors, at the map
+routed the same after the repair on the routing stage's global route, and
+overflow is that route's overflow in tracks. r31's overflow lay in the corridors, at the map
 column's south-west corner and in the lanes. r32 overflowed at the
 projection channels' mouths, so those keep 84 um. r33 spread the lanes but
 pushed logic into the mouths. r34 cleared the corridors and r35 moved a strap

@@ -20,15 +20,15 @@ same kind.
 
 .. begin table grid-wires
 
-Run r27, layout of commit acf15ca.
+Run r38, layout of commit d57492f.
 
 =========  ============  ==========  ==========  ==========  ========  ==================  ===  ===
 Layer      Wires         Direction   Width (um)  Pitch (um)  Gap (um)  Median length (um)  VDD  VSS
 =========  ============  ==========  ==========  ==========  ========  ==================  ===  ===
-Metal1     rails         horizontal  0.44        7.56        3.34      1302.2              211  211
+Metal1     rails         horizontal  0.44        7.56        3.34      974.9               192  192
 Metal5     macro straps  horizontal  2.00        28.00       2.00      588.0               56   52
-Metal5     straps        horizontal  1.20        75.60       2.58      1213.6              21   21
-TopMetal1  straps        vertical    4.00        75.60       4.00      1591.8              25   25
+Metal5     straps        horizontal  1.20        75.60       2.58      911.2               19   19
+TopMetal1  straps        vertical    4.00        75.60       4.00      1448.2              23   23
 =========  ============  ==========  ==========  ==========  ========  ==================  ===  ===
 
 .. end table grid-wires
@@ -46,39 +46,43 @@ supply columns of the macro.
 
 .. begin table grid-vias
 
-Run r27, layout of commit acf15ca.
+Run r38, layout of commit d57492f.
 
-=======  ===================  ======  ==================  ====  ====
-Cut      Layers               Cuts    Lower landing (um)  VDD   VSS
-=======  ===================  ======  ==================  ====  ====
-Via1     Metal1 to Metal2     1 x 10  3.98 x 0.44         3113  3133
-Via2     Metal2 to Metal3     1 x 10  3.89 x 0.29         3113  3133
-Via3     Metal3 to Metal4     1 x 10  3.98 x 0.20         3113  3133
-Via4     Metal4 to Metal5     4 x 6   2.81 x 2.00         2912  3056
-Via4     Metal4 to Metal5     1 x 10  3.89 x 0.29         3113  3133
-TopVia1  Metal5 to TopMetal1  1 x 4   3.14 x 0.62         3113  3133
-TopVia1  Metal5 to TopMetal1  1 x 4   3.14 x 1.20         321   323
-TopVia1  Metal5 to TopMetal1  1 x 4   3.14 x 2.00         496   460
-=======  ===================  ======  ==================  ====  ====
+=======  ===================  =====  ==================  ====  ====
+Cut      Layers               Cuts   Lower landing (um)  VDD   VSS
+=======  ===================  =====  ==================  ====  ====
+Via1     Metal1 to Metal2     1 x 2  0.70 x 0.44         2160  2264
+Via2     Metal2 to Metal3     1 x 2  0.61 x 0.29         2160  2264
+Via3     Metal3 to Metal4     1 x 2  0.70 x 0.20         2160  2264
+Via4     Metal4 to Metal5     1 x 2  0.61 x 0.29         2160  2264
+Via4     Metal4 to Metal5     4 x 6  2.81 x 2.00         2912  3056
+TopVia1  Metal5 to TopMetal1  1 x 2  1.46 x 0.62         2160  2264
+TopVia1  Metal5 to TopMetal1  1 x 4  3.14 x 1.20         215   225
+TopVia1  Metal5 to TopMetal1  1 x 4  3.14 x 2.00         464   460
+=======  ===================  =====  ==================  ====  ====
 
 .. end table grid-vias
 
-The 1 x 10 arrays and the TopVia1 arrays on the small 0.62 um Metal5 pads are
-the rail stacks, one where a rail crosses a TopMetal1 strap of its net. The
-other TopVia1 arrays join the core straps (1.2 um) and the macro straps (2 um)
-to TopMetal1, and the 4 x 6 Via4 arrays join the macro straps to the macros'
-Metal4 columns.
+The 1 x 2 arrays of Via1 to Via4 and the TopVia1 arrays on the small 0.62 um
+Metal5 pads are the rail stacks, one where a rail crosses a TopMetal1 strap of
+its net. The other TopVia1 arrays join the core straps (1.2 um) and the macro
+straps (2 um) to TopMetal1, and the 4 x 6 Via4 arrays join the macro straps to
+the macros' Metal4 columns. Up to release 1.3 a rail stack had ten cuts a
+level and was as wide as its strap, which took 14 of the 24 vertical tracks
+of every gcell along a strap. From release 1.4 it has two, which gives those
+tracks back to the router (see the plan's section on the compact outline).
 
-The grid is sized so that the rails and stacks take little of the drop. At the
-workload of run r08 (commit 782cf0d) each rail carries
-54.8 mW / 1.2 V = 46 mA. Spread over the 235 mm of Metal1 rail of one net,
-that is 0.19 uA per um. A 0.44 um rail (0.31 ohm per um) fed from both ends
-of a 75.6 um span drops 0.19 uA/um x 0.31 ohm/um x 75.6² um² / 8 = 43 uV in
-the middle. A stack carries 46 mA / 3,097 = 15 uA through about 9 ohm (ten
-cuts of 20 ohm on each of Via1 to Via4, four of 4 ohm on TopVia1), which adds
-0.13 mV. Nearly all of the drop therefore builds up in the straps on the way
-from the six taps, and the drop map follows the distance to the nearest tap
-and the density of the logic.
+At the workload of run r38 at 160 MHz each rail carries 50.8 mW / 1.2 V =
+42 mA. Spread over the 173 mm of Metal1 rail of one net, that is 0.24 uA per
+um. A 0.44 um rail (0.31 ohm per um) fed from both ends of a 75.6 um span
+drops 0.24 uA/um x 0.31 ohm/um x 75.6² um² / 8 = 53 uV in the middle. A stack
+carries 42 mA / 2,160 = 19 uA through about 42 ohm (two cuts of 20 ohm on
+each of Via1 to Via4, two of 4 ohm on TopVia1), which adds 0.8 mV, against
+0.13 mV for the ten-cut stacks of 1.3. Most of the drop still builds up in
+the straps on the way from the six taps. The exception is the middle column,
+whose rails start 71 um from their first stack, because the TopMetal1 pair at
+the projection column's edge lies over the halo where no rail runs. The worst
+point of VDD lies there, at the west end of the passing bus's first stage.
 
 In the layout of r08 (releases 1.0 and 1.1), four rails, each the outermost
 full-width rail beside a projection macro (VDD at y = 665.28 um and
@@ -108,17 +112,17 @@ points form the array. A VDD tap and its VSS neighbour sit on adjacent straps,
 
 .. begin table supply-taps
 
-Run r27, layout of commit acf15ca, sign-off folder ``pdc``.
+Run r38, layout of commit d57492f, sign-off folder ``pdc``.
 
 ===  ============================  ============================
 Tap  VDD, layer (x, y in um)       VSS, layer (x, y in um)
 ===  ============================  ============================
-1    TopMetal1 (344.24, 399.74)    TopMetal1 (336.24, 399.74)
-2    TopMetal1 (949.04, 399.74)    TopMetal1 (941.04, 399.74)
-3    TopMetal1 (1629.44, 399.74)   TopMetal1 (1621.44, 399.74)
-4    TopMetal1 (344.24, 1199.20)   TopMetal1 (336.24, 1199.20)
-5    TopMetal1 (949.04, 1199.20)   TopMetal1 (941.04, 1199.20)
-6    TopMetal1 (1629.44, 1199.20)  TopMetal1 (1621.44, 1199.20)
+1    TopMetal1 (307.76, 363.82)    TopMetal1 (299.76, 363.82)
+2    TopMetal1 (912.56, 363.82)    TopMetal1 (904.56, 363.82)
+3    TopMetal1 (1517.36, 363.82)   TopMetal1 (1509.36, 363.82)
+4    TopMetal1 (307.76, 1091.47)   TopMetal1 (299.76, 1091.47)
+5    TopMetal1 (912.56, 1091.47)   TopMetal1 (904.56, 1091.47)
+6    TopMetal1 (1517.36, 1091.47)  TopMetal1 (1509.36, 1091.47)
 ===  ============================  ============================
 
 .. end table supply-taps
@@ -136,7 +140,7 @@ cell delays, so glitch power is left out.
 
 .. begin table power-window
 
-Run r27, layout of commit acf15ca, sign-off folder ``pdc``.
+Run r38, layout of commit d57492f, sign-off folder ``pdc``.
 
 ===========================  ================================
 Figure                       Value
@@ -144,8 +148,8 @@ Figure                       Value
 Workload                     testbench run ``+test=workload``
 Mode and corner              func, typ_1p20V_25C
 Window                       41,275 to 620,625 ns (579.4 us)
-Energy in the window         24.7 uJ
-Pins annotated from the run  100% of 136,364
+Energy in the window         24.6 uJ
+Pins annotated from the run  100% of 135,661
 ===========================  ================================
 
 .. end table power-window
@@ -158,19 +162,19 @@ drop figures below, whose current includes it. Leakage is part of every group.
 
 .. begin table power-groups
 
-Run r27, layout of commit acf15ca, sign-off folder ``pdc``.
+Run r38, layout of commit d57492f, sign-off folder ``pdc``.
 
 ===========================  ==========  ======
 Group                        Power (mW)  Share
 ===========================  ==========  ======
-Registers                    20.84       48.8%
-Combinational logic          10.41       24.4%
-Clock trees and clock gates  8.99        21.1%
-SRAM macros (estimate)       2.45        5.7%
-Total                        42.70       100%
-of which internal            28.620      67.03%
-of which switching           14.009      32.81%
-of which leakage             0.069       0.16%
+Registers                    20.95       49.3%
+Combinational logic          10.42       24.5%
+Clock trees and clock gates  8.64        20.4%
+SRAM macros (estimate)       2.45        5.8%
+Total                        42.47       100%
+of which internal            28.093      66.16%
+of which switching           14.328      33.74%
+of which leakage             0.044       0.10%
 ===========================  ==========  ======
 
 .. end table power-groups
@@ -187,14 +191,14 @@ figures are estimates because the SRAM current is.
 
 .. begin table static-drop
 
-Run r27, layout of commit acf15ca, sign-off folder ``pdc``.
+Run r38, layout of commit d57492f, sign-off folder ``pdc``.
 
-====  =====================  ====================  =================================================================  ====================  ===================
-Rail  Worst at the workload  Mean at the workload  Worst place (um)                                                   Scaled to 1.25 times  Limit at 1.25 times
-====  =====================  ====================  =================================================================  ====================  ===================
-VDD   3.73 mV, 0.310%        2.16 mV               ``g_lane[4].u_spec_lane/acc_re[17]$_DFFE_PP_`` (620.212, 437.988)  4.66 mV, 0.388%       2.0%
-VSS   3.53 mV, 0.294%        2.11 mV               ``g_lane[3].u_spec_lane/_2232_`` (828.48, 600.726)                 4.41 mV, 0.367%       2.0%
-====  =====================  ====================  =================================================================  ====================  ===================
+====  =====================  ====================  =======================================================  ====================  ===================
+Rail  Worst at the workload  Mean at the workload  Worst place (um)                                         Scaled to 1.25 times  Limit at 1.25 times
+====  =====================  ====================  =======================================================  ====================  ===================
+VDD   8.24 mV, 0.687%        3.38 mV               ``u_pass_pipe/stage_one[1]$_DFF_P_`` (622.612, 1444.45)  10.30 mV, 0.859%      2.0%
+VSS   7.09 mV, 0.591%        3.20 mV               ``clkbuf_10_1_0_clk`` (777.557, 34.322)                  8.86 mV, 0.738%       2.0%
+====  =====================  ====================  =======================================================  ====================  ===================
 
 .. end table static-drop
 
@@ -204,17 +208,18 @@ the chip.
 
 The map shows the worst drop of the supply pins in each 10 um square. Over
 wide areas the drop is highest in the south half of the middle column, where
-the six lanes sit between the two western tap columns and draw the most
-current, and along the south edge below them, which is the farthest point
-from any tap. The worst single points are a clock leaf buffer at the east
-edge for VDD and one at the south edge for VSS.
+the six lanes draw the most current, and along the south edge below them,
+which is the farthest point from any tap. The worst VDD points are the
+passing bus's first stage along the north edge of the middle column, whose
+rails are farthest from a tap row and start 71 um from their first stack,
+and the worst VSS point is a clock buffer at the south edge.
 
 .. begin table drop-map
 
 .. image:: ir_drop.png
    :width: 100%
 
-Run r27, layout of commit acf15ca, sign-off folder ``pdc``. VDD is on the left and VSS on the right, the taps are black squares and the macros are outlined. The bands are in millivolts.
+Run r38, layout of commit d57492f, sign-off folder ``pdc``. VDD is on the left and VSS on the right, the taps are black squares and the macros are outlined. The bands are in millivolts.
 
 .. end table drop-map
 

@@ -36,19 +36,19 @@ decap and fill.
 
 .. begin table spare-summary
 
-Run r27, layout of commit acf15ca.
+Run r38, layout of commit d57492f.
 
 =================================  ===================
 Figure                             Value
 =================================  ===================
-Spare groups                       69
-Spare gates                        483
-Of these, flip-flops               69
+Spare groups                       55
+Spare gates                        385
+Of these, flip-flops               55
 Groups without a flip-flop         0
-Tie cells of the groups            69 ``sg13g2_tielo``
-Standard cells (no decap or fill)  39,300
-Share of spare gates               1.23%
-200 um squares that hold logic     69
+Tie cells of the groups            55 ``sg13g2_tielo``
+Standard cells (no decap or fill)  38,948
+Share of spare gates               0.99%
+200 um squares that hold logic     55
 Of these, without a group          0
 =================================  ===================
 
@@ -56,18 +56,18 @@ Of these, without a group          0
 
 .. begin table spare-cells
 
-Run r27, layout of commit acf15ca.
+Run r38, layout of commit d57492f.
 
 ==================  ======  ==========  =============
 Cell                Inputs  Width (um)  In the layout
 ==================  ======  ==========  =============
-``sg13g2_a21oi_2``  3       3.84        69
-``sg13g2_buf_2``    1       2.40        69
-``sg13g2_dfrbp_1``  3       13.92       69
-``sg13g2_inv_2``    1       1.92        69
-``sg13g2_mux2_1``   3       4.80        69
-``sg13g2_nand2_2``  2       2.88        69
-``sg13g2_nor2_2``   2       2.88        69
+``sg13g2_a21oi_2``  3       3.84        55
+``sg13g2_buf_2``    1       2.40        55
+``sg13g2_dfrbp_1``  3       13.92       55
+``sg13g2_inv_2``    1       1.92        55
+``sg13g2_mux2_1``   3       4.80        55
+``sg13g2_nand2_2``  2       2.88        55
+``sg13g2_nor2_2``   2       2.88        55
 ==================  ======  ==========  =============
 
 .. end table spare-cells
@@ -77,80 +77,66 @@ centre is the mean of the group's gates.
 
 .. begin table spare-groups
 
-Run r27, layout of commit acf15ca. Every group holds one of each cell of the usual set.
+Run r38, layout of commit d57492f. Every group holds one of each cell of the usual set.
 
 ============  ================  =============  =====  ===========  ================  =====================
 Tie cell      Centre (um)       200 um square  Gates  Inputs tied  Flip-flop         Flip-flop centre (um)
 ============  ================  =============  =====  ===========  ================  =====================
-spare_0_tie   (104.0, 142.3)    (4, 4)         7      15           spare_0_dfrbp_1   (103.4, 153.1)
-spare_1_tie   (307.7, 145.5)    (204, 4)       7      15           spare_1_dfrbp_1   (314.2, 145.5)
-spare_2_tie   (505.3, 142.3)    (404, 4)       7      15           spare_2_dfrbp_1   (519.1, 149.3)
-spare_3_tie   (703.5, 105.0)    (604, 4)       7      15           spare_3_dfrbp_1   (703.4, 107.7)
-spare_4_tie   (903.8, 105.0)    (804, 4)       7      15           spare_4_dfrbp_1   (903.6, 107.7)
-spare_5_tie   (1103.5, 105.0)   (1004, 4)      7      15           spare_5_dfrbp_1   (1103.8, 107.7)
-spare_6_tie   (703.5, 305.4)    (604, 204)     7      15           spare_6_dfrbp_1   (703.4, 308.1)
-spare_7_tie   (904.0, 305.4)    (804, 204)     7      15           spare_7_dfrbp_1   (903.6, 308.1)
-spare_8_tie   (1103.4, 305.4)   (1004, 204)    7      15           spare_8_dfrbp_1   (1103.8, 308.1)
-spare_9_tie   (1303.5, 305.4)   (1204, 204)    7      15           spare_9_dfrbp_1   (1303.4, 308.1)
-spare_10_tie  (1504.0, 305.4)   (1404, 204)    7      15           spare_10_dfrbp_1  (1503.6, 308.1)
-spare_11_tie  (1702.8, 302.7)   (1604, 204)    7      15           spare_11_dfrbp_1  (1702.3, 300.5)
-spare_12_tie  (1858.2, 302.7)   (1804, 204)    7      15           spare_12_dfrbp_1  (1844.4, 308.1)
-spare_13_tie  (106.4, 507.3)    (4, 404)       7      15           spare_13_dfrbp_1  (103.4, 512.2)
-spare_14_tie  (301.2, 501.4)    (204, 404)     7      15           spare_14_dfrbp_1  (313.7, 508.4)
-spare_15_tie  (506.5, 507.3)    (404, 404)     7      15           spare_15_dfrbp_1  (516.7, 504.6)
-spare_16_tie  (702.6, 500.9)    (604, 404)     7      15           spare_16_dfrbp_1  (704.4, 519.8)
-spare_17_tie  (905.8, 507.9)    (804, 404)     7      15           spare_17_dfrbp_1  (907.4, 500.9)
-spare_18_tie  (1103.0, 506.2)   (1004, 404)    7      15           spare_18_dfrbp_1  (1100.4, 508.4)
-spare_19_tie  (1300.9, 504.6)   (1204, 404)    7      15           spare_19_dfrbp_1  (1308.2, 523.5)
-spare_20_tie  (1503.4, 508.4)   (1404, 404)    7      15           spare_20_dfrbp_1  (1503.6, 516.0)
-spare_21_tie  (1701.4, 507.9)   (1604, 404)    7      15           spare_21_dfrbp_1  (1703.8, 516.0)
-spare_22_tie  (1859.9, 506.2)   (1804, 404)    7      15           spare_22_dfrbp_1  (1846.8, 500.9)
-spare_23_tie  (103.5, 706.0)    (4, 604)       7      15           spare_23_dfrbp_1  (103.4, 708.8)
-spare_24_tie  (303.9, 706.0)    (204, 604)     7      15           spare_24_dfrbp_1  (303.6, 708.8)
-spare_25_tie  (503.5, 706.0)    (404, 604)     7      15           spare_25_dfrbp_1  (503.8, 708.8)
-spare_26_tie  (705.0, 694.7)    (604, 604)     7      15           spare_26_dfrbp_1  (706.3, 667.2)
-spare_27_tie  (898.9, 713.6)    (804, 604)     7      15           spare_27_dfrbp_1  (896.9, 723.9)
-spare_28_tie  (1104.0, 705.0)   (1004, 604)    7      15           spare_28_dfrbp_1  (1103.8, 697.4)
-spare_29_tie  (1303.7, 721.7)   (1204, 604)    7      15           spare_29_dfrbp_1  (1303.4, 720.1)
-spare_30_tie  (1502.4, 717.9)   (1404, 604)    7      15           spare_30_dfrbp_1  (1501.7, 720.1)
-spare_31_tie  (1704.1, 718.5)   (1604, 604)    7      15           spare_31_dfrbp_1  (1703.8, 720.1)
-spare_32_tie  (1858.7, 719.5)   (1804, 604)    7      15           spare_32_dfrbp_1  (1858.3, 720.1)
-spare_33_tie  (111.8, 909.6)    (4, 804)       7      15           spare_33_dfrbp_1  (118.3, 909.1)
-spare_34_tie  (303.9, 906.4)    (204, 804)     7      15           spare_34_dfrbp_1  (303.6, 909.1)
-spare_35_tie  (501.4, 907.5)    (404, 804)     7      15           spare_35_dfrbp_1  (509.5, 882.6)
-spare_36_tie  (699.2, 906.4)    (604, 804)     7      15           spare_36_dfrbp_1  (685.2, 916.6)
-spare_37_tie  (901.8, 904.8)    (804, 804)     7      15           spare_37_dfrbp_1  (886.3, 897.8)
-spare_38_tie  (1105.9, 907.5)   (1004, 804)    7      15           spare_38_dfrbp_1  (1103.8, 912.9)
-spare_39_tie  (105.6, 1104.0)   (4, 1004)      7      15           spare_39_dfrbp_1  (103.4, 1083.0)
-spare_40_tie  (303.1, 1106.2)   (204, 1004)    7      15           spare_40_dfrbp_1  (293.5, 1105.7)
-spare_41_tie  (504.6, 1106.2)   (404, 1004)    7      15           spare_41_dfrbp_1  (509.5, 1083.0)
-spare_42_tie  (705.0, 1106.7)   (604, 1004)    7      15           spare_42_dfrbp_1  (723.1, 1109.4)
-spare_43_tie  (906.5, 1112.7)   (804, 1004)    7      15           spare_43_dfrbp_1  (908.4, 1147.2)
-spare_44_tie  (1103.9, 1106.2)  (1004, 1004)   7      15           spare_44_dfrbp_1  (1103.3, 1101.9)
-spare_45_tie  (1303.9, 1107.3)  (1204, 1004)   7      15           spare_45_dfrbp_1  (1303.4, 1117.0)
-spare_46_tie  (1503.4, 1105.1)  (1404, 1004)   7      15           spare_46_dfrbp_1  (1503.6, 1109.4)
-spare_47_tie  (1703.1, 1106.7)  (1604, 1004)   7      15           spare_47_dfrbp_1  (1711.4, 1105.7)
-spare_48_tie  (1858.5, 1105.1)  (1804, 1004)   7      15           spare_48_dfrbp_1  (1858.3, 1109.4)
-spare_49_tie  (119.0, 1401.0)   (4, 1204)      7      15           spare_49_dfrbp_1  (103.4, 1404.3)
-spare_50_tie  (305.5, 1403.2)   (204, 1204)    7      15           spare_50_dfrbp_1  (307.9, 1419.4)
-spare_51_tie  (514.3, 1402.1)   (404, 1204)    7      15           spare_51_dfrbp_1  (510.5, 1411.8)
-spare_52_tie  (704.0, 1306.5)   (604, 1204)    7      15           spare_52_dfrbp_1  (703.4, 1302.2)
-spare_53_tie  (903.9, 1304.9)   (804, 1204)    7      15           spare_53_dfrbp_1  (903.6, 1302.2)
-spare_54_tie  (1103.1, 1305.5)  (1004, 1204)   7      15           spare_54_dfrbp_1  (1103.8, 1302.2)
-spare_55_tie  (1301.9, 1392.4)  (1204, 1204)   7      15           spare_55_dfrbp_1  (1303.4, 1396.7)
-spare_56_tie  (1501.2, 1394.0)  (1404, 1204)   7      15           spare_56_dfrbp_1  (1503.6, 1400.5)
-spare_57_tie  (1703.2, 1391.8)  (1604, 1204)   7      15           spare_57_dfrbp_1  (1703.8, 1392.9)
-spare_58_tie  (1857.8, 1392.4)  (1804, 1204)   7      15           spare_58_dfrbp_1  (1858.3, 1392.9)
-spare_59_tie  (100.7, 1458.3)   (4, 1404)      7      15           spare_59_dfrbp_1  (101.0, 1453.4)
-spare_60_tie  (300.1, 1450.7)   (204, 1404)    7      15           spare_60_dfrbp_1  (296.4, 1442.1)
-spare_61_tie  (506.0, 1455.6)   (404, 1404)    7      15           spare_61_dfrbp_1  (515.3, 1445.8)
-spare_62_tie  (703.5, 1501.5)   (604, 1404)    7      15           spare_62_dfrbp_1  (703.4, 1498.8)
-spare_63_tie  (904.0, 1501.5)   (804, 1404)    7      15           spare_63_dfrbp_1  (903.6, 1498.8)
-spare_64_tie  (1103.4, 1501.5)  (1004, 1404)   7      15           spare_64_dfrbp_1  (1103.8, 1498.8)
-spare_65_tie  (1305.9, 1459.3)  (1204, 1404)   7      15           spare_65_dfrbp_1  (1303.4, 1457.2)
-spare_66_tie  (1501.6, 1457.2)  (1404, 1404)   7      15           spare_66_dfrbp_1  (1503.6, 1457.2)
-spare_67_tie  (1704.5, 1458.3)  (1604, 1404)   7      15           spare_67_dfrbp_1  (1703.8, 1457.2)
-spare_68_tie  (1858.1, 1457.7)  (1804, 1404)   7      15           spare_68_dfrbp_1  (1858.3, 1457.2)
+spare_0_tie   (107.5, 140.1)    (8, 4)         7      15           spare_0_dfrbp_1   (94.3, 141.8)
+spare_1_tie   (305.3, 141.2)    (208, 4)       7      15           spare_1_dfrbp_1   (307.4, 145.5)
+spare_2_tie   (510.0, 141.8)    (408, 4)       7      15           spare_2_dfrbp_1   (504.7, 141.8)
+spare_3_tie   (706.2, 105.6)    (608, 4)       7      15           spare_3_dfrbp_1   (718.8, 111.5)
+spare_4_tie   (908.1, 104.0)    (808, 4)       7      15           spare_4_dfrbp_1   (906.0, 100.2)
+spare_5_tie   (1107.4, 105.0)   (1008, 4)      7      15           spare_5_dfrbp_1   (1107.6, 107.7)
+spare_6_tie   (1307.4, 105.0)   (1208, 4)      7      15           spare_6_dfrbp_1   (1307.3, 107.7)
+spare_7_tie   (1507.3, 99.1)    (1408, 4)      7      15           spare_7_dfrbp_1   (1505.5, 69.9)
+spare_8_tie   (1694.5, 108.3)   (1608, 4)      7      15           spare_8_dfrbp_1   (1685.5, 92.6)
+spare_9_tie   (710.1, 304.3)    (608, 204)     7      15           spare_9_dfrbp_1   (704.4, 300.5)
+spare_10_tie  (905.9, 296.2)    (808, 204)     7      15           spare_10_dfrbp_1  (900.2, 240.0)
+spare_11_tie  (1107.8, 302.1)   (1008, 204)    7      15           spare_11_dfrbp_1  (1119.6, 304.3)
+spare_12_tie  (1307.3, 305.4)   (1208, 204)    7      15           spare_12_dfrbp_1  (1307.3, 308.1)
+spare_13_tie  (1506.4, 308.1)   (1408, 204)    7      15           spare_13_dfrbp_1  (1507.4, 315.6)
+spare_14_tie  (1688.6, 305.9)   (1608, 204)    7      15           spare_14_dfrbp_1  (1661.5, 304.3)
+spare_15_tie  (107.9, 504.1)    (8, 404)       7      15           spare_15_dfrbp_1  (107.3, 508.4)
+spare_16_tie  (306.0, 505.2)    (208, 404)     7      15           spare_16_dfrbp_1  (307.4, 497.1)
+spare_17_tie  (507.2, 505.7)    (408, 404)     7      15           spare_17_dfrbp_1  (507.6, 512.2)
+spare_18_tie  (708.3, 504.1)    (608, 404)     7      15           spare_18_dfrbp_1  (703.4, 493.3)
+spare_19_tie  (909.9, 503.0)    (808, 404)     7      15           spare_19_dfrbp_1  (905.5, 497.1)
+spare_20_tie  (1110.9, 453.9)   (1008, 404)    7      15           spare_20_dfrbp_1  (1107.6, 429.0)
+spare_21_tie  (1307.6, 476.6)   (1208, 404)    7      15           spare_21_dfrbp_1  (1299.6, 436.6)
+spare_22_tie  (1509.5, 478.2)   (1408, 404)    7      15           spare_22_dfrbp_1  (1507.4, 587.8)
+spare_23_tie  (1693.5, 435.0)   (1608, 404)    7      15           spare_23_dfrbp_1  (1692.2, 432.8)
+spare_24_tie  (107.3, 698.0)    (8, 604)       7      15           spare_24_dfrbp_1  (107.3, 667.2)
+spare_25_tie  (311.3, 705.0)    (208, 604)     7      15           spare_25_dfrbp_1  (307.4, 697.4)
+spare_26_tie  (506.1, 706.0)    (408, 604)     7      15           spare_26_dfrbp_1  (507.6, 697.4)
+spare_27_tie  (707.4, 706.0)    (608, 604)     7      15           spare_27_dfrbp_1  (707.3, 708.8)
+spare_28_tie  (906.9, 703.4)    (808, 604)     7      15           spare_28_dfrbp_1  (910.3, 701.2)
+spare_29_tie  (1108.3, 646.6)   (1008, 604)    7      15           spare_29_dfrbp_1  (1107.6, 648.3)
+spare_30_tie  (1307.6, 648.8)   (1208, 604)    7      15           spare_30_dfrbp_1  (1307.3, 648.3)
+spare_31_tie  (1508.1, 647.7)   (1408, 604)    7      15           spare_31_dfrbp_1  (1507.4, 648.3)
+spare_32_tie  (1690.2, 646.6)   (1608, 604)    7      15           spare_32_dfrbp_1  (1692.2, 648.3)
+spare_33_tie  (107.5, 942.6)    (8, 804)       7      15           spare_33_dfrbp_1  (107.3, 946.9)
+spare_34_tie  (310.4, 946.9)    (208, 804)     7      15           spare_34_dfrbp_1  (311.8, 946.9)
+spare_35_tie  (506.3, 942.0)    (408, 804)     7      15           spare_35_dfrbp_1  (507.6, 943.1)
+spare_36_tie  (707.2, 904.2)    (608, 804)     7      15           spare_36_dfrbp_1  (699.6, 905.3)
+spare_37_tie  (907.7, 906.4)    (808, 804)     7      15           spare_37_dfrbp_1  (900.2, 901.5)
+spare_38_tie  (1108.2, 918.3)   (1008, 804)    7      15           spare_38_dfrbp_1  (1107.6, 920.4)
+spare_39_tie  (1310.9, 920.4)   (1208, 804)    7      15           spare_39_dfrbp_1  (1307.3, 924.2)
+spare_40_tie  (1509.4, 919.4)   (1408, 804)    7      15           spare_40_dfrbp_1  (1507.4, 924.2)
+spare_41_tie  (1690.7, 919.4)   (1608, 804)    7      15           spare_41_dfrbp_1  (1692.2, 920.4)
+spare_42_tie  (703.6, 1108.9)   (608, 1004)    7      15           spare_42_dfrbp_1  (671.8, 1105.7)
+spare_43_tie  (908.1, 1106.2)   (808, 1004)    7      15           spare_43_dfrbp_1  (930.0, 1105.7)
+spare_44_tie  (103.2, 1305.5)   (8, 1204)      7      15           spare_44_dfrbp_1  (81.4, 1306.0)
+spare_45_tie  (310.8, 1305.5)   (208, 1204)    7      15           spare_45_dfrbp_1  (298.8, 1306.0)
+spare_46_tie  (509.1, 1305.5)   (408, 1204)    7      15           spare_46_dfrbp_1  (514.3, 1313.5)
+spare_47_tie  (707.9, 1306.5)   (608, 1204)    7      15           spare_47_dfrbp_1  (707.3, 1302.2)
+spare_48_tie  (907.7, 1304.9)   (808, 1204)    7      15           spare_48_dfrbp_1  (907.4, 1302.2)
+spare_49_tie  (1108.5, 1305.5)  (1008, 1204)   7      15           spare_49_dfrbp_1  (1107.6, 1309.8)
+spare_50_tie  (1307.5, 1308.2)  (1208, 1204)   7      15           spare_50_dfrbp_1  (1307.3, 1302.2)
+spare_51_tie  (1506.5, 1306.5)  (1408, 1204)   7      15           spare_51_dfrbp_1  (1507.4, 1309.8)
+spare_52_tie  (1692.3, 1304.9)  (1608, 1204)   7      15           spare_52_dfrbp_1  (1692.2, 1302.2)
+spare_53_tie  (708.9, 1414.0)   (608, 1404)    7      15           spare_53_dfrbp_1  (707.3, 1411.8)
+spare_54_tie  (905.0, 1416.7)   (808, 1404)    7      15           spare_54_dfrbp_1  (907.4, 1415.6)
 ============  ================  =============  =====  ===========  ================  =====================
 
 .. end table spare-groups
@@ -193,35 +179,38 @@ whichever step placed it.
 
 .. begin table decap-summary
 
-Run r27, layout of commit acf15ca.
+Run r38, layout of commit d57492f.
 
-===================================  ==============================================================
+===================================  ==================================================================
 Figure                               Value
-===================================  ==============================================================
-Decap cells                          70,466 ``sg13g2_decap_8``, 6,743 ``sg13g2_decap_4``
-Decap area                           943,913 um2
-Logic area                           630,470 um2
-Decap over logic, whole core         149.72%
-100 um squares that hold logic       222
-Lowest square                        12.08% at (1904, 304) um, 116 um2 of decap on 962 um2 of logic
-Tenth percentile, median, ninetieth  29.25%, 100.67%, 2176.47%
-Highest square                       139900.00% at (904, 104) um
-Squares with decap but no logic      28
-===================================  ==============================================================
+===================================  ==================================================================
+Decap cells                          39,309 ``sg13g2_decap_8``, 6,612 ``sg13g2_decap_4``
+Decap area                           547,243 um2
+Logic area                           625,899 um2
+Decap over logic, whole core         87.43%
+100 um squares that hold logic       181
+Lowest square                        19.89% at (1608, 204) um, 1,573 um2 of decap on 7,909 um2 of logic
+Tenth percentile, median, ninetieth  27.37%, 78.43%, 548.36%
+Highest square                       92316.67% at (1208, 104) um
+Squares with decap but no logic      7
+===================================  ==================================================================
 
 .. end table decap-summary
 
 With the filler, the share of a square depends mostly on its free sites, so
-the densest squares have the lowest shares. The lowest is a strip 8.8 um wide
-along the east edge of the core, which its logic nearly fills, and it still
-holds three times the specification's 4%. The spread below counts the squares
+the densest squares have the lowest shares. The lowest is a square of the
+constrainer's rows below the map column, at 19.89%, five times the
+specification's 4%. The check's squares start at the core's corner, so a
+window placed elsewhere can hold less: at the band's west end, beside the west
+pins, a 100 um window holds 93% logic, no free site and about 10% decap
+(design review, finding C4). The spread below counts the squares
 that hold logic by their share. The squares at 1000% and more hold little
 logic, often a few repeaters in rows that are otherwise empty, and the filler
 around them is many times their area.
 
 .. begin table decap-spread
 
-Run r27, layout of commit acf15ca.
+Run r38, layout of commit d57492f.
 
 ===================  =======  =======================
 Decap over logic     Squares  Median logic area (um2)
@@ -229,12 +218,12 @@ Decap over logic     Squares  Median logic area (um2)
 0% to under 4%       0        -
 4% to under 5%       0        -
 5% to under 10%      0        -
-10% to under 20%     2        2,553
-20% to under 50%     51       7,091
-50% to under 100%    57       2,999
-100% to under 200%   46       2,569
-200% to under 1000%  33       412
-1000% or more        33       58
+10% to under 20%     1        7,909
+20% to under 50%     56       6,659
+50% to under 100%    55       3,344
+100% to under 200%   31       2,509
+200% to under 1000%  28       548
+1000% or more        10       71
 ===================  =======  =======================
 
 .. end table decap-spread

@@ -293,11 +293,102 @@ router's total. The record of each run gives its commit, the report lines and wh
      - 11
      - 0 router, 0 deck
      - 0.64
+   * - `r30 <r30_r39_compact_outline.rst>`_ 1.3's layout measured, slot goal fails on it
+     - 85a0ee6
+     - sign-off (placement, goals)
+     - as r27
+     - 0
+     - as r27
+     - 11
+     - as r27
+     - 0.64
+   * - `r31 <r30_r39_compact_outline.rst>`_ compact outline, channels 84 and 96 um
+     - working tree before 3dd5fb3
+     - global route
+     - +0.102 (160 MHz, after repair)
+     - 0
+     - not judged
+     - 20
+     - not run
+     - not measured
+   * - `r32 <r30_r39_compact_outline.rst>`_ projection channels at 80 um
+     - working tree before 3dd5fb3
+     - global route
+     - -0.296 (160 MHz, after repair)
+     - 0
+     - not judged
+     - 209
+     - not run
+     - not measured
+   * - `r33 <r30_r39_compact_outline.rst>`_ placement density 0.65
+     - working tree before 3dd5fb3
+     - global route
+     - +0.126 (160 MHz, after repair)
+     - 0
+     - not judged
+     - 35
+     - not run
+     - not measured
+   * - `r34 <r30_r39_compact_outline.rst>`_ two-row corridors, band 161.5 um
+     - working tree before 3dd5fb3
+     - global route
+     - +0.013 (160 MHz, after repair)
+     - 0
+     - not judged
+     - 24
+     - not run
+     - not measured
+   * - `r35 <r30_r39_compact_outline.rst>`_ TopMetal1 phase from the projection column
+     - working tree before 3dd5fb3
+     - global route
+     - +0.046 (160 MHz, after repair)
+     - 0
+     - not judged
+     - 16
+     - not run
+     - not measured
+   * - `r36 <r30_r39_compact_outline.rst>`_ two-cut rail stacks: the layout of release 1.4
+     - 3dd5fb3
+     - global route, then routed
+     - +0.241 (160 MHz, after repair)
+     - 0
+     - not judged
+     - 3
+     - 0 router
+     - 0.63
+   * - `r37 <r30_r39_compact_outline.rst>`_ first sign-off of the r36 layout, SIGNOFF FAIL on Metal3 global density
+     - 3dd5fb3 (views and taps uncommitted)
+     - sign-off
+     - +1.203 (133 MHz), +0.179 (160 MHz)
+     - 0
+     - +0.087
+     - 3
+     - 0 router; density deck: M3.j 34.76%
+     - 0.63
+   * - `r38 <r30_r39_compact_outline.rst>`_ Metal3 fill nearer the wires, sign-off of both with --record
+     - d57492f
+     - sign-off
+     - +S133 (133 MHz), +S160 (160 MHz)
+     - 0
+     - +H133
+     - 3
+     - 0 router, 0 deck
+     - 0.63
+   * - `r39 <r30_r39_compact_outline.rst>`_ clean release runs of both from a fresh clone: release 1.4
+     - RELEASE14
+     - sign-off
+     - +S133 (133 MHz), +S160 (160 MHz)
+     - 0
+     - +H133
+     - 3
+     - 0 router, 0 deck
+     - 0.63
 
 The timing models that ``make handoff`` wrote from the r08 layout are compared with the routed
 block in `r08_handoff.rst <r08_handoff.rst>`_. ``signoff.csv`` holds the main figures of the last
-``signoff run --record`` of each configuration (``pdc`` and ``pdc160`` from r27, ``pdc_eco1`` of
+``signoff run --record`` of each configuration (``pdc`` and ``pdc160`` from r38, ``pdc_eco1`` of
 release 1.1 from r12 and r14), which later runs are compared with. The models of release 1.2 are compared
 with the block in `r19_handoff.rst <r19_handoff.rst>`_, those of release 1.3 in
-`r26_handoff.rst <r26_handoff.rst>`_. Revision 2's runs r11 to r15 and its plan are in
+`r26_handoff.rst <r26_handoff.rst>`_, those of release 1.4 with the block and with 1.3's in
+`r38_handoff.rst <r38_handoff.rst>`_. Revision 2's runs r11 to r15 and its plan are in
 `eco1_runs.rst <eco1_runs.rst>`_ and `eco1_plan.rst <eco1_plan.rst>`_.
