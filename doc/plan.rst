@@ -1177,16 +1177,16 @@ Run r30 measured 1.3's routed layout with ``scripts/area_demand.py`` (cell
 area by region from the DEF, and the router's guides across cut lines on the
 gcell edges). Logic is every placed cell but decap and fill.
 
-==================================  =========  =======  ======
-Region                              Area um²   Logic    Share
-==================================  =========  =======  ======
-Four projection channels (88 um)    4 x 52,490  86,173   41%
-Three map channels (100 um)         3 x 78,448  70,707   30%
-West band (289 um)                  172,484     54,878   32%
-Middle column (528 um)              840,249    317,081   38%
-Constrainer, below the map column   234,269     86,199   37%
-Rest of the rows below the maps     219,952     24,445   11%
-==================================  =========  =======  ======
+==================================  ===========  =======  ======
+Region                              Area um²     Logic    Share
+==================================  ===========  =======  ======
+Four projection channels (88 um)    4 x 52,490    86,173   41%
+Three map channels (100 um)         3 x 78,448    70,707   30%
+West band (289 um)                  172,466       54,878   32%
+Middle column (528 um)              840,249      317,081   38%
+Constrainer, below the map column   234,269       86,199   37%
+Rest of the rows below the maps     219,952       24,445   11%
+==================================  ===========  =======  ======
 
 The global route's demand across the channels' ends peaked at 266 tracks of
 Metal3 and Metal5 in a projection channel (P2/P6, 418 tracks at 88 um) and

@@ -21,18 +21,16 @@ goal added, and the same for pdc160::
 left out.) ``scripts/area_demand.py`` on the routed DEF and the routing stage's guides gave, in um²
 and in tracks across cut lines on the gcell edges (capacity before the router's adjustment):
 
-=================================  =========  =======  =====  ==================================
-Region                             Area       Logic    Share  Demand at its edges
-=================================  =========  =======  =====  ==================================
-Channel P0/P4 to P3/P7 (88 um)     52,490     19,900   40%    233 to 266 of 418 at the open end,
-                                              to 23,600         at most 273 across the middle
-Channel M0/M3 to M2/M5 (100 um)    78,448     23,400   30%    274 to 305 of 476 at the open end
-                                              to 23,700
-West band (289 um)                 172,466    54,878   32%    150 of 1,376 at the west edge
-Middle column (528 um)             840,249    317,081  38%    vertical 310 to 1,179 of 2,198
-Constrainer, below the map column  234,269    86,199   37%    102 of 2,754 at the east edge
-Rest of the rows below the maps    219,952    24,445   11%
-=================================  =========  =======  =====  ==================================
+=================================  =========  ================  =====  ======================================
+Region                             Area       Logic             Share  Demand at its edges (tracks)
+=================================  =========  ================  =====  ======================================
+Channel P0/P4 to P3/P7 (88 um)     52,490     19,900 to 23,600  40%    233 to 266 of 418 at the open end
+Channel M0/M3 to M2/M5 (100 um)    78,448     23,400 to 23,700  30%    274 to 305 of 476 at the open end
+West band (289 um)                 172,466    54,878            32%    150 of 1,376 at the west edge
+Middle column (528 um)             840,249    317,081           38%    vertical 310 to 1,179 of 2,198
+Constrainer, below the map column  234,269    86,199            37%    102 of 2,754 at the east edge
+Rest of the rows below the maps    219,952    24,445            11%
+=================================  =========  ================  =====  ======================================
 
 Logic plus macros filled 58.1% of the core. The pins stood at 0.84 um in clusters on the west
 (mean 1.81 um over 268 um), 1.68 um median on the east and 3.36 um on the passing bus. The
@@ -218,3 +216,120 @@ Wire length (m)                    3.18            3.18            3.12         
 The hand-off views of this layout and their changes against 1.3's are in ``r38_handoff.rst``, and
 the picture is ``final_r38.png``. Not run on this layout: a fault grading of the chains, dynamic
 drop and electromigration, as before.
+
+Area and demand in full
+=======================
+
+``python3 scripts/area_demand.py`` on 1.3's routed layout (r30)::
+
+    Die 1917.00 x 1598.94 um, core 1908.96 x 1591.38 um; west column to x = 600.32, east column from x = 1128.32, map column from y = 582.48
+
+    Standard-cell area by region (um2; cells by their centre)
+    region                                           area     logic     decap  logic % constrainer
+    channel P3/P7                                   52490     20664     15477    39.4%           0
+    channel P2/P6                                   52490     23620     13701    45.0%           0
+    channel P1/P5                                   52490     20809     15319    39.6%           0
+    channel P0/P4                                   52490     21080     15212    40.2%           0
+    channel M2/M5                                   78448     23662     28791    30.2%         136
+    channel M1/M4                                   78448     23438     29234    29.9%           0
+    channel M0/M3                                   78448     23607     29092    30.1%           0
+    west band                                      172466     54878     82386    31.8%           0
+    middle column                                  840249    317081    407338    37.7%         853
+    constrainer (5th-95th percentile in x)         234026     86199    134336    36.8%       77580
+    empty rows below the map column                219952     24445    173027    11.1%        5605
+    all regions above                                        639483    943913
+    whole core (halos included)                   3037881    639483    943913
+    Macros 1125882 um2; logic plus macros over the core 58.1%
+
+    Global-route demand across cut lines (gcell 7.2 um; tracks; capacity before the router's adjustment and the straps; each cut on the gcell edge nearest it)
+    cut                                                  layers        demand  capacity    use  by layer
+    channel P3/P7, open (east) end                       Metal3+5         228       418  54.5%  Metal3 111, Metal5 117
+    channel P3/P7, middle                                Metal3+5         230       418  55.0%  Metal3 125, Metal5 105
+    channel P2/P6, open (east) end                       Metal3+5         266       418  63.6%  Metal3 133, Metal5 133
+    channel P2/P6, middle                                Metal3+5         273       418  65.3%  Metal3 159, Metal5 114
+    channel P1/P5, open (east) end                       Metal3+5         241       418  57.7%  Metal3 117, Metal5 124
+    channel P1/P5, middle                                Metal3+5         245       418  58.6%  Metal3 146, Metal5 99
+    channel P0/P4, open (east) end                       Metal3+5         233       418  55.7%  Metal3 113, Metal5 120
+    channel P0/P4, middle                                Metal3+5         245       418  58.6%  Metal3 140, Metal5 105
+    channel M2/M5, open (west) end                       Metal3+5         274       476  57.6%  Metal3 128, Metal5 146
+    channel M2/M5, middle                                Metal3+5         172       476  36.1%  Metal3 73, Metal5 99
+    channel M1/M4, open (west) end                       Metal3+5         305       476  64.1%  Metal3 151, Metal5 154
+    channel M1/M4, middle                                Metal3+5         202       476  42.4%  Metal3 93, Metal5 109
+    channel M0/M3, open (west) end                       Metal3+5         275       476  57.8%  Metal3 137, Metal5 138
+    channel M0/M3, middle                                Metal3+5         187       476  39.3%  Metal3 89, Metal5 98
+    middle column across y = 202                         Metal2+4         310      2198  14.1%  Metal2 111, Metal4 199
+    middle column across y = 403                         Metal2+4         622      2198  28.3%  Metal2 204, Metal4 418
+    middle column across y = 598                         Metal2+4         940      2198  42.8%  Metal2 297, Metal4 643
+    middle column across y = 799                         Metal2+4         843      2198  38.4%  Metal2 287, Metal4 556
+    middle column across y = 1001                        Metal2+4        1179      2198  53.6%  Metal2 581, Metal4 598
+    middle column across y = 1195                        Metal2+4         644      2198  29.3%  Metal2 260, Metal4 384
+    middle column across y = 1397                        Metal2+4         473      2198  21.5%  Metal2 179, Metal4 294
+    middle column across x = 864 (full height)           Metal3+5         861      7578  11.4%  Metal3 418, Metal5 443
+    west edge at the band                                Metal3+5         150      1376  10.9%  Metal3 91, Metal5 59
+    east edge below the map column                       Metal3+5         102      2754   3.7%  Metal3 76, Metal5 26
+    north edge over the middle column                    Metal2+4         265      2198  12.1%  Metal2 127, Metal4 138
+    south edge over the middle column                    Metal2+4         309      2198  14.1%  Metal2 142, Metal4 167
+
+    Pins by edge (pitch between neighbours along the edge, um)
+    edge    pins      from        to    min  median   mean
+    west     149    665.70    933.66   0.84    0.84   1.81
+    east      98    267.54    555.66   0.84    1.68   2.97
+    north    136    637.44   1091.04   3.36    3.36   3.36
+    south    136    637.44   1091.04   3.36    3.36   3.36
+
+and on 1.4's (r36, the routed DEF before the Metal3 fill change, which moves no cell or wire)::
+
+    Die 1785.12 x 1455.30 um, core 1769.76 x 1447.74 um; west column to x = 604.16, east column from x = 992.96, map column from y = 450.84
+
+    Standard-cell area by region (um2; cells by their centre)
+    region                                           area     logic     decap  logic % constrainer
+    channel P3/P7                                   50104     20867     13261    41.6%           0
+    channel P2/P6                                   50104     20434     13425    40.8%           0
+    channel P1/P5                                   50104     20372     13401    40.7%           0
+    channel P0/P4                                   50104     19933     13842    39.8%           0
+    channel M2/M5                                   75310     24580     25663    32.6%         740
+    channel M1/M4                                   75310     24614     26496    32.7%         203
+    channel M0/M3                                   75310     23183     27399    30.8%          76
+    west band                                       96332     45405     33098    47.1%           0
+    middle column                                  562881    291364    208426    51.8%        1096
+    constrainer (5th-95th percentile in x)         164482     86819     62140    52.8%       78689
+    empty rows below the map column                186227     55513    110092    29.8%        4382
+    all regions above                                        633084    547243
+    whole core (halos included)                   2562152    633084    547243
+    Macros 1125882 um2; logic plus macros over the core 68.7%
+
+    Global-route demand across cut lines (gcell 7.2 um; tracks; capacity before the router's adjustment and the straps; each cut on the gcell edge nearest it)
+    cut                                                  layers        demand  capacity    use  by layer
+    channel P3/P7, open (east) end                       Metal3+5         231       400  57.8%  Metal3 109, Metal5 122
+    channel P3/P7, middle                                Metal3+5         244       400  61.0%  Metal3 140, Metal5 104
+    channel P2/P6, open (east) end                       Metal3+5         240       400  60.0%  Metal3 124, Metal5 116
+    channel P2/P6, middle                                Metal3+5         225       400  56.2%  Metal3 126, Metal5 99
+    channel P1/P5, open (east) end                       Metal3+5         231       400  57.8%  Metal3 114, Metal5 117
+    channel P1/P5, middle                                Metal3+5         225       400  56.2%  Metal3 127, Metal5 98
+    channel P0/P4, open (east) end                       Metal3+5         249       400  62.2%  Metal3 122, Metal5 127
+    channel P0/P4, middle                                Metal3+5         230       400  57.5%  Metal3 133, Metal5 97
+    channel M2/M5, open (west) end                       Metal3+5         259       456  56.8%  Metal3 125, Metal5 134
+    channel M2/M5, middle                                Metal3+5         188       456  41.2%  Metal3 85, Metal5 103
+    channel M1/M4, open (west) end                       Metal3+5         301       456  66.0%  Metal3 145, Metal5 156
+    channel M1/M4, middle                                Metal3+5         169       456  37.1%  Metal3 74, Metal5 95
+    channel M0/M3, open (west) end                       Metal3+5         257       456  56.4%  Metal3 123, Metal5 134
+    channel M0/M3, middle                                Metal3+5         165       456  36.2%  Metal3 78, Metal5 87
+    middle column across y = 187                         Metal2+4        1133      1620  69.9%  Metal2 576, Metal4 557
+    middle column across y = 367                         Metal2+4         678      1620  41.9%  Metal2 215, Metal4 463
+    middle column across y = 547                         Metal2+4         819      1620  50.6%  Metal2 303, Metal4 516
+    middle column across y = 727                         Metal2+4         651      1620  40.2%  Metal2 264, Metal4 387
+    middle column across y = 907                         Metal2+4         848      1620  52.3%  Metal2 357, Metal4 491
+    middle column across y = 1087                        Metal2+4         734      1620  45.3%  Metal2 275, Metal4 459
+    middle column across y = 1267                        Metal2+4         386      1620  23.8%  Metal2 163, Metal4 223
+    middle column across x = 799 (full height)           Metal3+5        1010      6894  14.7%  Metal3 538, Metal5 472
+    west edge at the band                                Metal3+5         185       768  24.1%  Metal3 100, Metal5 85
+    east edge below the map column                       Metal3+5         165      2128   7.8%  Metal3 109, Metal5 56
+    north edge over the middle column                    Metal2+4         249      1620  15.4%  Metal2 91, Metal4 158
+    south edge over the middle column                    Metal2+4         272      1620  16.8%  Metal2 115, Metal4 157
+
+    Pins by edge (pitch between neighbours along the edge, um)
+    edge    pins      from        to    min  median   mean
+    west     149    665.70    790.02   0.84    0.84   0.84
+    east      98    105.00    349.44   2.52    2.52   2.52
+    north    136    636.48    960.48   2.40    2.40   2.40
+    south    136    636.48    960.48   2.40    2.40   2.40
