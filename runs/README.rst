@@ -368,18 +368,18 @@ router's total. The record of each run gives its commit, the report lines and wh
    * - `r38 <r30_r39_compact_outline.rst>`_ Metal3 fill nearer the wires, sign-off of both with --record
      - d57492f
      - sign-off
-     - +S133 (133 MHz), +S160 (160 MHz)
+     - +1.203 (133 MHz), +0.179 (160 MHz)
      - 0
-     - +H133
+     - +0.087
      - 3
      - 0 router, 0 deck
      - 0.63
    * - `r39 <r30_r39_compact_outline.rst>`_ clean release runs of both from a fresh clone: release 1.4
-     - RELEASE14
+     - 319cc8c
      - sign-off
-     - +S133 (133 MHz), +S160 (160 MHz)
+     - +1.203 (133 MHz), +0.179 (160 MHz)
      - 0
-     - +H133
+     - +0.087
      - 3
      - 0 router, 0 deck
      - 0.63

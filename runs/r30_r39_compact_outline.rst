@@ -217,6 +217,29 @@ The hand-off views of this layout and their changes against 1.3's are in ``r38_h
 the picture is ``final_r38.png``. Not run on this layout: a fault grading of the chains, dynamic
 drop and electromigration, as before.
 
+r39: clean release runs, release 1.4
+====================================
+
+A fresh clone of commit 319cc8c beside the project's other checkouts, so that the sign-off
+command found the lock to compare, with ``build/`` linked to an empty folder under /var/cache, and
+``make signoff THREADS=8 SIGNOFF_ARGS=--release``: synthesis, the layout, the hand-off views, both
+sign-off runs side by side and the own checks, in about 30 minutes. The final DEF is byte for byte
+r38's, and the figures are r38's::
+
+    PASS  lock         3 of 3 items passed, 2 s
+    SIGNOFF PASS pdc: 31 passed; not applicable: frozen, levels, faults
+    figures: ... die_area_um2=2.5979e+06 ... power_mw=42.466 period_ns=7.5 setup_slack_ns=1.2032 hold_slack_ns=0.087218
+    SIGNOFF PASS pdc160: 31 passed; not applicable: frozen, levels, faults
+    figures: ... die_area_um2=2.5979e+06 ... power_mw=50.836 period_ns=6.25 setup_slack_ns=0.17891 hold_slack_ns=0.087218
+    PASS decap: 0 of 181 squares of 100 um under 4%, lowest 19.89% at (1608, 204) um
+    PASS spare spread: 0 of 55 squares of 200 um that hold logic have no spare group
+    PASS core chain balance: 789 to 790 flops, shortest 99.9% of longest, at least 80%
+    SCAN SHIFT PASS: 8 chains, 1612 cycles at 25 MHz
+    build/pnr/final.v: RESET X PASS: 1070 samples of six control outputs, none unknown
+
+Release 1.4 is commit 319cc8c. CI (``.ci/run`` on a clean clone of it, with an empty home) passed
+in 4 min 24 s, its early sign-off runs of both configurations on the placed design included.
+
 Area and demand in full
 =======================
 
