@@ -32,10 +32,10 @@ modes = ["func", "mbist"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 1.5]
 
-# scan shift at 25 MHz on every clock
+# scan shift and stuck-at capture at 25 MHz on every clock
 [[timing.clock]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 

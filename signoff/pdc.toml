@@ -24,6 +24,11 @@ sdc = ["constraints/shift.sdc"]
 vars = { PDC_GRADE = "133" }
 
 [[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+vars = { PDC_GRADE = "133" }
+
+[[mode]]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 vars = { PDC_GRADE = "133" }

@@ -25,6 +25,11 @@ sdc = ["constraints/shift.sdc"]
 vars = { PDC_GRADE = "160" }
 
 [[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+vars = { PDC_GRADE = "160" }
+
+[[mode]]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 vars = { PDC_GRADE = "160" }
