@@ -23,6 +23,16 @@ module sram_256x64 (
     wire macro_men = men & ~test_mode;
     wire macro_bist_men = bist_men & ~test_mode;
 
+    // Test loop
+    // A disabled macro's outputs are unknown to the tester, which leaves the readers' logic
+    // untestable and hides the logic that drives the macro. In test mode the read data is the
+    // write data with the address folded into the low bits, so both sides are tested through
+    // the scan chains.
+    wire [63:0] macro_dout;
+    wire [63:0] loop = din ^ {{56{1'b0}}, addr};
+
+    assign dout = test_mode ? loop : macro_dout;
+
     RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
         .A_CLK       (clk),
         .A_MEN       (macro_men),
@@ -31,7 +41,7 @@ module sram_256x64 (
         .A_ADDR      (addr),
         .A_DIN       (din),
         .A_DLY       (1'b1),
-        .A_DOUT      (dout),
+        .A_DOUT      (macro_dout),
         .A_BM        (bm),
         .A_BIST_CLK  (clk),
         .A_BIST_EN   (bist_en),
