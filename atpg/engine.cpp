@@ -1,0 +1,1547 @@
+// Stuck-at pattern generation and fault simulation on the capture model of atpg/model.py
+//
+// Values are three-state in two rails (one, zero), 64 patterns to a word; a net with neither
+// rail set is unknown. Every pattern block holds one pattern type, since the type fixes scan_en,
+// the clocks and the resets. Deterministic patterns come from a SAT solver, one fault at a time,
+// over the fault's cone; an unsatisfiable cone is the proof that the fault is untestable.
+
+#include <algorithm>
+#include <atomic>
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <fstream>
+#include <map>
+#include <mutex>
+#include <numeric>
+#include <queue>
+#include <sstream>
+#include <string>
+#include <thread>
+#include <unordered_map>
+#include <vector>
+
+using namespace std;
+typedef uint64_t word;
+
+static void die(const string& message) {
+    fprintf(stderr, "engine: %s\n", message.c_str());
+    exit(2);
+}
+
+// Random numbers, xorshift64*
+struct Random {
+    word state;
+    explicit Random(word seed) : state(seed * 0x9E3779B97F4A7C15ULL + 1) {}
+    word next() {
+        state ^= state >> 12;
+        state ^= state << 25;
+        state ^= state >> 27;
+        return state * 2685821657736338717ULL;
+    }
+};
+
+// Model
+enum { OP_NOT = -1, OP_AND = -2, OP_OR = -3, OP_XOR = -4, OP_ZERO = -5, OP_ONE = -6 };
+enum Role { ROLE_DATA, ROLE_CLOCK, ROLE_RESET, ROLE_TEST_MODE, ROLE_SCAN_EN, ROLE_SCAN_IN };
+enum Driver { DRV_NONE, DRV_GATE, DRV_PI, DRV_ZERO, DRV_ONE, DRV_X, DRV_FF };
+enum PatternType { PT_CAPTURE, PT_RESET, PT_CHAIN };
+static const char* TYPE_NAMES[] = {"capture", "reset", "chain"};
+enum FfPin { FP_D, FP_SD, FP_SE, FP_RB, FP_CLK, FP_Q };
+static const char* FF_PIN_NAMES[] = {"D", "SCD", "SCE", "RESET_B", "CLK", "Q"};
+
+struct CellType {
+    string name;
+    int inputs;
+    vector<int> ops;
+    word table;  // truth table, bit m is the output for input minterm m
+};
+
+struct Gate {
+    int type, out, level;
+    vector<int> in;
+};
+
+struct Flop {
+    int pin[6];  // D SD SE RB CLK Q, -1 if open
+    int edge;    // 0 rising, 1 falling, 2 not on a chain
+};
+
+struct Fault {
+    int id, value, kind, a, b;  // kind 0 stem (a net), 1 gate input (a gate, b pin), 2 flop pin (a flop, b pin)
+    int rep;
+};
+
+enum FaultClass {
+    FC_UNTRIED, FC_DETECTED, FC_TIED, FC_BLOCKED, FC_REDUNDANT, FC_UNUSED, FC_SHADOW, FC_PROCEDURE, FC_ABORTED
+};
+static const char* CLASS_NAMES[] = {"undetected", "DT", "TI", "BL", "RE", "UU", "AU-shadow", "AU-procedure", "AB"};
+
+struct Model {
+    int nets = 0;
+    vector<CellType> types;
+    vector<Gate> gates;
+    vector<Flop> flops;
+    vector<int> driverKind, driverIndex;
+    vector<pair<int, Role>> pis;
+    vector<string> piNames, poNames;
+    vector<int> pos;
+    vector<char> clockNet, macroInput;
+    vector<vector<pair<int, int>>> gateLoads;  // net -> (gate, pin)
+    vector<vector<pair<int, int>>> flopLoads;  // net -> (flop, pin)
+    vector<vector<int>> poLoads;               // net -> po index
+    vector<int> order;                         // gates in level order
+    int maxLevel = 0;
+    vector<Fault> faults;
+    struct Chain {
+        string in, out;
+        vector<int> cells;
+    };
+    vector<Chain> chains;
+    vector<int> sources;      // controllable sources: pi index (>= 0) or ~flop (< 0)
+    vector<int> sourceOfNet;  // net -> index into sources, or -1
+};
+
+static word tableOf(const vector<int>& ops, int inputs) {
+    word table = 0;
+    for (int m = 0; m < (1 << inputs); m++) {
+        vector<int> stack;
+        for (int op : ops) {
+            if (op >= 0) {
+                stack.push_back((m >> op) & 1);
+            } else if (op == OP_NOT) {
+                stack.back() ^= 1;
+            } else if (op == OP_ZERO || op == OP_ONE) {
+                stack.push_back(op == OP_ONE);
+            } else {
+                int b = stack.back();
+                stack.pop_back();
+                int a = stack.back();
+                stack.pop_back();
+                stack.push_back(op == OP_AND ? (a & b) : op == OP_OR ? (a | b) : (a ^ b));
+            }
+        }
+        if (stack.back()) table |= word(1) << m;
+    }
+    return table;
+}
+
+static Model readModel(const string& path) {
+    Model model;
+    ifstream file(path);
+    if (!file) die("can't read " + path);
+    string line;
+    vector<tuple<int, string, string>> rawFaults;
+    while (getline(file, line)) {
+        if (line.empty() || line[0] == '#') continue;
+        istringstream fields(line);
+        string key;
+        fields >> key;
+        if (key == "nets") {
+            fields >> model.nets;
+            model.driverKind.assign(model.nets, DRV_NONE);
+            model.driverIndex.assign(model.nets, -1);
+            model.clockNet.assign(model.nets, 0);
+            model.macroInput.assign(model.nets, 0);
+            model.gateLoads.resize(model.nets);
+            model.flopLoads.resize(model.nets);
+            model.poLoads.resize(model.nets);
+            model.sourceOfNet.assign(model.nets, -1);
+        } else if (key == "type") {
+            CellType type;
+            int id;
+            fields >> id >> type.name >> type.inputs;
+            string token;
+            while (fields >> token) {
+                if (token == "!") type.ops.push_back(OP_NOT);
+                else if (token == "&") type.ops.push_back(OP_AND);
+                else if (token == "|") type.ops.push_back(OP_OR);
+                else if (token == "^") type.ops.push_back(OP_XOR);
+                else if (token == "0") type.ops.push_back(OP_ZERO);
+                else if (token == "1") type.ops.push_back(OP_ONE);
+                else if (token[0] == 'i') type.ops.push_back(atoi(token.c_str() + 1));
+                else die("bad token " + token);
+            }
+            if (type.inputs > 6) die("cell type with more than 6 inputs: " + type.name);
+            type.table = tableOf(type.ops, type.inputs);
+            if (id != (int)model.types.size()) die("type ids out of order");
+            model.types.push_back(type);
+        } else if (key == "gate") {
+            Gate gate;
+            int id;
+            fields >> id >> gate.type >> gate.out;
+            int net;
+            while (fields >> net) gate.in.push_back(net);
+            if ((int)gate.in.size() != model.types[gate.type].inputs) die("gate input count, line: " + line);
+            if (gate.out >= 0) {
+                if (model.driverKind[gate.out] != DRV_NONE) die("two drivers: " + line);
+                model.driverKind[gate.out] = DRV_GATE;
+                model.driverIndex[gate.out] = id;
+            }
+            model.gates.push_back(gate);
+        } else if (key == "ff") {
+            Flop flop;
+            int id;
+            fields >> id;
+            int d, sd, se, rb, clk, q;
+            fields >> q >> d >> sd >> se >> rb >> clk >> flop.edge;
+            flop.pin[FP_D] = d;
+            flop.pin[FP_SD] = sd;
+            flop.pin[FP_SE] = se;
+            flop.pin[FP_RB] = rb;
+            flop.pin[FP_CLK] = clk;
+            flop.pin[FP_Q] = q;
+            if (q >= 0) {
+                model.driverKind[q] = flop.edge == 2 ? DRV_X : DRV_FF;
+                model.driverIndex[q] = id;
+            }
+            model.flops.push_back(flop);
+        } else if (key == "pi") {
+            int net;
+            string role, name;
+            fields >> net >> role >> name;
+            Role r = role == "clock" ? ROLE_CLOCK : role == "reset" ? ROLE_RESET : role == "test_mode" ? ROLE_TEST_MODE
+                   : role == "scan_en" ? ROLE_SCAN_EN : role == "scan_in" ? ROLE_SCAN_IN : ROLE_DATA;
+            model.driverKind[net] = DRV_PI;
+            model.driverIndex[net] = model.pis.size();
+            model.pis.push_back({net, r});
+            model.piNames.push_back(name);
+        } else if (key == "src") {
+            int net;
+            string kind;
+            fields >> net >> kind;
+            if (kind == "x") {
+                model.driverKind[net] = DRV_X;
+            } else if (kind == "const0" || kind == "const1") {
+                model.driverKind[net] = kind == "const1" ? DRV_ONE : DRV_ZERO;
+            } else {
+                die("bad source " + line);
+            }
+        } else if (key == "po") {
+            int net;
+            string name;
+            fields >> net >> name;
+            model.poLoads[net].push_back(model.pos.size());
+            model.pos.push_back(net);
+            model.poNames.push_back(name);
+        } else if (key == "clocknet") {
+            int net;
+            fields >> net;
+            model.clockNet[net] = 1;
+        } else if (key == "macroin") {
+            int net;
+            fields >> net;
+            model.macroInput[net] = 1;
+        } else if (key == "chain") {
+            Model::Chain chain;
+            int id, parity;
+            fields >> id >> chain.in >> chain.out >> parity;
+            if (parity) die("inverting chain end");
+            string cell;
+            while (fields >> cell) {
+                int flop, inverted;
+                if (sscanf(cell.c_str(), "%d:%d", &flop, &inverted) != 2) die("bad chain cell " + cell);
+                if (inverted) die("inverting chain path");
+                chain.cells.push_back(flop);
+            }
+            model.chains.push_back(chain);
+        } else if (key == "fault") {
+            int id;
+            string rest;
+            fields >> id;
+            getline(fields, rest);
+            rawFaults.emplace_back(id, rest, line);
+        } else {
+            die("unknown line: " + line);
+        }
+    }
+    // loads
+    for (int g = 0; g < (int)model.gates.size(); g++) {
+        for (int k = 0; k < (int)model.gates[g].in.size(); k++) {
+            int net = model.gates[g].in[k];
+            if (net >= 0) model.gateLoads[net].push_back({g, k});
+        }
+    }
+    for (int f = 0; f < (int)model.flops.size(); f++) {
+        for (int p = 0; p < FP_Q; p++) {
+            int net = model.flops[f].pin[p];
+            if (net >= 0) model.flopLoads[net].push_back({f, p});
+        }
+    }
+    // faults
+    for (auto& raw : rawFaults) {
+        Fault fault;
+        fault.id = get<0>(raw);
+        istringstream fields(get<1>(raw));
+        string site;
+        fields >> fault.value >> site;
+        if (site == "gout") {
+            int g;
+            fields >> g;
+            fault.kind = 0;
+            fault.a = model.gates[g].out;
+            fault.b = g;
+        } else if (site == "gin") {
+            fault.kind = 1;
+            fields >> fault.a >> fault.b;
+        } else if (site == "ffpin") {
+            string pin;
+            fault.kind = 2;
+            fields >> fault.a >> pin;
+            fault.b = -1;
+            for (int p = 0; p < 6; p++)
+                if (pin == FF_PIN_NAMES[p]) fault.b = p;
+            if (pin == "Q_N") {
+                fault.kind = 0;
+                fault.a = -1;  // the spares' Q_N is open
+            } else if (fault.b < 0) {
+                die("bad flop pin " + pin);
+            } else if (fault.b == FP_Q) {
+                fault.kind = 0;
+                fault.a = model.flops[fault.a].pin[FP_Q];
+            }
+        } else {
+            die("bad fault line: " + get<2>(raw));
+        }
+        if (fault.id != (int)model.faults.size()) die("fault ids out of order");
+        fault.rep = fault.id;
+        model.faults.push_back(fault);
+    }
+    // levels
+    vector<int> pending(model.gates.size());
+    vector<int> ready;
+    vector<int> netLevel(model.nets, 0);
+    for (int g = 0; g < (int)model.gates.size(); g++) {
+        for (int net : model.gates[g].in)
+            if (net >= 0 && model.driverKind[net] == DRV_GATE) pending[g]++;
+        if (!pending[g]) ready.push_back(g);
+    }
+    while (!ready.empty()) {
+        int g = ready.back();
+        ready.pop_back();
+        Gate& gate = model.gates[g];
+        int level = 0;
+        for (int net : gate.in)
+            if (net >= 0) level = max(level, netLevel[net]);
+        gate.level = level + 1;
+        model.maxLevel = max(model.maxLevel, gate.level);
+        model.order.push_back(g);
+        if (gate.out < 0) continue;
+        netLevel[gate.out] = gate.level;
+        for (auto& load : model.gateLoads[gate.out])
+            if (--pending[load.first] == 0) ready.push_back(load.first);
+    }
+    if (model.order.size() != model.gates.size()) die("combinational loop in the model");
+    stable_sort(model.order.begin(), model.order.end(),
+                [&](int a, int b) { return model.gates[a].level < model.gates[b].level; });
+    // controllable sources
+    for (int i = 0; i < (int)model.pis.size(); i++) {
+        model.sourceOfNet[model.pis[i].first] = model.sources.size();
+        model.sources.push_back(i);
+    }
+    for (int f = 0; f < (int)model.flops.size(); f++) {
+        if (model.flops[f].edge == 2 || model.flops[f].pin[FP_Q] < 0) continue;
+        model.sourceOfNet[model.flops[f].pin[FP_Q]] = model.sources.size();
+        model.sources.push_back(~f);
+    }
+    for (int f = 0; f < (int)model.flops.size(); f++) {
+        if (model.flops[f].edge != 2 && model.flops[f].pin[FP_Q] < 0) die("chain flop without Q");
+    }
+    return model;
+}
+
+// Three-state words
+struct Value {
+    word one, zero;
+};
+static inline Value vAnd(Value a, Value b) { return {a.one & b.one, a.zero | b.zero}; }
+static inline Value vOr(Value a, Value b) { return {a.one | b.one, a.zero & b.zero}; }
+static inline Value vNot(Value a) { return {a.zero, a.one}; }
+static inline Value vXor(Value a, Value b) {
+    return {(a.one & b.zero) | (a.zero & b.one), (a.one & b.one) | (a.zero & b.zero)};
+}
+static inline Value vMux(Value s, Value a, Value b) {  // s ? a : b
+    return {(s.one & a.one) | (s.zero & b.one) | (a.one & b.one), (s.one & a.zero) | (s.zero & b.zero) | (a.zero & b.zero)};
+}
+static const Value V0 = {0, ~word(0)}, V1 = {~word(0), 0}, VX = {0, 0};
+
+template <class Get>
+static inline Value evalGate(const Model& model, const Gate& gate, Get get) {
+    const CellType& type = model.types[gate.type];
+    Value stack[16];
+    int top = 0;
+    for (int op : type.ops) {
+        if (op >= 0) {
+            stack[top++] = get(op);
+        } else if (op == OP_NOT) {
+            stack[top - 1] = vNot(stack[top - 1]);
+        } else if (op == OP_ZERO) {
+            stack[top++] = V0;
+        } else if (op == OP_ONE) {
+            stack[top++] = V1;
+        } else {
+            Value b = stack[--top];
+            Value a = stack[--top];
+            stack[top++] = op == OP_AND ? vAnd(a, b) : op == OP_OR ? vOr(a, b) : vXor(a, b);
+        }
+    }
+    return stack[0];
+}
+
+static inline Value flopNext(int edge, Value rb, Value clock, Value se, Value sd, Value d, Value q) {
+    if (edge == 2) return VX;
+    Value captured;
+    if (edge == 1) {
+        captured = {clock.zero & q.one, clock.zero & q.zero};
+    } else {
+        captured = vMux(clock, vMux(se, sd, d), q);
+    }
+    return vAnd(rb, captured);
+}
+
+// Pattern blocks
+struct Block {
+    int type;
+    int count;               // patterns used, 1..64
+    vector<word> source;     // one word per controllable source (pis, then loads)
+};
+
+static bool fixedRole(Role role, int type, int* value) {
+    switch (role) {
+        case ROLE_TEST_MODE: *value = 1; return true;
+        case ROLE_SCAN_EN: *value = type == PT_CHAIN; return true;
+        case ROLE_CLOCK: *value = type != PT_RESET; return true;
+        case ROLE_RESET:
+            if (type == PT_RESET) return false;
+            *value = 1;
+            return true;
+        default: return false;
+    }
+}
+
+struct Simulator {
+    const Model& model;
+    vector<Value> good;
+    vector<Value> goodNext;
+    word valid = 0;
+    int type = 0;
+    // fault overlay
+    vector<Value> faulty;
+    vector<unsigned> netStamp, gateStamp, flopStamp, poStamp;
+    unsigned stamp = 0;
+    vector<int> touchedFlops, touchedPos;
+    priority_queue<pair<int, int>, vector<pair<int, int>>, greater<pair<int, int>>> queue;
+
+    explicit Simulator(const Model& m) : model(m) {
+        good.assign(model.nets, VX);
+        faulty.assign(model.nets, VX);
+        netStamp.assign(model.nets, 0);
+        gateStamp.assign(model.gates.size(), 0);
+        flopStamp.assign(model.flops.size(), 0);
+        poStamp.assign(model.pos.size(), 0);
+        goodNext.assign(model.flops.size(), VX);
+    }
+
+    Value pinValue(int net) const { return net < 0 ? VX : good[net]; }
+
+    void simulate(const Block& block) {
+        type = block.type;
+        valid = block.count == 64 ? ~word(0) : ((word(1) << block.count) - 1);
+        for (int net = 0; net < model.nets; net++) {
+            switch (model.driverKind[net]) {
+                case DRV_ZERO: good[net] = V0; break;
+                case DRV_ONE: good[net] = V1; break;
+                default: good[net] = VX;
+            }
+        }
+        for (int s = 0; s < (int)model.sources.size(); s++) {
+            int source = model.sources[s];
+            int net = source >= 0 ? model.pis[source].first : model.flops[~source].pin[FP_Q];
+            word bits = block.source[s];
+            good[net] = {bits, ~bits};
+        }
+        for (int g : model.order) {
+            const Gate& gate = model.gates[g];
+            if (gate.out < 0) continue;
+            good[gate.out] = evalGate(model, gate, [&](int k) { return pinValue(gate.in[k]); });
+        }
+        for (int f = 0; f < (int)model.flops.size(); f++) {
+            const Flop& flop = model.flops[f];
+            goodNext[f] = flopNext(flop.edge, pinValue(flop.pin[FP_RB]), pinValue(flop.pin[FP_CLK]),
+                                   pinValue(flop.pin[FP_SE]), pinValue(flop.pin[FP_SD]), pinValue(flop.pin[FP_D]),
+                                   pinValue(flop.pin[FP_Q]));
+        }
+    }
+
+    Value current(int net) const {
+        if (net < 0) return VX;
+        return netStamp[net] == stamp ? faulty[net] : good[net];
+    }
+
+    void setFaulty(int net, Value value) {
+        faulty[net] = value;
+        netStamp[net] = stamp;
+        for (auto& load : model.gateLoads[net]) {
+            int g = load.first;
+            if (gateStamp[g] != stamp) {
+                gateStamp[g] = stamp;
+                queue.push({model.gates[g].level, g});
+            }
+        }
+        for (auto& load : model.flopLoads[net]) {
+            if (flopStamp[load.first] != stamp) {
+                flopStamp[load.first] = stamp;
+                touchedFlops.push_back(load.first);
+            }
+        }
+        for (int p : model.poLoads[net]) {
+            if (poStamp[p] != stamp) {
+                poStamp[p] = stamp;
+                touchedPos.push_back(p);
+            }
+        }
+    }
+
+    static bool differs(Value a, Value b, word mask) {
+        return ((a.one ^ b.one) | (a.zero ^ b.zero)) & mask;
+    }
+
+    static word detectMask(Value g, Value f) {
+        return ((g.one & f.zero) | (g.zero & f.one));
+    }
+
+    // Patterns of the block that detect the fault
+    word detect(const Fault& fault) {
+        stamp++;
+        touchedFlops.clear();
+        touchedPos.clear();
+        int forcedFlop = -1, forcedPin = -1;
+        Value stuck = fault.value ? V1 : V0;
+        if (fault.kind == 0) {
+            if (fault.a < 0) return 0;
+            Value value = model.clockNet[fault.a] ? V0 : stuck;
+            if (!differs(value, good[fault.a], valid)) return 0;
+            setFaulty(fault.a, value);
+        } else if (fault.kind == 1) {
+            const Gate& gate = model.gates[fault.a];
+            if (gate.out < 0) return 0;
+            int net = gate.in[fault.b];
+            Value value = (net >= 0 && model.clockNet[net]) ? V0 : stuck;
+            Value out = evalGate(model, gate, [&](int k) { return k == fault.b ? value : pinValue(gate.in[k]); });
+            if (!differs(out, good[gate.out], valid)) return 0;
+            setFaulty(gate.out, out);
+        } else {
+            forcedFlop = fault.a;
+            forcedPin = fault.b;
+            if (model.flops[fault.a].edge == 2) return 0;
+            flopStamp[fault.a] = stamp;
+            touchedFlops.push_back(fault.a);
+        }
+        while (!queue.empty()) {
+            int g = queue.top().second;
+            queue.pop();
+            const Gate& gate = model.gates[g];
+            if (gate.out < 0) continue;
+            if (fault.kind == 0 && gate.out == fault.a) continue;
+            Value out;
+            if (fault.kind == 1 && g == fault.a) continue;
+            out = evalGate(model, gate, [&](int k) { return current(gate.in[k]); });
+            if (differs(out, good[gate.out], valid)) setFaulty(gate.out, out);
+        }
+        word detected = 0;
+        for (int f : touchedFlops) {
+            const Flop& flop = model.flops[f];
+            Value pins[6];
+            for (int p = 0; p < 5; p++) pins[p] = current(flop.pin[p]);
+            pins[FP_Q] = pinValue(flop.pin[FP_Q]);  // the flop holds its own state, not its pin's
+            if (f == forcedFlop) {
+                int net = flop.pin[forcedPin];
+                pins[forcedPin] = (net >= 0 && model.clockNet[net]) ? V0 : stuck;
+                if (forcedPin == FP_CLK) pins[forcedPin] = V0;
+            }
+            Value next = flopNext(flop.edge, pins[FP_RB], pins[FP_CLK], pins[FP_SE], pins[FP_SD], pins[FP_D], pins[FP_Q]);
+            detected |= detectMask(goodNext[f], next);
+        }
+        if (type != PT_RESET) {
+            for (int p : touchedPos) detected |= detectMask(good[model.pos[p]], current(model.pos[p]));
+        }
+        return detected & valid;
+    }
+};
+
+// Fault collapsing by equivalence
+struct UnionFind {
+    vector<int> parent;
+    explicit UnionFind(int n) : parent(n) { iota(parent.begin(), parent.end(), 0); }
+    int find(int x) {
+        while (parent[x] != x) x = parent[x] = parent[parent[x]];
+        return x;
+    }
+    void unite(int a, int b) {
+        a = find(a);
+        b = find(b);
+        if (a == b) return;
+        if (a < b) parent[b] = a;
+        else parent[a] = b;
+    }
+};
+
+static void collapse(Model& model) {
+    UnionFind sets(model.faults.size());
+    // faults of each gate's pins, by pin
+    map<tuple<int, int, int>, int> byGatePin, byFlopPin;
+    for (auto& fault : model.faults) {
+        if (fault.kind == 0 && fault.b >= 0 && fault.a >= 0 && model.driverKind[fault.a] == DRV_GATE)
+            byGatePin[{model.driverIndex[fault.a], -1, fault.value}] = fault.id;
+        else if (fault.kind == 1)
+            byGatePin[{fault.a, fault.b, fault.value}] = fault.id;
+        else if (fault.kind == 2)
+            byFlopPin[{fault.a, fault.b, fault.value}] = fault.id;
+    }
+    // stems of flop outputs
+    map<pair<int, int>, int> flopQ;
+    for (auto& fault : model.faults) {
+        if (fault.kind == 0 && fault.a >= 0 && model.driverKind[fault.a] == DRV_FF) flopQ[{fault.a, fault.value}] = fault.id;
+    }
+    // inside a gate: equal faulty functions
+    for (int g = 0; g < (int)model.gates.size(); g++) {
+        const CellType& type = model.types[model.gates[g].type];
+        int n = type.inputs;
+        if (n == 0) continue;
+        word full = (n == 6) ? ~word(0) : ((word(1) << (1 << n)) - 1);
+        map<word, int> seen;
+        for (int pin = -1; pin < n; pin++) {
+            for (int v = 0; v < 2; v++) {
+                auto found = byGatePin.find({g, pin, v});
+                if (found == byGatePin.end()) continue;
+                word table = 0;
+                if (pin < 0) {
+                    table = v ? full : 0;
+                } else {
+                    for (int m = 0; m < (1 << n); m++) {
+                        int forced = v ? (m | (1 << pin)) : (m & ~(1 << pin));
+                        if ((type.table >> forced) & 1) table |= word(1) << m;
+                    }
+                }
+                auto other = seen.find(table);
+                if (other == seen.end()) seen[table] = found->second;
+                else sets.unite(other->second, found->second);
+            }
+        }
+    }
+    // a net with one load and no other observer: its driver's output and the load's pin
+    for (int net = 0; net < model.nets; net++) {
+        int loads = model.gateLoads[net].size() + model.flopLoads[net].size() + model.poLoads[net].size();
+        if (loads != 1 || model.macroInput[net]) continue;
+        for (int v = 0; v < 2; v++) {
+            int stem = -1, branch = -1;
+            if (model.driverKind[net] == DRV_GATE) {
+                auto found = byGatePin.find({model.driverIndex[net], -1, v});
+                if (found != byGatePin.end()) stem = found->second;
+            } else if (model.driverKind[net] == DRV_FF) {
+                auto found = flopQ.find({net, v});
+                if (found != flopQ.end()) stem = found->second;
+            }
+            if (!model.gateLoads[net].empty()) {
+                auto found = byGatePin.find({model.gateLoads[net][0].first, model.gateLoads[net][0].second, v});
+                if (found != byGatePin.end()) branch = found->second;
+            } else if (!model.flopLoads[net].empty()) {
+                auto found = byFlopPin.find({model.flopLoads[net][0].first, model.flopLoads[net][0].second, v});
+                if (found != byFlopPin.end()) branch = found->second;
+            }
+            if (stem >= 0 && branch >= 0) sets.unite(stem, branch);
+        }
+    }
+    for (auto& fault : model.faults) fault.rep = sets.find(fault.id);
+}
+
+// Net the fault starts at, and whether it is on a clock net
+static int faultSiteNet(const Model& model, const Fault& fault) {
+    if (fault.kind == 0) return fault.a;
+    if (fault.kind == 1) return model.gates[fault.a].in[fault.b];
+    return model.flops[fault.a].pin[fault.b];
+}
+
+// Structural classes: tied, unused, shadow
+struct Structure {
+    vector<signed char> constant;  // -1 not constant, else 0/1 under the test-mode constants
+    vector<char> observable, reachesMacro, unknownReach;
+};
+
+static Structure analyse(const Model& model) {
+    Structure s;
+    vector<Value> value(model.nets, VX);
+    for (int net = 0; net < model.nets; net++) {
+        if (model.driverKind[net] == DRV_ZERO) value[net] = V0;
+        if (model.driverKind[net] == DRV_ONE) value[net] = V1;
+    }
+    for (auto& pi : model.pis)
+        if (pi.second == ROLE_TEST_MODE) value[pi.first] = V1;
+    for (int g : model.order) {
+        const Gate& gate = model.gates[g];
+        if (gate.out < 0) continue;
+        value[gate.out] = evalGate(model, gate, [&](int k) { return gate.in[k] < 0 ? VX : value[gate.in[k]]; });
+    }
+    s.constant.assign(model.nets, -1);
+    for (int net = 0; net < model.nets; net++) {
+        if (value[net].one & 1) s.constant[net] = 1;
+        if (value[net].zero & 1) s.constant[net] = 0;
+    }
+    // observability, backwards in level order
+    s.observable.assign(model.nets, 0);
+    s.reachesMacro.assign(model.nets, 0);
+    for (int net = 0; net < model.nets; net++) {
+        if (!model.poLoads[net].empty()) s.observable[net] = 1;
+        for (auto& load : model.flopLoads[net])
+            if (model.flops[load.first].edge != 2) s.observable[net] = 1;
+        if (model.macroInput[net]) s.reachesMacro[net] = 1;
+    }
+    for (int i = model.order.size() - 1; i >= 0; i--) {
+        const Gate& gate = model.gates[model.order[i]];
+        if (gate.out < 0) continue;
+        for (int net : gate.in) {
+            if (net < 0) continue;
+            s.observable[net] |= s.observable[gate.out];
+            s.reachesMacro[net] |= s.reachesMacro[gate.out];
+        }
+    }
+    s.unknownReach.assign(model.nets, 0);
+    for (int net = 0; net < model.nets; net++)
+        if (model.driverKind[net] == DRV_X || model.driverKind[net] == DRV_NONE) s.unknownReach[net] = 1;
+    for (int g : model.order) {
+        const Gate& gate = model.gates[g];
+        if (gate.out < 0) continue;
+        for (int net : gate.in)
+            if (net < 0 || s.unknownReach[net]) s.unknownReach[gate.out] = 1;
+    }
+    return s;
+}
+
+// The fault's effect starts on this net (or at a flop pin, net -1 with flop set)
+static void faultStart(const Model& model, const Fault& fault, int* net, int* flop) {
+    *net = -1;
+    *flop = -1;
+    if (fault.kind == 0) *net = fault.a;
+    else if (fault.kind == 1) *net = model.gates[fault.a].out;
+    else *flop = fault.a;
+}
+
+// SAT encoding of one fault's cone
+struct Encoding {
+    vector<vector<int>> clauses;
+    int variables = 0;
+    vector<pair<int, int>> sourceVariables;  // (source index, variable)
+};
+
+struct ConeBuilder {
+    const Model& model;
+    const Structure& structure;
+    vector<unsigned> netMark, gateMark, coneMark;
+    vector<pair<int, int>> goodRail, faultyRail;
+    vector<unsigned> goodStamp;
+    unsigned stamp = 0;
+    Encoding* out = nullptr;
+    int T = 0;
+
+    ConeBuilder(const Model& m, const Structure& s) : model(m), structure(s) {
+        netMark.assign(model.nets, 0);
+        coneMark.assign(model.nets, 0);
+        goodStamp.assign(model.nets, 0);
+        gateMark.assign(model.gates.size(), 0);
+        goodRail.assign(model.nets, {0, 0});
+        faultyRail.assign(model.nets, {0, 0});
+    }
+
+    // literals with constant folding; T is the true literal
+    int fresh() { return ++out->variables; }
+    void clause(vector<int> literals) { out->clauses.push_back(literals); }
+    int andL(int a, int b) {
+        if (a == -T || b == -T) return -T;
+        if (a == T) return b;
+        if (b == T) return a;
+        if (a == b) return a;
+        if (a == -b) return -T;
+        int o = fresh();
+        clause({-o, a});
+        clause({-o, b});
+        clause({o, -a, -b});
+        return o;
+    }
+    int orL(int a, int b) { return -andL(-a, -b); }
+
+    typedef pair<int, int> Rail;  // (one, zero)
+    Rail rNot(Rail a) { return {a.second, a.first}; }
+    Rail rAnd(Rail a, Rail b) { return {andL(a.first, b.first), orL(a.second, b.second)}; }
+    Rail rOr(Rail a, Rail b) { return {orL(a.first, b.first), andL(a.second, b.second)}; }
+    Rail rXor(Rail a, Rail b) {
+        return {orL(andL(a.first, b.second), andL(a.second, b.first)), orL(andL(a.first, b.first), andL(a.second, b.second))};
+    }
+    Rail rMux(Rail s, Rail a, Rail b) {  // s ? a : b, with the consensus term of the simulator
+        return {orL(orL(andL(s.first, a.first), andL(s.second, b.first)), andL(a.first, b.first)),
+                orL(orL(andL(s.first, a.second), andL(s.second, b.second)), andL(a.second, b.second))};
+    }
+    Rail rConst(int v) { return v ? Rail{T, -T} : Rail{-T, T}; }
+    Rail rX() { return {-T, -T}; }
+
+    Rail rGate(const CellType& type, const vector<Rail>& ins) {
+        vector<Rail> stack;
+        for (int op : type.ops) {
+            if (op >= 0) {
+                stack.push_back(ins[op]);
+            } else if (op == OP_NOT) {
+                stack.back() = rNot(stack.back());
+            } else if (op == OP_ZERO || op == OP_ONE) {
+                stack.push_back(rConst(op == OP_ONE));
+            } else {
+                Rail b = stack.back();
+                stack.pop_back();
+                Rail a = stack.back();
+                stack.pop_back();
+                stack.push_back(op == OP_AND ? rAnd(a, b) : op == OP_OR ? rOr(a, b) : rXor(a, b));
+            }
+        }
+        return stack.back();
+    }
+
+    // options: the pattern type's constraints, or every role free (relaxRoles), test_mode free,
+    // and the macro outputs as free known values (unknownFree) for proofs
+    bool build(const Fault& fault, int type, bool relaxRoles, bool freeTestMode, bool unknownFree, Encoding& encoding) {
+        stamp++;
+        encoding = Encoding();
+        out = &encoding;
+        T = fresh();
+        clause({T});
+        int start, startFlop;
+        faultStart(model, fault, &start, &startFlop);
+
+        // forward cone
+        vector<int> tfoNets, tfoGates;
+        if (start >= 0) {
+            netMark[start] = stamp;
+            tfoNets.push_back(start);
+        } else if (fault.kind != 2) {
+            return false;
+        }
+        priority_queue<pair<int, int>, vector<pair<int, int>>, greater<pair<int, int>>> queue;
+        auto pushLoads = [&](int net) {
+            for (auto& load : model.gateLoads[net]) {
+                if (gateMark[load.first] == stamp) continue;
+                gateMark[load.first] = stamp;
+                queue.push({model.gates[load.first].level, load.first});
+            }
+        };
+        if (fault.kind == 1) gateMark[fault.a] = stamp;
+        if (start >= 0) pushLoads(start);
+        while (!queue.empty()) {
+            int g = queue.top().second;
+            queue.pop();
+            tfoGates.push_back(g);
+            int net = model.gates[g].out;
+            if (net < 0 || netMark[net] == stamp) continue;
+            netMark[net] = stamp;
+            tfoNets.push_back(net);
+            pushLoads(net);
+        }
+        if (fault.kind == 1) tfoGates.insert(tfoGates.begin(), fault.a);
+
+        // observation points
+        vector<int> obsFlops, obsPos;
+        map<int, int> flops;
+        for (int net : tfoNets) {
+            for (auto& load : model.flopLoads[net]) flops[load.first] = 1;
+            if (type != PT_RESET || relaxRoles)
+                for (int p : model.poLoads[net]) obsPos.push_back(p);
+        }
+        if (startFlop >= 0) flops[startFlop] = 1;
+        for (auto& entry : flops)
+            if (model.flops[entry.first].edge == 0) obsFlops.push_back(entry.first);
+        if (obsFlops.empty() && obsPos.empty()) return false;
+
+        // fan-in of everything used
+        vector<int> backlog;
+        auto need = [&](int net) {
+            if (net < 0 || coneMark[net] == stamp) return;
+            coneMark[net] = stamp;
+            backlog.push_back(net);
+        };
+        for (int net : tfoNets) need(net);
+        for (int g : tfoGates)
+            for (int net : model.gates[g].in) need(net);
+        for (int f : obsFlops)
+            for (int p = 0; p < 6; p++) need(model.flops[f].pin[p]);
+        for (int p : obsPos) need(model.pos[p]);
+        for (size_t i = 0; i < backlog.size(); i++) {
+            int net = backlog[i];
+            if (model.driverKind[net] == DRV_GATE)
+                for (int in : model.gates[model.driverIndex[net]].in) need(in);
+        }
+
+        // sources, then the good circuit in level order
+        vector<int> goodGates;
+        for (int net : backlog) {
+            Rail rail = rX();
+            switch (model.driverKind[net]) {
+                case DRV_ZERO: rail = rConst(0); break;
+                case DRV_ONE: rail = rConst(1); break;
+                case DRV_PI: {
+                    Role role = model.pis[model.driverIndex[net]].second;
+                    int fixed = 1;
+                    bool isFixed;
+                    if (role == ROLE_TEST_MODE) isFixed = !freeTestMode;
+                    else if (relaxRoles) isFixed = false;
+                    else isFixed = fixedRole(role, type, &fixed);
+                    if (isFixed) {
+                        rail = rConst(fixed);
+                    } else {
+                        int v = fresh();
+                        rail = {v, -v};
+                        encoding.sourceVariables.push_back({model.sourceOfNet[net], v});
+                    }
+                    break;
+                }
+                case DRV_FF: {
+                    int v = fresh();
+                    rail = {v, -v};
+                    encoding.sourceVariables.push_back({model.sourceOfNet[net], v});
+                    break;
+                }
+                case DRV_GATE:
+                    goodGates.push_back(model.driverIndex[net]);
+                    break;
+                default:
+                    if (unknownFree) {
+                        int v = fresh();
+                        rail = {v, -v};
+                    }
+            }
+            goodRail[net] = rail;
+        }
+        sort(goodGates.begin(), goodGates.end(),
+             [&](int a, int b) { return model.gates[a].level < model.gates[b].level; });
+        auto good = [&](int net) { return net < 0 ? rX() : goodRail[net]; };
+        for (int g : goodGates) {
+            const Gate& gate = model.gates[g];
+            vector<Rail> ins;
+            for (int net : gate.in) ins.push_back(good(net));
+            goodRail[gate.out] = rGate(model.types[gate.type], ins);
+        }
+
+        // faulty copy
+        Rail stuck = rConst(fault.value);
+        auto faulty = [&](int net) { return (net >= 0 && netMark[net] == stamp) ? faultyRail[net] : good(net); };
+        if (fault.kind == 0) faultyRail[fault.a] = model.clockNet[fault.a] ? rConst(0) : stuck;
+        for (int g : tfoGates) {
+            const Gate& gate = model.gates[g];
+            if (gate.out < 0) continue;
+            if (fault.kind == 0 && gate.out == fault.a) continue;
+            vector<Rail> ins;
+            for (int k = 0; k < (int)gate.in.size(); k++) {
+                int net = gate.in[k];
+                if (fault.kind == 1 && g == fault.a && k == fault.b)
+                    ins.push_back((net >= 0 && model.clockNet[net]) ? rConst(0) : stuck);
+                else
+                    ins.push_back(faulty(net));
+            }
+            faultyRail[gate.out] = rGate(model.types[gate.type], ins);
+        }
+
+        // observation: a known difference
+        vector<int> differences;
+        auto difference = [&](Rail g, Rail f) {
+            int a = andL(g.first, f.second), b = andL(g.second, f.first);
+            int d = orL(a, b);
+            if (d != -T) differences.push_back(d);
+        };
+        for (int f : obsFlops) {
+            const Flop& flop = model.flops[f];
+            Rail pins[2][6];
+            for (int p = 0; p < 6; p++) {
+                pins[0][p] = good(flop.pin[p]);
+                pins[1][p] = p == FP_Q ? pins[0][p] : faulty(flop.pin[p]);
+            }
+            if (fault.kind == 2 && f == fault.a) {
+                int net = flop.pin[fault.b];
+                pins[1][fault.b] = (fault.b == FP_CLK || (net >= 0 && model.clockNet[net])) ? rConst(0) : stuck;
+            }
+            Rail next[2];
+            for (int c = 0; c < 2; c++) {
+                Rail* p = pins[c];
+                next[c] = rAnd(p[FP_RB], rMux(p[FP_CLK], rMux(p[FP_SE], p[FP_SD], p[FP_D]), p[FP_Q]));
+            }
+            difference(next[0], next[1]);
+        }
+        for (int p : obsPos) difference(good(model.pos[p]), faulty(model.pos[p]));
+        if (differences.empty()) differences.push_back(-T);
+        clause(differences);
+        out = nullptr;
+        return true;
+    }
+};
+
+// One SAT run through the solver program
+static int solve(const Encoding& encoding, const string& file, const string& solver, vector<int>& model) {
+    {
+        FILE* out = fopen(file.c_str(), "w");
+        if (!out) die("can't write " + file);
+        fprintf(out, "p cnf %d %zu\n", encoding.variables, encoding.clauses.size());
+        for (auto& clause : encoding.clauses) {
+            for (int literal : clause) fprintf(out, "%d ", literal);
+            fprintf(out, "0\n");
+        }
+        fclose(out);
+    }
+    string command = solver + " -m " + file + " 2>&1";
+    FILE* pipe = popen(command.c_str(), "r");
+    if (!pipe) die("can't run the SAT solver");
+    string text;
+    char buffer[65536];
+    size_t got;
+    while ((got = fread(buffer, 1, sizeof buffer, pipe)) > 0) text.append(buffer, got);
+    int status = pclose(pipe);
+    remove(file.c_str());
+    istringstream lines(text);
+    string first;
+    lines >> first;
+    if (first == "unsat") return 0;
+    if (first != "sat" || status != 0) return -1;
+    model.assign(encoding.variables + 1, 0);
+    int literal;
+    while (lines >> literal) {
+        if (literal == 0) break;
+        if (abs(literal) <= encoding.variables) model[abs(literal)] = literal > 0 ? 1 : -1;
+    }
+    return 1;
+}
+
+// Cubes: care bits of one deterministic pattern
+struct Cube {
+    int type;
+    vector<pair<int, int>> bits;  // (source, value)
+    int fault;
+};
+
+struct Engine {
+    Model& model;
+    Structure structure;
+    vector<int> status;       // per fault (representatives carry it)
+    vector<int> detectedBy;   // pattern index
+    vector<string> proof;
+    vector<Block> blocks;     // kept patterns, in order
+    Random random;
+    int threads;
+    string solver, scratch;
+    vector<string> cellLines;
+
+    Engine(Model& m, word seed, int t, string s, string w)
+        : model(m), random(seed), threads(t), solver(s), scratch(w) {
+        status.assign(model.faults.size(), FC_UNTRIED);
+        detectedBy.assign(model.faults.size(), -1);
+        proof.assign(model.faults.size(), "");
+    }
+
+    vector<int> representatives() const {
+        vector<int> reps;
+        for (auto& fault : model.faults)
+            if (fault.rep == fault.id) reps.push_back(fault.id);
+        return reps;
+    }
+
+    void classifyStructure() {
+        structure = analyse(model);
+        for (int id : representatives()) {
+            const Fault& fault = model.faults[id];
+            int site = faultSiteNet(model, fault);
+            if (site >= 0 && structure.constant[site] == fault.value && !model.clockNet[site]) {
+                status[id] = FC_TIED;
+                proof[id] = "net constant " + to_string(fault.value) + " from tie cells and test_mode = 1";
+                continue;
+            }
+            int start, flop;
+            faultStart(model, fault, &start, &flop);
+            bool observable = false, macro = false;
+            if (start >= 0) {
+                observable = structure.observable[start];
+                macro = structure.reachesMacro[start];
+            } else if (flop >= 0) {
+                observable = model.flops[flop].edge != 2;
+            }
+            if (!observable) {
+                status[id] = macro ? FC_SHADOW : FC_UNUSED;
+                proof[id] = macro ? "every path from the site ends at a macro input"
+                                  : "no path from the site to an output or a chain flop";
+            }
+        }
+    }
+
+    Block randomBlock(int type) {
+        Block block;
+        block.type = type;
+        block.count = 64;
+        block.source.resize(model.sources.size());
+        for (size_t s = 0; s < model.sources.size(); s++) {
+            int source = model.sources[s];
+            word bits = random.next();
+            if (source >= 0) {
+                int fixed;
+                if (fixedRole(model.pis[source].second, type, &fixed)) bits = fixed ? ~word(0) : 0;
+            }
+            block.source[s] = bits;
+        }
+        return block;
+    }
+
+    // Detection masks of a block for the listed faults that pass the filter, over the threads
+    template <class Filter>
+    vector<word> detectAll(const Block& block, const vector<int>& faults, Filter wanted) {
+        vector<word> masks(faults.size(), 0);
+        atomic<size_t> next(0);
+        auto worker = [&]() {
+            Simulator local(model);
+            local.simulate(block);
+            size_t i;
+            while ((i = next.fetch_add(1)) < faults.size())
+                if (wanted(faults[i])) masks[i] = local.detect(model.faults[faults[i]]);
+        };
+        vector<thread> pool;
+        for (int t = 0; t < threads; t++) pool.emplace_back(worker);
+        for (auto& t : pool) t.join();
+        return masks;
+    }
+
+    // Fault-simulates a block against every open fault; keeps the patterns that detect first
+    int simulateBlock(Block& block, bool keepUseful) {
+        word useful = 0;
+        vector<int> reps = representatives();
+        vector<word> masks = detectAll(block, reps, [&](int id) {
+            return status[id] == FC_UNTRIED || status[id] == FC_ABORTED || status[id] == FC_PROCEDURE;
+        });
+        for (size_t i = 0; i < reps.size(); i++) {
+            if (!masks[i]) continue;
+            useful |= masks[i] & (~masks[i] + 1);  // lowest pattern
+        }
+        if (!useful && keepUseful) return 0;
+        // keep only useful patterns, packed
+        Block kept;
+        kept.type = block.type;
+        vector<int> slot(64, -1);
+        int count = 0;
+        for (int b = 0; b < block.count; b++)
+            if (!keepUseful || ((useful >> b) & 1)) slot[b] = count++;
+        kept.count = count;
+        kept.source.assign(model.sources.size(), 0);
+        for (size_t s = 0; s < model.sources.size(); s++) {
+            word bits = 0;
+            for (int b = 0; b < 64; b++)
+                if (slot[b] >= 0 && ((block.source[s] >> b) & 1)) bits |= word(1) << slot[b];
+            kept.source[s] = bits;
+        }
+        int base = patternCount();
+        int newly = 0;
+        for (size_t i = 0; i < reps.size(); i++) {
+            if (!masks[i]) continue;
+            int first = __builtin_ctzll(masks[i]);
+            int id = reps[i];
+            // the first useful pattern of this fault among those kept
+            word m = masks[i];
+            int chosen = -1;
+            while (m) {
+                int b = __builtin_ctzll(m);
+                if (slot[b] >= 0) {
+                    chosen = slot[b];
+                    break;
+                }
+                m &= m - 1;
+            }
+            (void)first;
+            if (chosen < 0) continue;
+            status[id] = FC_DETECTED;
+            detectedBy[id] = base + chosen;
+            newly++;
+        }
+        block = kept;
+        blocks.push_back(kept);
+        return newly;
+    }
+
+    int patternCount() const {
+        int n = 0;
+        for (auto& block : blocks) n += block.count;
+        return n;
+    }
+
+    int openCount() const {
+        int n = 0;
+        for (int id : representatives())
+            if (status[id] == FC_UNTRIED) n++;
+        return n;
+    }
+
+    void randomPhase(int captureBlocks, int chainBlocks, int resetBlocks) {
+        for (int i = 0; i < chainBlocks; i++) {
+            Block block = randomBlock(PT_CHAIN);
+            int n = simulateBlock(block, true);
+            fprintf(stderr, "random chain block %d: %d detected, %d open, %d patterns\n", i, n, openCount(), patternCount());
+        }
+        for (int i = 0; i < resetBlocks; i++) {
+            Block block = randomBlock(PT_RESET);
+            int n = simulateBlock(block, true);
+            fprintf(stderr, "random reset block %d: %d detected, %d open, %d patterns\n", i, n, openCount(), patternCount());
+        }
+        int quiet = 0;
+        for (int i = 0; i < captureBlocks && quiet < 8; i++) {
+            Block block = randomBlock(PT_CAPTURE);
+            int n = simulateBlock(block, true);
+            quiet = n ? 0 : quiet + 1;
+            if (i % 8 == 0 || !n) fprintf(stderr, "random capture block %d: %d detected, %d open, %d patterns\n", i, n, openCount(), patternCount());
+        }
+    }
+
+    // SAT for one fault: a cube, or a proof
+    struct Outcome {
+        int result;  // 1 cube, 0 untestable in every type, -1 solver trouble
+        Cube cube;
+        string note;
+        int untestableClass;
+    };
+
+    Outcome target(ConeBuilder& builder, int id, int worker) {
+        Outcome outcome;
+        outcome.result = 0;
+        const Fault& fault = model.faults[id];
+        string file = scratch + "/fault" + to_string(worker) + ".cnf";
+        for (int type : {PT_CAPTURE, PT_RESET, PT_CHAIN}) {
+            Encoding encoding;
+            if (!builder.build(fault, type, false, false, false, encoding)) continue;
+            vector<int> assignment;
+            int r = solve(encoding, file, solver, assignment);
+            if (r < 0) {
+                outcome.result = -1;
+                outcome.note = "solver gave no answer";
+                return outcome;
+            }
+            if (r == 1) {
+                outcome.result = 1;
+                outcome.cube.type = type;
+                outcome.cube.fault = id;
+                for (auto& sv : encoding.sourceVariables)
+                    outcome.cube.bits.push_back({sv.first, assignment[sv.second] > 0 ? 1 : 0});
+                return outcome;
+            }
+        }
+        // untestable under the procedure: which kind
+        Encoding encoding;
+        vector<int> assignment;
+        if (!builder.build(fault, PT_CAPTURE, true, true, true, encoding)) {
+            outcome.untestableClass = FC_REDUNDANT;
+            outcome.note = "no observation point in the cone";
+            return outcome;
+        }
+        int r = solve(encoding, file, solver, assignment);
+        if (r < 0) {
+            outcome.result = -1;
+            return outcome;
+        }
+        if (r == 0) {
+            outcome.untestableClass = FC_REDUNDANT;
+            outcome.note = "unsatisfiable with every input free, test_mode and the macro outputs included";
+            return outcome;
+        }
+        builder.build(fault, PT_CAPTURE, true, false, true, encoding);
+        r = solve(encoding, file, solver, assignment);
+        if (r < 0) {
+            outcome.result = -1;
+            return outcome;
+        }
+        if (r == 0) {
+            outcome.untestableClass = FC_BLOCKED;
+            outcome.note = "unsatisfiable with test_mode = 1 and every other input free; satisfiable with test_mode free";
+            return outcome;
+        }
+        outcome.untestableClass = FC_PROCEDURE;
+        outcome.note = "detectable only with a macro output known or with inputs the capture procedure never applies together";
+        return outcome;
+    }
+
+    void deterministicPhase(int batch) {
+        vector<int> reps = representatives();
+        int round = 0;
+        while (true) {
+            vector<int> open;
+            for (int id : reps)
+                if (status[id] == FC_UNTRIED) open.push_back(id);
+            if (open.empty()) break;
+            if ((int)open.size() > batch) open.resize(batch);
+            vector<Outcome> outcomes(open.size());
+            atomic<size_t> next(0);
+            auto worker = [&](int w) {
+                ConeBuilder builder(model, structure);
+                size_t i;
+                while ((i = next.fetch_add(1)) < open.size()) outcomes[i] = target(builder, open[i], w);
+            };
+            vector<thread> pool;
+            for (int t = 0; t < threads; t++) pool.emplace_back(worker, t);
+            for (auto& t : pool) t.join();
+            // merge the cubes into patterns of their type
+            vector<Cube> cubes;
+            int proved = 0, trouble = 0;
+            for (size_t i = 0; i < open.size(); i++) {
+                int id = open[i];
+                auto& outcome = outcomes[i];
+                if (outcome.result == 1) {
+                    cubes.push_back(outcome.cube);
+                    status[id] = FC_ABORTED;  // until a pattern detects it
+                    proof[id] = "SAT pattern did not detect it in simulation";
+                } else if (outcome.result == 0) {
+                    status[id] = outcome.untestableClass;
+                    proof[id] = outcome.note;
+                    proved++;
+                } else {
+                    status[id] = FC_ABORTED;
+                    proof[id] = "solver gave no answer";
+                    trouble++;
+                }
+            }
+            int detected = mergeAndSimulate(cubes);
+            round++;
+            fprintf(stderr, "deterministic round %d: %zu targeted, %zu cubes, %d proved untestable, %d solver failures, "
+                    "%d detected, %d open, %d patterns\n", round, open.size(), cubes.size(), proved, trouble, detected,
+                    openCount(), patternCount());
+        }
+    }
+
+    int mergeAndSimulate(const vector<Cube>& cubes) {
+        int detected = 0;
+        for (int type : {PT_CAPTURE, PT_RESET, PT_CHAIN}) {
+            vector<vector<signed char>> patterns;
+            for (auto& cube : cubes) {
+                if (cube.type != type) continue;
+                bool placed = false;
+                for (auto& pattern : patterns) {
+                    bool fits = true;
+                    for (auto& bit : cube.bits)
+                        if (pattern[bit.first] >= 0 && pattern[bit.first] != bit.second) {
+                            fits = false;
+                            break;
+                        }
+                    if (!fits) continue;
+                    for (auto& bit : cube.bits) pattern[bit.first] = bit.second;
+                    placed = true;
+                    break;
+                }
+                if (!placed) {
+                    patterns.emplace_back(model.sources.size(), -1);
+                    for (auto& bit : cube.bits) patterns.back()[bit.first] = bit.second;
+                }
+            }
+            for (size_t start = 0; start < patterns.size(); start += 64) {
+                Block block = randomBlock(type);
+                block.count = min<size_t>(64, patterns.size() - start);
+                for (int b = 0; b < block.count; b++) {
+                    auto& pattern = patterns[start + b];
+                    for (size_t s = 0; s < model.sources.size(); s++) {
+                        if (pattern[s] < 0) continue;
+                        if (pattern[s]) block.source[s] |= word(1) << b;
+                        else block.source[s] &= ~(word(1) << b);
+                    }
+                }
+                // aborted faults are simulated again too
+                detected += simulateBlock(block, true);
+            }
+        }
+        return detected;
+    }
+
+    // Reverse-order compaction, then the final grading from scratch in forward order
+    void finish() {
+        vector<Block> all = blocks;
+        vector<int> reps = representatives();
+        auto gradeable = [&](int id) {
+            return status[id] == FC_DETECTED || status[id] == FC_ABORTED || status[id] == FC_UNTRIED ||
+                   status[id] == FC_PROCEDURE;
+        };
+        // reverse order: keep a pattern only if it detects a fault no later pattern detects
+        vector<char> done(model.faults.size(), 0);
+        vector<Block> reversed;
+        for (int b = all.size() - 1; b >= 0; b--) {
+            Block& block = all[b];
+            vector<word> masks = detectAll(block, reps, [&](int id) { return !done[id] && status[id] == FC_DETECTED; });
+            // walk patterns from last to first inside the block
+            word keep = 0;
+            for (int p = block.count - 1; p >= 0; p--) {
+                bool useful = false;
+                for (size_t i = 0; i < reps.size(); i++) {
+                    if (done[reps[i]] || !((masks[i] >> p) & 1)) continue;
+                    done[reps[i]] = 1;
+                    useful = true;
+                }
+                if (useful) keep |= word(1) << p;
+            }
+            Block kept;
+            kept.type = block.type;
+            kept.source.assign(model.sources.size(), 0);
+            int count = 0;
+            for (int p = 0; p < block.count; p++) {
+                if (!((keep >> p) & 1)) continue;
+                for (size_t s = 0; s < model.sources.size(); s++)
+                    if ((block.source[s] >> p) & 1) kept.source[s] |= word(1) << count;
+                count++;
+            }
+            kept.count = count;
+            if (count) reversed.push_back(kept);
+        }
+        reverse(reversed.begin(), reversed.end());
+        // final grading, every pattern, every fault that simulation could detect
+        blocks.clear();
+        for (int id : reps)
+            if (gradeable(id)) {
+                if (status[id] == FC_DETECTED) status[id] = FC_UNTRIED;
+                detectedBy[id] = -1;
+            }
+        int base = 0;
+        for (auto& block : reversed) {
+            vector<word> masks = detectAll(block, reps, [&](int id) { return gradeable(id) && status[id] != FC_DETECTED; });
+            for (size_t i = 0; i < reps.size(); i++) {
+                if (!masks[i]) continue;
+                int id = reps[i];
+                if (status[id] == FC_DETECTED) continue;
+                status[id] = FC_DETECTED;
+                detectedBy[id] = base + __builtin_ctzll(masks[i]);
+                proof[id] = "";
+            }
+            base += block.count;
+            blocks.push_back(block);
+        }
+        for (int id : reps)
+            if (status[id] == FC_UNTRIED) {
+                status[id] = FC_ABORTED;
+                proof[id] = "no pattern detects it";
+            }
+    }
+
+    // Output
+    void writePatterns(const string& path, const string& header) {
+        FILE* out = fopen(path.c_str(), "w");
+        if (!out) die("can't write " + path);
+        fprintf(out, "# generated by atpg/engine.cpp (%s)\n", header.c_str());
+        fprintf(out, "pis");
+        for (auto& name : model.piNames) fprintf(out, " %s", name.c_str());
+        fprintf(out, "\npos");
+        for (auto& name : model.poNames) fprintf(out, " %s", name.c_str());
+        fprintf(out, "\n");
+        for (size_t c = 0; c < model.chains.size(); c++) {
+            auto& chain = model.chains[c];
+            fprintf(out, "chain %zu %s %s %zu\n", c, chain.in.c_str(), chain.out.c_str(), chain.cells.size());
+        }
+        for (auto& line : cellLines) fprintf(out, "%s\n", line.c_str());
+        int index = 0;
+        for (auto& block : blocks) {
+            Simulator sim(model);
+            sim.simulate(block);
+            for (int b = 0; b < block.count; b++) {
+                fprintf(out, "pattern %d %s\npi ", index++, TYPE_NAMES[block.type]);
+                for (auto& pi : model.pis) {
+                    Value v = sim.good[pi.first];
+                    fputc((v.one >> b) & 1 ? '1' : '0', out);
+                }
+                fputc('\n', out);
+                for (size_t c = 0; c < model.chains.size(); c++) {
+                    fprintf(out, "load %zu ", c);
+                    for (int f : model.chains[c].cells) {
+                        Value v = sim.good[model.flops[f].pin[FP_Q]];
+                        fputc((v.one >> b) & 1 ? '1' : '0', out);
+                    }
+                    fputc('\n', out);
+                }
+                fprintf(out, "po ");
+                for (int net : model.pos) {
+                    Value v = sim.good[net];
+                    char c = block.type == PT_RESET ? 'X' : ((v.one >> b) & 1) ? '1' : ((v.zero >> b) & 1) ? '0' : 'X';
+                    fputc(c, out);
+                }
+                fputc('\n', out);
+                for (size_t c = 0; c < model.chains.size(); c++) {
+                    fprintf(out, "unload %zu ", c);
+                    for (int f : model.chains[c].cells) {
+                        Value v = sim.goodNext[f];
+                        fputc(((v.one >> b) & 1) ? '1' : ((v.zero >> b) & 1) ? '0' : 'X', out);
+                    }
+                    fputc('\n', out);
+                }
+                fprintf(out, "end\n");
+            }
+        }
+        fclose(out);
+    }
+
+    void writeFaults(const string& path) {
+        FILE* out = fopen(path.c_str(), "w");
+        if (!out) die("can't write " + path);
+        fprintf(out, "# generated by atpg/engine.cpp: fault value representative class pattern proof\n");
+        for (auto& fault : model.faults) {
+            int rep = fault.rep;
+            fprintf(out, "%d %d %d %s %d %s\n", fault.id, fault.value, rep, CLASS_NAMES[status[rep]], detectedBy[rep],
+                    proof[rep].c_str());
+        }
+        fclose(out);
+    }
+};
+
+int main(int argc, char** argv) {
+    if (argc < 2) die("usage: engine MODEL OUT_DIR --chains CHAINS [--seed N] [--threads N] [--random-blocks N] [--batch N] [--solver PROGRAM]");
+    string modelPath = argv[1], outDir = argv[2];
+    word seed = 1;
+    int threads = 4, randomBlocks = 64, batch = 2048;
+    string solver = "yices-sat";
+    string chainsPath;
+    for (int i = 3; i < argc; i++) {
+        string option = argv[i];
+        if (i + 1 >= argc) die("missing value for " + option);
+        string value = argv[++i];
+        if (option == "--seed") seed = strtoull(value.c_str(), nullptr, 10);
+        else if (option == "--threads") threads = atoi(value.c_str());
+        else if (option == "--random-blocks") randomBlocks = atoi(value.c_str());
+        else if (option == "--batch") batch = atoi(value.c_str());
+        else if (option == "--solver") solver = value;
+        else if (option == "--chains") chainsPath = value;
+        else die("unknown option " + option);
+    }
+    Model model = readModel(modelPath);
+    collapse(model);
+    Engine engine(model, seed, threads, solver, outDir);
+    if (chainsPath.empty()) die("--chains is required");
+    {
+        ifstream chains(chainsPath);
+        if (!chains) die("can't read " + chainsPath);
+        string line;
+        size_t count = 0;
+        while (getline(chains, line)) {
+            if (line.empty() || line[0] == '#') continue;
+            istringstream fields(line);
+            string chain, position, instance, edge;
+            if (!(fields >> chain >> position >> instance >> edge)) die("bad chain line: " + line);
+            engine.cellLines.push_back("cell " + chain + " " + position + " " + instance + " " + edge);
+            count++;
+        }
+        size_t expected = 0;
+        for (auto& chain : model.chains) expected += chain.cells.size();
+        if (count != expected) die("chain list and model disagree");
+    }
+    int reps = engine.representatives().size();
+    fprintf(stderr, "model: %d nets, %zu gates, %zu flops, %zu sources, %zu faults, %d after collapsing\n", model.nets,
+            model.gates.size(), model.flops.size(), model.sources.size(), model.faults.size(), reps);
+    engine.classifyStructure();
+    fprintf(stderr, "structure: %d open after tied, unused and shadow faults\n", engine.openCount());
+    engine.randomPhase(randomBlocks, 2, 2);
+    engine.deterministicPhase(batch);
+    engine.finish();
+    engine.writePatterns(outDir + "/patterns.txt",
+                         "seed " + to_string(seed) + ", " + to_string(engine.patternCount()) + " patterns");
+    engine.writeFaults(outDir + "/faults.txt");
+    int counts[9] = {0};
+    for (int id : engine.representatives()) counts[engine.status[id]]++;
+    fprintf(stderr, "final: %d patterns;", engine.patternCount());
+    for (int c = 0; c < 9; c++) fprintf(stderr, " %s %d", CLASS_NAMES[c], counts[c]);
+    fprintf(stderr, "\n");
+    return 0;
+}
