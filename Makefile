@@ -30,6 +30,7 @@ include tools/sim.mk
 include flow/layout.mk
 include tools/checks.mk
 include flow/backend.mk
+include atpg/atpg.mk
 include flow/handoff.mk
 
 # Placed design, as the layout stages leave it

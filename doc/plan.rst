@@ -534,6 +534,7 @@ Mode    Name              Clocks                               Held
 ======  ================  ===================================  =======================
 func    functional        clk 7.5, hclk 10, tck 50 ns          test_mode 0, scan_en 0
 shift   scan shift        all three at 40 ns (25 MHz)          test_mode 1, scan_en 1
+capture stuck-at capture  all three at 40 ns (25 MHz)          test_mode 1, scan_en 0
 mbist   memory BIST       as func                              test_mode 0, scan_en 0
 ======  ================  ===================================  =======================
 
@@ -594,6 +595,106 @@ Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with ``scan_en`` on
 the test enable. In test mode both enables of every macro are held low. The
 RTL ties ``scan_out`` low, and the chains are stitched by location after the
 first global placement.
+
+Capture procedure
+-----------------
+
+A pattern is loaded through all eight chains at once, captured with one pulse,
+and unloaded while the next pattern is loaded. The tester drives ``clk``,
+``hclk`` and ``tck`` from one source, so all three pulse together in the
+capture, exactly as in the shift. We chose that over one domain a pattern
+because the paths between the domains are then ordinary 40 ns paths that the
+capture mode times (``constraints/capture.sdc``), and the pattern generator
+needs one model of the capture. Every cycle is 40 ns. Inputs change at 5 ns,
+outputs are strobed at 15 ns, and a pulsed clock rises at 20 ns and falls at
+the start of the next cycle.
+
+==========  =====================================================================
+Pattern     Capture cycle
+==========  =====================================================================
+capture     ``scan_en`` 0, the resets high, every clock pulsed once
+reset       ``scan_en`` 0, no clock pulse, one or more reset ports asserted, then
+            released in one more cycle without a pulse before the unload
+chain test  ``scan_en`` 1, every clock pulsed: one more shift cycle
+==========  =====================================================================
+
+``test_mode`` stays high from the test setup to the end. Outputs are compared
+in the capture cycle before the pulse, and never in a reset pattern, since the
+reset changes them within the cycle. The reset patterns test the reset trees
+from the ports to every ``RESET_B`` pin, as "Scan Chain Design, Advanced:
+Multiple Chains, Balancing, Clock and Reset", section 4.4, asks for the reset
+network. The flop that drives ``tdo`` takes the falling edge of ``tck``, after
+the rest of the block has captured, so its captured value is never compared.
+Its load still counts: it is the first cell of chain 7.
+
+The clock gates follow their functional enables in the capture, so a gated
+group captures only where its enable is high, and holds otherwise. A held
+register is compared like any other, which is how the enables are tested.
+
+Fault model and grading
+-----------------------
+
+Faults are single stuck-at faults on every pin of every logic cell of the
+routed netlist, tie and spare cells included. Decap, fill and antenna cells are
+left out. Faults are collapsed by equivalence inside each cell (equal faulty
+functions) and along each net with a single load. ``make atpg`` runs our own
+generator (``atpg/``): random patterns first, then one SAT problem a remaining
+fault over its cone, with the patterns merged where their care bits agree.
+Each fault ends in one of these classes:
+
+==============  ================================================================
+Class           Meaning
+==============  ================================================================
+DT              detected by a pattern in the simulation of the final set
+TI              tied: the site is constant from the tie cells and ``test_mode``
+BL              blocked: no pattern detects it with ``test_mode`` high, the SAT
+                problem being unsatisfiable, but one could with it low
+RE              redundant: unsatisfiable with every input free
+UU              unused: no path from the site to an output or a chain flop
+AU-shadow       every path from the site ends at a macro input
+AU-procedure    testable only with a macro output known, or with inputs that
+                the capture procedure never applies together
+AB              no pattern detects it, no proof either
+==============  ================================================================
+
+TI, BL, RE and UU are untestable. Test coverage is DT over all faults less the
+untestable ones, and fault coverage is DT over all faults. The target is 98%
+test coverage.
+
+The simulation is three-valued. A macro output is unknown (X) in test mode, and
+so is the value that the ``tdo`` flop captures. The model holds the scan path
+free of faults during the load and unload, and tests the scan path itself with
+the chain-test patterns, in which every flop takes its neighbour's value.
+
+Test loop
+---------
+
+The first grading, on release 1.4's netlist, gave 88.9% test coverage. Almost
+all of the miss was at the macros. The readers of the projection and map
+stores select between the two macros of a pair before their capture
+registers, and the collars compare the read data. With the macro outputs
+unknown, none of that logic could be tested (11,720 faults), nor could the
+logic that only drives the macros' inputs (6,192 faults).
+
+Each macro wrapper therefore has a test loop. In test mode the read data is
+the write data, with the address folded into the low eight bits by XOR, so the
+readers see values the patterns control and the write path and address are
+observed through them. The loop is a multiplexer on each read-data bit,
+selected by ``test_mode``, so it adds one cell to the macro's read path in
+functional mode. That read path does not set the 160 MHz margin: the worst
+read of 1.4 had 0.37 ns at the slow corner against 0.18 ns for the worst path
+of the block. A wider loop that also folded in the write mask and the
+controls was tried and dropped, because its 1,100 more cells left 2,178 tracks
+of global-route overflow at the channel mouths.
+
+Coverage by unit
+----------------
+
+The run record gives the classes of every unit. What the loop leaves
+undetected is still at the macros: the tie cells of the BIST write mask, the
+buffers that only carry the write data, mask and BIST address to the pins,
+and the select of each loop multiplexer stuck towards the macro. The memory
+BIST tests those paths through the macros, but they count as undetected here.
 
 
 Floorplan

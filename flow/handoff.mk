@@ -8,7 +8,7 @@ HANDOFF_CORNERS = slow typ fast
 HANDOFF_CORNER_slow = slow_1p08V_125C
 HANDOFF_CORNER_typ = typ_1p20V_25C
 HANDOFF_CORNER_fast = fast_1p32V_m40C
-HANDOFF_SDC = $(foreach mode,func shift mbist,$(HANDOFF_VIEWS_DIR)/$(TOP)_$(mode).sdc $(HANDOFF_VIEWS_DIR)/$(TOP)160_$(mode).sdc)
+HANDOFF_SDC = $(foreach mode,func shift capture mbist,$(HANDOFF_VIEWS_DIR)/$(TOP)_$(mode).sdc $(HANDOFF_VIEWS_DIR)/$(TOP)160_$(mode).sdc)
 HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS_DIR)/$(TOP)_$(corner).spef)
 HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEWS_DIR)/$(TOP)_$(HANDOFF_CORNER_$(corner)).lib)
 HANDOFF_VIEWS = $(HANDOFF_VIEWS_DIR)/$(TOP).gds $(HANDOFF_VIEWS_DIR)/$(TOP).lef $(HANDOFF_VIEWS_DIR)/$(TOP).v \
@@ -110,11 +110,17 @@ handoff-record: $(HANDOFF_RECORD)
 
 # Every view written and not empty, and the pins of each Liberty equal to those of the abstract and
 # the ports of the netlist
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_RECORD) flow/handoff.tcl
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_RECORD) $(HANDOFF_VIEWS_DIR)/$(TOP)_stuck_at.stil flow/handoff.tcl
 	HANDOFF_STEP=check HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEWS="$(HANDOFF_VIEWS)" \
 	    $(PNR) -no_init -exit flow/handoff.tcl
 
-# The committed abstract and timing models, from the views just built
+# Stuck-at patterns in STIL, from the pattern generator of atpg/
+$(HANDOFF_VIEWS_DIR)/$(TOP)_stuck_at.stil: $(ATPG_STIL)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# The committed abstract, timing models and patterns, from the views just built
 views: handoff
 	@mkdir -p views
 	cp $(HANDOFF_VIEWS_DIR)/$(TOP).lef $(HANDOFF_LIBERTY) views/
+	gzip -n -9 -c $(HANDOFF_VIEWS_DIR)/$(TOP)_stuck_at.stil > views/$(TOP)_stuck_at.stil.gz

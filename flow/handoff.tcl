@@ -321,10 +321,11 @@ if {$HANDOFF_STEP == "views"} {
   unset spef scaled
 
   # Constraints, one file a mode and speed grade: pdc_MODE.sdc at 133 MHz, pdc160_MODE.sdc at 160 MHz
+  # The capture mode is written as well, although the layout's scenes leave it to sign-off
   set layout_grade $::env(PDC_GRADE)
   foreach {grade prefix} [list 133 ${DESIGN_NAME} 160 ${DESIGN_NAME}160] {
     set ::env(PDC_GRADE) $grade
-    foreach mode $MODES {
+    foreach mode [concat $MODES capture] {
       write_text $VIEWS_DIR/${prefix}_$mode.sdc [resolved_sdc constraints/$mode.sdc]
     }
   }
