@@ -7,8 +7,9 @@ ATPG_LIBERTY = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ATPG_CXX = g++
 ATPG_CXXFLAGS = -O2 -std=c++17 -pthread
 # The SAT solver of the deterministic patterns and of the untestability proofs
-ATPG_SOLVER = yices-sat
-ATPG_SOLVER_VERSION = Yices 2.7.0. Copyright SRI International.
+ATPG_SOLVER = z3
+ATPG_SOLVER_VERSION = Z3 version 4.13.3 - 64 bit
+ATPG_CONFLICTS = 200000
 ATPG_PATTERNS = $(ATPG_DIR)/run/patterns.txt
 ATPG_STIL = $(ATPG_DIR)/$(TOP)_stuck_at.stil
 
@@ -31,7 +32,7 @@ $(ATPG_PATTERNS) $(ATPG_DIR)/run/faults.txt &: $(ATPG_DIR)/engine $(ATPG_DIR)/mo
 	rm -rf $(ATPG_DIR)/run
 	mkdir -p $(ATPG_DIR)/run
 	$(ATPG_DIR)/engine $(ATPG_DIR)/model.txt $(ATPG_DIR)/run --chains $(ATPG_DIR)/chains.txt --seed $(ATPG_SEED) \
-	    --threads $(THREADS) --solver $(ATPG_SOLVER) 2> $(ATPG_DIR)/run/engine.log || { tail -n 5 $(ATPG_DIR)/run/engine.log; exit 1; }
+	    --threads $(THREADS) --solver $(ATPG_SOLVER) --conflicts $(ATPG_CONFLICTS) 2> $(ATPG_DIR)/run/engine.log || { tail -n 5 $(ATPG_DIR)/run/engine.log; exit 1; }
 	tail -n 1 $(ATPG_DIR)/run/engine.log
 
 $(ATPG_DIR)/report.txt: $(ATPG_PATTERNS) atpg/report.py
@@ -83,4 +84,7 @@ $(ATPG_DIR)/sim_planted.log: $(ATPG_PATTERNS) $(ATPG_DIR)/planted.txt $(PNR_DIR)
 
 atpg-simulate: $(ATPG_DIR)/sim_parallel.log $(ATPG_DIR)/sim_serial.log $(ATPG_DIR)/sim_planted.log
 
+# The target is checked last, so that a miss still leaves every product of the run
 atpg: atpg-patterns atpg-simulate
+	@grep -h '^TARGET' $(ATPG_DIR)/report.txt
+	@grep -q '^TARGET MET' $(ATPG_DIR)/report.txt || { echo "ATPG FAIL: test coverage under the target"; exit 1; }

@@ -65,7 +65,7 @@ struct Gate {
 
 struct Flop {
     int pin[6];  // D SD SE RB CLK Q, -1 if open
-    int edge;    // 0 rising, 1 falling, 2 not on a chain
+    int edge;    // 0 rising, 1 falling, 2 not on a chain, 3 rising but capturing from another clock
 };
 
 struct Fault {
@@ -392,7 +392,7 @@ static inline Value evalGate(const Model& model, const Gate& gate, Get get) {
 static inline Value flopNext(int edge, Value rb, Value clock, Value se, Value sd, Value d, Value q) {
     if (edge == 2) return VX;
     Value captured;
-    if (edge == 1) {
+    if (edge == 1 || edge == 3) {
         captured = {clock.zero & q.one, clock.zero & q.zero};
     } else {
         captured = vMux(clock, vMux(se, sd, d), q);
@@ -854,8 +854,12 @@ struct ConeBuilder {
                 for (int p : model.poLoads[net]) obsPos.push_back(p);
         }
         if (startFlop >= 0) flops[startFlop] = 1;
-        for (auto& entry : flops)
-            if (model.flops[entry.first].edge == 0) obsFlops.push_back(entry.first);
+        // A proof counts the flops whose capture the procedure leaves unknown, so that a fault seen
+        // only there is untestable by the procedure, not redundant.
+        for (auto& entry : flops) {
+            int edge = model.flops[entry.first].edge;
+            if (edge == 0 || (relaxRoles && (edge == 1 || edge == 3))) obsFlops.push_back(entry.first);
+        }
         if (obsFlops.empty() && obsPos.empty()) return false;
 
         // fan-in of everything used
@@ -916,6 +920,13 @@ struct ConeBuilder {
                     }
             }
             goodRail[net] = rail;
+        }
+        if (type == PT_RESET && !relaxRoles) {
+            vector<int> asserted;
+            for (int net : backlog)
+                if (model.driverKind[net] == DRV_PI && model.pis[model.driverIndex[net]].second == ROLE_RESET)
+                    asserted.push_back(-goodRail[net].first);
+            if (!asserted.empty()) clause(asserted);
         }
         sort(goodGates.begin(), goodGates.end(),
              [&](int a, int b) { return model.gates[a].level < model.gates[b].level; });
@@ -979,7 +990,10 @@ struct ConeBuilder {
     }
 };
 
-// One SAT run through the solver program
+// One SAT run through the solver program, with a conflict limit so that every run gives the same
+// answer on every machine: 1 satisfiable, 0 unsatisfiable, -1 no answer within the limit
+static long conflictLimit = 200000;
+
 static int solve(const Encoding& encoding, const string& file, const string& solver, vector<int>& model) {
     {
         FILE* out = fopen(file.c_str(), "w");
@@ -991,7 +1005,7 @@ static int solve(const Encoding& encoding, const string& file, const string& sol
         }
         fclose(out);
     }
-    string command = solver + " -m " + file + " 2>&1";
+    string command = solver + " -dimacs sat.max_conflicts=" + to_string(conflictLimit) + " " + file + " 2>&1";
     FILE* pipe = popen(command.c_str(), "r");
     if (!pipe) die("can't run the SAT solver");
     string text;
@@ -1001,13 +1015,17 @@ static int solve(const Encoding& encoding, const string& file, const string& sol
     int status = pclose(pipe);
     remove(file.c_str());
     istringstream lines(text);
-    string first;
-    lines >> first;
-    if (first == "unsat") return 0;
-    if (first != "sat" || status != 0) return -1;
+    string mark, answer;
+    lines >> mark >> answer;
+    if (status != 0 || mark != "s") die("the SAT solver failed: " + text.substr(0, 200));
+    if (answer == "UNSATISFIABLE") return 0;
+    if (answer == "UNKNOWN") return -1;
+    if (answer != "SATISFIABLE") die("unreadable SAT answer: " + answer);
     model.assign(encoding.variables + 1, 0);
-    int literal;
-    while (lines >> literal) {
+    string token;
+    while (lines >> token) {
+        if (token == "v") continue;
+        int literal = atoi(token.c_str());
         if (literal == 0) break;
         if (abs(literal) <= encoding.variables) model[abs(literal)] = literal > 0 ? 1 : -1;
     }
@@ -1088,7 +1106,25 @@ struct Engine {
             }
             block.source[s] = bits;
         }
+        if (type == PT_RESET) assertSomeReset(block, vector<signed char>());
         return block;
+    }
+
+    // A reset pattern asserts at least one reset port; where a pattern asserts none, the first
+    // port that its care bits leave free is asserted
+    void assertSomeReset(Block& block, const vector<signed char>& care, int bit = -1) {
+        for (int b = 0; b < 64; b++) {
+            if (bit >= 0 && b != bit) continue;
+            bool asserted = false;
+            int free = -1;
+            for (size_t s = 0; s < model.sources.size(); s++) {
+                int source = model.sources[s];
+                if (source < 0 || model.pis[source].second != ROLE_RESET) continue;
+                if (!((block.source[s] >> b) & 1)) asserted = true;
+                if (free < 0 && (care.empty() || care[s] < 0)) free = s;
+            }
+            if (!asserted && free >= 0) block.source[free] &= ~(word(1) << b);
+        }
     }
 
     // Detection masks of a block for the listed faults that pass the filter, over the threads
@@ -1217,7 +1253,7 @@ struct Engine {
             int r = solve(encoding, file, solver, assignment);
             if (r < 0) {
                 outcome.result = -1;
-                outcome.note = "solver gave no answer";
+                outcome.note = "no SAT answer within the conflict limit";
                 return outcome;
             }
             if (r == 1) {
@@ -1298,7 +1334,7 @@ struct Engine {
                     proved++;
                 } else {
                     status[id] = FC_ABORTED;
-                    proof[id] = "solver gave no answer";
+                    proof[id] = "no SAT answer within the conflict limit";
                     trouble++;
                 }
             }
@@ -1344,6 +1380,7 @@ struct Engine {
                         if (pattern[s]) block.source[s] |= word(1) << b;
                         else block.source[s] &= ~(word(1) << b);
                     }
+                    if (type == PT_RESET) assertSomeReset(block, pattern, b);
                 }
                 // aborted faults are simulated again too
                 detected += simulateBlock(block, true);
@@ -1488,11 +1525,11 @@ struct Engine {
 };
 
 int main(int argc, char** argv) {
-    if (argc < 2) die("usage: engine MODEL OUT_DIR --chains CHAINS [--seed N] [--threads N] [--random-blocks N] [--batch N] [--solver PROGRAM]");
+    if (argc < 2) die("usage: engine MODEL OUT_DIR --chains CHAINS [--seed N] [--threads N] [--random-blocks N] [--batch N] [--solver PROGRAM] [--conflicts N]");
     string modelPath = argv[1], outDir = argv[2];
     word seed = 1;
     int threads = 4, randomBlocks = 64, batch = 2048;
-    string solver = "yices-sat";
+    string solver = "z3";
     string chainsPath;
     for (int i = 3; i < argc; i++) {
         string option = argv[i];
@@ -1504,6 +1541,7 @@ int main(int argc, char** argv) {
         else if (option == "--batch") batch = atoi(value.c_str());
         else if (option == "--solver") solver = value;
         else if (option == "--chains") chainsPath = value;
+        else if (option == "--conflicts") conflictLimit = atol(value.c_str());
         else die("unknown option " + option);
     }
     Model model = readModel(modelPath);

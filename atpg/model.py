@@ -15,7 +15,10 @@ The capture model is the one of doc/plan.rst, section Scan, Capture procedure:
   * a scan flop takes RESET_B low ? 0 : pulse ? (SCE ? SCD : D) : Q;
   * a flop on the falling edge takes its value after the rising-edge flops have changed, which
     the single-frame model does not follow, so its captured value is unknown (X);
-  * macro outputs are unknown (X): test mode disables both enables of every macro.
+  * a flop whose data or clock-gate enable comes from another clock's flops captures an unknown
+    value, since the three trees differ by more than the tester's skew between clocks is bounded;
+  * macro outputs are unknown (X): test mode disables both enables of every macro, and the test
+    loop of each wrapper then drives the read data.
 
 Usage: model.py NETLIST LIBERTY OUT_DIR
 """
@@ -371,28 +374,33 @@ def main():
     # clock network: forward from the clock ports through buffers, inverters and gates' CLK
     clock_nets = set()
     flop_edge = {}
-    front = [(nets[p], 0) for p in CLOCK_PORTS]
+    flop_domain = {}
+    gate_domain = {}
+    front = [(nets[p], 0, p) for p in CLOCK_PORTS]
     parity = {}
+    domain = {}
     problems = []
     while front:
-        n, inv = front.pop()
+        n, inv, port = front.pop()
         if n in clock_nets:
-            if parity[n] != inv:
-                problems.append("clock net %s reached with both polarities" % names[n])
+            if parity[n] != inv or domain[n] != port:
+                problems.append("clock net %s reached twice, with another polarity or clock" % names[n])
             continue
         clock_nets.add(n)
         parity[n] = inv
+        domain[n] = port
         for kind, a, b in loads[n]:
             if kind == "gate":
                 gate = gates[a]
                 if gate["type"] == CLOCK_GATE and b == 0:
+                    gate_domain[a] = port
                     if gate["out"] is not None:
-                        front.append((gate["out"], inv))
+                        front.append((gate["out"], inv, port))
                     continue
                 if gate["cell"].startswith(("sg13g2_buf", "sg13g2_dlygate")):
-                    front.append((gate["out"], inv))
+                    front.append((gate["out"], inv, port))
                 elif gate["cell"].startswith("sg13g2_inv"):
-                    front.append((gate["out"], 1 - inv))
+                    front.append((gate["out"], 1 - inv, port))
                 else:
                     problems.append("clock net %s reaches %s/%s" % (names[n], gate["inst"], gate["pins"][b]))
             elif kind == "flop":
@@ -400,6 +408,7 @@ def main():
                     problems.append("clock net %s reaches flop pin %s/%s" % (names[n], flops[a]["inst"], b))
                 else:
                     flop_edge[a] = inv
+                    flop_domain[a] = port
             elif kind == "macro":
                 if "CLK" not in b:
                     problems.append("clock net %s reaches macro pin %s/%s" % (names[n], a, b))
@@ -414,6 +423,50 @@ def main():
     for gate in gates:
         if gate["type"] != CLOCK_GATE and gate["ins"] and gate["ins"][0] in clock_nets:
             gate["type"] = BUF
+
+    # Captures across clocks
+    # The three clocks pulse together in a capture, but their trees differ by more than the tester's
+    # skew is bounded, so a flop whose data or clock-gate enable comes from another clock's flops
+    # captures an unknown value in the model.
+    driver_gate = {g["out"]: g for g in gates if g["out"] is not None}
+    driver_flop = {f["pins"]["Q"]: k for k, f in enumerate(flops) if f["pins"].get("Q") is not None}
+    cone_domains = {}
+
+    def domains_of(net):
+        if net in cone_domains:
+            return cone_domains[net]
+        found = set()
+        stack = [net]
+        seen = {net}
+        while stack:
+            n = stack.pop()
+            if n in driver_flop and driver_flop[n] in flop_domain:
+                found.add(flop_domain[driver_flop[n]])
+            elif n in driver_gate:
+                for i in driver_gate[n]["ins"]:
+                    if i is not None and i not in seen and i not in clock_nets:
+                        seen.add(i)
+                        stack.append(i)
+        cone_domains[net] = found
+        return found
+
+    gate_of_clock = {g["out"]: k for k, g in enumerate(gates) if g["type"] == CLOCK_GATE and g["out"] is not None}
+    crossing = set()
+    for f, flop in enumerate(flops):
+        if f not in flop_domain:
+            continue
+        origins = set()
+        if flop["pins"].get("D") is not None:
+            origins |= domains_of(flop["pins"]["D"])
+        n = flop["pins"]["CLK"]
+        while n is not None and n in driver_gate:
+            gate = driver_gate[n]
+            if gate["type"] == CLOCK_GATE:
+                if gate["ins"][1] is not None:
+                    origins |= domains_of(gate["ins"][1])
+            n = gate["ins"][0]
+        if origins - {flop_domain[f]}:
+            crossing.add(f)
 
     # sources: ports
     pi_rows = []
@@ -493,7 +546,7 @@ def main():
         for f, flop in enumerate(flops):
             p = flop["pins"]
             if flop["scan"]:
-                edge = flop_edge[f]
+                edge = 3 if f in crossing and flop_edge[f] == 0 else flop_edge[f]
             else:
                 edge = 2   # a flop outside the chains (a spare): never loaded, never observed
             out.write("ff %d %d %d %d %d %d %d %d\n" % (f, p.get("Q", -1) if p.get("Q") is not None else -1,
@@ -550,10 +603,10 @@ def main():
             for k, (f, inv, _) in enumerate(chain["cells"]):
                 out.write("%d %d %s %d %d\n" % (c, k, flops[f]["inst"], flop_edge[f], inv))
     print("model: %d nets, %d gates, %d flops (%d scan), %d chains %s, %d fault sites, %d clock nets, "
-          "%d macro input bits, %d unknown sources" % (
+          "%d macro input bits, %d unknown sources, %d flops capturing across clocks" % (
               len(names), len(gates), len(flops), sum(f["scan"] for f in flops), len(chains),
               "/".join(str(len(c["cells"])) for c in chains), sum(len(p) for _, _, p in fault_cells),
-              len(clock_nets), len(macro_inputs), sum(1 for s in sources if s[1] == "x")))
+              len(clock_nets), len(macro_inputs), sum(1 for s in sources if s[1] == "x"), len(crossing)))
 
 
 if __name__ == "__main__":
