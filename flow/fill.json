@@ -42,7 +42,7 @@
           2.0,
           1.0
         ],
-        "space_to_fill": 0.6,
+        "space_to_fill": 0.42,
         "space_to_non_fill": 0.6
       }
     },
