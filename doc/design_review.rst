@@ -856,3 +856,98 @@ channels without overflow and with at most 249 of 400 and 301 of 456 tracks at t
 the area budget (1,447.74 um of west column, 388.80 um of middle column, 2.598 mm², aspect 1.227,
 62.5% at the floorplan), and the core chains of 789 and 790 flops with each chain in one clock
 domain.
+
+
+Production-test review (release 1.5)
+====================================
+
+The plan's production test (sections Modes and Scan, with the capture procedure, the fault
+model and the test loop), ``constraints/capture.sdc``, the wrappers' test loop and the generator
+of ``atpg/`` were reviewed once, by a review that had no part in them, against the requirements
+and the r42 layout. It worked each case through the routed netlist, the capture mode's timing
+reports and the generator's model with small scripts of its own. It ran no timing analysis,
+simulation or pattern generation, and it did not read ``map_store.v``, ``mbist.v``,
+``ahb_if.v``, ``ctrl_regs.v`` or the fault list of a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 33 8 25 21 9
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Last run
+   * - T1
+     - All three clocks pulse in one capture, but their trees differ (fast corner: ``clk``
+       0.66 to 0.94 ns, ``hclk`` 0.31 to 0.34 ns, ``tck`` 0.50 to 0.53 ns after the pins). The
+       102 registers that capture from another domain's flops hold only while the tester's
+       clock pins are within about 0.22 ns of each other (``hclk`` to ``clk`` 0.216 ns at the
+       fast corner), and 25 of them are first stages of synchronizers. The capture mode's
+       50 ps of hold uncertainty does not cover a tester's skew between channels.
+     - major
+     - The generator's model now treats the value that these 102 registers capture as unknown
+       (``atpg/model.py``), so no pattern compares it and the skew between the clock pins is
+       free. The plan and the integration page say so.
+     - ``make atpg``: model and pattern simulation
+     - r42
+   * - T2
+     - With the loop, the worst reads at 160 MHz have 0.147 ns (a collar's capture register)
+       and 0.164 ns (``spec_capture``) at the slow corner, against 0.40 to 0.48 ns without it.
+       The plan quoted 1.4's 0.37 ns.
+     - minor
+     - The plan gives the new figures. The reads still do not set the margin (the block's worst
+       path has 0.097 ns), so the loop stays as it is.
+     - Sign-off's setup check of pdc160
+     - r43
+   * - T3
+     - The test coverage is 97.34%, under the 98% target, and the report only printed a line
+       that said so, with ``make atpg`` passing.
+     - minor
+     - ``make atpg`` now ends with an error when the target is missed, after writing every
+       product. The README lists the miss as open, with the classes that make it up.
+     - ``make atpg``
+     - r44
+   * - T4
+     - Faults that ``test_mode`` blocks or holds (TI and BL, 14,814 uncollapsed) leave the
+       coverage and are tested by nothing else in production. For example the mux that passes
+       the synchronized core reset in functional mode, with its input stuck at the inactive
+       level, would leave the core without a reset in the field.
+     - minor
+     - None in this release: the classes follow the definition of untestable that the plan
+       adopted. The README lists the weakness, and the functional reset is checked by the bench
+       and the four-state reset check only.
+     - none
+     - none
+   * - T5
+     - The port budgets of the shift and capture modes (8 ns, and 0 ns for hold) differ from
+       the tester's timing (inputs 25 ns after an edge, strobe 5 ns before one).
+     - note
+     - The plan explains the difference and the margin: the worst input path to a rising edge
+       needs less than 6 ns at the slow corner, and the tester leaves it 15 ns.
+     - Sign-off's setup check of the capture mode
+     - r43
+   * - T6
+     - The plan said that a chain test checks every flop, but the ``tdo`` flop's captured
+       value is never compared.
+     - note
+     - Corrected in the plan.
+     - none
+     - none
+   * - T7
+     - The chain table of the integration page was r38's; chains 5 and 7 now end on other
+       flops.
+     - note
+     - The table is written again from the record run by ``make doc-tables``.
+     - ``make doc-tables``
+     - r43
+
+The review found sound: with the loop no unknown from a macro reaches a compared flop or an
+output; the ``tdo`` flop's load and its unknown capture; the clock gates' latches holding the
+enable computed from the load (gate hold 0.153 ns); every ``RESET_B`` pin driven only from the
+reset ports and ``test_mode``, so the reset patterns' single-frame model is exact; the chain
+test's ``scan_en``; outputs strobed before the edge, with no path from an input to an output;
+the generator's chain list, the stitch's and the hand-off's, equal for all 4,940 cells; the
+capture register that ends chain 5; and the capture mode's hold at the fast corner (0.106 ns
+at worst, 0.319 ns through the loop).

@@ -202,10 +202,11 @@ buffer (733 buffers for the 4,959 loads of ``scan_en`` in run r08).
 
 For scan test the tester holds ``test_mode`` high throughout, runs all three
 clocks at 40 ns in phase, and drives ``scan_en`` high to shift and low to
-capture. Only shift is timed at 25 MHz, and capture uses the functional paths
-at the shift clock. The macros stay disabled and keep the output of their
-last read, so pattern generation must treat their outputs as unknown. A BIST
-run started with ``test_mode`` high fails every selected macro.
+capture. Both the shift and the capture are timed at 25 MHz (modes shift and
+capture). The macros stay disabled, and each macro wrapper returns its write
+data, with the address folded into the low eight bits, as read data, so the
+readers see known values (section Production test). A BIST run started with
+``test_mode`` high fails every selected macro.
 
 
 Scan chains
@@ -244,6 +245,71 @@ of every chain, flop by flop, is in the chain list of the hand-off views
 (``pdc_chains.txt``), which is the list that the scan stitch writes beside the
 final layout. Each line holds the chain, the position counted from ``scan_in``
 (0 is the first flop after the input), the flop's instance name and its clock.
+
+
+Production test
+===============
+
+The block's stuck-at patterns come with the hand-off as
+``pdc_stuck_at.stil`` (STIL, IEEE 1450), written by ``make handoff`` from the
+pattern set of ``make atpg``. The file holds the chains with their ports and
+order, the test setup, the procedures and every pattern.
+
+Setup and procedures
+--------------------
+
+The tester holds ``test_mode`` high from the setup to the end, and the reset
+ports high except in a reset pattern. All three clocks come from one source
+at 40 ns, low at the start of a cycle and rising at 20 ns. Inputs change at
+5 ns and outputs are strobed at 15 ns. The skew between the three clock pins
+is free: no chain mixes clocks, and the 102 registers that capture from
+another clock's registers are never compared after a capture.
+
+==============  ============  ===================================================
+Procedure       ``scan_en``   Cycles
+==============  ============  ===================================================
+load_unload     1             790 shift cycles, every clock pulsed, the unload of
+                              the last pattern while the next one is loaded
+capture         0             1, every clock pulsed once, outputs compared first
+capture_reset   0             2, no pulse: the reset ports asserted in the first,
+                              released in the second
+==============  ============  ===================================================
+
+A chain-test pattern uses the capture procedure with ``scan_en`` left high.
+The captured value of ``tdo``'s flop (chain 7, position 0, falling edge of
+``tck``) is never compared.
+
+Coverage and test time
+----------------------
+
+.. begin table production-test
+
+Run r43, layout of commit 37ac3bd, generator of commit cf5e938 (``make atpg``, seed 1).
+
+============================  ==========================================
+Figure                        Value
+============================  ==========================================
+Faults (stuck-at, collapsed)  272,270 (177,465)
+Detected                      158,907 collapsed
+Untestable (TI, BL, RE, UU)   13,268 collapsed
+Undetected                    5,290 collapsed
+Test coverage                 96.78% (target 98%, missed)
+Fault coverage                89.54%
+Patterns                      1,264: 1,233 capture, 16 reset, 15 chain test
+Shift cycles                  999,350 with load and unload overlapped
+Test time at 25 MHz           40.0 ms
+============================  ==========================================
+
+.. end table production-test
+
+What the patterns leave to other tests is mostly at the macros: the macros'
+own cells, which the memory BIST tests, and the logic that only drives the
+macros' pins beside the test loop (the BIST write mask, data and address, the
+write mask and the controls). The memory BIST exercises the BIST port's
+paths, but not the functional port's mask and controls. The rest is the logic
+seen only by the 102 registers that capture from another clock, which a
+capture of one clock at a time would test, and the functional reset paths
+that ``test_mode`` bypasses.
 
 
 Memory BIST

@@ -603,11 +603,26 @@ A pattern is loaded through all eight chains at once, captured with one pulse,
 and unloaded while the next pattern is loaded. The tester drives ``clk``,
 ``hclk`` and ``tck`` from one source, so all three pulse together in the
 capture, exactly as in the shift. We chose that over one domain a pattern
-because the paths between the domains are then ordinary 40 ns paths that the
-capture mode times (``constraints/capture.sdc``), and the pattern generator
-needs one model of the capture. Every cycle is 40 ns. Inputs change at 5 ns,
-outputs are strobed at 15 ns, and a pulsed clock rises at 20 ns and falls at
-the start of the next cycle.
+because the pattern generator then needs one model of the capture, and the
+paths between the domains are timed in the capture mode on one 40 ns period
+(``constraints/capture.sdc``). That timing holds only while the three clock
+pins rise together, and our trees differ: at the fast corner ``clk`` arrives
+0.66 to 0.94 ns after its pin, ``hclk`` 0.31 to 0.34 ns and ``tck`` 0.50 to
+0.53 ns. A register that captures from another domain would see the tester's
+skew between its clock channels, which we can't bound. The 102 flops whose
+data or clock-gate enable comes from another domain's flops (the first stages
+of the synchronizers among them) are therefore never compared after a
+capture. In the shift no path crosses a domain, since no chain mixes clocks.
+
+Every cycle is 40 ns. Inputs change at 5 ns, outputs are strobed at 15 ns, and
+a pulsed clock rises at 20 ns and falls at the start of the next cycle. The
+port budgets of the shift and capture modes (a fifth of the period) are the
+chip's, for its own scan pins. The tester's inputs arrive 25 ns after the
+previous edge, later than that budget, and still 15 ns before the next one.
+That is enough: with the budget, the capture mode's worst input path to a
+rising edge has 25.86 ns of slack at the slow corner (``rst_n`` to a clock
+gate of ``u_ctrl_regs``), so it needs less than 6 ns. The one path to the
+falling edge, ``scan_in[7]`` to the ``tdo`` flop, gets 35 ns from the tester.
 
 ==========  =====================================================================
 Pattern     Capture cycle
@@ -625,7 +640,9 @@ from the ports to every ``RESET_B`` pin, as "Scan Chain Design, Advanced:
 Multiple Chains, Balancing, Clock and Reset", section 4.4, asks for the reset
 network. The flop that drives ``tdo`` takes the falling edge of ``tck``, after
 the rest of the block has captured, so its captured value is never compared.
-Its load still counts: it is the first cell of chain 7.
+Its load still counts: it is the first cell of chain 7. A chain-test pattern
+therefore checks every flop's load and every flop's shift but the ``tdo``
+flop's, which the next cell of chain 7 shows.
 
 The clock gates follow their functional enables in the capture, so a gated
 group captures only where its enable is high, and holds otherwise. A held
@@ -681,20 +698,36 @@ the write data, with the address folded into the low eight bits by XOR, so the
 readers see values the patterns control and the write path and address are
 observed through them. The loop is a multiplexer on each read-data bit,
 selected by ``test_mode``, so it adds one cell to the macro's read path in
-functional mode. That read path does not set the 160 MHz margin: the worst
+functional mode. That read path does not set the 160 MHz margin. The worst
 read of 1.4 had 0.37 ns at the slow corner against 0.18 ns for the worst path
-of the block. A wider loop that also folded in the write mask and the
+of the block. With the loop, the worst reads have 0.147 ns (a collar's capture
+register) and 0.164 ns (a spectrum capture register), and the block's worst
+path, elsewhere, has 0.097 ns. A wider loop that also folded in the write mask and the
 controls was tried and dropped, because its 1,100 more cells left 2,178 tracks
 of global-route overflow at the channel mouths.
 
 Coverage by unit
 ----------------
 
-The run record gives the classes of every unit. What the loop leaves
-undetected is still at the macros: the tie cells of the BIST write mask, the
-buffers that only carry the write data, mask and BIST address to the pins,
-and the select of each loop multiplexer stuck towards the macro. The memory
-BIST tests those paths through the macros, but they count as undetected here.
+With the loop, and with the registers across clocks left unobserved, the test
+coverage is 96.78% (run r43), short of the 98% target. The run record gives
+the classes of every unit. Every unit without a macro or a crossing is at
+99.9% or more of its testable faults.
+
+==================================================  ================
+Undetected, collapsed                               Faults
+==================================================  ================
+Macro shadow (BIST mask ties 768, write data 660,   3,066
+write mask 445, BIST data and address 588)
+Loop selects stuck towards the macro, and the       2,207
+logic seen only by the 102 registers across
+clocks
+Aborted at the SAT solver's conflict limit          17
+==================================================  ================
+
+The memory BIST tests the BIST port's paths through the macros, but they
+count as undetected here. A capture of one clock at a time would let the
+registers across clocks be compared, and is the next step.
 
 
 Floorplan

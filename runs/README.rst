@@ -383,10 +383,46 @@ router's total. The record of each run gives its commit, the report lines and wh
      - 3
      - 0 router, 0 deck
      - 0.63
+   * - `r40 <r40_r45_production_test.rst>`_ first stuck-at grading, 1.4's netlist: 88.88% test coverage
+     - 7b19c6d (1.4's layout)
+     - pattern generation
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0.63
+   * - `r41 <r40_r45_production_test.rst>`_ wide test loop (write data, mask, address, controls)
+     - working tree before 37ac3bd
+     - global route, stopped
+     - -0.083 (160 MHz, after repair)
+     - not judged
+     - not judged
+     - 2,178
+     - not run
+     - not measured
+   * - `r42 <r40_r45_production_test.rst>`_ test loop of write data and address: the layout of release 1.5
+     - 37ac3bd
+     - routed, slack sign-off, patterns
+     - +1.310 (133 MHz), +0.097 (160 MHz)
+     - 0
+     - +0.029
+     - 81
+     - 0 router
+     - 0.64
+   * - `r43 <r40_r45_production_test.rst>`_ sign-off of both with the capture mode, with --record, SIGNOFF FAIL on Metal2 global density
+     - 146e030
+     - sign-off, patterns
+     - +1.310 (133 MHz), +0.097 (160 MHz)
+     - 0
+     - +0.029
+     - 81
+     - 0 router; density deck: M2.j 34.78%
+     - 0.64
 
 The timing models that ``make handoff`` wrote from the r08 layout are compared with the routed
 block in `r08_handoff.rst <r08_handoff.rst>`_. ``signoff.csv`` holds the main figures of the last
-``signoff run --record`` of each configuration (``pdc`` and ``pdc160`` from r38, ``pdc_eco1`` of
+``signoff run --record`` of each configuration (``pdc`` and ``pdc160`` from r43, ``pdc_eco1`` of
 release 1.1 from r12 and r14), which later runs are compared with. The models of release 1.2 are compared
 with the block in `r19_handoff.rst <r19_handoff.rst>`_, those of release 1.3 in
 `r26_handoff.rst <r26_handoff.rst>`_, those of release 1.4 with the block and with 1.3's in

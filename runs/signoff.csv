@@ -3,36 +3,36 @@ pdc,bench_cand_latency_cycles,9
 pdc,bench_region_cycles,227
 pdc,bench_workload_end_ns,620625
 pdc,bench_workload_start_ns,41275
-pdc,cell_area_um2,633084
+pdc,cell_area_um2,643724
 pdc,core_area_um2,2.56215e+06
 pdc,die_area_um2,2.59789e+06
 pdc,excepted_endpoints,432
-pdc,exceptions,17
-pdc,hold_slack_ns,0.087218
+pdc,exceptions,19
+pdc,hold_slack_ns,0.028648
 pdc,max_delays_ns,7.5
 pdc,period_ns,7.5
-pdc,power_mw,42.4657
-pdc,setup_slack_ns,1.20322
-pdc,synth_cells,29696
-pdc,timed_endpoints,36700
-pdc,wire_length_um,3.12233e+06
+pdc,power_mw,42.3424
+pdc,setup_slack_ns,1.30976
+pdc,synth_cells,31306
+pdc,timed_endpoints,47506
+pdc,wire_length_um,3.17492e+06
 pdc160,bench_cand_latency_cycles,9
 pdc160,bench_region_cycles,226
 pdc160,bench_workload_end_ns,517240
 pdc160,bench_workload_start_ns,34565
-pdc160,cell_area_um2,633084
+pdc160,cell_area_um2,643724
 pdc160,core_area_um2,2.56215e+06
 pdc160,die_area_um2,2.59789e+06
 pdc160,excepted_endpoints,432
-pdc160,exceptions,17
-pdc160,hold_slack_ns,0.087218
+pdc160,exceptions,19
+pdc160,hold_slack_ns,0.028648
 pdc160,max_delays_ns,6.25
 pdc160,period_ns,6.25
-pdc160,power_mw,50.8365
-pdc160,setup_slack_ns,0.178905
-pdc160,synth_cells,29696
-pdc160,timed_endpoints,36700
-pdc160,wire_length_um,3.12233e+06
+pdc160,power_mw,50.6709
+pdc160,setup_slack_ns,0.097254
+pdc160,synth_cells,31306
+pdc160,timed_endpoints,47506
+pdc160,wire_length_um,3.17492e+06
 pdc_eco1,bench_cand_latency_cycles,9
 pdc_eco1,bench_region_cycles,227
 pdc_eco1,bench_workload_end_ns,620625
