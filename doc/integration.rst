@@ -666,13 +666,32 @@ behaviour at the ports are those of releases 1.1 to 1.3.
   wires are new, and the models move by up to 0.71 ns at a port group (the
   bus interface's clock to output at the slow corner). Each port still meets
   its budget at both grades, and the chip must read the new models.
-* Power on the workload is P133 mW at 133 MHz and P160 mW at 160 MHz, with
+* Power on the workload is 42.47 mW at 133 MHz and 50.84 mW at 160 MHz, with
   the same workload, window, mode and typical corner (run r38). The block's
-  static drop rises to IRV133% at 133 MHz and IRV160% at 160 MHz, so the chip's
+  static drop rises to 0.69% at 133 MHz and 0.82% at 160 MHz, so the chip's
   share of the 2% budget is smaller than with release 1.3.
 * The scan chains are stitched again with the same lengths (789 and 790
   flops on the core chains, 88 on ``hclk`` and 113 on ``tck``), so the
   tester needs the new ``pdc_chains.txt``.
+
+
+Release 1.5
+===========
+
+Release 1.5 adds production test to release 1.4's outline and pins.
+Registers, reset values, ID and behaviour at the ports in functional mode
+are those of releases 1.1 to 1.4.
+
+* A test loop in every macro wrapper. With ``test_mode`` high the read data
+  is the write data, with the address in the low eight bits, so the readers
+  are tested by the scan patterns (section Production test). Functional mode
+  keeps the macro's data through one more cell on each read path.
+* New netlist, layout and timing models, with the same abstract pins. The
+  block is synthesized and laid out again (31,306 cells), and the chip must
+  read the new models and abstract.
+* A timed capture mode. The views hold ``pdc_capture.sdc`` and
+  ``pdc160_capture.sdc`` beside the other modes.
+* Stuck-at patterns in ``pdc_stuck_at.stil`` with the new chain list.
 
 
 Open points

@@ -390,6 +390,9 @@ Revision  Release      ID          Differences
                                    compact layout of 2.598 mm² for the chip's smaller
                                    slot, at both speed grades. Software sees no
                                    difference.
+2         1.5          0x50444302  Revision 2's registers, reset values and ID, with a
+                                   test loop at each macro for the stuck-at patterns.
+                                   Software sees no difference.
 ========  ===========  ==========  =====================================================
 
 In release 1.1, revision 2 is a metal-only change of revision 1's layout (see

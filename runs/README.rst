@@ -383,7 +383,7 @@ router's total. The record of each run gives its commit, the report lines and wh
      - 3
      - 0 router, 0 deck
      - 0.63
-   * - `r40 <r40_r45_production_test.rst>`_ first stuck-at grading, 1.4's netlist: 88.88% test coverage
+   * - `r40 <r40_r46_production_test.rst>`_ first stuck-at grading, 1.4's netlist: 88.88% test coverage
      - 7b19c6d (1.4's layout)
      - pattern generation
      - not run
@@ -392,7 +392,7 @@ router's total. The record of each run gives its commit, the report lines and wh
      - not run
      - not run
      - 0.63
-   * - `r41 <r40_r45_production_test.rst>`_ wide test loop (write data, mask, address, controls)
+   * - `r41 <r40_r46_production_test.rst>`_ wide test loop (write data, mask, address, controls)
      - working tree before 37ac3bd
      - global route, stopped
      - -0.083 (160 MHz, after repair)
@@ -401,7 +401,7 @@ router's total. The record of each run gives its commit, the report lines and wh
      - 2,178
      - not run
      - not measured
-   * - `r42 <r40_r45_production_test.rst>`_ test loop of write data and address: the layout of release 1.5
+   * - `r42 <r40_r46_production_test.rst>`_ test loop of write data and address: the layout of release 1.5
      - 37ac3bd
      - routed, slack sign-off, patterns
      - +1.310 (133 MHz), +0.097 (160 MHz)
@@ -410,7 +410,7 @@ router's total. The record of each run gives its commit, the report lines and wh
      - 81
      - 0 router
      - 0.64
-   * - `r43 <r40_r45_production_test.rst>`_ sign-off of both with the capture mode, with --record, SIGNOFF FAIL on Metal2 global density
+   * - `r43 <r40_r46_production_test.rst>`_ sign-off of both with the capture mode, with --record, SIGNOFF FAIL on Metal2 global density
      - 146e030
      - sign-off, patterns
      - +1.310 (133 MHz), +0.097 (160 MHz)

@@ -1,4 +1,4 @@
-r40 to r45: stuck-at patterns, the test loop and the capture mode
+r40 to r46: stuck-at patterns, the test loop and the capture mode
 =================================================================
 
 Release 1.4 was signed off without production test: the chains were flushed, but no pattern was
@@ -205,6 +205,24 @@ The loop's wiring took Metal2 from the fill. The Metal2 fill now keeps 0.42 um b
 the deck's minimum filler space (``M2Fil.b``), where it kept 0.6 um. On the same routed layout
 that adds 25,938 um² of Metal2 fill (345,759 to 371,697 um² by a layer count of both GDS files),
 about one point of density, against the 5,771 um² that were missing.
+
+r44 and r45: record and release runs of e1f9519
+-----------------------------------------------
+
+The record runs r44 (``make signoff THREADS=8 SIGNOFF_ARGS=--record``) and the release runs r45
+(the same with ``--release``, from a fresh clone with ``build/`` linked to an empty folder) ran
+side by side. The clone's final DEF and netlist equal those of the working tree byte for byte.
+With four sign-off runs at once the machine ran out of memory and the kernel stopped r44's run of
+``pdc``. The other three failed one check, before the DRC deck had finished:
+
+::
+
+    FAIL  rebuilt      1 of 4 items passed, 1 s
+        fail views/pdc_slow_1p08V_125C.lib: 891 entries differ from build/handoff/views/pdc_slow_1p08V_125C.lib
+
+The committed timing models were those of the layout before the Metal2 fill change, and the fill
+moves the extracted capacitance. They were written again from r44's hand-off (equal to r45's) and
+committed, and the runs were stopped. The release runs r46 are the clean runs of that commit.
 
 What was not checked
 --------------------
