@@ -908,7 +908,7 @@ simulation or pattern generation, and it did not read ``map_store.v``, ``mbist.v
      - ``make atpg`` now ends with an error when the target is missed, after writing every
        product. The README lists the miss as open, with the classes that make it up.
      - ``make atpg``
-     - r44
+     - r46
    * - T4
      - Faults that ``test_mode`` blocks or holds (TI and BL, 14,814 uncollapsed) leave the
        coverage and are tested by nothing else in production. For example the mux that passes
@@ -941,7 +941,7 @@ simulation or pattern generation, and it did not read ``map_store.v``, ``mbist.v
      - note
      - The table is written again from the record run by ``make doc-tables``.
      - ``make doc-tables``
-     - r43
+     - r46
 
 The review found sound: with the loop no unknown from a macro reaches a compared flop or an
 output; the ``tdo`` flop's load and its unknown capture; the clock gates' latches holding the

@@ -63,14 +63,14 @@ against these arrivals.
 
 .. begin table clock-arrival
 
-Run r38, layout of commit d57492f, sign-off folder ``pdc``.
+Run r46, layout of commit eea857a, sign-off folder ``pdc``.
 
 ========  ====================  ==================  ====================
 Clock     slow_1p08V_125C (ns)  typ_1p20V_25C (ns)  fast_1p32V_m40C (ns)
 ========  ====================  ==================  ====================
-``clk``   1.845                 1.175               0.798
-``hclk``  0.777                 0.486               0.320
-``tck``   0.912                 0.599               0.421
+``clk``   1.757                 1.113               0.747
+``hclk``  0.774                 0.486               0.323
+``tck``   1.173                 0.749               0.514
 ========  ====================  ==================  ====================
 
 .. end table clock-arrival
@@ -223,20 +223,20 @@ all eight chains (run r08, commit 782cf0d).
 
 .. begin table scan-chains
 
-Run r38, layout of commit d57492f.
+Run r46, layout of commit eea857a.
 
-=====  ==============  ===============  =====  =====  =============================================  ==================================================
-Chain  Input           Output           Clock  Flops  First flop, after the input                    Last flop, before the output
-=====  ==============  ===============  =====  =====  =============================================  ==================================================
-0      ``scan_in[0]``  ``scan_out[0]``  clk    789    ``u_peak_pick/total[4]$_DFF_P_``               ``u_pass_pipe/stage_one[0]$_DFF_P_``
-1      ``scan_in[1]``  ``scan_out[1]``  clk    790    ``u_ctrl_regs/access_wdata[18]$_DFF_P_``       ``u_ctrl_regs/replaced[29]$_DFF_PP0_``
-2      ``scan_in[2]``  ``scan_out[2]``  clk    790    ``u_luma_if/beat_data[14]$_DFF_P_``            ``u_ctrl_regs/access_addr[7]$_DFF_P_``
-3      ``scan_in[3]``  ``scan_out[3]``  clk    790    ``g_lane[1].u_spec_lane/acc_re[4]$_DFFE_PP_``  ``u_spec_fetch/window_weight[4]$_DFFE_PP_``
-4      ``scan_in[4]``  ``scan_out[4]``  clk    790    ``u_spec_fetch/flight_valid$_DFF_PP0_``        ``u_spec_fetch/pass_base[2]$_DFFE_PP0P_``
-5      ``scan_in[5]``  ``scan_out[5]``  clk    790    ``u_pass_pipe/stage_two[0]$_DFF_P_``           ``u_proj_store/g_pair[3].spec_capture[0]$_DFF_P_``
-6      ``scan_in[6]``  ``scan_out[6]``  hclk   88     ``u_ahb_if/hreadyout$_DFFE_PN1P_``             ``u_ahb_if/req_addr[8]$_DFF_P_``
-7      ``scan_in[7]``  ``scan_out[7]``  tck    113    ``u_jtag_tap/tdo$_DFF_NP0_``                   ``u_tap_reset/stable$_DFF_PN0_``
-=====  ==============  ===============  =====  =====  =============================================  ==================================================
+=====  ==============  ===============  =====  =====  ==============================================  =======================================================
+Chain  Input           Output           Clock  Flops  First flop, after the input                     Last flop, before the output
+=====  ==============  ===============  =====  =====  ==============================================  =======================================================
+0      ``scan_in[0]``  ``scan_out[0]``  clk    789    ``u_peak_pick/test_total[1]$_DFF_P_``           ``u_pass_pipe/stage_one[0]$_DFF_P_``
+1      ``scan_in[1]``  ``scan_out[1]``  clk    790    ``u_ctrl_regs/access_addr[6]$_DFF_P_``          ``u_proj_store/g_pair[1].u_collar/expect_read$_DFF_P_``
+2      ``scan_in[2]``  ``scan_out[2]``  clk    790    ``u_proj_store/capture_pair[0]$_DFF_P_``        ``u_luma_if/port_data[9]$_DFF_P_``
+3      ``scan_in[3]``  ``scan_out[3]``  clk    790    ``u_spec_fetch/correction[10]$_DFFE_PP_``       ``u_proj_store/g_pair[2].u_collar/data_q$_DFF_P_``
+4      ``scan_in[4]``  ``scan_out[4]``  clk    790    ``g_lane[2].u_spec_lane/acc_re[18]$_DFFE_PP_``  ``u_spec_fetch/correction[5]$_DFFE_PP_``
+5      ``scan_in[5]``  ``scan_out[5]``  clk    790    ``u_pass_pipe/stage_two[0]$_DFF_P_``            ``u_proj_store/g_pair[3].u_collar/capture[1]$_DFF_P_``
+6      ``scan_in[6]``  ``scan_out[6]``  hclk   88     ``u_ahb_if/hreadyout$_DFFE_PN1P_``              ``u_ahb_if/address[1]$_DFFE_PN0P_``
+7      ``scan_in[7]``  ``scan_out[7]``  tck    113    ``u_jtag_tap/tdo$_DFF_NP0_``                    ``u_jtag_tap/dr_shift[27]$_DFF_PP0_``
+=====  ==============  ===============  =====  =====  ==============================================  =======================================================
 
 .. end table scan-chains
 

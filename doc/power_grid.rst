@@ -20,7 +20,7 @@ same kind.
 
 .. begin table grid-wires
 
-Run r38, layout of commit d57492f.
+Run r46, layout of commit eea857a.
 
 =========  ============  ==========  ==========  ==========  ========  ==================  ===  ===
 Layer      Wires         Direction   Width (um)  Pitch (um)  Gap (um)  Median length (um)  VDD  VSS
@@ -46,7 +46,7 @@ supply columns of the macro.
 
 .. begin table grid-vias
 
-Run r38, layout of commit d57492f.
+Run r46, layout of commit eea857a.
 
 =======  ===================  =====  ==================  ====  ====
 Cut      Layers               Cuts   Lower landing (um)  VDD   VSS
@@ -112,7 +112,7 @@ points form the array. A VDD tap and its VSS neighbour sit on adjacent straps,
 
 .. begin table supply-taps
 
-Run r38, layout of commit d57492f, sign-off folder ``pdc``.
+Run r46, layout of commit eea857a, sign-off folder ``pdc``.
 
 ===  ============================  ============================
 Tap  VDD, layer (x, y in um)       VSS, layer (x, y in um)
@@ -140,7 +140,7 @@ cell delays, so glitch power is left out.
 
 .. begin table power-window
 
-Run r38, layout of commit d57492f, sign-off folder ``pdc``.
+Run r46, layout of commit eea857a, sign-off folder ``pdc``.
 
 ===========================  ================================
 Figure                       Value
@@ -148,8 +148,8 @@ Figure                       Value
 Workload                     testbench run ``+test=workload``
 Mode and corner              func, typ_1p20V_25C
 Window                       41,275 to 620,625 ns (579.4 us)
-Energy in the window         24.6 uJ
-Pins annotated from the run  100% of 135,661
+Energy in the window         24.5 uJ
+Pins annotated from the run  100% of 139,900
 ===========================  ================================
 
 .. end table power-window
@@ -162,19 +162,19 @@ drop figures below, whose current includes it. Leakage is part of every group.
 
 .. begin table power-groups
 
-Run r38, layout of commit d57492f, sign-off folder ``pdc``.
+Run r46, layout of commit eea857a, sign-off folder ``pdc``.
 
 ===========================  ==========  ======
 Group                        Power (mW)  Share
 ===========================  ==========  ======
-Registers                    20.95       49.3%
-Combinational logic          10.42       24.5%
-Clock trees and clock gates  8.64        20.4%
+Registers                    20.88       49.3%
+Combinational logic          10.17       24.0%
+Clock trees and clock gates  8.84        20.9%
 SRAM macros (estimate)       2.45        5.8%
-Total                        42.47       100%
-of which internal            28.093      66.16%
-of which switching           14.328      33.74%
-of which leakage             0.044       0.10%
+Total                        42.34       100%
+of which internal            28.238      66.69%
+of which switching           14.061      33.21%
+of which leakage             0.043       0.10%
 ===========================  ==========  ======
 
 .. end table power-groups
@@ -191,14 +191,14 @@ figures are estimates because the SRAM current is.
 
 .. begin table static-drop
 
-Run r38, layout of commit d57492f, sign-off folder ``pdc``.
+Run r46, layout of commit eea857a, sign-off folder ``pdc``.
 
-====  =====================  ====================  =======================================================  ====================  ===================
-Rail  Worst at the workload  Mean at the workload  Worst place (um)                                         Scaled to 1.25 times  Limit at 1.25 times
-====  =====================  ====================  =======================================================  ====================  ===================
-VDD   8.24 mV, 0.687%        3.38 mV               ``u_pass_pipe/stage_one[1]$_DFF_P_`` (622.612, 1444.45)  10.30 mV, 0.859%      2.0%
-VSS   7.09 mV, 0.591%        3.20 mV               ``clkbuf_10_1_0_clk`` (777.557, 34.322)                  8.86 mV, 0.738%       2.0%
-====  =====================  ====================  =======================================================  ====================  ===================
+====  =====================  ====================  =========================================  ====================  ===================
+Rail  Worst at the workload  Mean at the workload  Worst place (um)                           Scaled to 1.25 times  Limit at 1.25 times
+====  =====================  ====================  =========================================  ====================  ===================
+VDD   8.85 mV, 0.738%        3.38 mV               ``input8355`` (616.516, 1429.15)           11.07 mV, 0.922%      2.0%
+VSS   6.86 mV, 0.572%        3.20 mV               ``clkbuf_leaf_246_clk`` (698.096, 26.154)  8.57 mV, 0.714%       2.0%
+====  =====================  ====================  =========================================  ====================  ===================
 
 .. end table static-drop
 
@@ -219,7 +219,7 @@ and the worst VSS point is a clock buffer at the south edge.
 .. image:: ir_drop.png
    :width: 100%
 
-Run r38, layout of commit d57492f, sign-off folder ``pdc``. VDD is on the left and VSS on the right, the taps are black squares and the macros are outlined. The bands are in millivolts.
+Run r46, layout of commit eea857a, sign-off folder ``pdc``. VDD is on the left and VSS on the right, the taps are black squares and the macros are outlined. The bands are in millivolts.
 
 .. end table drop-map
 

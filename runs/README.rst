@@ -419,6 +419,33 @@ router's total. The record of each run gives its commit, the report lines and wh
      - 81
      - 0 router; density deck: M2.j 34.78%
      - 0.64
+   * - `r44 <r40_r46_production_test.rst>`_ record runs of both after the Metal2 fill change, stopped (models not written again, pdc out of memory)
+     - e1f9519
+     - sign-off, stopped
+     - not read
+     - not read
+     - not read
+     - 81
+     - not finished
+     - 0.64
+   * - `r45 <r40_r46_production_test.rst>`_ release runs from a fresh clone beside r44, stopped (models not written again)
+     - e1f9519
+     - sign-off, stopped
+     - not read
+     - not read
+     - not read
+     - 81
+     - not finished
+     - 0.64
+   * - `r46 <r40_r46_production_test.rst>`_ clean release runs of both and make atpg from a fresh clone: release 1.5
+     - eea857a
+     - sign-off, patterns
+     - +1.310 (133 MHz), +0.097 (160 MHz)
+     - 0
+     - +0.029
+     - 81
+     - 0 router, 0 deck
+     - 0.64
 
 The timing models that ``make handoff`` wrote from the r08 layout are compared with the routed
 block in `r08_handoff.rst <r08_handoff.rst>`_. ``signoff.csv`` holds the main figures of the last

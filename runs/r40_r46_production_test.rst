@@ -224,6 +224,28 @@ The committed timing models were those of the layout before the Metal2 fill chan
 moves the extracted capacitance. They were written again from r44's hand-off (equal to r45's) and
 committed, and the runs were stopped. The release runs r46 are the clean runs of that commit.
 
+r46: release runs of release 1.5
+--------------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--release`` and then ``make atpg THREADS=8`` from a fresh clone
+of eea857a, with ``build/`` linked to an empty folder, the lock compared:
+
+::
+
+    SIGNOFF PASS pdc: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS pdc160: 31 passed; not applicable: frozen, levels, faults
+    SCAN SHIFT PASS: 8 chains, 1612 cycles at 25 MHz
+    build/pnr/final.v: RESET X PASS: 1070 samples of six control outputs, none unknown
+    TARGET MISSED: test coverage 96.78% against 98%
+    ATPG FAIL: test coverage under the target
+
+The final DEF and netlist equal those of the working tree, and ``make atpg`` wrote the same
+patterns and fault classes as r43's, byte for byte; every pattern passed on the final netlist
+again, and the planted fault failed them. ``make atpg`` ends with its error for the coverage
+target, as it must while the target is missed. The figures are those of r43 (setup +1.310 and
++0.097 ns, hold +0.029 ns, power 42.34 and 50.67 mW, static drop 0.74% and 0.88% of VDD), and
+the record check passed against them.
+
 What was not checked
 --------------------
 
