@@ -246,6 +246,9 @@ target, as it must while the target is missed. The figures are those of r43 (set
 +0.097 ns, hold +0.029 ns, power 42.34 and 50.67 mW, static drop 0.74% and 0.88% of VDD), and
 the record check passed against them.
 
+.. image:: final_r46.png
+   :width: 480
+
 What was not checked
 --------------------
 
