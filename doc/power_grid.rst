@@ -224,6 +224,165 @@ Run r46, layout of commit eea857a, sign-off folder ``pdc``. VDD is on the left a
 .. end table drop-map
 
 
+Power integrity: methods and budgets
+====================================
+
+The static drop above is one part of the block's power integrity. This
+section fixes how we judge the rest on the final layout: the current density
+in the grid and in the busiest signal and clock wires, the droop within a
+clock cycle, and the power and drop of the two test modes. Each item is
+measured by a script of our own after sign-off, and the results stand in the
+sections that follow.
+
+Current-density limits
+----------------------
+
+The kit gives one limit a layer, the average DC current density, in its
+process specification ("SG13G2 Process Specification", Rev. 1.2, section 2.15,
+Maximum Current Densities) and again as ``DCCURRENTDENSITY AVERAGE`` in its
+technology LEF. The scripts read the values from the LEF.
+
+==========================  ==================  =========================
+Layer                       Limit               Unit
+==========================  ==================  =========================
+Metal1                      1.0                 mA per um of drawn width
+Metal2 to Metal5            2.0                 mA per um of drawn width
+TopMetal1                   15                  mA per um of drawn width
+Via1 to Via4                0.4                 mA per cut
+TopVia1                     1.4                 mA per cut
+TopVia2                     10                  mA per cut
+==========================  ==================  =========================
+
+The specification gives these values for less than 0.01% failures after 11
+years at 105 C (its Attachment A, item A.v) and lists them among the
+information parameters, which are not measured on every wafer. It gives no
+limit for currents that flow both ways (RMS or peak) and no rule to derate
+them for another temperature. For lines narrower than 0.36 um on Metal1 and
+0.3 um on Metal2 to Metal5 it allows a fixed 0.36 mA and 0.6 mA, while the
+LEF's density times width gives less, so we keep the LEF's figure everywhere.
+The via limits are per cut in the specification, and the LEF repeats the
+same numbers, so we read them per cut.
+
+We hold the currents to these limits as given, which makes the kit's 11 years
+at 105 C the block's lifetime condition. The slow corner's 125 C is a timing
+corner. The requirements name no mission profile, and a hotter or longer one
+would need derated limits that the kit does not give, so the reports also
+state the worst use to show the headroom. A wire's limit is the density times
+its drawn width. A via array's limit is its cut count times the cut limit,
+which assumes that the cuts share the current equally.
+
+Grid electromigration
+---------------------
+
+Sign-off's IR analysis writes the current of every segment and via of each
+rail (``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of its folder) at the
+workload's power, fed only at the six taps. It does not judge them. Our check
+(``scripts/em_grid.py``) matches every row to the wire or via array of the
+routed DEF that carries it, the macros' Metal4 supply pins and the 4 x 6 Via4
+arrays into them included, and fails on a row over its limit and on a row
+that it can't match or parse. The currents are the analysis's currents times
+1.25, because the specification judges the drop at 1.25 times the peak
+workload and the currents belong to the same condition. Both grades are
+checked, and 160 MHz carries the most. The report gives the worst use of each
+layer and via layer with its place, and the current that enters at each tap,
+from which the chip sizes the TopVia2 cuts under its TopMetal2 taps.
+
+Signal electromigration
+-----------------------
+
+A signal wire carries current both ways, charging its load on a rising edge
+and discharging it on a falling one. Because the kit gives only the DC
+average limit, we hold the rectified average current to it, which is the
+conservative reading, and report the RMS and peak currents without a limit.
+For a segment of a net::
+
+    I_avg = 1.25 x C_down x V x TR
+
+where ``C_down`` is the capacitance downstream of the segment (wire and pins
+beyond it, away from the driver), ``TR`` the net's transitions per second in
+the workload, and ``V`` 1.32 V, the fast corner's supply and the highest that
+the block sees. ``C_down`` comes from the routed tree, scaled so that the
+net's total equals the slow corner's extracted total (maximum RC). The factor
+1.25 is the specification's margin on the peak workload. Taking each
+transition as a triangle lasting the net's slew ``t`` with charge
+``Q = C_down x V``, the peak is ``2Q / t`` and the RMS current
+``Q x sqrt(4 TR / 3t)``.
+
+The nets checked are every clock net of ``clk``, ``hclk`` and ``tck`` from
+the port to the register, latch and macro pins, every net of the ``scan_en``
+tree, and the top 1% of the other nets by switched charge per second
+(``C x V x TR``) in the workload, with the passing bus's long nets added if
+they are not among them. The check (``scripts/em_signal.tcl``) fails on a
+segment or via over its limit and on a listed net that has no routing or no
+activity.
+
+Dynamic drop
+------------
+
+No vector-based dynamic analysis is installed, so we estimate the droop in
+each 100 um square from the charge that its cells draw in the worst cycle of
+the workload. The cells are timed at 1.08 V, 10% below the nominal 1.2 V, so
+the supply that reaches a cell may sag by 120 mV at most, summed over both
+rails and every cause. The specification gives the block's static drop 2% of
+each rail, 48 mV for the pair. Of the remaining 72 mV we leave half to the
+chip (regulator tolerance, package, bumps and the chip's own grid) and give
+the other half to the block's droop within a cycle, 18 mV a rail. The
+estimate below covers the whole drop in the switching window, whose resistive
+part contains the static drop, so each square is held to
+``dV = 24 mV + 18 mV = 42 mV`` a rail.
+
+For a square ``s`` and a rail::
+
+    Q_need  = 1.25 x Q_max
+    Q_avail = (C_decap + 0.5 x C_quiet) x dV + (dV / R) x t_w
+    R       = V_static / I_avg
+
+``Q_max`` is the charge that the square's cells draw from the rail in the
+worst cycle of the workload. It comes from a simulation of the final netlist
+under the bench's workload that counts every pin toggle in every cycle
+(``scripts/activity/``), each toggle weighted with its instance's energy per
+toggle from sign-off's instance powers. ``C_decap`` is the capacitance of the
+square's decap cells, measured on the kit's cell netlists with its device
+models (the smallest value over 1.08 V and 1.2 V, 25 C and 125 C).
+``C_quiet`` is the capacitance of the nets driven from the square that do not
+toggle in that cycle, of which we count half, as a net held high couples VDD
+to the rest through its driver. The intrinsic capacitance of idle cells is
+left out, which errs on the safe side. ``R`` is the grid's resistance seen
+from the square in the static analysis: its worst static drop over its mean
+current. Using it assumes that every square peaks at once by the same factor,
+which also errs on the safe side. ``t_w`` is the switching window after the
+clock edge, 1.0 ns. At the typical corner a flip-flop's clock-to-output and
+the first gates behind it take a few hundred picoseconds, so most of a
+cycle's toggles fall within about a nanosecond of the clock's arrival, and a
+shorter window is the harsher choice because the grid brings less charge in
+it. A square passes when ``Q_need <= Q_avail``. The droop that the same model
+gives, ``Q_need / (C_decap + 0.5 x C_quiet + t_w / R)``, is drawn as a map.
+The estimate runs on every square at both grades (``scripts/dynamic_drop.py``).
+
+Test modes
+----------
+
+The memory BIST tests one macro at a time, each with a March C- of 2,560
+cycles at the functional clock. Its power is measured over each macro's
+march, not over the run's average, because the macros differ in width and in
+their distance from the taps. The bench's run ``+test=mbist_power`` marches
+all fourteen macros while the video inputs keep offering data, and prints a
+window for each macro that lies inside its march by at least 32 cycles at
+each end. Our window analysis (``scripts/window_power.tcl``) takes the
+activity of each window from the simulation of the final netlist and gives
+its power and its static drop, fed at the six taps as in sign-off, at 133 and
+160 MHz. The worst window is then signed off by two configurations of their
+own, ``signoff/pdc_mbist.toml`` and ``signoff/pdc160_mbist.toml``, whose power
+workload is that run and window in the mbist mode.
+
+Scan is judged at 25 MHz, as the specification shifts. The bench's run
+``+test=scan_power`` applies the first 32 capture patterns of the stuck-at set
+through the eight chains, the unload of each pattern overlapped with the load
+of the next and one capture cycle between, and its window holds shift and
+capture only. ``signoff/pdc_scan.toml`` signs it off in the shift mode.
+Both test modes are held to the same static drop as the workload, 1.6% a
+rail, and their current density is checked as the workload's is.
+
 What was not run
 ================
 
