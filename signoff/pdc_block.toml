@@ -1,5 +1,5 @@
 # Sign-off of pdc, the parts that both speed grades share: macros, inserted scan ports, the
-# extra benches, crossings, the power workload and its sources, allowed unread inputs, and the
+# extra benches, crossings, the supply taps, allowed unread inputs, and the
 # hand-off views. Each grade's configuration (signoff/pdc.toml at 133 MHz, signoff/pdc160.toml at
 # 160 MHz) includes this file with its limits and adds its design file, modes and power goal.
 
@@ -93,13 +93,10 @@ reason = "macro mask held from Update-DR, before the run request toggles, until 
 figure = "die_area_um2"
 max = 2600000
 
-# Power of the workload run, between the times that the bench prints. The IR analysis feeds each
-# rail only at the chip's six TopMetal2 taps, which land on the rail's TopMetal1 straps in a 3 x 2
-# array. The finish step of the layout prints these points from the grid.
+# Supply taps of the IR analysis. The chip feeds each rail only at its six TopMetal2 taps, which
+# land on the rail's TopMetal1 straps in a 3 x 2 array, and the finish step of the layout prints
+# these points from the grid. Each configuration adds its own workload and window to this table.
 [power]
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
 sources.VDD = [["TopMetal1", 307.76, 363.82], ["TopMetal1", 912.56, 363.82], ["TopMetal1", 1517.36, 363.82],
                ["TopMetal1", 307.76, 1091.47], ["TopMetal1", 912.56, 1091.47], ["TopMetal1", 1517.36, 1091.47]]
 sources.VSS = [["TopMetal1", 299.76, 363.82], ["TopMetal1", 904.56, 363.82], ["TopMetal1", 1509.36, 363.82],
