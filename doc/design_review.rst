@@ -3,7 +3,8 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements, and its power section
-of release 1.2, its speed-grade section of release 1.3 and its compact outline of release 1.4
+of release 1.2, its speed-grade section of release 1.3, its compact outline of release 1.4,
+its production test of release 1.5 and its power-integrity methods of release 1.6
 once more, each time by working
 concrete cases through it. Every finding below is a case that failed on the
 plan as it then stood, with its severity, the change made to the plan (or the
@@ -951,3 +952,125 @@ test's ``scan_en``; outputs strobed before the edge, with no path from an input 
 the generator's chain list, the stitch's and the hand-off's, equal for all 4,940 cells; the
 capture register that ends chain 5; and the capture mode's hold at the fast corner (0.106 ns
 at worst, 0.319 ns through the loop).
+
+
+Power-integrity review (release 1.6)
+====================================
+
+The methods and budgets of the power grid page's section Power integrity
+(current-density limits, grid and signal electromigration, the dynamic-drop
+estimate and its budget, and the test modes' windows) were reviewed once,
+before the first measurement, by a review that had no part in them, against
+the requirements and the plan. It worked each case in numbers from the r46
+layout and its sign-off outputs with small scripts of its own. It ran no IR
+solve, power run or simulation, so its shift figures are estimates from the
+workload's instance powers, and it did not measure the decap cells or size
+the glitch charge that a simulation without delays leaves out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 33 8 25 21 9
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Last run
+   * - P1
+     - Sign-off holds the block to 1.6% at the workload, the whole of the
+       specification's 2% at 1.25 times, while the integration page gives the chip's
+       grid "the rest, 1.49%", worked out from r08's 0.51%. In r46 the block alone reaches
+       8.85 mV x 1.25 = 11.07 mV (0.92%), so block and chip come to 29.0 mV (2.41%)
+       against 24 mV.
+     - serious
+     - The block's share is 1.2% at 1.25 times (0.96% at the workload) and the chip's
+       0.8%. Every configuration carries a goal of 0.96% on the static drop, since a
+       locked limit can't be tightened by an including file, and the integration page
+       gives the chip the 0.8%.
+     - Sign-off's ir check and goal ``ir_drop_pct`` in every configuration
+     - 
+   * - P2
+     - The droop budget gave the block the whole 24 mV of static drop plus 18 mV of droop
+       (42 mV a rail). With the chip's 17.9 mV of static drop and its own 18 mV, a square
+       that just passes comes to 77.9 mV a rail, 156 mV for the pair, against 120 mV.
+     - serious
+     - The block's sum is its static share plus its droop share, 14.4 + 18 = 32.4 mV a
+       rail, and the chip's 9.6 + 18 mV. The budget table stands in the power grid page.
+     - ``scripts/dynamic_drop.py`` with a budget of 32 mV
+     - 
+   * - P3
+     - The lumped formula ``Q = C x dV + (dV / R) x t_w`` credits the grid with its full
+       current for the whole window. With R = 20 ohm, C = 20 pF and t_w = 1 ns it passes
+       2.94 pC at 42 mV, but that charge drawn evenly over 1 ns droops 54 mV, and drawn
+       within 0.3 ns, 103 mV.
+     - serious
+     - The estimate judges the RC response ``(Q / t_w) x R x (1 - exp(-t_w / RC))``, with
+       t_w cut to 0.5 ns, the time in which the registers and the clock trees switch. A
+       simulation without delays gives no charge time per square, so t_w stays one figure.
+     - ``scripts/dynamic_drop.py``, and a case in ``tests/cases/dynamic_drop/`` that the
+       lumped formula passes and the RC response fails
+     - 
+   * - P4
+     - Charge was taken as energy over 1.2 V on both rails. A rising 28.75 fF net takes
+       34.5 fC from VDD, and the method counted 17.3 fC.
+     - minor
+     - Each toggle counts ``(E_internal + 2 x E_switching) / V`` on each rail, which bounds
+       a cycle whose outputs all rise or all fall.
+     - ``scripts/activity/`` and ``scripts/dynamic_drop.py``
+     - 
+   * - P5
+     - Scan shift was left out of the droop check, although a shift cycle with the pattern
+       loads takes about 744 pJ and one with every chain toggling about 1,141 pJ, against
+       318 pJ for the workload's mean cycle. The planned scan window held patterns of average
+       toggling only.
+     - serious
+     - The dynamic estimate runs on the scan windows too, and the scan power run adds a load
+       of alternating data into every chain.
+     - ``scripts/scan_power/``, ``scripts/window_power.tcl`` and ``scripts/dynamic_drop.py``
+       on the scan windows
+     - 
+   * - P6
+     - The plan said that each tap carries a sixth of the current. At 160 MHz VDD taps 2 and
+       3 carry 9.41 and 9.31 mA (22%) and tap 4 4.65 mA. With the factor, tap 2 carries
+       11.76 mA, 118% of one TopVia2 cut, where a sixth would have given one cut.
+     - minor
+     - The plan says how the taps share the current, and the integration page gives each
+       tap's current at 160 MHz times 1.25 and the TopVia2 cuts that it needs.
+     - ``scripts/em_grid.py``, its tap table
+     - 
+   * - P7
+     - The signal check failed on every listed net without activity: all 544 nets of the
+       ``scan_en`` tree and 337 of the 1,745 clock nets are idle in the workload, so it could
+       never pass. The largest of those clock nets carries at most 36 uA when its gate is
+       open every cycle, 9% of its limit.
+     - minor
+     - Clock nets are rated at two transitions a period with every gate open, and the
+       ``scan_en`` tree at two transitions a shift cycle.
+     - ``scripts/em_signal.tcl``
+     - 
+   * - P8
+     - A window over a whole march averages away its write-only element, whose 256 cycles of
+       writes draw 12.3% more than the march's mean. The macro 12 um from the worst VDD point
+       (``g_pair[0].u_high`` of the projection store) draws 5.75 mW over its march and
+       6.46 mW in up(w0).
+     - minor
+     - One window for each element of each macro's march, and the worst signed off.
+     - ``scripts/window_power.tcl`` on the element windows
+     - 
+   * - P9
+     - The kit's limits hold for 11 years at 105 C, and the slow corner is 125 C. The worst
+       grid use at 160 MHz, a Metal1 rail at 52% with the factor, comes to 89% to 104% of
+       limits derated to 125 C by Black's equation with assumed constants.
+     - minor
+     - None in the limits, which the kit gives for 105 C only. The grid check reports each
+       layer's use against the derated limits as well, and the integration page asks the
+       chip for its mission profile.
+     - ``scripts/em_grid.py``, its derated column
+     - 
+
+The review found these sound: the clock root at 160 MHz (22 uA by the method against
+0.4 mA), the macros' supply pins and the Via4 arrays into them (at most 8% in the workload),
+the rail stack at the worst point (28%), every grid layer (11% to 27%), the units of the
+limits and the 1.25 factor, and counting half of the quiet nets' capacitance (51% of it is
+held high).

@@ -1463,8 +1463,11 @@ overflowing gcells lay under a strap (run r35). Two changes follow.
 
 The chip's six TopMetal2 taps per rail stay in a 3 x 2 array, on the TopMetal1
 straps nearest a sixth, a half and five sixths of the width at a quarter and
-three quarters of the height. Each tap still carries a sixth of the block's
-current. The strap pair at the projection column's edge lies over the halo,
+three quarters of the height. The taps do not share the current evenly. At
+160 MHz the middle and east taps of the south row carry about 22% of each rail's
+current each, and the north-west tap about 11% (run r46), so the chip must
+size the TopVia2 cuts under each tap from the power grid page's table, not
+from a sixth. The strap pair at the projection column's edge lies over the halo,
 where no rail runs, so the middle column's rails start 71 um from their first
 stack, against 36 um in 1.3. Static drop grows with both: the worst point
 moves to the west end of the passing bus's first stage, at 0.69% at 133 MHz

@@ -285,7 +285,11 @@ that it can't match or parse. The currents are the analysis's currents times
 workload and the currents belong to the same condition. Both grades are
 checked, and 160 MHz carries the most. The report gives the worst use of each
 layer and via layer with its place, and the current that enters at each tap,
-from which the chip sizes the TopVia2 cuts under its TopMetal2 taps.
+from which the chip sizes the TopVia2 cuts under its TopMetal2 taps. It also
+gives each layer's use against limits derated to 125 C by Black's equation
+(current exponent 2, activation energy 0.7 to 0.9 eV, a factor of 1.72 to
+2.00), which are our assumption and not the kit's, for a chip whose mission
+profile is hotter than the kit's.
 
 Signal electromigration
 -----------------------
@@ -312,76 +316,110 @@ The nets checked are every clock net of ``clk``, ``hclk`` and ``tck`` from
 the port to the register, latch and macro pins, every net of the ``scan_en``
 tree, and the top 1% of the other nets by switched charge per second
 (``C x V x TR``) in the workload, with the passing bus's long nets added if
-they are not among them. The check (``scripts/em_signal.tcl``) fails on a
+they are not among them. A clock net is rated at its free-running rate, two
+transitions a period with every gate open, whatever the workload gates, and
+the ``scan_en`` tree at two transitions a shift cycle, which bounds any
+procedure. The check (``scripts/em_signal.tcl``) fails on a
 segment or via over its limit and on a listed net that has no routing or no
 activity.
+
+Supply budget
+-------------
+
+The cells are timed at 1.08 V, 10% below the nominal 1.2 V, so the supply
+that reaches a cell may sag by 120 mV at most, summed over both rails and
+every cause, or 60 mV a rail. The specification gives 2% a rail (24 mV) to
+static drop at 1.25 times the peak workload, and that drop is shared by the
+chip's grid down to the taps and the block's grid below them. We give the
+block 1.2%, which is 0.96% at the workload itself, and the chip 0.8%. The
+other 36 mV a rail is for droop within a cycle and for the supply's own
+tolerance. Half of it goes to the chip (regulator, package, bumps and the
+chip's grid) and half to the block.
+
+=============================  =================  =================
+Share of a rail                Block              Chip
+=============================  =================  =================
+Static, at 1.25 x the peak     14.4 mV (1.2%)     9.6 mV (0.8%)
+Droop within a cycle           18 mV (1.5%)       18 mV (1.5%)
+Sum                            32.4 mV            27.6 mV
+=============================  =================  =================
+
+Sign-off holds every configuration to the block's static share by a goal of
+0.96% at the workload (``signoff/pdc_block.toml``), under the specification's
+limit of 1.6%, which the locked limits keep.
 
 Dynamic drop
 ------------
 
-No vector-based dynamic analysis is installed, so we estimate the droop in
-each 100 um square from the charge that its cells draw in the worst cycle of
-the workload. The cells are timed at 1.08 V, 10% below the nominal 1.2 V, so
-the supply that reaches a cell may sag by 120 mV at most, summed over both
-rails and every cause. The specification gives the block's static drop 2% of
-each rail, 48 mV for the pair. Of the remaining 72 mV we leave half to the
-chip (regulator tolerance, package, bumps and the chip's own grid) and give
-the other half to the block's droop within a cycle, 18 mV a rail. The
-estimate below covers the whole drop in the switching window, whose resistive
-part contains the static drop, so each square is held to
-``dV = 24 mV + 18 mV = 42 mV`` a rail.
+No vector-based dynamic analysis is installed, so we estimate the drop in
+each 100 um square from the charge that its cells draw in the worst cycle.
+The estimate covers the block's whole drop in the switching window, whose
+resistive part contains the static one, so each square is held to the
+block's sum of 32 mV a rail. For a square and a rail::
 
-For a square ``s`` and a rail::
-
-    Q_need  = 1.25 x Q_max
-    Q_avail = (C_decap + 0.5 x C_quiet) x dV + (dV / R) x t_w
-    R       = V_static / I_avg
+    Q      = 1.25 x Q_max
+    C      = C_decap + 0.5 x C_quiet
+    R      = V_static / I_avg
+    dV_est = (Q / t_w) x R x (1 - exp(-t_w / (R x C)))
 
 ``Q_max`` is the charge that the square's cells draw from the rail in the
-worst cycle of the workload. It comes from a simulation of the final netlist
-under the bench's workload that counts every pin toggle in every cycle
-(``scripts/activity/``), each toggle weighted with its instance's energy per
-toggle from sign-off's instance powers. ``C_decap`` is the capacitance of the
-square's decap cells, measured on the kit's cell netlists with its device
-models (the smallest value over 1.08 V and 1.2 V, 25 C and 125 C).
-``C_quiet`` is the capacitance of the nets driven from the square that do not
-toggle in that cycle, of which we count half, as a net held high couples VDD
+worst cycle. It comes from a simulation of the final netlist that counts
+every pin toggle in every cycle (``scripts/activity/``). Each toggle is
+weighted with its instance's energy per toggle from sign-off's instance
+powers, as ``(E_internal + 2 x E_switching) / V``. The direction of a toggle
+is not kept, and a rising output takes its whole ``C x V`` from VDD while
+the switching energy splits that evenly between the rails, so counting it
+twice on each rail errs on the safe side. ``C_decap`` is the capacitance of
+the square's decap cells, measured on the kit's cell netlists with its
+device models (the smallest value over 1.08 V and 1.2 V, 25 C and 125 C).
+``C_quiet`` is the capacitance of the nets driven from the square that do
+not toggle in that cycle. Half of it counts, as a net held high couples VDD
 to the rest through its driver. The intrinsic capacitance of idle cells is
-left out, which errs on the safe side. ``R`` is the grid's resistance seen
-from the square in the static analysis: its worst static drop over its mean
-current. Using it assumes that every square peaks at once by the same factor,
-which also errs on the safe side. ``t_w`` is the switching window after the
-clock edge, 1.0 ns. At the typical corner a flip-flop's clock-to-output and
-the first gates behind it take a few hundred picoseconds, so most of a
-cycle's toggles fall within about a nanosecond of the clock's arrival, and a
-shorter window is the harsher choice because the grid brings less charge in
-it. A square passes when ``Q_need <= Q_avail``. The droop that the same model
-gives, ``Q_need / (C_decap + 0.5 x C_quiet + t_w / R)``, is drawn as a map.
-The estimate runs on every square at both grades (``scripts/dynamic_drop.py``).
+left out. ``R`` is the grid's resistance seen from the square in the static
+analysis, its worst static drop over its mean current, which assumes that
+every square peaks at once by the same factor.
+
+``dV_est`` is the RC response of the square to its charge drawn evenly over
+the switching window ``t_w`` of 0.5 ns. The registers and the clock trees
+draw 70% of the block's power, and at the typical corner they switch within
+about half a nanosecond of the clock's arrival at the leaves, while the
+logic behind them spreads over the next few nanoseconds. A square passes
+when ``dV_est`` is at most 32 mV on both rails. The estimate runs on every
+square at both grades on the workload, and on the scan windows described
+below (``scripts/dynamic_drop.py``).
 
 Test modes
 ----------
 
 The memory BIST tests one macro at a time, each with a March C- of 2,560
-cycles at the functional clock. Its power is measured over each macro's
-march, not over the run's average, because the macros differ in width and in
-their distance from the taps. The bench's run ``+test=mbist_power`` marches
-all fourteen macros while the video inputs keep offering data, and prints a
-window for each macro that lies inside its march by at least 32 cycles at
-each end. Our window analysis (``scripts/window_power.tcl``) takes the
-activity of each window from the simulation of the final netlist and gives
-its power and its static drop, fed at the six taps as in sign-off, at 133 and
-160 MHz. The worst window is then signed off by two configurations of their
+cycles at the functional clock in six elements: up(w0) and up(r0) of 256
+cycles, and four elements of 512 cycles that read and write. Its power is
+judged over each element of each macro's march, not over the run's average,
+because the write-only element draws the most and the macros differ in width
+and in their distance from the taps. The bench is locked, so the workload is
+its existing run ``+test=mbist``, which marches all fourteen macros while a
+host polls the status and the video inputs keep offering data. Our
+simulation of the final netlist finds each macro's march from its BIST
+enable and gives each element a window 16 cycles inside its ends, and our
+window analysis (``scripts/window_power.tcl``) gives each window's power and
+its static drop, fed at the six taps as in sign-off, at 133 and 160 MHz. The
+window with the worst drop is then signed off by two configurations of their
 own, ``signoff/pdc_mbist.toml`` and ``signoff/pdc160_mbist.toml``, whose power
 workload is that run and window in the mbist mode.
 
-Scan is judged at 25 MHz, as the specification shifts. The bench's run
-``+test=scan_power`` applies the first 32 capture patterns of the stuck-at set
-through the eight chains, the unload of each pattern overlapped with the load
-of the next and one capture cycle between, and its window holds shift and
-capture only. ``signoff/pdc_scan.toml`` signs it off in the shift mode.
-Both test modes are held to the same static drop as the workload, 1.6% a
-rail, and their current density is checked as the workload's is.
+Scan is judged at 25 MHz, as the specification shifts. The locked bench has
+no scan run and a configuration's workload must be one of its runs, so scan
+can't be expressed as a sign-off configuration. Our own serial bench
+(``scripts/scan_power/``) applies 32 capture patterns of the stuck-at set
+through the eight chains, the unload of each pattern overlapped with the
+load of the next and one capture cycle between, and then a load of
+alternating ones and zeros into every chain, the most toggling a shift can
+have. The window analysis gives the power and static drop of both, and the
+dynamic estimate runs on their worst cycles. This own check stands in for
+sign-off's power and IR checks of scan.
+
+Both test modes are held to the block's static share, 0.96% a rail, and to
+the droop budget, and their current density is checked as the workload's is.
 
 What was not run
 ================

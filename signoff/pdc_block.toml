@@ -102,6 +102,12 @@ sources.VDD = [["TopMetal1", 307.76, 363.82], ["TopMetal1", 912.56, 363.82], ["T
 sources.VSS = [["TopMetal1", 299.76, 363.82], ["TopMetal1", 904.56, 363.82], ["TopMetal1", 1509.36, 363.82],
                ["TopMetal1", 299.76, 1091.47], ["TopMetal1", 904.56, 1091.47], ["TopMetal1", 1509.36, 1091.47]]
 
+# The block's share of the static-drop budget: 1.2% at 1.25 times the peak workload, 0.96% at the
+# workload, and the chip's grid down to the taps takes the other 0.8% of the specification's 2%
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.96
+
 # Inputs that no register needs
 [[allow]]
 what = "unread_input"
