@@ -5,6 +5,8 @@ PNR ?= laypnr
 SIM ?= poppy
 EQUIV ?= eqcheck
 OPENROAD ?= openroad
+VERILATOR ?= verilator
+YOSYS ?= yosys
 
 # Other jobs run on the same machine, so every run takes a fixed number of threads.
 THREADS ?= 4
