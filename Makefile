@@ -21,6 +21,9 @@ CI_CHECKS = lock,design,bench,coverage,mutants
 LAYOUT_GRADE = 160
 export PDC_GRADE = $(LAYOUT_GRADE)
 GRADE_CONFIGS = signoff/$(TOP).toml signoff/$(TOP)160.toml
+# Configurations of the memory-BIST march at each grade, on the same layout
+TEST_POWER_CONFIGS = signoff/$(TOP)_mbist.toml signoff/$(TOP)160_mbist.toml
+SIGNOFF_CONFIGS = $(GRADE_CONFIGS) $(TEST_POWER_CONFIGS)
 CI_CHECKS_160 = lock,design,bench,coverage
 SDC_FILES = $(wildcard constraints/*.sdc) build/grade.txt
 .DEFAULT_GOAL := all
@@ -31,6 +34,8 @@ include flow/layout.mk
 include tools/checks.mk
 include flow/backend.mk
 include atpg/atpg.mk
+include scripts/activity/activity.mk
+include scripts/power.mk
 include flow/handoff.mk
 
 # Placed design, as the layout stages leave it
@@ -120,6 +125,7 @@ ci: lint
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
 	$(SIGNOFF) run signoff/$(TOP)160.toml --only $(CI_CHECKS_160) --out build/signoff/$(TOP)160
 	$(MAKE) --no-print-directory place check equiv-place early
+	$(MAKE) --no-print-directory power-cases
 
 # Targets that sign-off does not measure, on the final layout
 check-targets: $(PNR_DIR)/final.def $(PNR_DIR)/chains.txt scripts/check_targets.tcl $(BLOCK_CONFIG)
@@ -129,15 +135,14 @@ own-checks: check-targets scan-shift reset-x
 
 # Sign-off, from the committed files to the filled GDS
 # The hand-off views come first, since sign-off compares the committed views with them. One layout
-# is signed off at both grades, the two runs side by side, each with its log in build/. SIGNOFF_ARGS
-# passes options such as --release to both.
+# is signed off by every configuration, two runs at a time because four at once ran out of memory,
+# each with its log in build/. SIGNOFF_ARGS passes options such as --release to all of them.
 SIGNOFF_ARGS ?=
 signoff: $(PNR_DIR)/final.gds build/syn/$(TOP).v handoff
-	@pids=""; for config in $(GRADE_CONFIGS); do \
-	    log=build/$$(basename $$config .toml).signoff.log; echo "$(SIGNOFF) run $$config $(SIGNOFF_ARGS) > $$log"; \
-	    $(SIGNOFF) run $$config $(SIGNOFF_ARGS) > $$log 2>&1 & pids="$$pids $$!"; \
-	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	for config in $(GRADE_CONFIGS); do tail -n 1 build/$$(basename $$config .toml).signoff.log; done; exit $$status
+	@status=0; printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P 2 -I {} sh -c \
+	    'log=build/$$(basename {} .toml).signoff.log; echo "$(SIGNOFF) run {} $(SIGNOFF_ARGS) > $$log"; \
+	     $(SIGNOFF) run {} $(SIGNOFF_ARGS) > $$log 2>&1' || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do tail -n 1 build/$$(basename $$config .toml).signoff.log; done; exit $$status
 	$(MAKE) --no-print-directory own-checks
 
 clean:

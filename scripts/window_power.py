@@ -599,7 +599,7 @@ def analyse(windows, arguments):
 
 def command_run(arguments):
     windows = read_windows(Path(arguments.windows))
-    results, failures = analyse(windows, arguments)
+    _, failures = analyse(windows, arguments)
     return failures
 
 
@@ -655,13 +655,18 @@ def command_validate(arguments):
     own_reports = re.findall(r"Net\s+: (\S+).*?Average IR drop\s+: (\S+) V.*?Worstcase IR drop: (\S+) V", own_log, re.S)
     own_psm = {net: (float(mean), float(worst)) for net, mean, worst in own_reports}
     for rail in ("VDD", "VSS"):
+        if rail not in own_psm:
+            raise InputError(f"{window_dir / 'window.log'} has no grid report of {rail}")
         log = readable(signoff / "ir" / f"{rail}.log", f"sign-off {rail} log").read_text()
+        voltages = readable(signoff / "ir" / f"{rail}.voltage.csv", f"sign-off {rail} voltages")
         worst = float(log_value(log, r"Worstcase IR drop: (\S+) V", "worst drop")[1])
         mean = float(log_value(log, r"Average IR drop\s+: (\S+) V", "average drop")[1])
         percent = float(log_value(log, r"Percentage drop\s+: (\S+) %", "percentage")[1])
-        pin_mean = sum(SUPPLY - float(row[-1]) if rail == "VDD" else float(row[-1])
-                       for row in list(csv.reader(open(signoff / "ir" / f"{rail}.voltage.csv")))[1:])
-        pin_count = sum(1 for _ in open(signoff / "ir" / f"{rail}.voltage.csv")) - 1
+        pins = list(csv.reader(open(voltages)))[1:]
+        if not pins:
+            raise InputError(f"{voltages} holds no pin")
+        pin_mean = sum(SUPPLY - float(row[-1]) if rail == "VDD" else float(row[-1]) for row in pins)
+        pin_count = len(pins)
         key = rail.lower()
         rows += [(f"{rail} worst drop", worst * 1e3, mine[f"{key}_worst_mv"], "mV"),
                  (f"{rail} worst drop (log, two digits)", percent, mine[f"{key}_worst_pct"], "%"),
@@ -684,6 +689,8 @@ def command_validate(arguments):
     widths = [max(len(line[index]) for line in table) for index in range(5)]
     for line in table:
         print("  ".join(cell.ljust(width) for cell, width in zip(line, widths)))
+    print(f"The macros' clock pins draw {mine['access_extra_mw']:.2f} mW more than the timer gives when each "
+          f"enable is high exactly for an access (macros.tsv, clock_pins_access_mw).")
     return problems
 
 

@@ -1,0 +1,17 @@
+# Sign-off of pdc at 133 MHz on the memory-BIST march, the same layout as signoff/pdc.toml
+include = ["signoff/pdc.limits.toml", "signoff/pdc_block.toml", "signoff/grade133.toml"]
+
+# Power of the bench's BIST run over the element of one macro's march whose static drop is the
+# worst of the block, as our window analysis finds it (power grid page, section Test modes): the
+# down(r1,w0) element of P4, the projection macro next to the worst VDD point. The window lies 16
+# cycles inside the element's first and last access.
+[power]
+mode = "mbist"
+workload = "test=mbist"
+from_ns = 140082.25
+to_ns = 143674.75
+
+# One macro under test stays below the functional goal of this grade
+[[goal]]
+figure = "power_mw"
+max = 43.8
