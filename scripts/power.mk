@@ -55,7 +55,8 @@ dynamic-drop: $(POWER_DIR)/activity/workload_7.5/charge_workload.tsv $(POWER_DIR
 	        > $(POWER_DIR)/dynamic_$$config.log 2>&1 || status=1; tail -n 1 $(POWER_DIR)/dynamic_$$config.log; \
 	done; exit $$status
 
-# Memory BIST: each macro's march and its write-only element, power and static drop at both grades
+# Memory BIST: power and static drop of every macro's march at both grades, and of each element of
+# P4, which marches next to the worst VDD point, and of M0 and M1, which draw the most (run r47)
 mbist-windows: $(POWER_NETLIST)
 	python3 scripts/mbist_windows/run.py --netlist $(POWER_NETLIST) --out $(POWER_DIR)/mbist_windows \
 	    --verilator '$(activity_simulator)' --yosys '$(YOSYS)' --threads $(THREADS)
@@ -66,7 +67,7 @@ mbist-power-$(1): mbist-windows activity-build
 	    $$$$(awk -F'\t' 'NR > 2 { printf " --window %s", $$$$1 }' $(POWER_DIR)/mbist_windows/windows_$(1).tsv) \
 	    --signoff $(POWER_SIGNOFF)/$(2) --def $(POWER_DEF) --spef $(POWER_SIGNOFF)/$(2)/parasitics/typ_1p20V_25C.spef \
 	    --netlist $(POWER_NETLIST) $(POWER_LEFS) --out $(POWER_DIR)/activity/mbist_$(1)
-	awk -F'\t' 'NR > 2 && ($$$$1 ~ /_e0=/ || $$$$1 ~ /_march=/) { split($$$$1, label, "="); \
+	awk -F'\t' 'NR > 2 && ($$$$1 ~ /_march=/ || $$$$1 ~ /^mbist_(P4|M0|M1)_e/) { split($$$$1, label, "="); \
 	    printf "%s\tmbist\t%s\t%s\t$(abspath $(POWER_DIR))/activity/mbist_$(1)/nets_%s.tsv\n", label[1], $$$$5, $$$$6, label[1] }' \
 	    $(POWER_DIR)/mbist_windows/windows_$(1).tsv > $(POWER_DIR)/mbist_windows/power_$(1).tsv
 	python3 scripts/window_power.py run --grade $(3) --windows $(POWER_DIR)/mbist_windows/power_$(1).tsv \
