@@ -33,6 +33,23 @@ pdc160,setup_slack_ns,0.097254
 pdc160,synth_cells,31306
 pdc160,timed_endpoints,47506
 pdc160,wire_length_um,3.17492e+06
+pdc160_mbist,bench_cand_latency_cycles,9
+pdc160_mbist,bench_region_cycles,226
+pdc160_mbist,bench_workload_end_ns,517240
+pdc160_mbist,bench_workload_start_ns,34565
+pdc160_mbist,cell_area_um2,643724
+pdc160_mbist,core_area_um2,2.56215e+06
+pdc160_mbist,die_area_um2,2.59789e+06
+pdc160_mbist,excepted_endpoints,432
+pdc160_mbist,exceptions,19
+pdc160_mbist,hold_slack_ns,0.028648
+pdc160_mbist,max_delays_ns,6.25
+pdc160_mbist,period_ns,6.25
+pdc160_mbist,power_mw,48.6394
+pdc160_mbist,setup_slack_ns,0.097254
+pdc160_mbist,synth_cells,31306
+pdc160_mbist,timed_endpoints,47506
+pdc160_mbist,wire_length_um,3.17492e+06
 pdc_eco1,bench_cand_latency_cycles,9
 pdc_eco1,bench_region_cycles,227
 pdc_eco1,bench_workload_end_ns,620625
@@ -50,3 +67,20 @@ pdc_eco1,setup_slack_ns,0.790066
 pdc_eco1,synth_cells,30786
 pdc_eco1,timed_endpoints,36547
 pdc_eco1,wire_length_um,3.39836e+06
+pdc_mbist,bench_cand_latency_cycles,9
+pdc_mbist,bench_region_cycles,227
+pdc_mbist,bench_workload_end_ns,620625
+pdc_mbist,bench_workload_start_ns,41275
+pdc_mbist,cell_area_um2,643724
+pdc_mbist,core_area_um2,2.56215e+06
+pdc_mbist,die_area_um2,2.59789e+06
+pdc_mbist,excepted_endpoints,432
+pdc_mbist,exceptions,19
+pdc_mbist,hold_slack_ns,0.028648
+pdc_mbist,max_delays_ns,7.5
+pdc_mbist,period_ns,7.5
+pdc_mbist,power_mw,40.6275
+pdc_mbist,setup_slack_ns,1.30976
+pdc_mbist,synth_cells,31306
+pdc_mbist,timed_endpoints,47506
+pdc_mbist,wire_length_um,3.17492e+06
