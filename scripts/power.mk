@@ -26,13 +26,13 @@ power-checks: em-grid em-signal dynamic-drop mbist-power scan-power
 
 # Current density of the grid and of the busiest wires, in every configuration
 em-grid:
-	@status=0; for config in $(POWER_CONFIGS); do \
+	@mkdir -p $(POWER_DIR); status=0; for config in $(POWER_CONFIGS); do \
 	    python3 scripts/em_grid.py $(POWER_SIGNOFF)/$$config $(POWER_DEF) $(POWER_DIR)/em_grid/$$config \
 	        > $(POWER_DIR)/em_grid_$$config.log 2>&1 || status=1; tail -n 1 $(POWER_DIR)/em_grid_$$config.log; \
 	done; exit $$status
 
 em-signal:
-	@status=0; $(foreach config,$(POWER_CONFIGS), \
+	@mkdir -p $(POWER_DIR); status=0; $(foreach config,$(POWER_CONFIGS), \
 	    OPENROAD=$(OPENROAD) THREADS=$(THREADS) python3 scripts/em_signal.py --signoff $(POWER_SIGNOFF)/$(config) \
 	        --def $(POWER_DEF) --sdc constraints/$(call grade_mode,$(config)).sdc --grade $(call grade_number,$(config)) \
 	        --out $(POWER_DIR)/em_signal/$(config) > $(POWER_DIR)/em_signal_$(config).log 2>&1 || status=1; \
@@ -48,7 +48,7 @@ $(eval $(call workload_rule,7.5,pdc))
 $(eval $(call workload_rule,6.25,pdc160))
 
 dynamic-drop: $(POWER_DIR)/activity/workload_7.5/charge_workload.tsv $(POWER_DIR)/activity/workload_6.25/charge_workload.tsv
-	@status=0; for config in pdc pdc160; do \
+	@mkdir -p $(POWER_DIR); status=0; for config in pdc pdc160; do \
 	    period=$$( [ $$config = pdc ] && echo 7.5 || echo 6.25 ); \
 	    python3 scripts/dynamic_drop.py $(POWER_DEF) $(POWER_SIGNOFF)/$$config $(POWER_DIR)/dynamic/$$config \
 	        --charges $(POWER_DIR)/activity/workload_$$period/charge_workload.tsv \
@@ -87,6 +87,7 @@ SCAN_RUN = python3 scripts/activity/run.py --build $(SCAN_DIR)/sim --test scan_p
     --netlist $(POWER_NETLIST) $(POWER_LEFS)
 
 scan-power: $(POWER_DIR)/activity/workload_7.5/charge_workload.tsv
+	mkdir -p $(SCAN_DIR)
 	python3 scripts/scan_power/run.py --netlist $(POWER_NETLIST) --out $(SCAN_DIR)/bench \
 	    --verilator '$(activity_simulator)' --yosys '$(YOSYS)' --threads $(THREADS)
 	python3 scripts/activity/build.py --netlist $(POWER_NETLIST) --bench scripts/scan_power/scan_power_tb.sv \
