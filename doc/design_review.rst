@@ -989,7 +989,7 @@ the glitch charge that a simulation without delays leaves out.
        locked limit can't be tightened by an including file, and the integration page
        gives the chip the 0.8%.
      - Sign-off's ir check and goal ``ir_drop_pct`` in every configuration
-     - 
+     - r49
    * - P2
      - The droop budget gave the block the whole 24 mV of static drop plus 18 mV of droop
        (42 mV a rail). With the chip's 17.9 mV of static drop and its own 18 mV, a square
@@ -998,7 +998,7 @@ the glitch charge that a simulation without delays leaves out.
      - The block's sum is its static share plus its droop share, 14.4 + 18 = 32.4 mV a
        rail, and the chip's 9.6 + 18 mV. The budget table stands in the power grid page.
      - ``scripts/dynamic_drop.py`` with a budget of 32 mV
-     - 
+     - r49
    * - P3
      - The lumped formula ``Q = C x dV + (dV / R) x t_w`` credits the grid with its full
        current for the whole window. With R = 20 ohm, C = 20 pF and t_w = 1 ns it passes
@@ -1010,7 +1010,7 @@ the glitch charge that a simulation without delays leaves out.
        simulation without delays gives no charge time per square, so t_w stays one figure.
      - ``scripts/dynamic_drop.py``, and a case in ``tests/cases/dynamic_drop/`` that the
        lumped formula passes and the RC response fails
-     - 
+     - r49
    * - P4
      - Charge was taken as energy over 1.2 V on both rails. A rising 28.75 fF net takes
        34.5 fC from VDD, and the method counted 17.3 fC.
@@ -1018,7 +1018,7 @@ the glitch charge that a simulation without delays leaves out.
      - Each toggle counts ``(E_internal + 2 x E_switching) / V`` on each rail, which bounds
        a cycle whose outputs all rise or all fall.
      - ``scripts/activity/`` and ``scripts/dynamic_drop.py``
-     - 
+     - r49
    * - P5
      - Scan shift was left out of the droop check, although a shift cycle with the pattern
        loads takes about 744 pJ and one with every chain toggling about 1,141 pJ, against
@@ -1029,7 +1029,7 @@ the glitch charge that a simulation without delays leaves out.
        of alternating data into every chain.
      - ``scripts/scan_power/``, ``scripts/window_power.tcl`` and ``scripts/dynamic_drop.py``
        on the scan windows
-     - 
+     - r49
    * - P6
      - The plan said that each tap carries a sixth of the current. At 160 MHz VDD taps 2 and
        3 carry 9.41 and 9.31 mA (22%) and tap 4 4.65 mA. With the factor, tap 2 carries
@@ -1038,7 +1038,7 @@ the glitch charge that a simulation without delays leaves out.
      - The plan says how the taps share the current, and the integration page gives each
        tap's current at 160 MHz times 1.25 and the TopVia2 cuts that it needs.
      - ``scripts/em_grid.py``, its tap table
-     - 
+     - r49
    * - P7
      - The signal check failed on every listed net without activity: all 544 nets of the
        ``scan_en`` tree and 337 of the 1,745 clock nets are idle in the workload, so it could
@@ -1048,7 +1048,7 @@ the glitch charge that a simulation without delays leaves out.
      - Clock nets are rated at two transitions a period with every gate open, and the
        ``scan_en`` tree at two transitions a shift cycle.
      - ``scripts/em_signal.tcl``
-     - 
+     - r49
    * - P8
      - A window over a whole march averages away its write-only element, whose 256 cycles of
        writes draw 12.3% more than the march's mean. The macro 12 um from the worst VDD point
@@ -1057,7 +1057,7 @@ the glitch charge that a simulation without delays leaves out.
      - minor
      - One window for each element of each macro's march, and the worst signed off.
      - ``scripts/window_power.tcl`` on the element windows
-     - 
+     - r49
    * - P9
      - The kit's limits hold for 11 years at 105 C, and the slow corner is 125 C. The worst
        grid use at 160 MHz, a Metal1 rail at 52% with the factor, comes to 89% to 104% of
@@ -1067,7 +1067,7 @@ the glitch charge that a simulation without delays leaves out.
        layer's use against the derated limits as well, and the integration page asks the
        chip for its mission profile.
      - ``scripts/em_grid.py``, its derated column
-     - 
+     - r49
 
 The review found these sound: the clock root at 160 MHz (22 uA by the method against
 0.4 mA), the macros' supply pins and the Via4 arrays into them (at most 8% in the workload),

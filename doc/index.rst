@@ -13,6 +13,7 @@ with its floorplan and clocking.
 * `Design review <design_review.rst>`_: the faults found in the plan and
   what covers each
 * `Power grid and IR drop <power_grid.rst>`_: the grid as built, supply taps,
-  power and static drop
+  power and static drop, and power integrity (electromigration, droop, and the
+  test modes' power)
 * `Spare cells and decap <spares_decap.rst>`_: spare groups, decap per square
   and metal-only ECOs

@@ -400,11 +400,41 @@ onto the TopMetal1 straps. The block's IR analysis takes these points, and
 only these, as its sources, so the chip's taps must land on exactly the points
 that the power grid page lists. The specification allows 2% of static drop at
 1.25 times the peak workload, and the drops of the chip's grid down to the
-taps and of the block's own grid add up. The power grid page gives the block's
-share. The chip's grid may take the rest, which is 1.49% (18 mV) with the
-block's 0.51% of run r08 (commit 782cf0d). The peak workload is the sustained
-run on a picket-fence picture with luma and candidates every cycle, and the
-testbench's workload run gives the activity for power analysis.
+taps and of the block's own grid add up. From release 1.6 the block takes
+1.2% of the 2% (0.96% at the workload itself, which every sign-off
+configuration holds as a goal), and the chip's grid down to the taps may
+take 0.8% (9.6 mV). The block reaches 0.74% at 133 MHz and 0.88% at 160 MHz
+(run r46). The peak workload is the sustained run on a picket-fence picture
+with luma and candidates every cycle, and the testbench's workload run gives
+the activity for power analysis.
+
+The taps do not share the current evenly. The chip must size each tap's
+TopVia2 cuts for the current below, at 160 MHz and 1.25 times the workload
+(run r47), at the kit's 10 mA a cut.
+
+===  ==============  ==============  ======================
+Tap  VDD x 1.25      VSS x 1.25      TopVia2 cuts at least
+===  ==============  ==============  ======================
+1    6.33 mA         6.71 mA         1
+2    11.87 mA        11.41 mA        2
+3    11.76 mA        11.70 mA        2
+4    5.82 mA         6.20 mA         1
+5    7.26 mA         7.22 mA         1
+6    9.72 mA         9.50 mA         1
+===  ==============  ==============  ======================
+
+Within a cycle the block draws its charge in a burst after each clock edge,
+which the chip's decap and package must supply. On the workload the block
+draws 264 pC a cycle on average and 384 pC in its worst cycle at 133 MHz
+(382 pC at 160 MHz), from our simulation of the final netlist (run r47).
+Drawn within 0.5 ns, the worst cycle is a peak of about 0.77 A on each rail.
+The block's own decap is 1.44 nF, which holds only 46 pC at the block's
+droop share of 32 mV, so most of that charge must come through the taps
+within the cycle. Scan shift at 25 MHz draws up to 913 pC a cycle with
+every flop toggling. The block's estimate of its own droop misses its budget
+(power grid page, section Dynamic drop), so the chip's decap plan and
+package must be checked with the block's worst cycle in a dynamic analysis
+of its own.
 
 TopMetal2 is the chip's, and the block carries TopMetal2 only as density fill,
 because the kit's rules hold the block on its own to a global TopMetal2
@@ -693,6 +723,27 @@ are those of releases 1.1 to 1.4.
   ``pdc160_capture.sdc`` beside the other modes.
 * Stuck-at patterns in ``pdc_stuck_at.stil`` with the new chain list.
 
+
+Release 1.6
+===========
+
+Release 1.6 is release 1.5's layout, netlist and views, byte for byte, with
+its power integrity measured and the budget between block and chip fixed.
+
+* The static drop is shared: the block takes 1.2% of the specification's 2%
+  at 1.25 times the workload and the chip's grid 0.8% (section Power). The
+  tap currents and the TopVia2 cuts that each tap needs are given there.
+* The grid and the listed signal nets are within the kit's current-density
+  limits at both grades, with at most 66% on a Metal1 rail and 40% on a
+  clock net (run r47). The kit gives its limits for 11 years at 105 C, and
+  the chip must confirm its mission profile: at 125 C the Metal1 rails would
+  need derated limits that the kit does not give.
+* Test modes for the tester, from our window analysis (run r47): the memory
+  BIST draws at most 41.98 mW at 133 MHz and 50.28 mW at 160 MHz over one
+  element of one macro's march, with a static drop of at most 0.731% and
+  0.877%. Scan at 25 MHz draws 23.0 mW with the stuck-at patterns and
+  35.0 mW with every flop toggling, with a static drop of at most 0.32%.
+* The dynamic drop is open (see above).
 
 Open points
 ===========

@@ -393,6 +393,8 @@ Revision  Release      ID          Differences
 2         1.5          0x50444302  Revision 2's registers, reset values and ID, with a
                                    test loop at each macro for the stuck-at patterns.
                                    Software sees no difference.
+2         1.6          0x50444302  Release 1.5's layout, byte for byte, with its power
+                                   integrity measured. Software sees no difference.
 ========  ===========  ==========  =====================================================
 
 In release 1.1, revision 2 is a metal-only change of revision 1's layout (see

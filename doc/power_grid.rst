@@ -421,16 +421,211 @@ sign-off's power and IR checks of scan.
 Both test modes are held to the block's static share, 0.96% a rail, and to
 the droop budget, and their current density is checked as the workload's is.
 
+Power integrity of the release
+==============================
+
+The figures below were measured on the layout of release 1.5, which release
+1.6 keeps byte for byte. Run r47 is our checks on the sign-off folders of
+r46, and the release runs r49 gave every figure again on a fresh build from
+commit 3f5ad4f, the memory-BIST configurations' grid and signal checks
+included.
+
+Grid electromigration
+---------------------
+
+No segment or via of either rail comes near its limit. The worst use is a
+Metal1 rail at the south edge of the middle column, below the six lanes,
+where each row's current runs along the rail to the next stack 75.6 um away.
+The stacks, the straps and the macros' supply pins are all below a third of
+their limits. Uses are at 1.25 times the workload's currents, and the last
+column gives the 160 MHz use against limits derated to 125 C, for
+information only.
+
+==========================  =========  ==========  =================  ==========  ======================
+Class (worst rail)          133 MHz    160 MHz     Limit              At 125 C    Place at 160 MHz (um)
+==========================  =========  ==========  =================  ==========  ======================
+Metal1 rails (VSS)          55.1%      66.1%       0.44 mA            114-132%    (978.2, 18.9)
+Via1 to Via4 stacks (VDD)   23.3%      27.9%       0.8 mA, 2 cuts     48-56%      (912.6, 1428.8)
+Metal5 straps (VDD)         18.0%      21.5%       2.4 mA             37-43%      (874.8, 402.0)
+TopVia1 arrays (VSS)        24.3%      29.1%       5.6 mA, 4 cuts     50-58%      (1509.4, 1091.2)
+TopMetal1 straps (VDD)      9.5%       11.3%       60 mA              20-23%      (912.6, 359.1)
+Cell supply pins (VSS)      42.5%      51.0%       by pin width       88-102%     (1510.5, 282.6)
+Macro Metal4 pins (VSS)     11.8%      14.1%       5.62 mA            24-28%      (1507.6, 1060.9)
+Via4 into macro pins (VSS)  3.9%       4.7%        9.6 mA, 24 cuts    8-9%        (1507.6, 1063.2)
+==========================  =========  ==========  =================  ==========  ======================
+
+The analysis models each via array as one resistor, its cuts in parallel, so
+the check takes the array's current shared equally by its cuts. The memory
+BIST's drop is lower than the workload's at both grades (below), so its
+grid currents are too.
+
+.. image:: ../runs/r47_em_grid_vss_worst.png
+   :width: 70%
+
+Supply tap currents
+-------------------
+
+The six taps of a rail do not share its current evenly. The two east taps of
+the south row carry the most, because the lanes and the passing bus lie
+nearest to them. At 160 MHz and 1.25 times the workload each of those taps
+needs two TopVia2 cuts at the kit's 10 mA a cut, and the others one.
+
+===  ================  ================  ==================  =========
+Tap  VDD, 160 MHz      VSS, 160 MHz      Larger x 1.25       TopVia2
+===  ================  ================  ==================  =========
+1    5.06 mA           5.37 mA           6.71 mA             1
+2    9.50 mA           9.13 mA           11.87 mA            2
+3    9.41 mA           9.36 mA           11.76 mA            2
+4    4.65 mA           4.96 mA           6.20 mA             1
+5    5.81 mA           5.78 mA           7.26 mA             1
+6    7.77 mA           7.60 mA           9.72 mA             1
+===  ================  ================  ==================  =========
+
+Signal electromigration
+-----------------------
+
+Every listed net is within the DC limit for its rectified average current.
+Every wire of these nets is drawn at the minimum width and every via has one
+cut, so each element's limit is 0.4 mA and the worst element of a net is the
+one next to its driver. The clock trees carry the most, the leaf and lower
+trunk nets of ``clk`` with 0.2 to 0.3 pF each.
+
+===================================  =====  ========  ========  ==============================
+Class                                Nets   133 MHz   160 MHz   Worst net
+===================================  =====  ========  ========  ==============================
+``clk`` tree                         1,635  33.4%     40.1%     ``clknet_7_0_0_clk``
+``hclk`` tree                        39     13.0%     13.0%     ``clknet_2_0_0_u_ahb_if__005_``
+``tck`` tree                         77     3.6%      3.6%      ``clknet_2_0__f_u_jtag_tap__020_``
+``scan_en`` tree                     906    5.4%      5.4%      ``net11302``
+Top 1% by switched charge            380    10.3%     12.3%     ``u_map_store/_0457_``
+Passing bus, 20 longest (916 um on)  20     5.8%      7.0%      ``u_pass_pipe/stage_one[132]``
+===================================  =====  ========  ========  ==============================
+
+In the memory-BIST windows the clock trees are as busy, and a top-level net
+of 0.66 pF that toggles every cycle of the march (``_2515_``) is the busiest
+data net, at 37.2% at 133 MHz and 44.7% at 160 MHz. The grid reaches 47.4%
+and 56.5% there, below the workload.
+
+The RMS current of the busiest clock nets reaches 0.73 mA, and their peak
+6.5 mA, for which the kit gives no limit. These figures take the slow
+corner's slew, and the fast corner's slew is up to four times shorter, so
+the true peak is higher still.
+
+Dynamic drop
+------------
+
+The estimate misses the budget in most squares, at both grades and on both
+rails. The worst squares hold the peak picker, whose worst cycle draws about
+ten times its mean charge.
+
+=======  ====  ====================  ============================================
+Grade    Rail  Squares over 32 mV    Worst square
+=======  ====  ====================  ============================================
+133 MHz  VDD   174 of 198            675 mV at (700, 1000), ``u_peak_pick``
+133 MHz  VSS   174 of 198            614 mV at (700, 1000), ``u_peak_pick``
+160 MHz  VDD   174 of 198            673 mV at (700, 1000), ``u_peak_pick``
+160 MHz  VSS   174 of 198            613 mV at (700, 1000), ``u_peak_pick``
+=======  ====  ====================  ============================================
+
+.. image:: dynamic_drop.png
+   :width: 100%
+
+Run r47 at 160 MHz, layout of release 1.5. Squares with a macro's centre
+have no decap in them and are drawn white when they draw no charge.
+
+The estimated droop is set by the resistive term. The worst square draws
+5.1 pC in its worst cycle against 0.5 pC on average, which makes 8.6 pC on a
+rail with the margin and the switching charge counted twice. Its static drop
+of 3.1 mV over its mean current of 67 uA gives R = 45 ohm, and 8.6 pC over
+0.5 ns through 45 ohm would droop 0.78 V. Its decap of 4.7 pF and half its
+quiet nets hold 0.18 pC at 32 mV. We tried three changes on the
+layout, each computed with the same estimate and none adopted:
+
+* Decap in place of every filler cell that can take one (3,477
+  ``sg13g2_fill_8`` and 685 ``sg13g2_fill_4``, 132.9 pF more over the die)
+  leaves every failing square failing, and the worst at 674 mV. A square of
+  100 um holds at most 27 pF of decap, while the worst square would need
+  some 270 pF to hold its charge at 32 mV.
+* A grid of lower resistance: with R divided by 10, 34 squares still fail,
+  and with R divided by 33, two. The six taps set most of R, and they are
+  the chip's.
+* Spreading the charge over the cycle, as a schedule of clock skews or a
+  pacing of the peak picker would: with the whole 7.5 ns as the window, 15
+  squares still fail at up to 70 mV.
+
+So no change inside the block brings every square within budget by this
+estimate, and the target stays open. Two things in the estimate itself are
+pessimistic here. R takes the whole static drop of a square as its own,
+while most of it comes from the block's current through shared straps, and
+the worst cycle of a bursty square is applied as if every square peaked by
+the same factor at once. A vector-based dynamic analysis with the package
+and the chip's decap would settle it.
+
+Memory BIST
+-----------
+
+The march of one macro draws less than the workload at both grades, and its
+static drop is lower too. The static drop over the march differs little from
+macro to macro, because the clock trees and the passing bus, which run on
+through the march, set most of it. The worst element is down(r1,w0) of P4,
+the projection macro next to the worst VDD point, and the configurations
+``pdc_mbist`` and ``pdc160_mbist`` sign off that window.
+
+=======  ===============================  ==========  ========  ========  ===========
+Grade    Window                           Power       VDD       VSS       Workload
+=======  ===============================  ==========  ========  ========  ===========
+133 MHz  P4 down(r1,w0), worst drop       40.82 mW    0.731%    0.571%    43.12 mW,
+                                                                          0.745%
+133 MHz  M1 up(r1,w0), most power         41.98 mW    0.730%    0.567%
+133 MHz  P4 up(w0), write only            25.54 mW    0.691%    0.529%
+160 MHz  P4 down(r1,w0), worst drop       48.88 mW    0.877%    0.684%    51.61 mW,
+                                                                          0.893%
+160 MHz  M1 up(r1,w0), most power         50.28 mW    0.874%    0.680%
+=======  ===============================  ==========  ========  ========  ===========
+
+These are our window analysis's figures (run r47), which read the workload
+1.8% above sign-off because they take the kit's own Liberty, whose pin
+capacitances are larger than the flow's copy. The write-only element draws
+the least, not the most, because the read elements also run each collar's
+capture and compare registers.
+
+Scan
+----
+
+Scan at 25 MHz draws about half of the workload's power and a third of its
+static drop, but a cycle's charge is larger than the workload's, so the
+droop estimate fails there too.
+
+=========================================  ==========  ========  ========  ==================
+Window (25 MHz)                            Power       VDD       VSS       Droop, worst square
+=========================================  ==========  ========  ========  ==================
+32 capture patterns, shift and capture     23.00 mW    0.208%    0.177%    570 mV, 20 squares
+                                                                           within 32 mV
+Alternating load, every flop toggling      34.96 mW    0.316%    0.287%    513 mV, 22 squares
+                                                                           within 32 mV
+=========================================  ==========  ========  ========  ==================
+
 What was not run
 ================
 
 * The drop at 1.25 times the workload is scaled, not analysed.
-* Only the static drop is analysed. Sign-off writes the current of every grid
-  segment but judges no current density, and we have not checked it either.
-* The memory-BIST mode has no power run of its own. The plan keeps it below
-  the workload by testing one macro at a time, which is not measured.
+* The dynamic drop is an estimate from a simulation without delays, which
+  leaves out glitches and gives no time within the cycle. It fails, and no
+  vector-based analysis with the package has been run.
 * The SRAM power, and with it every drop figure, rests on the kit's SRAM
-  timing models and is an estimate.
+  timing models and is an estimate. The timer takes the macros' enables as
+  independent, while the RTL never asserts a read and a write together, so
+  our window analysis finds the macros' access energy about 6 mW higher at
+  133 MHz and 7 mW at 160 MHz on the workload than the timer gives. With it
+  the workload would draw about 48.4 mW at 133 MHz, over the goal of 43.8 mW,
+  and its static drop would rise to about 0.76%. Sign-off's power figure
+  does not see this.
+* The limits hold for 11 years at 105 C. No derated limit for 125 C is given
+  by the kit, and the Metal1 rails would exceed one derated by Black's
+  equation with our assumed constants.
+* Scan is judged by our own bench and window analysis, not by a sign-off
+  configuration, because the locked bench has no scan run.
+* RMS and peak currents have no limit in the kit and are only reported.
 
 The tables of this page are written into it by
 ``scripts/power_grid_tables.tcl``, and the map by ``scripts/ir_map.py``, from

@@ -446,10 +446,38 @@ router's total. The record of each run gives its commit, the report lines and wh
      - 81
      - 0 router, 0 deck
      - 0.64
+   * - `r47 <r47_r49_power_integrity.rst>`_ power-integrity checks on r46's sign-off folders: EM passes, droop estimate fails
+     - 2bb455b
+     - own checks
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0.64
+   * - `r48 <r47_r49_power_integrity.rst>`_ record runs: pdc and pdc160 (lock failed on a case README), pdc_mbist and pdc160_mbist
+     - 2bb455b
+     - sign-off
+     - +1.310 (133 MHz), +0.097 (160 MHz)
+     - 0
+     - +0.029
+     - 81
+     - 0 router, 0 deck
+     - 0.64
+   * - `r49 <r47_r49_power_integrity.rst>`_ clean release runs of the four configurations, the own and power checks and make atpg from a fresh clone: release 1.6
+     - 3f5ad4f
+     - sign-off, power checks, patterns
+     - +1.310 (133 MHz), +0.097 (160 MHz)
+     - 0
+     - +0.029
+     - 81
+     - 0 router, 0 deck
+     - 0.64
 
 The timing models that ``make handoff`` wrote from the r08 layout are compared with the routed
 block in `r08_handoff.rst <r08_handoff.rst>`_. ``signoff.csv`` holds the main figures of the last
-``signoff run --record`` of each configuration (``pdc`` and ``pdc160`` from r43, ``pdc_eco1`` of
+``signoff run --record`` of each configuration (``pdc`` and ``pdc160`` from r43, ``pdc_mbist`` and
+``pdc160_mbist`` from r48, ``pdc_eco1`` of
 release 1.1 from r12 and r14), which later runs are compared with. The models of release 1.2 are compared
 with the block in `r19_handoff.rst <r19_handoff.rst>`_, those of release 1.3 in
 `r26_handoff.rst <r26_handoff.rst>`_, those of release 1.4 with the block and with 1.3's in
