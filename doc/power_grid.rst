@@ -348,45 +348,95 @@ Sign-off holds every configuration to the block's static share by a goal of
 0.96% at the workload (``signoff/pdc_block.toml``), under the specification's
 limit of 1.6%, which the locked limits keep.
 
-Dynamic drop
-------------
+Supply droop in time
+--------------------
 
-No vector-based dynamic analysis is installed, so we estimate the drop in
-each 100 um square from the charge that its cells draw in the worst cycle.
-The estimate covers the block's whole drop in the switching window, whose
-resistive part contains the static one, so each square is held to the
-block's sum of 32 mV a rail. For a square and a rail::
+Release 1.6 estimated the droop of each 100 um square from its own charge
+through a resistance taken from the static analysis, a square's static drop
+over its own mean current. That resistance is wrong: most of a square's
+static drop is made by the whole block's current in the straps that every
+square shares, so it put some 45 ohm where a square's own burst meets its
+driving-point resistance to the taps. From release 1.7 we analyse the droop
+in time on an RC model of the grid instead (``scripts/droop/``).
 
-    Q      = 1.25 x Q_max
-    C      = C_decap + 0.5 x C_quiet
-    R      = V_static / I_avg
-    dV_est = (Q / t_w) x R x (1 - exp(-t_w / (R x C)))
+**Grid.** Each rail is a resistor network built from the final DEF's supply
+wires and vias: every Metal1 rail, the rail stacks, the core and macro
+straps on Metal5, the TopMetal1 straps, the Via4 arrays into the macros and
+the macros' Metal4 supply pins. A wire is cut at every via and crossing, and
+a Metal1 rail at least every 5 um. A wire segment has the layer's sheet
+resistance times its length over its width, and a via array the cut
+resistance over its cut count, with the values that sign-off's IR analysis
+uses (Metal1 0.135, Metal2 to Metal5 0.103 and TopMetal1 0.021 ohm a square,
+20 ohm a cut of Via1 to Via4 and 4 ohm of TopVia1). A standard cell draws
+its current at the rail node nearest to it on its row, and a macro over its
+supply pins. The six taps of each rail are ideal, because the package, the
+bumps and the chip's own grid and decap above the taps belong to the chip.
 
-``Q_max`` is the charge that the square's cells draw from the rail in the
-worst cycle. It comes from a simulation of the final netlist that counts
-every pin toggle in every cycle (``scripts/activity/``). Each toggle is
-weighted with its instance's energy per toggle from sign-off's instance
-powers, as ``(E_internal + 2 x E_switching) / V``. The direction of a toggle
-is not kept, and a rising output takes its whole ``C x V`` from VDD while
-the switching energy splits that evenly between the rails, so counting it
-twice on each rail errs on the safe side. ``C_decap`` is the capacitance of
-the square's decap cells, measured on the kit's cell netlists with its
-device models (the smallest value over 1.08 V and 1.2 V, 25 C and 125 C).
-``C_quiet`` is the capacitance of the nets driven from the square that do
-not toggle in that cycle. Half of it counts, as a net held high couples VDD
-to the rest through its driver. The intrinsic capacitance of idle cells is
-left out. ``R`` is the grid's resistance seen from the square in the static
-analysis, its worst static drop over its mean current, which assumes that
-every square peaks at once by the same factor.
+The model is calibrated at DC before it is used. With sign-off's static
+current of every instance, it must give sign-off's worst static drop of each
+rail within 5%, and the worst drop of every 100 um square within 5% or
+0.2 mV, whichever is larger. The figures follow from the budget. The worst
+static drop is about 11 mV a rail at 160 MHz, so 5% of it is 0.5 mV, a
+sixtieth of the 32 mV a rail that the droop is judged against. The 0.2 mV
+floor is 0.6% of that budget. It keeps a square of little drop, where 5%
+would be a few microvolts, from failing only on where each model places a
+cell along its rail. A model that misses either is wrong and is not used.
 
-``dV_est`` is the RC response of the square to its charge drawn evenly over
-the switching window ``t_w`` of 0.5 ns. The registers and the clock trees
-draw 70% of the block's power, and at the typical corner they switch within
-about half a nanosecond of the clock's arrival at the leaves, while the
-logic behind them spreads over the next few nanoseconds. A square passes
-when ``dV_est`` is at most 32 mV on both rails. The estimate runs on every
-square at both grades on the workload, and on the scan windows described
-below (``scripts/dynamic_drop.py``).
+**Capacitance.** Every node holds the capacitance between the rails of the
+instances at it: the decap cells as measured for release 1.6 (34.75 fF a
+``sg13g2_decap_8``, 17.56 fF a ``sg13g2_decap_4``), the intrinsic supply
+capacitance of the cells that do not switch in the cycle, and half of the
+load of the nets that do not toggle, as in 1.6, because a net held high
+couples VDD to the rest through its driver. The intrinsic capacitance is
+measured with the kit's transistor models in ngspice on the cell types that
+make at least 80% of the placed cell area, with the inputs held, and taken
+by area for the rest. The kit gives no supply capacitance for the SRAM
+macros, so they hold none, which errs on the safe side. In a per-rail solve
+the capacitance goes to an ideal other rail. When both rails move at once
+the capacitor sees their sum, so this is optimistic by the other rail's
+drop at that instant. The page reports both rails so that their sum can be
+read.
+
+**Current in time.** A cell's charge in a cycle comes from the simulation
+of the final netlist that counts every pin toggle, weighted as in release
+1.6 (review item P4): the instance's internal and twice its switching
+energy from sign-off's instance powers, shared by its pin toggles and
+taken from each rail. Each toggle is placed in time at the clock edge of
+its cycle plus the late arrival of its pin at the typical corner on the
+routed layout, as a triangle whose base is the pin's transition time. The
+clock trees, clock gates and register clock pins are toggles like any
+other. An SRAM macro draws its access energy from the kit's Liberty for the
+state of its enables at the clock edge, at the arrival of its clock pin
+and over its clock-to-output time. Leakage is a constant current. Every
+current is multiplied by 1.25, the margin that the specification puts on
+the peak workload.
+
+A simulation without delays has no glitches, while a routed block's logic
+does switch more than once where its inputs arrive apart. We add 25% to
+the charge of the combinational cells and none to registers, clock cells
+and macros, whose outputs change once an edge. Published measurements of
+datapath logic put glitch power between a tenth and two fifths of the
+logic's dynamic power. The peak picker and the accumulators, which carry
+the worst cycles, are adders and comparators of that kind, and 25% sits in
+the middle of that range. No timing simulation has measured it here.
+
+**Cycles.** At both grades: the workload's three cycles of largest block
+charge, and every square's own worst cycle; the cycle of largest block
+charge in the memory-BIST window of ``pdc_mbist`` and ``pdc160_mbist``;
+and at 25 MHz, a shift cycle with every chain toggling and a capture cycle
+of our scan bench. Each is analysed together with the cycle before it, so
+the grid starts the worst cycle in the state that its predecessor left.
+
+**Solve and judge.** Each rail is solved in time with ideal taps, from the
+DC state of the constant currents, by our own sparse solver (fixed step of
+10 ps), which must agree with ngspice on a small grid case kept in
+``tests/cases/droop/`` within 1% or 0.05 mV. The worst instantaneous drop of
+each rail at every node, the static part included, is held to the plan's
+32 mV a rail: the block's static share of 14.4 mV plus its droop of 18 mV
+(section Supply budget). The result is a map of each grade with the worst
+squares named, and the current into each tap over the worst cycles, which
+the integration page hands to the chip for its own analysis with the
+package and its decap.
 
 Test modes
 ----------
