@@ -17,3 +17,7 @@ with its floorplan and clocking.
   test modes' power)
 * `Spare cells and decap <spares_decap.rst>`_: spare groups, decap per square
   and metal-only ECOs
+* `Known limitations <known_limitations.rst>`_: what is weak, open or
+  unchecked in the latest release
+* `Release figures <release_figures.rst>`_: the targets and measured figures
+  of each release, with the runs that made them

@@ -1,0 +1,170 @@
+=================
+Known limitations
+=================
+
+This page lists what is known to be weak or unchecked in the latest release, 1.6 (commit 3f5ad4f),
+whose layout is release 1.5's byte for byte. The droop estimate and the stuck-at test coverage miss
+their targets, and their checks end with an error. The macros' access power would miss the power
+goal at 133 MHz, but no check sees it. The weaknesses after these open items fail no check, and
+each stays listed until a run settles it. The README gives the targets and a short form of the
+closed and open items.
+
+
+What is closed
+==============
+
+These are closed: the specification (``doc/``), the reference model, the RTL of release 1.2 with its
+72 clock gates and 1.5's test loop, the locked bench, the memory-BIST benches and the gate bench
+(coverage 97.7% and 95.5% of lines and branches with all benches, 29 of 30 mutants and 19 of 20 in
+control logic, 27 and 17 with the main bench alone as a release counts them in r49), equivalence,
+every check of the sign-off command in all four configurations (both grades on the workload and on
+the memory-BIST march) with the capture mode, the block's static share of 0.96% as a goal of every
+configuration, grid and signal electromigration within the kit's limits, the memory BIST and scan
+within the static share, the chip's slot of 2.60 mm² (goal), the power goals of 43.8 mW at 133 MHz
+and 54.78 mW at 160 MHz, the own checks of ``scripts/`` (floorplan with the slot, the aspect and
+1.0's pin order, decap, spares with their flip-flops, chains, taps, scan shift, four-state reset),
+and the hand-off views, whose timing models agree with the routed block within 2.4 ps at every
+port and corner (``runs/r38_handoff.rst``). Note that the power goals hold by sign-off's figure,
+which the macros' access power below would exceed at 133 MHz.
+
+The reviews are closed. The speed-grade plan was reviewed twice (``doc/design_review.rst``,
+section Speed-grade review): eleven findings, each closed or covered. The compact outline was
+reviewed once (section Compact-outline review): six findings, each corrected in the plan or covered
+by a run. The production test was reviewed once (section Production-test review): seven findings,
+T1 fixed in the pattern generator, T4 listed below. The power-integrity methods were reviewed once
+before the first measurement (section Power-integrity review): nine findings, four serious, each
+fixed in the methods and covered by a check.
+
+``make atpg`` writes 1,264 patterns that all pass on the final netlist with the kit's cell models
+(parallel load, 6,482,190 compares), 33 of them also through the scan ports, and a planted fault
+fails them (run r43). The setup slack at 160 MHz, which was +0.006 ns on 1.3's layout, is
++0.179 ns on 1.4's, and the ECO stage's capture clock trim took no gate. Sign-off's equivalence
+check proves every compare point of the final netlist in r38 (211 outputs, 4,940 registers, 3,436
+macro inputs), where release 1.2's runs left 315 points (the lanes' products) to random
+simulation.
+
+
+Open items
+==========
+
+Droop within a cycle
+--------------------
+
+The droop estimate of release 1.6 misses its budget of 32 mV a rail in 174 of the 198 squares at
+both grades, worst 675 mV at (700, 1000) in the peak picker (run r47), and ``make -k
+power-checks`` ends with an error for it. The estimate's resistive term limits it: a square's
+worst cycle, about ten times its mean in the peak picker, drawn in 0.5 ns through the resistance
+that the static analysis gives the square. Decap in place of every filler cell changed no square,
+a grid resistance a tenth of today's would leave 34 squares over and one a thirty-third two, and
+the charge spread over the whole cycle 15. None was adopted, and the layout stays 1.5's
+(``doc/power_grid.rst``, section Dynamic drop). A vector-based analysis with the package and the
+chip's decap is what would settle it. From release 1.7 the droop is analysed in time on an RC model
+of the grid instead, which replaces this estimate (``doc/power_grid.rst``, section Supply droop in
+time).
+
+Stuck-at test coverage
+----------------------
+
+The stuck-at test coverage is 96.78% against the 98% target (r43), and ``make atpg`` ends with an
+error for it after writing its products. The miss is at the macros. It is made up of the logic
+that only drives their pins beside the test loop (3,066 collapsed faults, 768 of them the tie cells
+of the BIST write mask), the loop selects stuck towards the macro, and the logic seen only by the
+102 registers that capture from another clock, which the patterns never compare (2,207 together,
+``runs/r40_r46_production_test.rst``). Three attempts were made: r40 without test logic (88.88%),
+r41's wider loop, which left 2,178 tracks of global-route overflow, and r42/r43's loop.
+
+Macro access power
+------------------
+
+The timer takes the macros' enables as independent, while the RTL never reads and writes a macro in
+one cycle. Our window analysis counts about 6 mW more access power at 133 MHz (7 mW at 160 MHz) on
+the workload, which would put 133 MHz at about 48.4 mW against the goal of 43.8 mW and the static
+drop at about 0.76%. Sign-off's power figure does not see this, and no run has settled it. It is
+also listed with the power weaknesses below.
+
+
+Weaknesses
+==========
+
+What remains weak, though no check fails on it:
+
+* The clock schedule is asked of the tree relative to its own arrival, not to each macro's clock,
+  and synthesis and placement do not see it. Only the repairs after the tree and the ECO's trim
+  do. No check by pair holds the capture registers after their macros. On 1.4's layout they come
+  at least 0.407 ns after their macro (``make capture-arrivals``), against 0.320 ns on 1.3's.
+* The compact layout's static drop is about twice 1.3's (0.69% at 133 MHz and 0.82% at 160 MHz,
+  within 1.6%), with its worst point at the west end of the passing bus's first stage, since the
+  middle column's rails start 71 um from their first two-cut stack. The chip's share of the 2%
+  budget was fixed at 0.8% in release 1.6, which the block's 0.96% at the workload leaves it.
+* The east corridor between the map column and the die edge carries 21 to 23 of its 24 vertical
+  tracks in the global route, and holds its whole overflow of 3 tracks. The detailed route cleared
+  it. The slot leaves no area to widen it.
+* The densest 100 um square of the compact layout, at the band's west end beside the west pins,
+  holds 93% logic and no free site, so a metal-only fix there would find no room. Its decap is
+  over 10%, and a spare group stands in its 200 um square.
+* The outlines were judged at placement by the slack after the tree and its repair. The
+  placement's own report, which times long nets before any timing repair, read -2.57 ns on 1.3's
+  layout and -3.16 ns on 1.4's, and was not taken as the judge.
+* The scan stitch may put a capture register at a chain's end, on a scan port's path, about
+  0.27 ns above the mean arrival. Sign-off's clock check passes on this layout at both grades.
+* The gate bench (``tb/pdc_gate_tb.sv``) runs on the RTL only. Sign-off's gate simulation runs the
+  main bench alone, and in a netlist the bench would find no clock-gate cells by its probes. For 17
+  of the 53 gates its per-cycle check compares the gated clock with the gate's own enable pin,
+  which proves little. The bus and TAP groups are checked by totals over the workload, and the BIST
+  status gate in one direction only. Up to release 1.2 it raced the core clock and failed at
+  6.25 ns. Its drives now start on the core clock's grid.
+* The luma port's gate (``u_port_gate``) runs in every idle cycle, because its enable is
+  ``luma_ready``, which is high while the block waits.
+* Gated register groups with a reset also open their gate while the reset is low, and rely on the
+  removal check, which the capture mode now times from the reset ports as the tester drives them.
+* Faults that ``test_mode`` holds or blocks (tied and blocked, 11,219 collapsed) leave the
+  coverage as untestable and are tested by nothing else in production, the functional reset paths
+  among them (review finding T4). The bench and the four-state reset check cover those paths.
+* The pattern generator's model holds the scan path free of faults while loading and unloading.
+  The chain-test patterns and the serial sample are what test the chains themselves. The STIL file
+  has been read by no tester's tools, only by a scratch reader of our own on r42's patterns.
+* The loop multiplexer sits on every macro read. At 160 MHz the worst read has 0.147 ns against
+  the block's 0.097 ns (r42), about 0.25 ns less than without the loop.
+* Two mutants survive (24 and 98, in the BIST engine). The tests that this list named are now extra
+  benches (``tb/pdc_mbist_rerun_tb.sv``: runs aborted by ``rst_n`` and ``trst_n`` and run again, a
+  ``trst_n`` sweep across a run's exit, and a fault at the last read of the last march element).
+  They catch nine planted faults of the engine, collars and TAP, but not these two. Mutant 24
+  changes ``done`` only when the TAP reset is seen in the core for five cycles or fewer, which a
+  legal ``trst_n`` of 100 ns cannot give. Mutant 98 lowers ``A_BIST_EN`` four cycles early after the
+  last read, which no output shows. Both were shown by out-of-rule or pin-level runs only.
+* Power and IR rest on the kit's SRAM power values and on activity from a simulation without cell
+  delays, so glitch power is left out. The timer also takes the macros' enables as independent,
+  while the RTL never reads and writes a macro in one cycle. Our window analysis counts about
+  6 mW more access power at 133 MHz (7 mW at 160 MHz) on the workload, which would put 133 MHz at
+  about 48.4 mW against the goal of 43.8 mW and the static drop at about 0.76%. Sign-off's power
+  figure does not see this, and no run has settled it.
+* The kit's current-density limits hold for 11 years at 105 C. The Metal1 rails reach 66% of them
+  at 160 MHz, which would be 114% to 132% of limits derated to 125 C by Black's equation with
+  constants that the kit does not give. The chip's mission profile decides.
+* RMS and peak currents of signal nets have no limit in the kit and are only reported. They take
+  the slow corner's slew, so the peak is understated.
+* Scan's power and drop are our own check (``make scan-power``), because the locked bench has no
+  scan run that a sign-off configuration could use as its workload. The power-integrity scripts
+  run in OpenROAD, since the router's program stopped on them (``tools/README.rst``).
+* The memory-BIST windows come from the bench's ``mbist`` run, whose host also polls the status
+  and restarts the run once, and the configurations sign off one element window found by our
+  analysis of the marches and of the elements of three macros, not of all 84 elements.
+* A TAP reset shorter than the 100 ns that the interface asks for could end a BIST run with a
+  wrong status or start it again. The rerun bench saw this in an out-of-rule copy.
+* ``tb/pending`` holds the lock's one row ``*``, which names no check.
+
+The weaknesses of releases 1.0 and 1.1 that belonged to the ECO are listed in the README at
+release 1.1's record commit (5fbed29).
+
+
+Not checked
+===========
+
+These were not run for release 1.6 (``runs/r47_r49_power_integrity.rst`` and
+``doc/power_grid.rst``, section What was not run):
+
+* the 66 element windows of the other eleven macros
+* the BIST entry and exit cycles
+* glitch power
+* any dynamic analysis with vectors and the package
+* an analysis of the drop at 1.25 times the workload, which is scaled from the workload's drop
