@@ -1536,3 +1536,51 @@ projection channels' mouths, so those keep 84 um. r33 spread the lanes but
 pushed logic into the mouths. r34 cleared the corridors and r35 moved a strap
 out of the turning wires, and r36 gave back the tracks under every strap. The
 layout is r36's.
+
+
+Power goals restated (release 1.7)
+==================================
+
+The goals of releases 1.2 and 1.3 came from sign-off's power figure for
+release 1.1, 54.78 mW on the workload at 133 MHz (run r15). The goal at
+133 MHz is 20% below it and the allowance at 160 MHz equals it. That figure
+took the SRAM macros' access energy from the timer, which reads each
+``when`` condition of the macros' Liberty from the static probabilities of
+``A_MEN``, ``A_WEN`` and ``A_REN`` as if they were independent. They are
+not. A macro's enable is high only in the cycles that read or write it, so
+the product of the probabilities counts a fraction of the accesses, and a
+macro that reads in 30% of the cycles is charged for about a tenth of them.
+
+From release 1.7 the access power is counted per access (``scripts/macro_power/``).
+A simulation of the design under the main bench records, at every rising
+edge of each macro's two clock pins, the state of its enables just before
+the edge, and every toggle of its other inputs with the enable's state. Each
+event takes its energy from the kit's typical Liberty under the same
+``when`` condition that the timer reads. The timer's rule applied to the
+same run's pin activity reproduces sign-off's figure of every macro within
+0.006%, so the difference is the rule and nothing else. Sign-off gets the
+difference through ``[power] macro_mw`` per macro type, written into
+``signoff/macro_power_*.toml`` by the script for each configuration.
+
+Release 1.1's RTL (commit eaa3482) and its bench give exactly the same
+accesses on the workload as revision 2 at 1.5's layout: each projection
+macro reads 4,510 to 5,586 times and writes 3,200 to 4,733 times in the
+77,247 cycles, the first map macro reads 23,193 times, and no macro reads
+and writes in one cycle. The goals follow by the same rules as before.
+
+=====================================  ===========  ===========
+Figure                                 Timer        Counted
+=====================================  ===========  ===========
+Release 1.1, SRAM macros (r15, r50)    2.447 mW     8.483 mW
+Release 1.1, block at 133 MHz          54.78 mW     60.82 mW
+Goal at 133 MHz, 20% below             43.8 mW      48.65 mW
+Allowance at 160 MHz                   54.78 mW     60.82 mW
+=====================================  ===========  ===========
+
+The timer's macro figure of 1.1 is r16's split of r15's instance powers, and
+the counted one comes from our run r50 on 1.1's RTL. Revision 2 on 1.5's
+layout draws 48.38 mW at 133 MHz and 57.91 mW at 160 MHz with the counted
+access power (sign-off run r51), within both goals. The margin at 133 MHz
+is 0.27 mW, because neither release changed how the macros are used: the
+clock gates of 1.2 saved register and clock power, and the access power
+was the same 8.48 mW before and after.

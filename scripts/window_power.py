@@ -487,6 +487,8 @@ def run_window(window, settings, out_dir, energies):
                        SUPPLY_VOLTS=str(SUPPLY), UNMATCHED_MAX=str(settings["unmatched_max"]),
                        VDD_TAPS=settings["taps"]["VDD"], VSS_TAPS=settings["taps"]["VSS"],
                        MACROS=" ".join(MACROS))
+    if settings["macro_power"]:
+        environment["MACRO_EXTRA"] = str(settings["macro_power"])
     if settings["cell_liberty"]:
         environment["CELL_LIB"] = str(settings["cell_liberty"])
     started = time.monotonic()
@@ -540,6 +542,25 @@ def taps(block_config):
     return result
 
 
+def macro_extra(path, out_dir):
+    """Per-instance access power that the timer leaves out, from a table of scripts/macro_power/power.py"""
+    rows = []
+    with open(readable(Path(path), "macro power table")) as table:
+        lines = [line for line in table if not line.startswith("#")]
+    for row in csv.DictReader(lines, delimiter="\t"):
+        try:
+            rows.append((row["instance"], float(row["missing_mw"])))
+        except (KeyError, TypeError, ValueError):
+            raise InputError(f"{path}: a row without instance and missing_mw ({row})")
+    if not rows:
+        raise InputError(f"{path} holds no macro")
+    target = out_dir / "macro_extra.tsv"
+    with open(target, "w") as table:
+        for instance, missing in rows:
+            table.write(f"{instance}\t{max(missing, 0.0):.6f}\n")
+    return target
+
+
 def analyse(windows, arguments):
     """Runs every window and writes the tables; returns the failures"""
     out_dir = Path(arguments.out).resolve()
@@ -561,7 +582,8 @@ def analyse(windows, arguments):
     settings = {"def": layout, "spef": readable(arguments.spef, "parasitics").resolve(), "grade": arguments.grade,
                 "taps": taps(Path(arguments.block_config)), "limit": arguments.limit,
                 "unmatched_max": arguments.unmatched_max, "cell_liberty": cell_liberty,
-                "openroad": arguments.openroad, "timeout": arguments.timeout}
+                "openroad": arguments.openroad, "timeout": arguments.timeout,
+                "macro_power": macro_extra(arguments.macro_power, out_dir) if arguments.macro_power else None}
 
     results, macro_rows, failures = [], [], []
     jobs = max(1, min(arguments.jobs, JOBS))
@@ -748,6 +770,8 @@ def main():
                              help="names of an activity file that the design may lack")
         command.add_argument("--jobs", type=int, default=JOBS, help=f"windows side by side, at most {JOBS}")
         command.add_argument("--cell-liberty", help="cell Liberty in place of the kit's typical one")
+        command.add_argument("--macro-power", help="per-instance macro table of scripts/macro_power/power.py, whose "
+                             "missing access power is added to each macro before the drop")
         command.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"))
         command.add_argument("--timeout", type=float, default=3600, help="seconds a window may take")
 

@@ -236,6 +236,30 @@ foreach inst [get_cells -hierarchical *] {
 close $file
 stage audit
 
+# Access power that the timer leaves out, added to each macro for the drop only
+set extra_file [setting MACRO_EXTRA]
+if {$extra_file ne ""} {
+  set extra [dict create]
+  set file [open $extra_file]
+  while {[gets $file line] >= 0} {
+    lassign [split $line \t] name milliwatts
+    dict set extra $name $milliwatts
+  }
+  close $file
+  foreach inst [get_cells -hierarchical *] {
+    set name [string map {\\ {}} [get_full_name $inst]]
+    if {![dict exists $extra $name]} continue
+    lassign [sta::instance_power $inst $scene] internal switching leakage
+    set watts [expr {$internal + $switching + $leakage + [dict get $extra $name] * 1e-3}]
+    foreach db_inst [$block getInsts] {
+      if {[string map {\\ {}} [$db_inst getName]] eq $name} { psm::set_inst_power $db_inst $scene $watts }
+    }
+    puts "MACRO_EXTRA $name [dict get $extra $name] mW"
+    dict unset extra $name
+  }
+  if {[dict size $extra]} { error "macros of $extra_file not in the layout: [dict keys $extra]" }
+}
+
 # Supply taps
 # Each rail is fed only at its taps. The source file of the grid analysis takes the place of the
 # rail's pins, which cover whole TopMetal1 straps. Each tap must lie on a strap of its layer, the

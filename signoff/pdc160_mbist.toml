@@ -1,5 +1,6 @@
 # Sign-off of pdc at 160 MHz on the memory-BIST march, the same layout as signoff/pdc160.toml
-include = ["signoff/pdc160.limits.toml", "signoff/pdc_block.toml", "signoff/grade160.toml"]
+include = ["signoff/pdc160.limits.toml", "signoff/pdc_block.toml", "signoff/grade160.toml",
+           "signoff/macro_power_pdc160_mbist.toml"]
 
 # Power of the bench's BIST run over the element of one macro's march whose static drop is the
 # worst of the block, as our window analysis finds it (power grid page, section Test modes): the
@@ -14,4 +15,4 @@ to_ns = 122185.375
 # One macro under test stays below the functional goal of this grade
 [[goal]]
 figure = "power_mw"
-max = 54.78
+max = 60.82

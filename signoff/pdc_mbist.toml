@@ -1,5 +1,6 @@
 # Sign-off of pdc at 133 MHz on the memory-BIST march, the same layout as signoff/pdc.toml
-include = ["signoff/pdc.limits.toml", "signoff/pdc_block.toml", "signoff/grade133.toml"]
+include = ["signoff/pdc.limits.toml", "signoff/pdc_block.toml", "signoff/grade133.toml",
+           "signoff/macro_power_pdc_mbist.toml"]
 
 # Power of the bench's BIST run over the element of one macro's march whose static drop is the
 # worst of the block, as our window analysis finds it (power grid page, section Test modes): the
@@ -14,4 +15,4 @@ to_ns = 143674.75
 # One macro under test stays below the functional goal of this grade
 [[goal]]
 figure = "power_mw"
-max = 43.8
+max = 48.65
