@@ -11,7 +11,7 @@ pdc,exceptions,19
 pdc,hold_slack_ns,0.028648
 pdc,max_delays_ns,7.5
 pdc,period_ns,7.5
-pdc,power_mw,42.3424
+pdc,power_mw,48.3788
 pdc,setup_slack_ns,1.30976
 pdc,synth_cells,31306
 pdc,timed_endpoints,47506
@@ -28,7 +28,7 @@ pdc160,exceptions,19
 pdc160,hold_slack_ns,0.028648
 pdc160,max_delays_ns,6.25
 pdc160,period_ns,6.25
-pdc160,power_mw,50.6709
+pdc160,power_mw,57.9119
 pdc160,setup_slack_ns,0.097254
 pdc160,synth_cells,31306
 pdc160,timed_endpoints,47506
@@ -45,7 +45,7 @@ pdc160_mbist,exceptions,19
 pdc160_mbist,hold_slack_ns,0.028648
 pdc160_mbist,max_delays_ns,6.25
 pdc160_mbist,period_ns,6.25
-pdc160_mbist,power_mw,48.6394
+pdc160_mbist,power_mw,49.8742
 pdc160_mbist,setup_slack_ns,0.097254
 pdc160_mbist,synth_cells,31306
 pdc160_mbist,timed_endpoints,47506
@@ -79,7 +79,7 @@ pdc_mbist,exceptions,19
 pdc_mbist,hold_slack_ns,0.028648
 pdc_mbist,max_delays_ns,7.5
 pdc_mbist,period_ns,7.5
-pdc_mbist,power_mw,40.6275
+pdc_mbist,power_mw,41.6379
 pdc_mbist,setup_slack_ns,1.30976
 pdc_mbist,synth_cells,31306
 pdc_mbist,timed_endpoints,47506
