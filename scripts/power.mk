@@ -1,6 +1,7 @@
 # Power integrity of the final layout, the project's own checks after sign-off
 # VERILATOR, OPENROAD and THREADS come from tools/tools.mk, PNR_DIR from flow/layout.mk, and the
-# simulation targets from scripts/activity/activity.mk.
+# simulation targets from scripts/activity/activity.mk. The macros' access power and the droop in
+# time have make files of their own, included at the end.
 
 POWER_DIR ?= build/power
 POWER_SIGNOFF ?= build/signoff
@@ -20,9 +21,9 @@ grade_period = $(word 1,$(GRADE_$(1)))
 grade_mode = $(word 2,$(GRADE_$(1)))
 grade_number = $(word 3,$(GRADE_$(1)))
 
-.PHONY: power-checks em-grid em-signal dynamic-drop mbist-windows mbist-power scan-power power-cases
+.PHONY: power-checks em-grid em-signal macro-power-signoff mbist-windows mbist-power scan-power power-cases
 
-power-checks: em-grid em-signal dynamic-drop mbist-power scan-power
+power-checks: em-grid em-signal macro-power-signoff macro-power-scan mbist-power scan-power droop
 
 # Current density of the grid and of the busiest wires, in every configuration
 em-grid:
@@ -38,7 +39,7 @@ em-signal:
 	        --out $(POWER_DIR)/em_signal/$(config) > $(POWER_DIR)/em_signal_$(config).log 2>&1 || status=1; \
 	    tail -n 1 $(POWER_DIR)/em_signal_$(config).log;) exit $$status
 
-# Charge per cycle and square on the workload, then the droop estimate at both grades
+# Charge per cycle and square on the workload at both grades
 define workload_rule
 $(POWER_DIR)/activity/workload_$(1)/charge_workload.tsv: $(POWER_NETLIST) $(POWER_SIGNOFF)/$(2)/report.json
 	$$(MAKE) --no-print-directory activity ACTIVITY_BUILD=$(POWER_DIR)/activity/sim ACTIVITY_LAYOUT=$(POWER_LAYOUT) \
@@ -47,13 +48,17 @@ endef
 $(eval $(call workload_rule,7.5,pdc))
 $(eval $(call workload_rule,6.25,pdc160))
 
-dynamic-drop: $(POWER_DIR)/activity/workload_7.5/charge_workload.tsv $(POWER_DIR)/activity/workload_6.25/charge_workload.tsv
-	@mkdir -p $(POWER_DIR); status=0; for config in pdc pdc160; do \
-	    period=$$( [ $$config = pdc ] && echo 7.5 || echo 6.25 ); \
-	    python3 scripts/dynamic_drop.py $(POWER_DEF) $(POWER_SIGNOFF)/$$config $(POWER_DIR)/dynamic/$$config \
-	        --charges $(POWER_DIR)/activity/workload_$$period/charge_workload.tsv \
-	        > $(POWER_DIR)/dynamic_$$config.log 2>&1 || status=1; tail -n 1 $(POWER_DIR)/dynamic_$$config.log; \
+# The committed macro_mw keys of each configuration must be those that its sign-off run gives again
+macro-power-signoff: macro-power
+	@status=0; for config in $(MACRO_POWER_CONFIGS); do \
+	    grep -v '^#' signoff/macro_power_$$config.toml > $(MACRO_POWER_DIR)/committed_$$config.toml; \
+	    grep -v '^#' $(MACRO_POWER_DIR)/macro_power_$$config.toml > $(MACRO_POWER_DIR)/again_$$config.toml; \
+	    if cmp -s $(MACRO_POWER_DIR)/committed_$$config.toml $(MACRO_POWER_DIR)/again_$$config.toml; then \
+	        echo "$$config: macro_mw as committed"; \
+	    else echo "$$config: macro_mw differs from signoff/macro_power_$$config.toml"; status=1; fi; \
 	done; exit $$status
+
+macro-power-scan: scan-power
 
 # Memory BIST: power and static drop of every macro's march at both grades, and of each element of
 # P4, which marches next to the worst VDD point, and of M0 and M1, which draw the most (run r47)
@@ -80,7 +85,7 @@ $(eval $(call mbist_rule,6.25,pdc160,160))
 mbist-power: mbist-power-7.5 mbist-power-6.25
 
 # Scan at 25 MHz: the bench's own check, then the activity of its two windows with the workload's
-# energy per toggle, their power and static drop, and the droop estimate on them
+# energy per toggle, and their power and static drop
 SCAN_DIR = $(POWER_DIR)/scan
 SCAN_RUN = python3 scripts/activity/run.py --build $(SCAN_DIR)/sim --test scan_power --period 40 \
     --window scan --window flush --def $(POWER_DEF) --spef $(POWER_SIGNOFF)/pdc/parasitics/typ_1p20V_25C.spef \
@@ -109,16 +114,14 @@ scan-power: $(POWER_DIR)/activity/workload_7.5/charge_workload.tsv
 	done > $(SCAN_DIR)/windows.tsv
 	python3 scripts/window_power.py run --grade 133 --windows $(SCAN_DIR)/windows.tsv --layout-def $(POWER_DEF) \
 	    --spef $(POWER_SIGNOFF)/pdc/parasitics/typ_1p20V_25C.spef --limit 0.96 --jobs 2 --out $(SCAN_DIR)/window_power
-	@status=0; for window in scan flush; do \
-	    python3 scripts/dynamic_drop.py $(POWER_DEF) $(POWER_SIGNOFF)/pdc $(SCAN_DIR)/dynamic_$$window --test scan_power \
-	        --charges $(SCAN_DIR)/charge_$$window/charge_$$window.tsv --powers $(SCAN_DIR)/powers_$$window.tsv \
-	        --voltages $(SCAN_DIR)/window_power/windows/$$window --period-ns 40 \
-	        > $(SCAN_DIR)/dynamic_$$window.log 2>&1 || status=1; \
-	    tail -n 1 $(SCAN_DIR)/dynamic_$$window.log; \
-	done; exit $$status
 
 # Bad inputs of every check above, each seen to fail
 power-cases: activity-cases
 	python3 tests/cases/em_grid/run_cases.py
 	sh tests/cases/em_signal/run_cases.sh
-	sh tests/cases/dynamic_drop/run_cases.sh $(POWER_DIR)/cases/dynamic_drop
+	python3 tests/cases/droop_currents/run_cases.py --work $(POWER_DIR)/cases/droop_currents
+	python3 scripts/droop/cases.py --work $(POWER_DIR)/cases/droop
+	$(MAKE) --no-print-directory macro-power-cases
+
+include scripts/macro_power/macro_power.mk
+include scripts/droop/droop.mk

@@ -56,6 +56,16 @@ struct Window {
     FILE* rows = nullptr;
 };
 
+// Every toggle of a span, with its time step and new value
+struct Dump {
+    uint64_t from, to;
+    bool started = false;
+    std::vector<uint8_t> initial;
+    std::vector<uint64_t> times;
+    std::vector<uint32_t> nets;
+    std::vector<uint8_t> values;
+};
+
 struct Sampler {
     double ticksPerNs = 1000.0;
     std::string out;
@@ -63,6 +73,9 @@ struct Sampler {
     std::vector<uint8_t> value;
     std::vector<uint64_t> toggles, since, high;
     std::vector<Window> windows;
+    std::vector<Dump> dumps;
+    std::vector<Dump*> dumpOrder, openDumps;
+    size_t nextDump = 0;
     std::vector<std::pair<uint64_t, size_t>> boundaries;  // time, window index * 2 + end
     size_t nextBoundary = 0;
 
@@ -107,7 +120,7 @@ void Sampler::load(const std::string& path, VerilatedContext* context) {
     ticksPerNs = std::pow(10.0, -9 - context->timeprecision());
     std::string line, scope, charge;
     long clock = -1;
-    std::vector<std::pair<double, double>> spans;
+    std::vector<std::pair<double, double>> spans, dumpSpans;
     std::vector<std::string> labels;
     while (std::getline(config, line)) {
         std::istringstream words(line);
@@ -125,6 +138,10 @@ void Sampler::load(const std::string& path, VerilatedContext* context) {
             if (!(words >> from >> to >> label) || !(from >= 0) || !(to > from)) fail("bad window line '" + line + "'");
             spans.emplace_back(from, to);
             labels.push_back(label);
+        } else if (key == "dump") {
+            double from, to;
+            if (!(words >> from >> to) || !(from >= 0) || !(to > from)) fail("bad dump line '" + line + "'");
+            dumpSpans.emplace_back(from, to);
         } else fail("unknown key '" + key + "' in " + path);
     }
     if (scope.empty() || !netCount || out.empty() || clock < 0)
@@ -136,6 +153,15 @@ void Sampler::load(const std::string& path, VerilatedContext* context) {
         window.to = llround(spans[index].second * ticksPerNs);
         windows.push_back(std::move(window));
     }
+    for (const auto& span : dumpSpans) {
+        Dump dump;
+        dump.from = llround(span.first * ticksPerNs);
+        dump.to = llround(span.second * ticksPerNs);
+        dumps.push_back(std::move(dump));
+    }
+    for (Dump& dump : dumps) dumpOrder.push_back(&dump);
+    std::stable_sort(dumpOrder.begin(), dumpOrder.end(),
+                     [](const Dump* one, const Dump* other) { return one->from < other->from; });
     bind(scope, context, clock);
     if (!charge.empty()) loadCharge(charge);
 }
@@ -215,6 +241,11 @@ inline void Sampler::toggle(uint32_t net, bool now, uint64_t time) {
     if (!now) high[net] += time - since[net];
     since[net] = time;
     value[net] = now;
+    for (Dump* dump : openDumps) {
+        dump->times.push_back(time);
+        dump->nets.push_back(net);
+        dump->values.push_back(now);
+    }
     if (!charging) return;
     lastCycle[net] = cycle;
     for (Window* window : active)
@@ -280,6 +311,19 @@ void Sampler::step(uint64_t time) {
     if (charging && clockNow && !clockHigh) closeCycle(time);
     clockHigh = clockNow;
 
+    // Dumps that hold this step, with the net values as one opens
+    if (!dumps.empty()) {
+        openDumps.erase(std::remove_if(openDumps.begin(), openDumps.end(),
+                                       [time](const Dump* dump) { return time >= dump->to; }),
+                        openDumps.end());
+        for (; nextDump < dumpOrder.size() && dumpOrder[nextDump]->from <= time; nextDump++) {
+            Dump* dump = dumpOrder[nextDump];
+            dump->initial = value;
+            dump->started = true;
+            if (time < dump->to) openDumps.push_back(dump);
+        }
+    }
+
     for (size_t index = 0; index < words.size(); index++) {
         Word& word = words[index];
         const uint64_t now = *word.address & word.valid;
@@ -318,6 +362,20 @@ void Sampler::finish(uint64_t time) {
                         window.worstCycle[square], window.quiet[square]);
             fclose(file);
         }
+    }
+    for (size_t index = 0; index < dumps.size(); index++) {
+        const Dump& dump = dumps[index];
+        if (time < dump.to || !dump.started) {
+            char message[200];
+            snprintf(message, sizeof message, "dump %.3f to %.3f ns ends after the run, which ended at %.3f ns",
+                     dump.from / ticksPerNs, dump.to / ticksPerNs, endNs);
+            fail(message);
+        }
+        const std::string stem = out + "/dump" + std::to_string(index);
+        writeArray(stem + ".initial.u8", dump.initial);
+        writeArray(stem + ".time.u64", dump.times);
+        writeArray(stem + ".net.u32", dump.nets);
+        writeArray(stem + ".value.u8", dump.values);
     }
     FILE* file = fopen((out + "/run.txt").c_str(), "w");
     if (!file) fail("can't write " + out + "/run.txt");

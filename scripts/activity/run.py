@@ -108,11 +108,13 @@ def figures_of(text):
     return figures
 
 
-def write_config(path, nets, scope, clock, out, windows, charge=None, squares=0):
+def write_config(path, nets, scope, clock, out, windows, charge=None, squares=0, dumps=()):
     with open(path, "w") as config:
         config.write(f"scope {scope}\nnets {nets}\nclock {clock}\nout {out}\n")
         for window in windows:
             config.write(f"window {window.span[0]!r} {window.span[1]!r} {window.label}\n")
+        for first, last in dumps:
+            config.write(f"dump {first!r} {last!r}\n")
         if charge:
             config.write(f"charge {charge}\nsquares {squares}\n")
 
@@ -234,6 +236,8 @@ def main():
     parser.add_argument("--supply", type=float, default=1.2, help="supply in V that turns energy into charge")
     parser.add_argument("--plusarg", action="append", default=[], help="more plusargs ahead of +test")
     parser.add_argument("--timeout", type=float, default=1800, help="limit of one simulation pass in s")
+    parser.add_argument("--dump", action="append", default=[],
+                        help="FROM:TO in ns: the count pass also writes every toggle in it to count/dumpN.*")
     args = parser.parse_args()
 
     try:
@@ -264,6 +268,12 @@ def run(args):
     if not NUMBER.match(args.period) or float(args.period) <= 0:
         raise InputError(f"the period '{args.period}' is not a positive number of ns")
     windows = [Window(spec) for spec in args.window]
+    dumps = []
+    for spec in args.dump:
+        first, _, last = spec.partition(":")
+        if not (NUMBER.match(first) and NUMBER.match(last)) or not 0 <= float(first) < float(last):
+            raise InputError(f"dump '{spec}' is not FROM:TO in ns")
+        dumps.append((float(first), float(last)))
     labels = [window.label for window in windows]
     if len(set(labels)) != len(labels):
         raise InputError(f"two windows share a label: {' '.join(labels)}")
@@ -304,10 +314,16 @@ def run(args):
     counts_dir = os.path.join(out, "count")
     os.makedirs(counts_dir, exist_ok=True)
     config = os.path.join(counts_dir, "config.txt")
-    write_config(config, len(netlist.nets), built["scope"], clock, counts_dir, windows)
+    write_config(config, len(netlist.nets), built["scope"], clock, counts_dir, windows, dumps=dumps)
     text, seconds, memory = simulate(binary, "count", [f"+activity={config}", *args.plusarg, *bench], out,
                                      "count.log", args.timeout)
     passes.append(("count", seconds, memory))
+    for index in range(len(dumps)):
+        stem = os.path.join(counts_dir, f"dump{index}")
+        sizes = [os.path.getsize(f"{stem}.{kind}") // width
+                 for kind, width in (("time.u64", 8), ("net.u32", 4), ("value.u8", 1))]
+        if len(set(sizes)) != 1 or os.path.getsize(stem + ".initial.u8") != len(netlist.nets):
+            raise InputError(f"{stem}.*: the sampler wrote a dump of unequal lengths")
     counted = []
     for index, window in enumerate(windows):
         toggles, high = window_counts(counts_dir, index, len(netlist.nets))
