@@ -1074,3 +1074,164 @@ The review found these sound: the clock root at 160 MHz (22 uA by the method aga
 the rail stack at the worst point (28%), every grid layer (11% to 27%), the units of the
 limits and the 1.25 factor, and counting half of the quiet nets' capacitance (51% of it is
 held high).
+
+
+Supply-droop review (release 1.7)
+=================================
+
+The method of the power grid page's section Supply droop in time was reviewed
+once, before the first full measurement, by a review that had no part in it or
+in its scripts. It worked five cases in numbers on the calibrated grid model
+(a frozen copy) and the first case folders of the current waveforms, with a
+transient solver of its own (backward Euler at 10 ps, one rail against an
+ideal other rail, as the method takes them). It did not run the project's
+solver, ngspice on the grid, a coupled two-rail solve or any cycle beyond the
+five. The first row is the one that release 1.6's estimate failed on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 33 8 25 21 9
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Last run
+   * - D0
+     - Release 1.6's estimate gave the worst square, (700, 1000) in ``u_peak_pick``,
+       R = 3.1 mV / 67 uA = 45 ohm, its static drop over its own mean current. On the
+       calibrated model the square's own charge pattern meets 1.9 to 2.4 ohm to the
+       taps, 19 to 24 times less, and a single cell's Metal1 node 10 to 26 ohm, most of
+       it its own rail and stack. 1.6's 0.78 V becomes 93 mV (VDD) and 132 mV (VSS) in a
+       transient with the first case folders.
+     - serious
+     - The estimate leaves the flow. The droop is solved in time on the RC model of
+       both rails, whose driving-point and transfer resistances are those of the
+       layout.
+     - ``scripts/droop/grid.py`` (``resistance``), ``solve.py``
+     - r55
+   * - D1
+     - The verdict followed the 10 to 100 ps shape of the edge bursts, which came from
+       pin slews unchecked: pulses three times wider took the worst drop of
+       ``func160_block1`` from 621 to 374 mV. Every pin toggle carried the same charge,
+       so a flop's falling CLK carried its Q switching, and a buffer's input toggle half
+       its load's charge (``load_slew11858``, 441 fC over 51 ps).
+     - serious
+     - A cell's charge goes on its output transition. A register's or clock gate's CLK
+       edge carries the Liberty clock-pin energy of that edge. The pulse widths come
+       from ngspice transients of the cells that carry the edge charge (flop, clock root,
+       buffer, inverter): a base of 2.2 times the output slew, and 80 ps at a CLK pin.
+       The worst case is also reported with the widths halved and doubled.
+     - ``scripts/droop/currents.py``, ``shapes.py``
+     - r55
+   * - D2
+     - Counting each toggle's switching charge twice on each rail made the block's mean
+       charge 1.33 times sign-off's, and 1.77 times with the glitch factor and the 1.25,
+       so the mean drop at the worst static node (20.5 mV) already exceeded the static
+       share of 14.4 mV. The 1.25 stacked a second margin on cycles that are already
+       the peak ones.
+     - serious
+     - The dump's direction is used: a rising output draws twice its mean switching
+       charge from each rail and a falling one none, which averages to sign-off's. The
+       judged figure takes the selected cycles at 1.0, and every result names its
+       scale; the figures at 1.25 are reported beside them.
+     - ``scripts/droop/currents.py``, ``run.py``
+     - r55
+   * - D3
+     - The calibration passes because the model copies sign-off's Metal1 mesh, which
+       ties each cell's pin node by 1 mOhm to every mesh node inside its pin shapes and
+       so shorts the rail under wide cells. Without the ties the IR analysis's own
+       network gives 13.38 mV against 8.86 mV at 133 MHz, and a plain-rail model 18%
+       (VDD) and 41% (VSS) more. At the north-edge node the driving-point resistance is
+       11.9 ohm with the ties and 41.0 ohm without.
+     - serious
+     - The worst cases are also solved on the plain-rail model, and both results are
+       given. The ties lower sign-off's own static drop as well, which is listed as a
+       limitation of the static figure (doc/known_limitations.rst).
+     - ``scripts/droop/grid.py`` (``--mesh rails``)
+     - r55
+   * - D4
+     - The tolerance was derived from 5% of the static drop (0.5 mV), while a relative
+       resistance error applies to the whole judged drop: 1.6 mV at the 32 mV limit.
+     - minor
+     - The derivation takes 5% of the judged drop at the limit. The figure stands.
+     - The power grid page
+     - r53
+   * - D5
+     - The page called the per-rail solve optimistic. With the decap between the rails,
+       a per-rail solve gives each rail the whole capacitance, and a 5 ps burst reads
+       80.2 mV per rail against 44.5 mV coupled; at 500 ps both give 3.8 to 3.9 mV.
+     - minor
+     - The page says that the per-rail solve is pessimistic while the decap holds the
+       burst and exact once the grid carries it.
+     - The power grid page
+     - r55
+   * - D6
+     - The 1.25 was neither in the case files nor the solver's default (1.0), so a run
+       without the flag lost it silently.
+     - minor
+     - The runner takes the scale explicitly and writes it into every result.
+     - ``scripts/droop/run.py``
+     - r55
+   * - D7
+     - The intrinsic capacitance of every cell with a toggling pin was dropped for the
+       whole window: 3,281 of 4,995 flops in ``func160_block1``, about 79 pF.
+     - minor
+     - Every placed cell keeps its intrinsic capacitance.
+     - ``scripts/droop/currents.py``
+     - r55
+   * - D8
+     - ``sg13g2_decap_4`` is taken at 17.56 fF while the deck measures 17.92 fF at 1.2 V
+       and 25 C.
+     - minor
+     - None. 17.56 fF is the smallest value over 1.08 and 1.2 V, 25 and 125 C (release
+       1.6's measurement), which the page now says.
+     - The power grid page
+     - r55
+   * - D9
+     - The glitch factor cited "published measurements" by no title, and went on every
+       combinational cell (slew and hold buffers included) at the toggle's own time.
+     - minor
+     - The 25% is stated as our judgement, with no measurement behind it, and goes only
+       on multi-input logic cells, spread from their earliest input arrival to their
+       output. The worst case is reported without it too.
+     - ``scripts/droop/currents.py``
+     - r55
+   * - D10
+     - Cycles are picked by a square's charge over a whole cycle, while the droop is set
+       by some 100 ps of current at nodes of high driving-point resistance (the north
+       rail ends at 11.9 ohm, the west channel at 68.7 ohm).
+     - minor
+     - None in this release. The selection keeps every square's worst cycle, and a screen
+       by the charge near each clock edge at the nodes of highest resistance is listed as
+       a limitation.
+     - doc/known_limitations.rst
+     - r55
+   * - D11
+     - Resonance of the package with the die's capacitance and runs of heavy cycles
+       belong to the chip, and two cycles of tap current can't show them. Inside the
+       block the RC grid settles to 99% in 0.7 ns, so a cycle with its predecessor is
+       enough there.
+     - serious for the chip
+     - The integration page gives the current into each tap over the worst windows and
+       each tap's charge in every cycle of the workload.
+     - ``scripts/droop/taps.py``, the integration page
+     - r55
+   * - D12
+     - As written, every case failed by an order of magnitude (621 mV at 160 MHz, 715 mV
+       in the scan flush), and the block's busiest 100 ps holds about 125 pC against 1.5
+       to 1.8 nF, some 90 mV from the capacitance alone. A pass or fail at 32 mV could
+       not rank the remedies.
+     - serious
+     - The verdict at 32 mV stands. Beside it the page gives the sensitivities (pulse
+       width, margin, mesh) and the remedies tried against the worst nodes, each with its
+       figure.
+     - The power grid page, section Supply droop
+     - r55
+
+The review found sound: the DC calibration's arithmetic (worst VDD node within
+0.03% and VSS within 0.26% of sign-off's at 160 MHz on its copy), the RC grid's
+settling within a cycle, ideal taps inside the block, the macro access charge
+at its clock pin with no macro capacitance (conservative by some 25 pF a
+macro), and the macros' Liberty pin energies.

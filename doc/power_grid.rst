@@ -362,81 +362,111 @@ in time on an RC model of the grid instead (``scripts/droop/``).
 **Grid.** Each rail is a resistor network built from the final DEF's supply
 wires and vias: every Metal1 rail, the rail stacks, the core and macro
 straps on Metal5, the TopMetal1 straps, the Via4 arrays into the macros and
-the macros' Metal4 supply pins. A wire is cut at every via and crossing, and
-a Metal1 rail at least every 5 um. A wire segment has the layer's sheet
-resistance times its length over its width, and a via array the cut
-resistance over its cut count, with the values that sign-off's IR analysis
-uses (Metal1 0.135, Metal2 to Metal5 0.103 and TopMetal1 0.021 ohm a square,
-20 ohm a cut of Via1 to Via4 and 4 ohm of TopVia1). A standard cell draws
-its current at the rail node nearest to it on its row, and a macro over its
-supply pins. The six taps of each rail are ideal, because the package, the
-bumps and the chip's own grid and decap above the taps belong to the chip.
+the macros' Metal4 supply pins. A wire is cut at every via and crossing. A
+wire segment has the layer's sheet resistance times its length over its
+width, and a via array the cut resistance over its cut count, with the
+values that sign-off's IR analysis uses (Metal1 0.135, Metal2 to Metal5
+0.103 and TopMetal1 0.021 ohm a square, 20 ohm a cut of Via1 to Via4 and
+4 ohm of TopVia1). Metal1 is meshed as sign-off's analysis meshes it: the
+rails merged with every cell's supply pin shapes, cut into slices, and each
+cell's pin tied to the mesh by 1 mOhm. A macro draws its current over its
+Metal4 supply pins. The six taps of each rail are ideal, because the
+package, the bumps and the chip's own grid and decap above the taps belong
+to the chip.
 
 The model is calibrated at DC before it is used. With sign-off's static
 current of every instance, it must give sign-off's worst static drop of each
 rail within 5%, and the worst drop of every 100 um square within 5% or
-0.2 mV, whichever is larger. The figures follow from the budget. The worst
-static drop is about 11 mV a rail at 160 MHz, so 5% of it is 0.5 mV, a
-sixtieth of the 32 mV a rail that the droop is judged against. The 0.2 mV
-floor is 0.6% of that budget. It keeps a square of little drop, where 5%
-would be a few microvolts, from failing only on where each model places a
-cell along its rail. A model that misses either is wrong and is not used.
+0.2 mV, whichever is larger. A relative error of the resistances carries
+into the whole judged drop, so 5% is 1.6 mV at the 32 mV limit, a twentieth
+of the budget. The 0.2 mV floor is 0.6% of that budget. It keeps a square of
+little drop, where 5% would be a few microvolts, from failing only on where
+each model places a cell along its rail. A model that misses either is
+wrong and is not used.
+
+The pin ties short a rail under a wide cell, which the layout does not do. A
+model of plain rails, with each cell on its nearest rail node and a node at
+least every 5 um, reads the static drop 13% (VDD) and 32% (VSS) higher than
+sign-off and fails the calibration. We judge on the calibrated model and
+solve the worst cases on the plain-rail model as well, so that the effect of
+the ties on the droop is seen.
 
 **Capacitance.** Every node holds the capacitance between the rails of the
 instances at it: the decap cells as measured for release 1.6 (34.75 fF a
-``sg13g2_decap_8``, 17.56 fF a ``sg13g2_decap_4``), the intrinsic supply
-capacitance of the cells that do not switch in the cycle, and half of the
-load of the nets that do not toggle, as in 1.6, because a net held high
-couples VDD to the rest through its driver. The intrinsic capacitance is
-measured with the kit's transistor models in ngspice on the cell types that
-make at least 80% of the placed cell area, with the inputs held, and taken
-by area for the rest. The kit gives no supply capacitance for the SRAM
-macros, so they hold none, which errs on the safe side. In a per-rail solve
-the capacitance goes to an ideal other rail. When both rails move at once
-the capacitor sees their sum, so this is optimistic by the other rail's
-drop at that instant. The page reports both rails so that their sum can be
-read.
+``sg13g2_decap_8`` and 17.56 fF a ``sg13g2_decap_4``, the smallest values
+over 1.08 and 1.2 V and 25 and 125 C), the intrinsic supply capacitance of
+every placed cell, and half of the load of the nets that do not toggle in
+the window, as in 1.6, because a net held high couples VDD to the rest
+through its driver. The intrinsic capacitance is measured with the kit's
+transistor models in ngspice on the cell types that make at least 80% of
+the placed cell area, with the inputs held, and taken by area for the rest.
+The kit gives no supply capacitance for the SRAM macros, so they hold none,
+which errs on the safe side by some 25 pF a macro. In a per-rail solve the
+capacitance goes to an ideal other rail. A burst that the decap holds then
+sees the whole capacitance on each rail, where between two moving rails it
+would see half, so the per-rail solve is pessimistic for the fastest bursts
+and exact once the grid carries the current.
 
-**Current in time.** A cell's charge in a cycle comes from the simulation
-of the final netlist that counts every pin toggle, weighted as in release
-1.6 (review item P4): the instance's internal and twice its switching
-energy from sign-off's instance powers, shared by its pin toggles and
-taken from each rail. Each toggle is placed in time at the clock edge of
-its cycle plus the late arrival of its pin at the typical corner on the
-routed layout, as a triangle whose base is the pin's transition time. The
-clock trees, clock gates and register clock pins are toggles like any
-other. An SRAM macro draws its access energy from the kit's Liberty for the
-state of its enables at the clock edge, at the arrival of its clock pin
-and over its clock-to-output time. Leakage is a constant current. Every
-current is multiplied by 1.25, the margin that the specification puts on
-the peak workload.
+**Current in time.** The simulation of the final netlist without delays
+gives every net toggle in the window with its direction. A cell's charge
+goes on its output transitions, from sign-off's instance powers over the
+harness window:
+
+* switching: a rising output draws twice the instance's mean switching
+  charge from each rail, because its load charges from VDD and the return
+  passes the VSS taps, and a falling one, which discharges locally, draws
+  none, so the average is sign-off's;
+* internal: a register's or clock gate's clock pin draws the Liberty energy
+  of the clock pin at each edge, and the rest of the instance's internal
+  energy is shared by its output toggles;
+* an SRAM macro draws its access energy from the kit's Liberty for the state
+  of its enables at the clock edge, from the arrival of its clock pin over
+  its clock-to-output time, and its input pins their Liberty pin energies;
+* leakage is a constant current.
+
+Each output transition is a triangle at the late arrival of its pin at the
+typical corner on the routed layout, with a base of 2.2 times the pin's
+transition time, and a clock pin's pulse lasts 80 ps. Both widths come from
+ngspice transients of the cells that draw most of the edge charge (the scan
+flop on either clock edge, the clock root, a buffer with 0.5 pF and an
+inverter), whose supply pulses last 2.2 to 4.4 times their output slew
+(``scripts/droop/shapes.py``).
 
 A simulation without delays has no glitches, while a routed block's logic
-does switch more than once where its inputs arrive apart. We add 25% to
-the charge of the combinational cells and none to registers, clock cells
-and macros, whose outputs change once an edge. Published measurements of
-datapath logic put glitch power between a tenth and two fifths of the
-logic's dynamic power. The peak picker and the accumulators, which carry
-the worst cycles, are adders and comparators of that kind, and 25% sits in
-the middle of that range. No timing simulation has measured it here.
+switches more than once where its inputs arrive apart. No timing simulation
+has measured this here. As our own judgement we add 25% of the charge of
+each multi-input logic cell's output toggle, spread from its earliest input
+arrival to its output's, and none to buffers, registers, clock cells and
+macros, whose outputs change once an edge. The worst cases are also solved
+without it.
+
+**Margin.** The selected cycles are the peak cycles of the workload, so the
+judged figure takes them at 1.0. The specification's 1.25 on the peak
+workload belongs to the static drop of the average workload, and the worst
+cases are also given at 1.25. Every result names its scale.
 
 **Cycles.** At both grades: the workload's three cycles of largest block
 charge, and every square's own worst cycle; the cycle of largest block
 charge in the memory-BIST window of ``pdc_mbist`` and ``pdc160_mbist``;
 and at 25 MHz, a shift cycle with every chain toggling and a capture cycle
 of our scan bench. Each is analysed together with the cycle before it, so
-the grid starts the worst cycle in the state that its predecessor left.
+the grid starts the worst cycle in the state that its predecessor left. The
+grid settles to 99% within 0.7 ns, so a run of heavy cycles adds nothing
+inside the block.
 
 **Solve and judge.** Each rail is solved in time with ideal taps, from the
-DC state of the constant currents, by our own sparse solver (fixed step of
-10 ps), which must agree with ngspice on a small grid case kept in
-``tests/cases/droop/`` within 1% or 0.05 mV. The worst instantaneous drop of
-each rail at every node, the static part included, is held to the plan's
-32 mV a rail: the block's static share of 14.4 mV plus its droop of 18 mV
-(section Supply budget). The result is a map of each grade with the worst
-squares named, and the current into each tap over the worst cycles, which
-the integration page hands to the chip for its own analysis with the
-package and its decap.
+DC state of the constant currents, by our own sparse solver (trapezoidal,
+fixed step of 10 ps), which must agree with ngspice on a small grid case
+kept in ``tests/cases/droop/`` within 1% or 0.05 mV. The worst
+instantaneous drop of each rail at every node, the static part included, is
+held to the plan's 32 mV a rail: the block's static share of 14.4 mV plus
+its droop of 18 mV (section Supply budget). The result is a map of each
+mode and grade with the worst squares named. Beside the verdict the page
+gives the sensitivities that decide what a remedy must do: the pulse widths
+halved and doubled, the scale of 1.25, the glitch charge left out, and the
+plain-rail model. The current into each tap over the worst cycles goes to
+the integration page for the chip's own analysis with the package and its
+decap.
 
 Test modes
 ----------
