@@ -63,7 +63,7 @@ against these arrivals.
 
 .. begin table clock-arrival
 
-Run r46, layout of commit eea857a, sign-off folder ``pdc``.
+Run r57, layout of commit 54d59c6, sign-off folder ``pdc``.
 
 ========  ====================  ==================  ====================
 Clock     slow_1p08V_125C (ns)  typ_1p20V_25C (ns)  fast_1p32V_m40C (ns)
@@ -223,7 +223,7 @@ all eight chains (run r08, commit 782cf0d).
 
 .. begin table scan-chains
 
-Run r46, layout of commit eea857a.
+Run r57, layout of commit 54d59c6.
 
 =====  ==============  ===============  =====  =====  ==============================================  =======================================================
 Chain  Input           Output           Clock  Flops  First flop, after the input                     Last flop, before the output
@@ -403,8 +403,9 @@ that the power grid page lists. The specification allows 2% of static drop at
 taps and of the block's own grid add up. From release 1.6 the block takes
 1.2% of the 2% (0.96% at the workload itself, which every sign-off
 configuration holds as a goal), and the chip's grid down to the taps may
-take 0.8% (9.6 mV). The block reaches 0.74% at 133 MHz and 0.88% at 160 MHz
-(run r46). The peak workload is the sustained run on a picket-fence picture
+take 0.8% (9.6 mV). The block reaches 0.749% at 133 MHz and 0.897% at 160 MHz
+with the macros' access power counted (runs r54), against 0.74% and 0.88% by
+the timer's figure of release 1.6. The peak workload is the sustained run on a picket-fence picture
 with luma and candidates every cycle, and the testbench's workload run gives
 the activity for power analysis.
 
@@ -424,17 +425,35 @@ Tap  VDD x 1.25      VSS x 1.25      TopVia2 cuts at least
 ===  ==============  ==============  ======================
 
 Within a cycle the block draws its charge in a burst after each clock edge,
-which the chip's decap and package must supply. On the workload the block
-draws 264 pC a cycle on average and 384 pC in its worst cycle at 133 MHz
-(382 pC at 160 MHz), from our simulation of the final netlist (run r47).
-Drawn within 0.5 ns, the worst cycle is a peak of about 0.77 A on each rail.
-The block's own decap is 1.44 nF, which holds only 46 pC at the block's
-droop share of 32 mV, so most of that charge must come through the taps
-within the cycle. Scan shift at 25 MHz draws up to 913 pC a cycle with
-every flop toggling. The block's estimate of its own droop misses its budget
-(power grid page, section Dynamic drop), so the chip's decap plan and
-package must be checked with the block's worst cycle in a dynamic analysis
-of its own.
+which the chip's decap and package must supply. Our droop analysis solves the
+block's grid in time with ideal taps (power grid page, section Supply
+droop), so the current that it asks of each tap is what the chip's grid,
+decap and package must deliver. In the worst window at 160 MHz
+(``func160_c2290``, run r55) each tap delivers up to 20 to 52 mA for a few
+hundred picoseconds after a clock edge, against 4 to 9 mA on average. The
+waveforms of that window, every 10 ps for each tap of both rails, are in
+``runs/r55_taps_func160_c2290_VDD.tsv`` and ``_VSS.tsv`` (written by
+``scripts/droop/solve.py``). Each tap's charge in every cycle of the
+workload comes from ``scripts/droop/taps.py`` (``make droop``):
+
+===  ================  =====  =======  ==================
+Tap  Place (um)        Share  Mean     Worst cycle
+===  ================  =====  =======  ==================
+1    307.76, 363.82    11.1%  4.46 mA  51.0 pC (8.15 mA)
+2    912.56, 363.82    23.4%  9.42 mA  73.4 pC (11.75 mA)
+3    1517.36, 363.82   22.9%  9.23 mA  65.0 pC (10.41 mA)
+4    307.76, 1091.47   10.2%  4.12 mA  49.0 pC (7.84 mA)
+5    912.56, 1091.47   14.1%  5.69 mA  52.7 pC (8.43 mA)
+6    1517.36, 1091.47  18.2%  7.34 mA  53.7 pC (8.59 mA)
+===  ================  =====  =======  ==================
+
+VDD at 160 MHz over the 77,227 cycles of the workload (run r55). The means
+take the simulation's weighting of sign-off's instance powers without the
+macros' counted access power, about 7 mW more at 160 MHz. VSS is within 1 mA
+of VDD at every tap. The block holds 1.44 nF of decap and some 0.23 nF in
+its idle cells, and its own droop misses the budget, so the chip's decap plan
+and package must be checked with these currents in a dynamic analysis of its
+own.
 
 TopMetal2 is the chip's, and the block carries TopMetal2 only as density fill,
 because the kit's rules hold the block on its own to a global TopMetal2
@@ -745,6 +764,28 @@ its power integrity measured and the budget between block and chip fixed.
   35.0 mW with every flop toggling, with a static drop of at most 0.32%.
 * The dynamic drop is open (see above).
 
+Release 1.7
+===========
+
+Release 1.7 is release 1.5's layout, netlist and views, byte for byte, with
+the SRAM macros' access power counted per access and the droop analysed in
+time.
+
+* The block draws 48.38 mW on the workload at 133 MHz and 57.91 mW at
+  160 MHz (runs r54), 6.04 and 7.24 mW more than the timer's figures of
+  release 1.6, because the timer took the macros' enables as independent.
+  The power goals, restated from release 1.1's power counted the same way,
+  are 48.65 mW and 60.82 mW. The static drop, the tap currents and the
+  current-density checks take the counted power.
+* The memory BIST draws 41.64 mW at 133 MHz and 49.87 mW at 160 MHz in the
+  signed-off element window (runs r54). Scan is unchanged, because the count
+  equals the timer there.
+* The block's droop within a cycle misses its budget of 32 mV a rail, by up
+  to 247.5 mV on the workload (run r55), and no remedy inside the block
+  reaches it (power grid page, section Supply droop). The chip gets the
+  block's tap currents over the worst window and each tap's charge in every
+  cycle (section Power) for its own analysis with the package and decap.
+
 Open points
 ===========
 
@@ -752,3 +793,5 @@ Open points
   the chip's to choose.
 * The tap positions and the chip's share of the IR budget are to be confirmed
   against the chip's grid once it is drawn.
+* The chip's decap and package must hold the block's tap currents, because
+  the block's own droop misses its budget.

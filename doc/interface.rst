@@ -395,6 +395,9 @@ Revision  Release      ID          Differences
                                    Software sees no difference.
 2         1.6          0x50444302  Release 1.5's layout, byte for byte, with its power
                                    integrity measured. Software sees no difference.
+2         1.7          0x50444302  Release 1.5's layout, byte for byte, with the macros'
+                                   access power counted and the droop analysed in time.
+                                   Software sees no difference.
 ========  ===========  ==========  =====================================================
 
 In release 1.1, revision 2 is a metal-only change of revision 1's layout (see

@@ -2,11 +2,10 @@
 Known limitations
 =================
 
-This page lists what is known to be weak or unchecked in the latest release, 1.6 (commit 3f5ad4f),
-whose layout is release 1.5's byte for byte. The droop estimate and the stuck-at test coverage miss
-their targets, and their checks end with an error. The macros' access power would miss the power
-goal at 133 MHz, but no check sees it. The weaknesses after these open items fail no check, and
-each stays listed until a run settles it. The README gives the targets and a short form of the
+This page lists what is known to be weak or unchecked in the latest release, 1.7, whose layout is
+release 1.5's byte for byte. The droop within a cycle and the stuck-at test coverage miss their
+targets, and their checks end with an error. The weaknesses after these open items fail no check,
+and each stays listed until a run settles it. The README gives the targets and a short form of the
 closed and open items.
 
 
@@ -20,12 +19,12 @@ control logic, 27 and 17 with the main bench alone as a release counts them in r
 every check of the sign-off command in all four configurations (both grades on the workload and on
 the memory-BIST march) with the capture mode, the block's static share of 0.96% as a goal of every
 configuration, grid and signal electromigration within the kit's limits, the memory BIST and scan
-within the static share, the chip's slot of 2.60 mm² (goal), the power goals of 43.8 mW at 133 MHz
-and 54.78 mW at 160 MHz, the own checks of ``scripts/`` (floorplan with the slot, the aspect and
+within the static share, the chip's slot of 2.60 mm² (goal), the power goals of 48.65 mW at 133 MHz
+and 60.82 mW at 160 MHz with the macros' access power counted per access (48.38 and 57.91 mW, runs
+r54; restated from release 1.1's counted figure in ``doc/plan.rst``, section Power goals restated), the own checks of ``scripts/`` (floorplan with the slot, the aspect and
 1.0's pin order, decap, spares with their flip-flops, chains, taps, scan shift, four-state reset),
 and the hand-off views, whose timing models agree with the routed block within 2.4 ps at every
-port and corner (``runs/r38_handoff.rst``). Note that the power goals hold by sign-off's figure,
-which the macros' access power below would exceed at 133 MHz.
+port and corner (``runs/r38_handoff.rst``). The goal at 133 MHz holds by 0.27 mW.
 
 The reviews are closed. The speed-grade plan was reviewed twice (``doc/design_review.rst``,
 section Speed-grade review): eleven findings, each closed or covered. The compact outline was
@@ -33,7 +32,9 @@ reviewed once (section Compact-outline review): six findings, each corrected in 
 by a run. The production test was reviewed once (section Production-test review): seven findings,
 T1 fixed in the pattern generator, T4 listed below. The power-integrity methods were reviewed once
 before the first measurement (section Power-integrity review): nine findings, four serious, each
-fixed in the methods and covered by a check.
+fixed in the methods and covered by a check. The droop method of release 1.7 was reviewed once
+before its first full measurement (section Supply-droop review): twelve findings and the row on
+1.6's resistive term, D10 listed below and the rest fixed in the method.
 
 ``make atpg`` writes 1,264 patterns that all pass on the final netlist with the kit's cell models
 (parallel load, 6,482,190 compares), 33 of them also through the scan ports, and a planted fault
@@ -50,17 +51,18 @@ Open items
 Droop within a cycle
 --------------------
 
-The droop estimate of release 1.6 misses its budget of 32 mV a rail in 174 of the 198 squares at
-both grades, worst 675 mV at (700, 1000) in the peak picker (run r47), and ``make -k
-power-checks`` ends with an error for it. The estimate's resistive term limits it: a square's
-worst cycle, about ten times its mean in the peak picker, drawn in 0.5 ns through the resistance
-that the static analysis gives the square. Decap in place of every filler cell changed no square,
-a grid resistance a tenth of today's would leave 34 squares over and one a thirty-third two, and
-the charge spread over the whole cycle 15. None was adopted, and the layout stays 1.5's
-(``doc/power_grid.rst``, section Dynamic drop). A vector-based analysis with the package and the
-chip's decap is what would settle it. From release 1.7 the droop is analysed in time on an RC model
-of the grid instead, which replaces this estimate (``doc/power_grid.rst``, section Supply droop in
-time).
+The droop in time misses its budget of 32 mV a rail at both grades, in the BIST window and in scan
+(run r55): worst 247.5 mV (VDD) and 188.1 mV (VSS) on the workload, 145 and 147 of the 198 squares
+over, 191.3 and 101.9 mV in the BIST window, 278.3 and 203.9 mV in scan, and ``make -k
+power-checks`` ends with an error for it. The worst nodes are Metal1 rails far from their first
+stack (the west channel between the projection macros, the north and south rail ends of the middle
+column), and the whole block fails on the clock-edge burst through the grid's shared resistance to
+its six taps. Three remedies were tried on the model (run r56): decap in every filler site
+(under 1 mV), stacks and short straps on every rail stretch far from a stack (166.6 and 117.0 mV),
+and an ideal clock schedule over 1 ns (225.5 and 174.4 mV). All three together give 127.4 and
+97.7 mV, the best figure. None reaches the budget, and the layout stays 1.5's
+(``doc/power_grid.rst``, section Supply droop). The package and the chip's decap are not in the
+analysis, and the integration page hands the chip the block's tap currents.
 
 Stuck-at test coverage
 ----------------------
@@ -72,16 +74,6 @@ of the BIST write mask), the loop selects stuck towards the macro, and the logic
 102 registers that capture from another clock, which the patterns never compare (2,207 together,
 ``runs/r40_r46_production_test.rst``). Three attempts were made: r40 without test logic (88.88%),
 r41's wider loop, which left 2,178 tracks of global-route overflow, and r42/r43's loop.
-
-Macro access power
-------------------
-
-The timer takes the macros' enables as independent, while the RTL never reads and writes a macro in
-one cycle. Our window analysis counts about 6 mW more access power at 133 MHz (7 mW at 160 MHz) on
-the workload, which would put 133 MHz at about 48.4 mW against the goal of 43.8 mW and the static
-drop at about 0.76%. Sign-off's power figure does not see this, and no run has settled it. It is
-also listed with the power weaknesses below.
-
 
 Weaknesses
 ==========
@@ -133,11 +125,27 @@ What remains weak, though no check fails on it:
   legal ``trst_n`` of 100 ns cannot give. Mutant 98 lowers ``A_BIST_EN`` four cycles early after the
   last read, which no output shows. Both were shown by out-of-rule or pin-level runs only.
 * Power and IR rest on the kit's SRAM power values and on activity from a simulation without cell
-  delays, so glitch power is left out. The timer also takes the macros' enables as independent,
-  while the RTL never reads and writes a macro in one cycle. Our window analysis counts about
-  6 mW more access power at 133 MHz (7 mW at 160 MHz) on the workload, which would put 133 MHz at
-  about 48.4 mW against the goal of 43.8 mW and the static drop at about 0.76%. Sign-off's power
-  figure does not see this, and no run has settled it.
+  delays, so glitch power is left out. The macros' access power is counted per access and given to
+  sign-off as a mean per macro type (``[power] macro_mw``), which spreads the busy map macro's
+  1.39 mW over six macros in the static drop. Our window analysis with each macro's own figure
+  gives 0.761% (VDD) at 133 MHz and 0.912% at 160 MHz, within the 0.96% share (run r52). The count
+  charges a disabled port's clock edge the Liberty's small energy (up to 1.9 pJ), which the model,
+  using one port at a time, may never spend.
+* Sign-off's IR analysis ties each cell's supply pin to its Metal1 mesh by 1 mOhm, which shorts a
+  rail under a wide cell. The droop's grid model reproduces it to pass its calibration. A model of
+  plain rails reads the static drop 13% (VDD) and 32% (VSS) higher, which would bring 160 MHz near
+  or over the block's 0.96% share, still within the specification's 1.6%. The droop's worst cases
+  were solved on both models (234.4 and 210.9 mV on plain rails).
+* The droop's pulses: the widths rest on four cells measured alone in ngspice with lumped loads;
+  an output toggle's internal charge is capped at its Liberty arc energy, which leaves 124 of
+  901 pC of ``func160_block1`` (504 of 1,839 pC of the scan flush) as a constant current; the glitch
+  margin of 25% on multi-input logic is our judgement, not a measurement; arrivals are the late
+  ones at the typical corner; pulses from before a window that land in it are left out. The
+  windows are picked by a square's charge over a cycle, not by the charge near each clock edge at
+  the nodes of highest resistance (review D10). The macros hold no supply capacitance, since the
+  kit gives none.
+* The tap charges per cycle for the chip take the harness's weighting of sign-off's instance
+  powers, without the macros' counted access power (about 6 mW at 133 MHz).
 * The kit's current-density limits hold for 11 years at 105 C. The Metal1 rails reach 66% of them
   at 160 MHz, which would be 114% to 132% of limits derated to 125 C by Black's equation with
   constants that the kit does not give. The chip's mission profile decides.
@@ -160,11 +168,12 @@ release 1.1's record commit (5fbed29).
 Not checked
 ===========
 
-These were not run for release 1.6 (``runs/r47_r49_power_integrity.rst`` and
+These were not run for release 1.7 (``runs/r50_r57_power_settled.rst`` and
 ``doc/power_grid.rst``, section What was not run):
 
 * the 66 element windows of the other eleven macros
 * the BIST entry and exit cycles
-* glitch power
-* any dynamic analysis with vectors and the package
+* glitch power, by a simulation with delays
+* a droop analysis with the package and the chip's decap, or of two rails coupled
+* the remedies of the droop as layout changes (they were tried on the model only)
 * an analysis of the drop at 1.25 times the workload, which is scaled from the workload's drop

@@ -20,7 +20,7 @@ same kind.
 
 .. begin table grid-wires
 
-Run r46, layout of commit eea857a.
+Run r57, layout of commit 54d59c6.
 
 =========  ============  ==========  ==========  ==========  ========  ==================  ===  ===
 Layer      Wires         Direction   Width (um)  Pitch (um)  Gap (um)  Median length (um)  VDD  VSS
@@ -46,7 +46,7 @@ supply columns of the macro.
 
 .. begin table grid-vias
 
-Run r46, layout of commit eea857a.
+Run r57, layout of commit 54d59c6.
 
 =======  ===================  =====  ==================  ====  ====
 Cut      Layers               Cuts   Lower landing (um)  VDD   VSS
@@ -112,7 +112,7 @@ points form the array. A VDD tap and its VSS neighbour sit on adjacent straps,
 
 .. begin table supply-taps
 
-Run r46, layout of commit eea857a, sign-off folder ``pdc``.
+Run r57, layout of commit 54d59c6, sign-off folder ``pdc``.
 
 ===  ============================  ============================
 Tap  VDD, layer (x, y in um)       VSS, layer (x, y in um)
@@ -140,7 +140,7 @@ cell delays, so glitch power is left out.
 
 .. begin table power-window
 
-Run r46, layout of commit eea857a, sign-off folder ``pdc``.
+Run r57, layout of commit 54d59c6, sign-off folder ``pdc``.
 
 ===========================  ================================
 Figure                       Value
@@ -148,7 +148,7 @@ Figure                       Value
 Workload                     testbench run ``+test=workload``
 Mode and corner              func, typ_1p20V_25C
 Window                       41,275 to 620,625 ns (579.4 us)
-Energy in the window         24.5 uJ
+Energy in the window         28.0 uJ
 Pins annotated from the run  100% of 139,900
 ===========================  ================================
 
@@ -162,19 +162,19 @@ drop figures below, whose current includes it. Leakage is part of every group.
 
 .. begin table power-groups
 
-Run r46, layout of commit eea857a, sign-off folder ``pdc``.
+Run r57, layout of commit 54d59c6, sign-off folder ``pdc``.
 
 ===========================  ==========  ======
 Group                        Power (mW)  Share
 ===========================  ==========  ======
-Registers                    20.88       49.3%
-Combinational logic          10.17       24.0%
-Clock trees and clock gates  8.84        20.9%
-SRAM macros (estimate)       2.45        5.8%
-Total                        42.34       100%
-of which internal            28.238      66.69%
-of which switching           14.061      33.21%
-of which leakage             0.043       0.10%
+Registers                    20.88       43.2%
+Combinational logic          10.17       21.0%
+Clock trees and clock gates  8.84        18.3%
+SRAM macros (estimate)       8.49        17.5%
+Total                        48.38       100%
+of which internal            28.238      58.37%
+of which switching           14.061      29.07%
+of which leakage             0.043       0.09%
 ===========================  ==========  ======
 
 .. end table power-groups
@@ -191,13 +191,13 @@ figures are estimates because the SRAM current is.
 
 .. begin table static-drop
 
-Run r46, layout of commit eea857a, sign-off folder ``pdc``.
+Run r57, layout of commit 54d59c6, sign-off folder ``pdc``.
 
 ====  =====================  ====================  =========================================  ====================  ===================
 Rail  Worst at the workload  Mean at the workload  Worst place (um)                           Scaled to 1.25 times  Limit at 1.25 times
 ====  =====================  ====================  =========================================  ====================  ===================
-VDD   8.85 mV, 0.738%        3.38 mV               ``input8355`` (616.516, 1429.15)           11.07 mV, 0.922%      2.0%
-VSS   6.86 mV, 0.572%        3.20 mV               ``clkbuf_leaf_246_clk`` (698.096, 26.154)  8.57 mV, 0.714%       2.0%
+VDD   8.99 mV, 0.749%        3.58 mV               ``input8355`` (616.516, 1429.15)           11.23 mV, 0.936%      2.0%
+VSS   7.02 mV, 0.585%        3.42 mV               ``clkbuf_leaf_246_clk`` (698.096, 26.154)  8.77 mV, 0.731%       2.0%
 ====  =====================  ====================  =========================================  ====================  ===================
 
 .. end table static-drop
@@ -219,7 +219,7 @@ and the worst VSS point is a clock buffer at the south edge.
 .. image:: ir_drop.png
    :width: 100%
 
-Run r46, layout of commit eea857a, sign-off folder ``pdc``. VDD is on the left and VSS on the right, the taps are black squares and the macros are outlined. The bands are in millivolts.
+Run r57, layout of commit 54d59c6, sign-off folder ``pdc``. VDD is on the left and VSS on the right, the taps are black squares and the macros are outlined. The bands are in millivolts.
 
 .. end table drop-map
 
@@ -495,8 +495,8 @@ through the eight chains, the unload of each pattern overlapped with the
 load of the next and one capture cycle between, and then a load of
 alternating ones and zeros into every chain, the most toggling a shift can
 have. The window analysis gives the power and static drop of both, and the
-dynamic estimate runs on their worst cycles. This own check stands in for
-sign-off's power and IR checks of scan.
+droop analysis takes the flush's worst shift cycle and the worst capture
+cycle. This own check stands in for sign-off's power and IR checks of scan.
 
 Both test modes are held to the block's static share, 0.96% a rail, and to
 the droop budget, and their current density is checked as the workload's is.
@@ -591,55 +591,90 @@ The RMS current of the busiest clock nets reaches 0.73 mA, and their peak
 corner's slew, and the fast corner's slew is up to four times shorter, so
 the true peak is higher still.
 
-Dynamic drop
+Supply droop
 ------------
 
-The estimate misses the budget in most squares, at both grades and on both
-rails. The worst squares hold the peak picker, whose worst cycle draws about
-ten times its mean charge.
+The droop misses its budget of 32 mV a rail in most of the block, at both
+grades, in the BIST window and in scan. Run r55 solved all 295 windows on
+both rails at 1.0 (590 rail runs, 12.5 minutes at 8 processes).
 
-=======  ====  ====================  ============================================
-Grade    Rail  Squares over 32 mV    Worst square
-=======  ====  ====================  ============================================
-133 MHz  VDD   174 of 198            675 mV at (700, 1000), ``u_peak_pick``
-133 MHz  VSS   174 of 198            614 mV at (700, 1000), ``u_peak_pick``
-160 MHz  VDD   174 of 198            673 mV at (700, 1000), ``u_peak_pick``
-160 MHz  VSS   174 of 198            613 mV at (700, 1000), ``u_peak_pick``
-=======  ====  ====================  ============================================
+========  ====  =======  ===========================  =============================  ============
+Family    Rail  Windows  Worst drop                   Worst node (um)                Squares over
+========  ====  =======  ===========================  =============================  ============
+133 MHz   VDD   142      247.5 mV, ``func133_c2300``  (7.9, 794.5), west channel     145 of 198
+133 MHz   VSS   142      188.1 mV                     (614.6, 653.9), by the column  147 of 198
+160 MHz   VDD   149      247.5 mV, ``func160_c2290``  (7.9, 794.5), west channel     145 of 198
+160 MHz   VSS   149      188.1 mV                     (614.6, 653.9)                 147 of 198
+BIST 133  VDD   1        187.4 mV                     (935.2, 1428.8), north edge    101 of 198
+BIST 133  VSS   1        99.0 mV                      (625.4, 1432.6), north edge    84 of 198
+BIST 160  VDD   1        191.3 mV                     (935.2, 1428.8)                101 of 198
+BIST 160  VSS   1        101.9 mV                     (625.4, 1432.6)                84 of 198
+Scan      VDD   2        278.3 mV, capture            (868.2, 861.8)                 174 of 198
+Scan      VSS   2        203.9 mV, shift              (614.6, 653.9)                 170 of 198
+========  ====  =======  ===========================  =============================  ============
 
-.. image:: dynamic_drop.png
-   :width: 100%
+.. image:: droop_vdd_160.png
+   :width: 48%
 
-Run r47 at 160 MHz, layout of release 1.5. Squares with a macro's centre
-have no decap in them and are drawn white when they draw no charge.
+.. image:: droop_vss_160.png
+   :width: 48%
 
-The estimated droop is set by the resistive term. The worst square draws
-5.1 pC in its worst cycle against 0.5 pC on average, which makes 8.6 pC on a
-rail with the margin and the switching charge counted twice. Its static drop
-of 3.1 mV over its mean current of 67 uA gives R = 45 ohm, and 8.6 pC over
-0.5 ns through 45 ohm would droop 0.78 V. Its decap of 4.7 pF and half its
-quiet nets hold 0.18 pC at 32 mV. We tried three changes on the
-layout, each computed with the same estimate and none adopted:
+Worst drop of each 100 um square over the 149 windows at 160 MHz, VDD on the
+left and VSS on the right, from blue (0) to dark red (the worst), north up.
+Squares over 32 mV have a black frame, and the macros' squares hold no cell.
 
-* Decap in place of every filler cell that can take one (3,477
-  ``sg13g2_fill_8`` and 685 ``sg13g2_fill_4``, 132.9 pF more over the die)
-  leaves every failing square failing, and the worst at 674 mV. A square of
-  100 um holds at most 27 pF of decap, while the worst square would need
-  some 270 pF to hold its charge at 32 mV.
-* A grid of lower resistance: with R divided by 10, 34 squares still fail,
-  and with R divided by 33, two. The six taps set most of R, and they are
-  the chip's.
-* Spreading the charge over the cycle, as a schedule of clock skews or a
-  pacing of the peak picker would: with the whole 7.5 ns as the window, 15
-  squares still fail at up to 70 mV.
+The worst nodes lie where a Metal1 rail runs far from its first stack. The
+west channel between the projection macros at (7.9, 794.5) has a
+driving-point resistance of 68.7 ohm on Metal1, and two large slew buffers
+there (``load_slew11854`` and ``load_slew11858``, ``sg13g2_buf_8``) switch
+within a few hundred picoseconds of each other. The north and south edges hold the
+passing bus's registers and port buffers at the ends of the middle column's
+rails, which start 71 um from their first stack. Beyond these spots the
+whole block fails, because some 84 pC a rail arrives within the busiest
+0.5 ns after the clock edge, against 1.4 nF of decap and 0.23 nF of idle
+cells. The same cycle reads the same at both grades, because the grid
+settles within 0.7 ns, well inside either period. A step of 2 ps reads the
+worst window 0.1% higher than the 10 ps of the runs.
 
-So no change inside the block brings every square within budget by this
-estimate, and the target stays open. Two things in the estimate itself are
-pessimistic here. R takes the whole static drop of a square as its own,
-while most of it comes from the block's current through shared straps, and
-the worst cycle of a bursty square is applied as if every square peaked by
-the same factor at once. A vector-based dynamic analysis with the package
-and the chip's decap would settle it.
+The verdict holds over every sensitivity of the method, run on the worst
+window of each family (r55):
+
+============================================  ===============  ===============  ===============
+Variant                                       160 MHz VDD      160 MHz VSS      Scan VDD
+============================================  ===============  ===============  ===============
+As judged (1.0)                               247.5 mV         188.1 mV         278.3 mV
+Every current x 1.25                          309.4 mV         235.1 mV         347.9 mV
+Pulse widths halved                           393.6 mV         284.3 mV         424.8 mV
+Pulse widths doubled                          151.1 mV         111.9 mV         168.5 mV
+No glitch charge                              247.5 mV         188.0 mV         277.9 mV
+Plain Metal1 rails, no pin ties               234.4 mV         210.9 mV         321.9 mV
+============================================  ===============  ===============  ===============
+
+We tried three remedies at the causes, each on the same worst windows with
+the same method (r56, ``scripts/droop/variant.py``):
+
+* Decap in every filler site that takes one (4,162 ``sg13g2_fill_8`` and
+  ``sg13g2_fill_4``, 132.9 pF more) lowers the worst by under 1 mV. The
+  burst is drawn within a few hundred ps, and 133 pF spread over the die
+  holds 4 pC at 32 mV.
+* A two-cut stack and a short TopMetal1 strap every 20 um on each stretch
+  of Metal1 rail more than 40 um from a stack (401 on VDD, 313 on VSS,
+  straps of 36 to 48 um) takes the west channel out of the worst. The
+  worst falls to 166.6 mV (VDD) and 117.0 mV (VSS) at the north edge, with
+  119 and 131 squares over.
+* The best that any clock schedule could do, every instance's activity
+  moved by its own offset over 1 ns, gives 225.5 mV and 174.4 mV, and
+  77.0 mV in the BIST window. At 160 MHz the setup slack is 0.097 ns, so a
+  schedule of that size would also cost timing.
+
+All three together give 127.4 mV (VDD) and 97.7 mV (VSS) at 160 MHz, with
+103 and 86 squares over, 72.9 and 81.0 mV in the BIST window and 215.8 and
+157.4 mV in scan. That is the best figure, and it misses. What limits it is
+the clock-edge burst of a fully synchronous block against the grid's
+shared resistance to six taps (a transfer resistance of 0.13 to 0.56 ohm
+from the block's burst to the worst nodes) and the local resistance of a rail and its stack
+(10 to 26 ohm at a single cell). None of the remedies reaches the budget,
+so the layout stays release 1.5's and the target stays open.
 
 Memory BIST
 -----------
@@ -673,33 +708,43 @@ Scan
 ----
 
 Scan at 25 MHz draws about half of the workload's power and a third of its
-static drop, but a cycle's charge is larger than the workload's, so the
-droop estimate fails there too.
+static drop, but a shift cycle with every chain toggling and a capture
+cycle draw more charge at their clock edge than the workload's worst
+cycle, and the droop misses there too (r55, VDD and VSS).
 
-=========================================  ==========  ========  ========  ==================
-Window (25 MHz)                            Power       VDD       VSS       Droop, worst square
-=========================================  ==========  ========  ========  ==================
-32 capture patterns, shift and capture     23.00 mW    0.208%    0.177%    570 mV, 20 squares
-                                                                           within 32 mV
-Alternating load, every flop toggling      34.96 mW    0.316%    0.287%    513 mV, 22 squares
-                                                                           within 32 mV
-=========================================  ==========  ========  ========  ==================
+=========================================  ==========  ========  ========  ======================
+Window (25 MHz)                            Power       VDD       VSS       Droop, VDD and VSS
+=========================================  ==========  ========  ========  ======================
+32 capture patterns, shift and capture     23.00 mW    0.208%    0.177%    278.3 and 163.4 mV in
+                                                                           the capture cycle
+Alternating load, every flop toggling      34.96 mW    0.316%    0.287%    247.8 and 203.9 mV
+=========================================  ==========  ========  ========  ======================
+
+The power and static drop are our window analysis's (run r47). The macros'
+access power in scan, counted per access, equals the timer's within 0.03 mW
+(run r50), because the BIST and functional ports are hardly used there.
 
 What was not run
 ================
 
 * The drop at 1.25 times the workload is scaled, not analysed.
-* The dynamic drop is an estimate from a simulation without delays, which
-  leaves out glitches and gives no time within the cycle. It fails, and no
-  vector-based analysis with the package has been run.
-* The SRAM power, and with it every drop figure, rests on the kit's SRAM
-  timing models and is an estimate. The timer takes the macros' enables as
-  independent, while the RTL never asserts a read and a write together, so
-  our window analysis finds the macros' access energy about 6 mW higher at
-  133 MHz and 7 mW at 160 MHz on the workload than the timer gives. With it
-  the workload would draw about 48.4 mW at 133 MHz, over the goal of 43.8 mW,
-  and its static drop would rise to about 0.76%. Sign-off's power figure
-  does not see this.
+* The droop comes from a simulation without delays, with each toggle placed
+  at the timer's late arrival. Glitches take a margin that no timing
+  simulation has measured, and the pulse widths rest on four cells measured
+  alone in ngspice. The package and the chip's decap are not in it, since the
+  taps are ideal, and no cycle selection by the charge near each clock edge
+  at the nodes of highest resistance was run (review D10).
+* The SRAM power rests on the kit's SRAM timing models. From release 1.7 the
+  macros' access power is counted per access and sign-off gets the
+  difference from the timer through ``[power] macro_mw`` per macro type. The
+  per-type mean spreads the busy map macro's 1.39 mW over six macros in the
+  static drop, and our window analysis with each macro's own figure gives
+  0.761% (VDD) at 133 MHz and 0.912% at 160 MHz, within the block's 0.96%.
+* Sign-off's IR analysis ties each cell's supply pin to its Metal1 mesh by
+  1 mOhm, which shorts a rail under a wide cell. Our grid model reproduces it
+  to pass its calibration. A model of plain rails reads the static drop 13%
+  (VDD) and 32% (VSS) higher, which would bring 160 MHz near or over the
+  block's 0.96% share, still under the specification's 1.6%.
 * The limits hold for 11 years at 105 C. No derated limit for 125 C is given
   by the kit, and the Metal1 rails would exceed one derated by Black's
   equation with our assumed constants.

@@ -36,7 +36,7 @@ decap and fill.
 
 .. begin table spare-summary
 
-Run r46, layout of commit eea857a.
+Run r57, layout of commit 54d59c6.
 
 =================================  ===================
 Figure                             Value
@@ -56,7 +56,7 @@ Of these, without a group          0
 
 .. begin table spare-cells
 
-Run r46, layout of commit eea857a.
+Run r57, layout of commit 54d59c6.
 
 ==================  ======  ==========  =============
 Cell                Inputs  Width (um)  In the layout
@@ -77,7 +77,7 @@ centre is the mean of the group's gates.
 
 .. begin table spare-groups
 
-Run r46, layout of commit eea857a. Every group holds one of each cell of the usual set.
+Run r57, layout of commit 54d59c6. Every group holds one of each cell of the usual set.
 
 ============  ================  =============  =====  ===========  ================  =====================
 Tie cell      Centre (um)       200 um square  Gates  Inputs tied  Flip-flop         Flip-flop centre (um)
@@ -179,7 +179,7 @@ whichever step placed it.
 
 .. begin table decap-summary
 
-Run r46, layout of commit eea857a.
+Run r57, layout of commit 54d59c6.
 
 ===================================  ===============================================================
 Figure                               Value
@@ -210,7 +210,7 @@ around them is many times their area.
 
 .. begin table decap-spread
 
-Run r46, layout of commit eea857a.
+Run r57, layout of commit 54d59c6.
 
 ===================  =======  =======================
 Decap over logic     Squares  Median logic area (um2)

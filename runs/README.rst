@@ -473,6 +473,78 @@ router's total. The record of each run gives its commit, the report lines and wh
      - 81
      - 0 router, 0 deck
      - 0.64
+   * - `r50 <r50_r57_power_settled.rst>`_ SRAM macros' access power counted per access on the workload, BIST and scan windows, and release 1.1's RTL
+     - b7784a6
+     - own checks
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0.64
+   * - `r51 <r50_r57_power_settled.rst>`_ sign-off power, IR and goals with the macro_mw keys on pdc and pdc160
+     - b7784a6
+     - sign-off, partial
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0.64
+   * - `r52 <r50_r57_power_settled.rst>`_ window analysis with each macro's own counted gap
+     - b7784a6
+     - own checks
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0.64
+   * - `r53 <r50_r57_power_settled.rst>`_ DC calibration of the grid model against the four configurations' static drop
+     - 51578a8
+     - own checks
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0.64
+   * - `r54 <r50_r57_power_settled.rst>`_ record runs of the four configurations with the counted access power
+     - b7784a6
+     - sign-off
+     - +1.310 (133 MHz), +0.097 (160 MHz)
+     - 0
+     - +0.029
+     - 81
+     - 0 router, 0 deck
+     - 0.64
+   * - `r55 <r50_r57_power_settled.rst>`_ droop in time: all 295 windows on both rails, and the sensitivities
+     - 51578a8
+     - own checks
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0.64
+   * - `r56 <r50_r57_power_settled.rst>`_ droop remedies tried on the worst windows: decap in fillers, stacks, clock schedule
+     - 51578a8
+     - own checks
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0.64
+   * - `r57 <r50_r57_power_settled.rst>`_ clean release runs of the four configurations, the own and power checks and make atpg from a fresh clone: release 1.7
+     - 54d59c6
+     - sign-off, power checks, patterns
+     - +1.310 (133 MHz), +0.097 (160 MHz)
+     - 0
+     - +0.029
+     - 81
+     - 0 router, 0 deck
+     - 0.64
 
 The timing models that ``make handoff`` wrote from the r08 layout are compared with the routed
 block in `r08_handoff.rst <r08_handoff.rst>`_. ``signoff.csv`` holds the main figures of the last
