@@ -619,9 +619,38 @@ Scan      VSS   2        203.9 mV, shift              (614.6, 653.9)            
 .. image:: droop_vss_160.png
    :width: 48%
 
-Worst drop of each 100 um square over the 149 windows at 160 MHz, VDD on the
-left and VSS on the right, from blue (0) to dark red (the worst), north up.
-Squares over 32 mV have a black frame, and the macros' squares hold no cell.
+.. image:: droop_vdd_133.png
+   :width: 48%
+
+.. image:: droop_vss_133.png
+   :width: 48%
+
+Worst drop of each 100 um square over the 149 windows at 160 MHz (top) and
+the 142 windows at 133 MHz (bottom), VDD on the left and VSS on the right,
+from blue (0) to dark red (the worst), north up. Squares over 32 mV have a
+black frame, and the macros' squares hold no cell. The worst squares, with
+the hierarchies that draw the most charge in them:
+
+=======  ====  ===========  ========  ===========================================
+Grade    Rail  Square (um)  Worst     Drawn mostly by
+=======  ====  ===========  ========  ===========================================
+133 MHz  VDD   (0, 700)     247.5 mV  top level, ``u_luma_if``, ``u_ahb_if``
+133 MHz  VDD   (900, 1400)  195.3 mV  ``u_pass_pipe``, top level
+133 MHz  VDD   (800, 1400)  193.1 mV  ``u_pass_pipe``, top level
+133 MHz  VDD   (600, 1400)  192.9 mV  ``u_pass_pipe``, top level
+133 MHz  VSS   (600, 600)   188.1 mV  top level, ``u_spec_fetch``, ``u_proj_acc``
+133 MHz  VSS   (0, 700)     154.9 mV  top level, ``u_luma_if``, ``u_proj_acc``
+133 MHz  VSS   (100, 700)   118.3 mV  top level, ``u_proj_acc``, ``u_luma_if``
+133 MHz  VSS   (200, 700)   110.6 mV  top level, ``u_proj_acc``, ``u_proj_store``
+160 MHz  VDD   (0, 700)     247.5 mV  top level, ``u_luma_if``, ``u_ahb_if``
+160 MHz  VDD   (900, 1400)  196.6 mV  ``u_pass_pipe``, top level
+160 MHz  VDD   (800, 1400)  194.3 mV  ``u_pass_pipe``, top level
+160 MHz  VDD   (600, 1400)  194.2 mV  ``u_pass_pipe``, top level
+160 MHz  VSS   (600, 600)   188.1 mV  top level, ``u_spec_fetch``, ``u_proj_acc``
+160 MHz  VSS   (0, 700)     155.0 mV  top level, ``u_luma_if``, ``u_ahb_if``
+160 MHz  VSS   (100, 700)   118.4 mV  top level, ``u_proj_acc``, ``u_luma_if``
+160 MHz  VSS   (200, 700)   110.7 mV  top level, ``u_proj_acc``, ``u_proj_store``
+=======  ====  ===========  ========  ===========================================
 
 The worst nodes lie where a Metal1 rail runs far from its first stack. The
 west channel between the projection macros at (7.9, 794.5) has a
