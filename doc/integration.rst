@@ -411,17 +411,18 @@ the activity for power analysis.
 
 The taps do not share the current evenly. The chip must size each tap's
 TopVia2 cuts for the current below, at 160 MHz and 1.25 times the workload
-(run r47), at the kit's 10 mA a cut.
+with the macros' access power counted (run r57), at the kit's 10 mA a cut.
+Tap 6 needs two cuts from release 1.7 on.
 
 ===  ==============  ==============  ======================
 Tap  VDD x 1.25      VSS x 1.25      TopVia2 cuts at least
 ===  ==============  ==============  ======================
-1    6.33 mA         6.71 mA         1
-2    11.87 mA        11.41 mA        2
-3    11.76 mA        11.70 mA        2
-4    5.82 mA         6.20 mA         1
-5    7.26 mA         7.22 mA         1
-6    9.72 mA         9.50 mA         1
+1    8.98 mA         9.21 mA         1
+2    12.24 mA        11.86 mA        2
+3    12.28 mA        12.26 mA        2
+4    8.41 mA         8.73 mA         1
+5    7.60 mA         7.66 mA         1
+6    10.79 mA        10.57 mA        2
 ===  ==============  ==============  ======================
 
 Within a cycle the block draws its charge in a burst after each clock edge,

@@ -158,3 +158,18 @@ and all four configurations end SIGNOFF PASS with 31 checks, the lock and the re
 The figures equal r54's: 48.379 and 57.912 mW on the workload, 41.638 and 49.874 mW in the BIST
 windows, setup +1.310 and +0.097 ns, hold +0.029 ns, static drop 0.749% and 0.897%. The own checks
 of ``scripts/`` passed. ``make -k power-checks`` and ``make atpg`` followed on the same build.
+
+Grid electromigration passes in all four configurations with the counted power, worst 66.39% on a
+VSS Metal1 rail at 160 MHz, and the taps' currents at 1.25 times now ask two TopVia2 cuts at tap 6
+as well as at taps 2 and 3::
+
+    PASS VSS Metal1 wires: worst 66.39% of 0.440 mA at (978.245, 18.900), 0 over 100%
+    6    TopMetal1  1517.360  1091.470  (1517.360, 1088.560)  8.633       10.791     2
+
+``make atpg`` wrote the same STIL as release 1.6 byte for byte; its 1,264 patterns pass on the final
+netlist (6,482,190 compares, and 33 through the scan ports), the planted fault fails them, and the
+coverage of 96.78% misses the 98% target as before::
+
+    PATTERNS PASS: 1264 patterns, 6482190 compares (parallel, 78 s)
+    PATTERNS FAIL: 908 mismatches in 1264 patterns, 6482190 compares (parallel, 86 s)
+    TARGET MISSED: test coverage 96.78% against 98%
