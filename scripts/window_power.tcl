@@ -237,8 +237,8 @@ close $file
 stage audit
 
 # Access power that the timer leaves out, added to each macro for the drop only
-set extra_file [setting MACRO_EXTRA]
-if {$extra_file ne ""} {
+if {[info exists ::env(MACRO_EXTRA)] && $::env(MACRO_EXTRA) ne ""} {
+  set extra_file $::env(MACRO_EXTRA)
   set extra [dict create]
   set file [open $extra_file]
   while {[gets $file line] >= 0} {
