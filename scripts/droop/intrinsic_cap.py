@@ -146,6 +146,8 @@ def write_deck(folder, cells, circuits, directions):
 
 
 def measure(folder, cells, circuits, directions, spiceinit):
+    # ngspice starts in the folder, so the deck's path must not be relative to ours
+    folder = os.path.abspath(folder)
     os.makedirs(folder, exist_ok=True)
 
     # ngspice takes the kit's search path from a .spiceinit in the folder it starts in.

@@ -144,6 +144,8 @@ def write_deck(folder, items, circuits):
 
 
 def simulate(folder, items, circuits, spiceinit):
+    # ngspice starts in the folder, so the deck's path must not be relative to ours
+    folder = os.path.abspath(folder)
     os.makedirs(folder, exist_ok=True)
     shutil.copyfile(spiceinit, os.path.join(folder, ".spiceinit"))
     if not shutil.which("ngspice"):
