@@ -168,7 +168,7 @@ release 1.1's record commit (5fbed29).
 Not checked
 ===========
 
-These were not run for release 1.7 (``runs/r50_r57_power_settled.rst`` and
+These were not run for release 1.7 (``runs/r50_r58_power_settled.rst`` and
 ``doc/power_grid.rst``, section What was not run):
 
 * the 66 element windows of the other eleven macros

@@ -473,7 +473,7 @@ router's total. The record of each run gives its commit, the report lines and wh
      - 81
      - 0 router, 0 deck
      - 0.64
-   * - `r50 <r50_r57_power_settled.rst>`_ SRAM macros' access power counted per access on the workload, BIST and scan windows, and release 1.1's RTL
+   * - `r50 <r50_r58_power_settled.rst>`_ SRAM macros' access power counted per access on the workload, BIST and scan windows, and release 1.1's RTL
      - b7784a6
      - own checks
      - not run
@@ -482,7 +482,7 @@ router's total. The record of each run gives its commit, the report lines and wh
      - not run
      - not run
      - 0.64
-   * - `r51 <r50_r57_power_settled.rst>`_ sign-off power, IR and goals with the macro_mw keys on pdc and pdc160
+   * - `r51 <r50_r58_power_settled.rst>`_ sign-off power, IR and goals with the macro_mw keys on pdc and pdc160
      - b7784a6
      - sign-off, partial
      - not run
@@ -491,7 +491,7 @@ router's total. The record of each run gives its commit, the report lines and wh
      - not run
      - not run
      - 0.64
-   * - `r52 <r50_r57_power_settled.rst>`_ window analysis with each macro's own counted gap
+   * - `r52 <r50_r58_power_settled.rst>`_ window analysis with each macro's own counted gap
      - b7784a6
      - own checks
      - not run
@@ -500,7 +500,7 @@ router's total. The record of each run gives its commit, the report lines and wh
      - not run
      - not run
      - 0.64
-   * - `r53 <r50_r57_power_settled.rst>`_ DC calibration of the grid model against the four configurations' static drop
+   * - `r53 <r50_r58_power_settled.rst>`_ DC calibration of the grid model against the four configurations' static drop
      - 51578a8
      - own checks
      - not run
@@ -509,7 +509,7 @@ router's total. The record of each run gives its commit, the report lines and wh
      - not run
      - not run
      - 0.64
-   * - `r54 <r50_r57_power_settled.rst>`_ record runs of the four configurations with the counted access power
+   * - `r54 <r50_r58_power_settled.rst>`_ record runs of the four configurations with the counted access power
      - b7784a6
      - sign-off
      - +1.310 (133 MHz), +0.097 (160 MHz)
@@ -518,7 +518,7 @@ router's total. The record of each run gives its commit, the report lines and wh
      - 81
      - 0 router, 0 deck
      - 0.64
-   * - `r55 <r50_r57_power_settled.rst>`_ droop in time: all 295 windows on both rails, and the sensitivities
+   * - `r55 <r50_r58_power_settled.rst>`_ droop in time: all 295 windows on both rails, and the sensitivities
      - 51578a8
      - own checks
      - not run
@@ -527,7 +527,7 @@ router's total. The record of each run gives its commit, the report lines and wh
      - not run
      - not run
      - 0.64
-   * - `r56 <r50_r57_power_settled.rst>`_ droop remedies tried on the worst windows: decap in fillers, stacks, clock schedule
+   * - `r56 <r50_r58_power_settled.rst>`_ droop remedies tried on the worst windows: decap in fillers, stacks, clock schedule
      - 51578a8
      - own checks
      - not run
@@ -536,9 +536,18 @@ router's total. The record of each run gives its commit, the report lines and wh
      - not run
      - not run
      - 0.64
-   * - `r57 <r50_r57_power_settled.rst>`_ clean release runs of the four configurations, the own and power checks and make atpg from a fresh clone: release 1.7
-     - 54d59c6
+   * - `r57 <r50_r58_power_settled.rst>`_ clean release runs of the four configurations from a fresh clone, then the own and power checks and make atpg on its build
+     - 54d59c6, d5e23c9
      - sign-off, power checks, patterns
+     - +1.310 (133 MHz), +0.097 (160 MHz)
+     - 0
+     - +0.029
+     - 81
+     - 0 router, 0 deck
+     - 0.64
+   * - `r58 <r50_r58_power_settled.rst>`_ clean release runs of the four configurations from a fresh clone of the fixed line: release 1.7
+     - c4ee288
+     - sign-off
      - +1.310 (133 MHz), +0.097 (160 MHz)
      - 0
      - +0.029

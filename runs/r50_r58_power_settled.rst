@@ -1,4 +1,4 @@
-Runs r50 to r57: macro access power counted, droop in time, release 1.7
+Runs r50 to r58: macro access power counted, droop in time, release 1.7
 =======================================================================
 
 Release 1.7 settles the two power figures that release 1.6 left open, on 1.5's layout, which it
@@ -143,8 +143,8 @@ None reaches 32 mV, so none was made in the layout, and the droop stays open wit
 of 127.4 mV. What was not run: the remedies as layout changes with their routing and checks, the
 coupled two-rail solve, and the package.
 
-r57: release runs
------------------
+r57 and r58: release runs
+-------------------------
 
 A fresh clone of commit 54d59c6 with ``build/`` linked to an empty folder ran ``make signoff
 THREADS=8 SIGNOFF_ARGS=--release``. The final DEF equals 1.5's byte for byte (sha256 f6325db6...),
@@ -158,6 +158,20 @@ and all four configurations end SIGNOFF PASS with 31 checks, the lock and the re
 The figures equal r54's: 48.379 and 57.912 mW on the workload, 41.638 and 49.874 mW in the BIST
 windows, setup +1.310 and +0.097 ns, hold +0.029 ns, static drop 0.749% and 0.897%. The own checks
 of ``scripts/`` passed. ``make -k power-checks`` and ``make atpg`` followed on the same build.
+The power checks stopped twice on our own scripts, each fixed in a commit of its own: the window
+analysis asked for its new macro table where none was given (c4ee288), and the droop's ngspice
+steps could not find their deck under make's relative build folder (d5e23c9). The checks then ran
+again on r57's build with the scripts of d5e23c9, from the step that had stopped.
+
+r58 is the release runs of the fixed line: a fresh clone of c4ee288 with ``build/`` linked to an
+empty folder ran ``make signoff THREADS=8 SIGNOFF_ARGS=--release``, with the same final DEF and the
+same figures, all four SIGNOFF PASS with 31 checks. Commit d5e23c9 changes only two droop scripts,
+which ``make signoff`` does not read, so release 1.7 is d5e23c9::
+
+    SIGNOFF PASS pdc: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS pdc160: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS pdc160_mbist: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS pdc_mbist: 31 passed; not applicable: frozen, levels, faults
 
 Grid electromigration passes in all four configurations with the counted power, worst 66.39% on a
 VSS Metal1 rail at 160 MHz, and the taps' currents at 1.25 times now ask two TopVia2 cuts at tap 6
