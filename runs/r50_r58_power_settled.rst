@@ -173,6 +173,18 @@ which ``make signoff`` does not read, so release 1.7 is d5e23c9::
     SIGNOFF PASS pdc160_mbist: 31 passed; not applicable: frozen, levels, faults
     SIGNOFF PASS pdc_mbist: 31 passed; not applicable: frozen, levels, faults
 
+The power checks end as release 1.6's did, with the droop the one failing step. Signal
+electromigration, the macros' count with its ``macro_mw`` keys as committed, the BIST windows and
+scan pass, and the droop of all 295 windows, its sensitivities and the summary tables and maps equal
+r55's file for file::
+
+    pdc: macro_mw as committed
+    MBIST WINDOWS PASS
+    window scan: PASS in 103 s, 23.00 mW, VDD 0.208%, VSS 0.177%
+    PASS: every rail within the calibration tolerance
+    func160 VDD: 149 cases, worst 247.5 mV in func160_c2290 at Metal1 (7.9, 794.5), 145 of 198 squares over 32 mV
+    FAIL: 10 family rails over 32 mV
+
 Grid electromigration passes in all four configurations with the counted power, worst 66.39% on a
 VSS Metal1 rail at 160 MHz, and the taps' currents at 1.25 times now ask two TopVia2 cuts at tap 6
 as well as at taps 2 and 3::
