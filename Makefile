@@ -37,6 +37,7 @@ include atpg/atpg.mk
 include scripts/activity/activity.mk
 include scripts/power.mk
 include flow/handoff.mk
+include doc/doc.mk
 
 # Placed design, as the layout stages leave it
 PLACED_DB = $(PNR_DIR)/3_place.odb
@@ -122,6 +123,7 @@ early: place
 
 # Continuous integration
 ci: lint
+	$(MAKE) --no-print-directory docs docs-cases
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
 	$(SIGNOFF) run signoff/$(TOP)160.toml --only $(CI_CHECKS_160) --out build/signoff/$(TOP)160
 	$(MAKE) --no-print-directory place check equiv-place early

@@ -529,14 +529,14 @@ page.
 Modes
 -----
 
-======  ================  ===================================  =======================
-Mode    Name              Clocks                               Held
-======  ================  ===================================  =======================
-func    functional        clk 7.5, hclk 10, tck 50 ns          test_mode 0, scan_en 0
-shift   scan shift        all three at 40 ns (25 MHz)          test_mode 1, scan_en 1
-capture stuck-at capture  all three at 40 ns (25 MHz)          test_mode 1, scan_en 0
-mbist   memory BIST       as func                              test_mode 0, scan_en 0
-======  ================  ===================================  =======================
+=======  ================  ===================================  ======================
+Mode     Name              Clocks                               Held
+=======  ================  ===================================  ======================
+func     functional        clk 7.5, hclk 10, tck 50 ns          test_mode 0, scan_en 0
+shift    scan shift        all three at 40 ns (25 MHz)          test_mode 1, scan_en 1
+capture  stuck-at capture  all three at 40 ns (25 MHz)          test_mode 1, scan_en 0
+mbist    memory BIST       as func                              test_mode 0, scan_en 0
+=======  ================  ===================================  ======================
 
 In the mbist mode the BIST paths into the macros are timed at ``clk`` as
 well. Setup uncertainty is 3% of each period (0.225 ns on ``clk``) and hold
