@@ -26,10 +26,19 @@ MACRO_POWER_PERIOD_pdc160_mbist = 6.25
 # Release 1.1 for its own count, a checkout of commit eaa3482
 MACRO_POWER_RELEASE ?= $(MACRO_POWER_DIR)/rel11
 
+# Names in the generated headers
+# A header names each input relative to the checkout or its build folder. Folders elsewhere need a
+# name of their own (NAME=DIR in MACRO_POWER_FOLDERS), and MACRO_POWER_RUN names the run.
+MACRO_POWER_RUN ?=
+MACRO_POWER_FOLDERS ?=
+MACRO_POWER_NAMES = $(foreach folder,$(MACRO_POWER_FOLDERS),--folder $(folder))
+
 macro_power_simulator = $(if $(VERILATOR),$(VERILATOR),$(error VERILATOR is not set, and tools/tools.mk names the simulator))
 MACRO_POWER_BUILD = python3 scripts/macro_power/build.py --verilator '$(macro_power_simulator)' --yosys '$(YOSYS)' \
     --threads $(THREADS)
-MACRO_POWER_COUNT = python3 scripts/macro_power/count.py $(MACRO_POWER_LIBS)
+MACRO_POWER_COUNT = python3 scripts/macro_power/count.py $(MACRO_POWER_LIBS) $(MACRO_POWER_NAMES)
+MACRO_POWER_PRICE = python3 scripts/macro_power/power.py $(MACRO_POWER_LIBS) $(MACRO_POWER_NAMES) \
+    $(if $(MACRO_POWER_RUN),--run $(MACRO_POWER_RUN))
 
 .PHONY: macro-power macro-power-build macro-power-scan macro-power-rtl macro-power-release macro-power-cases
 
@@ -44,7 +53,7 @@ macro-power: macro-power-build
 	        pdc_mbist) period=$(MACRO_POWER_PERIOD_pdc_mbist);; pdc160_mbist) period=$(MACRO_POWER_PERIOD_pdc160_mbist);; esac; \
 	    $(MACRO_POWER_COUNT) --build $(MACRO_POWER_DIR)/sim --config signoff/$$config.toml --period $$period \
 	        --netlist $(MACRO_POWER_NETLIST) --out $(MACRO_POWER_DIR)/$$config || { status=1; continue; }; \
-	    python3 scripts/macro_power/power.py $(MACRO_POWER_DIR)/$$config/counts_$$config.tsv $(MACRO_POWER_LIBS) \
+	    $(MACRO_POWER_PRICE) $(MACRO_POWER_DIR)/$$config/counts_$$config.tsv \
 	        --timer $(MACRO_POWER_SIGNOFF)/$$config/power/instances.tsv \
 	        --activity $(MACRO_POWER_SIGNOFF)/$$config/activity/activity.tcl \
 	        --out $(MACRO_POWER_DIR)/macro_power_$$config.tsv --toml $(MACRO_POWER_DIR)/macro_power_$$config.toml \
@@ -61,7 +70,7 @@ macro-power-scan:
 	$(MACRO_POWER_COUNT) --build $(MACRO_POWER_DIR)/scan_sim --test scan_power --period 40 --window scan --window flush \
 	    --scope TOP.scan_power_tb.dut. --netlist $(MACRO_POWER_NETLIST) --out $(MACRO_POWER_DIR)/scan
 	@status=0; for window in scan flush; do \
-	    python3 scripts/macro_power/power.py $(MACRO_POWER_DIR)/scan/counts_$$window.tsv $(MACRO_POWER_LIBS) \
+	    $(MACRO_POWER_PRICE) $(MACRO_POWER_DIR)/scan/counts_$$window.tsv \
 	        --timer $(MACRO_POWER_SCAN_TIMER) --timer-window $$window --out $(MACRO_POWER_DIR)/macro_power_$$window.tsv \
 	        > $(MACRO_POWER_DIR)/$$window.log || status=1; \
 	    echo "$$window: $$(head -n 1 $(MACRO_POWER_DIR)/$$window.log)"; tail -n 1 $(MACRO_POWER_DIR)/$$window.log; \
@@ -88,8 +97,17 @@ macro-power-release:
 	    --out $(MACRO_POWER_DIR)/rel11_sim
 	$(MACRO_POWER_COUNT) --build $(MACRO_POWER_DIR)/rel11_sim --test workload --period 7.5 --window workload \
 	    --root $(MACRO_POWER_RELEASE) --out $(MACRO_POWER_DIR)/rel11_workload
-	python3 scripts/macro_power/power.py $(MACRO_POWER_DIR)/rel11_workload/counts_workload.tsv $(MACRO_POWER_LIBS) \
+	$(MACRO_POWER_PRICE) $(MACRO_POWER_DIR)/rel11_workload/counts_workload.tsv \
 	    --out $(MACRO_POWER_DIR)/macro_power_rel11.tsv
 
+# A header must name no absolute path, so a counts file that holds one stops power.py.
 macro-power-cases:
 	python3 tests/cases/macro_power/run_cases.py
+	@mkdir -p $(MACRO_POWER_DIR)/cases
+	@if python3 scripts/macro_power/power.py tests/cases/macro_power/absolute_counts.tsv --liberty tests/cases/macro_power/good.lib \
+	    --out $(MACRO_POWER_DIR)/cases/absolute.tsv > $(MACRO_POWER_DIR)/cases/absolute.log 2>&1; then \
+	    echo "FAIL absolute path in a counts header: power.py passed"; exit 1; \
+	elif grep -q 'lies outside the checkout and the build folder' $(MACRO_POWER_DIR)/cases/absolute.log; then \
+	    echo "PASS absolute path in a counts header: power.py stopped"; \
+	else echo "FAIL absolute path in a counts header: power.py stopped for another reason"; \
+	    cat $(MACRO_POWER_DIR)/cases/absolute.log; exit 1; fi
