@@ -9,6 +9,14 @@ CHAIN_LIST ?= $(PNR_DIR)/chains.txt
 # every cell a function of its inputs with no delay.
 CHECK_SIM = $(SIM) sim --timescale 1ns/1ps -nospecify --threads $(THREADS) --seed 1
 
+# Memory-BIST fault simulation: one compiled two-state model a batch of faults, run from an all-zero,
+# an all-one and a seeded random start
+BIST_SIM_BUILD = $(SIM) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --x-initial unique --x-assign unique --top-module bist_tb --build-jobs 1 -Mdir obj -o ../bench
+BIST_SIM_ZERO = +verilator+rand+reset+0
+BIST_SIM_ONE = +verilator+rand+reset+1
+BIST_SIM_RANDOM = +verilator+rand+reset+2 +verilator+seed+1
+
 .PHONY: scan-shift reset-x reset-x-rtl reset-x-netlist
 
 scan-shift: $(FINAL_NETLIST) $(CHAIN_LIST) scripts/scan_shift/run.tcl scripts/scan_shift/scan_shift_tb.sv
