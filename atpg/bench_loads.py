@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan loads of the first capture patterns of a STIL file, as a $readmemh file for the testbench."""
+"""Scan loads of the first all-clock capture patterns of a STIL file, as a $readmemh file for the testbench."""
 
 import argparse
 import gzip
@@ -21,6 +21,8 @@ INPUT_FIELDS = (
 )
 CLOCKS = ("clk", "hclk", "tck")
 RESETS = ("rst_n", "hresetn", "trst_n")
+# Captures of one clock alone, which the testbench does not take
+ONE_CLOCK_PROCEDURES = ("capture_clk", "capture_hclk", "capture_tck")
 
 # The testbench applies this timing itself, so the file must use the same.
 WAVEFORMS = (
@@ -218,6 +220,8 @@ def select(calls, inputs, chains, count):
                 raise StilError(f"{current['label']}: capture inputs hold other characters than D, U, P")
             current["inputs"] = values
             pending = current
+        elif procedure in ONE_CLOCK_PROCEDURES:
+            continue
         else:
             raise StilError(f"unknown procedure {procedure}")
     raise StilError(f"{len(chosen)} capture patterns with an unload, {count} were due")

@@ -4,8 +4,13 @@
 // rail set is unknown. Every pattern block holds one pattern type, since the type fixes scan_en,
 // the clocks and the resets. Deterministic patterns come from a SAT solver, one fault at a time,
 // over the fault's cone; an unsatisfiable cone is the proof that the fault is untestable.
+// Release 1.5's procedure (every clock pulsed together) runs first, and the faults it leaves are then
+// targeted with captures that pulse one clock alone, in which the registers that capture from
+// another clock are compared. With --x-analysis it reads a pattern file back and gives every
+// unknown value at a flop or an output its reason.
 
 #include <algorithm>
+#include <array>
 #include <atomic>
 #include <cstdint>
 #include <cstdio>
@@ -13,6 +18,8 @@
 #include <cstring>
 #include <fstream>
 #include <map>
+#include <memory>
+#include <set>
 #include <mutex>
 #include <numeric>
 #include <queue>
@@ -46,8 +53,14 @@ struct Random {
 enum { OP_NOT = -1, OP_AND = -2, OP_OR = -3, OP_XOR = -4, OP_ZERO = -5, OP_ONE = -6 };
 enum Role { ROLE_DATA, ROLE_CLOCK, ROLE_RESET, ROLE_TEST_MODE, ROLE_SCAN_EN, ROLE_SCAN_IN };
 enum Driver { DRV_NONE, DRV_GATE, DRV_PI, DRV_ZERO, DRV_ONE, DRV_X, DRV_FF };
-enum PatternType { PT_CAPTURE, PT_RESET, PT_CHAIN };
-static const char* TYPE_NAMES[] = {"capture", "reset", "chain"};
+enum PatternType { PT_CAPTURE, PT_RESET, PT_CHAIN, PT_CLK, PT_HCLK, PT_TCK, PT_TYPES };
+static const char* TYPE_NAMES[] = {"capture", "reset", "chain", "capture_clk", "capture_hclk", "capture_tck"};
+static const char* CLOCK_NAMES[] = {"clk", "hclk", "tck"};
+static const int ONE_CLOCK_TYPES[] = {PT_CLK, PT_HCLK, PT_TCK};
+
+// A one-clock capture pulses the clock of that index alone
+static bool oneClock(int type) { return type >= PT_CLK; }
+static int pulsedClock(int type) { return type - PT_CLK; }
 enum FfPin { FP_D, FP_SD, FP_SE, FP_RB, FP_CLK, FP_Q };
 static const char* FF_PIN_NAMES[] = {"D", "SCD", "SCE", "RESET_B", "CLK", "Q"};
 
@@ -66,6 +79,7 @@ struct Gate {
 struct Flop {
     int pin[6];  // D SD SE RB CLK Q, -1 if open
     int edge;    // 0 rising, 1 falling, 2 not on a chain, 3 rising but capturing from another clock
+    int clock = -1;  // index into CLOCK_NAMES, -1 for a flop outside the chains with no clock port
 };
 
 struct Fault {
@@ -85,6 +99,7 @@ struct Model {
     vector<Flop> flops;
     vector<int> driverKind, driverIndex;
     vector<pair<int, Role>> pis;
+    vector<int> piClock;  // index into CLOCK_NAMES for a clock port, else -1
     vector<string> piNames, poNames;
     vector<int> pos;
     vector<char> clockNet, macroInput;
@@ -125,6 +140,79 @@ static word tableOf(const vector<int>& ops, int inputs) {
         if (stack.back()) table |= word(1) << m;
     }
     return table;
+}
+
+static string clockList(unsigned mask) {
+    string text;
+    for (int c = 0; c < 3; c++)
+        if (mask & (1u << c)) text += (text.empty() ? "" : " and ") + string(CLOCK_NAMES[c]);
+    return text.empty() ? "no clock port" : text;
+}
+
+// Clock domains
+// A one-clock capture compares the flops marked as capturing from another clock (edge 3) because
+// their sources in other domains are held. That holds only if every chain flop takes its clock
+// from exactly one port and the marks are exactly the rising-edge chain flops whose data or
+// clock-gate enable comes from another clock's flops, so a model that breaks either is refused.
+static void checkClocks(Model& model) {
+    vector<unsigned char> reach(model.nets, 0);
+    vector<int> front;
+    for (size_t i = 0; i < model.pis.size(); i++) {
+        if (model.piClock[i] < 0) continue;
+        reach[model.pis[i].first] |= 1u << model.piClock[i];
+        front.push_back(model.pis[i].first);
+    }
+    for (size_t k = 0; k < front.size(); k++) {
+        int net = front[k];
+        if (!model.clockNet[net]) die("net " + to_string(net) + " carries " + clockList(reach[net]) + " but is not a clock net");
+        for (auto& load : model.gateLoads[net]) {
+            int out = model.gates[load.first].out;
+            if (out < 0 || (reach[out] | reach[net]) == reach[out]) continue;
+            reach[out] |= reach[net];
+            front.push_back(out);
+        }
+    }
+    for (int f = 0; f < (int)model.flops.size(); f++) {
+        Flop& flop = model.flops[f];
+        unsigned mask = flop.pin[FP_CLK] >= 0 ? reach[flop.pin[FP_CLK]] : 0;
+        flop.clock = -1;
+        for (int c = 0; c < 3; c++)
+            if (mask == (1u << c)) flop.clock = c;
+        if (flop.clock < 0 && (flop.edge != 2 || mask))
+            die("flop " + to_string(f) + " takes its clock from " + clockList(mask));
+    }
+
+    // clocks of the flops in each net's combinational fan-in
+    vector<unsigned char> sourceClocks(model.nets, 0);
+    for (auto& flop : model.flops)
+        if (flop.pin[FP_Q] >= 0 && flop.clock >= 0) sourceClocks[flop.pin[FP_Q]] = 1u << flop.clock;
+    for (int g : model.order) {
+        const Gate& gate = model.gates[g];
+        if (gate.out < 0 || model.clockNet[gate.out]) continue;
+        for (int net : gate.in)
+            if (net >= 0 && !model.clockNet[net]) sourceClocks[gate.out] |= sourceClocks[net];
+    }
+    for (int f = 0; f < (int)model.flops.size(); f++) {
+        const Flop& flop = model.flops[f];
+        if (flop.edge != 0 && flop.edge != 3) continue;
+        unsigned sources = flop.pin[FP_D] >= 0 ? sourceClocks[flop.pin[FP_D]] : 0;
+        int net = flop.pin[FP_CLK];
+        while (net >= 0 && model.driverKind[net] == DRV_GATE) {
+            const Gate& gate = model.gates[model.driverIndex[net]];
+            net = -1;
+            for (int in : gate.in) {
+                if (in >= 0 && model.clockNet[in]) net = in;
+                else if (in >= 0) sources |= sourceClocks[in];
+            }
+        }
+        unsigned others = sources & ~(1u << flop.clock);
+        if (flop.edge == 3 && !others)
+            die("flop " + to_string(f) + " is marked as capturing from another clock, but its sources are flops of " +
+                clockList(sources) + ", which pulse with its own clock " + CLOCK_NAMES[flop.clock]);
+        if (flop.edge == 0 && others)
+            die("flop " + to_string(f) + " of " + CLOCK_NAMES[flop.clock] + " captures from flops of " + clockList(others) +
+                " but is not marked as capturing from another clock");
+    }
 }
 
 static Model readModel(const string& path) {
@@ -203,9 +291,14 @@ static Model readModel(const string& path) {
             fields >> net >> role >> name;
             Role r = role == "clock" ? ROLE_CLOCK : role == "reset" ? ROLE_RESET : role == "test_mode" ? ROLE_TEST_MODE
                    : role == "scan_en" ? ROLE_SCAN_EN : role == "scan_in" ? ROLE_SCAN_IN : ROLE_DATA;
+            int clock = -1;
+            for (int c = 0; c < 3; c++)
+                if (name == CLOCK_NAMES[c]) clock = c;
+            if ((r == ROLE_CLOCK) != (clock >= 0)) die("clock port role and name disagree: " + line);
             model.driverKind[net] = DRV_PI;
             model.driverIndex[net] = model.pis.size();
             model.pis.push_back({net, r});
+            model.piClock.push_back(clock);
             model.piNames.push_back(name);
         } else if (key == "src") {
             int net;
@@ -348,6 +441,7 @@ static Model readModel(const string& path) {
     for (int f = 0; f < (int)model.flops.size(); f++) {
         if (model.flops[f].edge != 2 && model.flops[f].pin[FP_Q] < 0) die("chain flop without Q");
     }
+    checkClocks(model);
     return model;
 }
 
@@ -389,10 +483,12 @@ static inline Value evalGate(const Model& model, const Gate& gate, Get get) {
     return stack[0];
 }
 
-static inline Value flopNext(int edge, Value rb, Value clock, Value se, Value sd, Value d, Value q) {
+// A pulsed flop of the falling edge, and a pulsed flop that captures from another clock while every
+// clock pulses, take an unknown value; without a pulse they hold.
+static inline Value flopNext(int edge, int type, Value rb, Value clock, Value se, Value sd, Value d, Value q) {
     if (edge == 2) return VX;
     Value captured;
-    if (edge == 1 || edge == 3) {
+    if (edge == 1 || (edge == 3 && !oneClock(type))) {
         captured = {clock.zero & q.one, clock.zero & q.zero};
     } else {
         captured = vMux(clock, vMux(se, sd, d), q);
@@ -407,11 +503,13 @@ struct Block {
     vector<word> source;     // one word per controllable source (pis, then loads)
 };
 
-static bool fixedRole(Role role, int type, int* value) {
-    switch (role) {
+static bool fixedInput(const Model& model, int pi, int type, int* value) {
+    switch (model.pis[pi].second) {
         case ROLE_TEST_MODE: *value = 1; return true;
         case ROLE_SCAN_EN: *value = type == PT_CHAIN; return true;
-        case ROLE_CLOCK: *value = type != PT_RESET; return true;
+        case ROLE_CLOCK:
+            *value = oneClock(type) ? model.piClock[pi] == pulsedClock(type) : type != PT_RESET;
+            return true;
         case ROLE_RESET:
             if (type == PT_RESET) return false;
             *value = 1;
@@ -468,7 +566,7 @@ struct Simulator {
         }
         for (int f = 0; f < (int)model.flops.size(); f++) {
             const Flop& flop = model.flops[f];
-            goodNext[f] = flopNext(flop.edge, pinValue(flop.pin[FP_RB]), pinValue(flop.pin[FP_CLK]),
+            goodNext[f] = flopNext(flop.edge, type, pinValue(flop.pin[FP_RB]), pinValue(flop.pin[FP_CLK]),
                                    pinValue(flop.pin[FP_SE]), pinValue(flop.pin[FP_SD]), pinValue(flop.pin[FP_D]),
                                    pinValue(flop.pin[FP_Q]));
         }
@@ -560,7 +658,7 @@ struct Simulator {
                 pins[forcedPin] = (net >= 0 && model.clockNet[net]) ? V0 : stuck;
                 if (forcedPin == FP_CLK) pins[forcedPin] = V0;
             }
-            Value next = flopNext(flop.edge, pins[FP_RB], pins[FP_CLK], pins[FP_SE], pins[FP_SD], pins[FP_D], pins[FP_Q]);
+            Value next = flopNext(flop.edge, type, pins[FP_RB], pins[FP_CLK], pins[FP_SE], pins[FP_SD], pins[FP_D], pins[FP_Q]);
             detected |= detectMask(goodNext[f], next);
         }
         if (type != PT_RESET) {
@@ -732,6 +830,7 @@ struct Encoding {
     vector<vector<int>> clauses;
     int variables = 0;
     vector<pair<int, int>> sourceVariables;  // (source index, variable)
+    vector<array<int, 3>> ands;              // (output, a, b) in the order made, for the encoding check
 };
 
 struct ConeBuilder {
@@ -766,6 +865,7 @@ struct ConeBuilder {
         clause({-o, a});
         clause({-o, b});
         clause({o, -a, -b});
+        out->ands.push_back({o, a, b});
         return o;
     }
     int orL(int a, int b) { return -andL(-a, -b); }
@@ -855,10 +955,11 @@ struct ConeBuilder {
         }
         if (startFlop >= 0) flops[startFlop] = 1;
         // A proof counts the flops whose capture the procedure leaves unknown, so that a fault seen
-        // only there is untestable by the procedure, not redundant.
+        // only there is untestable by the procedure, not redundant. A one-clock capture observes
+        // every chain flop, by the simulator's rule for its edge.
         for (auto& entry : flops) {
             int edge = model.flops[entry.first].edge;
-            if (edge == 0 || (relaxRoles && (edge == 1 || edge == 3))) obsFlops.push_back(entry.first);
+            if (edge == 0 || ((relaxRoles || oneClock(type)) && (edge == 1 || edge == 3))) obsFlops.push_back(entry.first);
         }
         if (obsFlops.empty() && obsPos.empty()) return false;
 
@@ -894,7 +995,7 @@ struct ConeBuilder {
                     bool isFixed;
                     if (role == ROLE_TEST_MODE) isFixed = !freeTestMode;
                     else if (relaxRoles) isFixed = false;
-                    else isFixed = fixedRole(role, type, &fixed);
+                    else isFixed = fixedInput(model, model.driverIndex[net], type, &fixed);
                     if (isFixed) {
                         rail = rConst(fixed);
                     } else {
@@ -975,10 +1076,14 @@ struct ConeBuilder {
                 int net = flop.pin[fault.b];
                 pins[1][fault.b] = (fault.b == FP_CLK || (net >= 0 && model.clockNet[net])) ? rConst(0) : stuck;
             }
+            bool holdOrUnknown = !relaxRoles && (flop.edge == 1 || (flop.edge == 3 && !oneClock(type)));
             Rail next[2];
             for (int c = 0; c < 2; c++) {
                 Rail* p = pins[c];
-                next[c] = rAnd(p[FP_RB], rMux(p[FP_CLK], rMux(p[FP_SE], p[FP_SD], p[FP_D]), p[FP_Q]));
+                if (holdOrUnknown)
+                    next[c] = rAnd(p[FP_RB], Rail{andL(p[FP_CLK].second, p[FP_Q].first), andL(p[FP_CLK].second, p[FP_Q].second)});
+                else
+                    next[c] = rAnd(p[FP_RB], rMux(p[FP_CLK], rMux(p[FP_SE], p[FP_SD], p[FP_D]), p[FP_Q]));
             }
             difference(next[0], next[1]);
         }
@@ -1030,6 +1135,19 @@ static int solve(const Encoding& encoding, const string& file, const string& sol
         if (abs(literal) <= encoding.variables) model[abs(literal)] = literal > 0 ? 1 : -1;
     }
     return 1;
+}
+
+// Patterns of a block in which the encoding's difference clause holds, with the block's values on
+// the sources; every other variable is the output of an AND made after its inputs.
+static word differenceMask(const Encoding& encoding, const Block& block) {
+    vector<word> value(encoding.variables + 1, 0);
+    value[1] = ~word(0);  // the true literal, made first
+    for (auto& sv : encoding.sourceVariables) value[sv.second] = block.source[sv.first];
+    auto literal = [&](int l) { return l > 0 ? value[l] : ~value[-l]; };
+    for (auto& gate : encoding.ands) value[gate[0]] = literal(gate[1]) & literal(gate[2]);
+    word any = 0;
+    for (int l : encoding.clauses.back()) any |= literal(l);
+    return any;
 }
 
 // Cubes: care bits of one deterministic pattern
@@ -1092,17 +1210,19 @@ struct Engine {
         }
     }
 
-    Block randomBlock(int type) {
+    Block randomBlock(int type) { return randomBlock(type, random); }
+
+    Block randomBlock(int type, Random& numbers) {
         Block block;
         block.type = type;
         block.count = 64;
         block.source.resize(model.sources.size());
         for (size_t s = 0; s < model.sources.size(); s++) {
             int source = model.sources[s];
-            word bits = random.next();
+            word bits = numbers.next();
             if (source >= 0) {
                 int fixed;
-                if (fixedRole(model.pis[source].second, type, &fixed)) bits = fixed ? ~word(0) : 0;
+                if (fixedInput(model, source, type, &fixed)) bits = fixed ? ~word(0) : 0;
             }
             block.source[s] = bits;
         }
@@ -1346,9 +1466,107 @@ struct Engine {
         }
     }
 
+    // One-clock captures, for the faults that the all-clock procedure leaves
+    bool leftOpen(int id) const { return status[id] == FC_PROCEDURE || status[id] == FC_ABORTED; }
+
+    int openOneClock() const {
+        int n = 0;
+        for (int id : representatives())
+            if (leftOpen(id)) n++;
+        return n;
+    }
+
+    Outcome targetOneClock(ConeBuilder& builder, int id, int worker) {
+        Outcome outcome;
+        outcome.result = 0;
+        const Fault& fault = model.faults[id];
+        string file = scratch + "/fault" + to_string(worker) + ".cnf";
+        bool unanswered = false;
+        for (int type : ONE_CLOCK_TYPES) {
+            Encoding encoding;
+            if (!builder.build(fault, type, false, false, false, encoding)) continue;
+            vector<int> assignment;
+            int r = solve(encoding, file, solver, assignment);
+            if (r < 0) {
+                unanswered = true;
+                continue;
+            }
+            if (r == 1) {
+                outcome.result = 1;
+                outcome.cube.type = type;
+                outcome.cube.fault = id;
+                for (auto& sv : encoding.sourceVariables)
+                    outcome.cube.bits.push_back({sv.first, assignment[sv.second] > 0 ? 1 : 0});
+                return outcome;
+            }
+        }
+        if (unanswered) {
+            outcome.result = -1;
+            outcome.note = "no SAT answer within the conflict limit in a one-clock capture";
+        }
+        return outcome;
+    }
+
+    void oneClockPhase(int randomBlocks, int batch) {
+        for (int type : ONE_CLOCK_TYPES) {
+            int quiet = 0;
+            for (int i = 0; i < randomBlocks && quiet < 4; i++) {
+                Block block = randomBlock(type);
+                int n = simulateBlock(block, true);
+                quiet = n ? 0 : quiet + 1;
+                fprintf(stderr, "random %s block %d: %d detected, %d left, %d patterns\n", TYPE_NAMES[type], i, n,
+                        openOneClock(), patternCount());
+            }
+        }
+        vector<int> targets;
+        for (int id : representatives())
+            if (leftOpen(id)) targets.push_back(id);
+        for (size_t start = 0; start < targets.size(); start += batch) {
+            vector<int> open;
+            for (size_t i = start; i < targets.size() && i < start + batch; i++)
+                if (leftOpen(targets[i])) open.push_back(targets[i]);
+            vector<Outcome> outcomes(open.size());
+            atomic<size_t> next(0);
+            auto worker = [&](int w) {
+                ConeBuilder builder(model, structure);
+                size_t i;
+                while ((i = next.fetch_add(1)) < open.size()) outcomes[i] = targetOneClock(builder, open[i], w);
+            };
+            vector<thread> pool;
+            for (int t = 0; t < threads; t++) pool.emplace_back(worker, t);
+            for (auto& t : pool) t.join();
+            vector<Cube> cubes;
+            int proved = 0, trouble = 0;
+            for (size_t i = 0; i < open.size(); i++) {
+                int id = open[i];
+                auto& outcome = outcomes[i];
+                if (outcome.result == 1) {
+                    cubes.push_back(outcome.cube);
+                    status[id] = FC_ABORTED;
+                    proof[id] = "one-clock SAT pattern did not detect it in simulation";
+                } else if (outcome.result == 0) {
+                    if (status[id] == FC_PROCEDURE)
+                        proof[id] = "unsatisfiable in every procedure (all-clock and one-clock captures, reset, chain test); "
+                                    "detectable only with a macro output known or with inputs no procedure applies together";
+                    else
+                        proof[id] += "; unsatisfiable in the one-clock captures";
+                    proved++;
+                } else {
+                    status[id] = FC_ABORTED;
+                    proof[id] = outcome.note;
+                    trouble++;
+                }
+            }
+            int detected = mergeAndSimulate(cubes);
+            fprintf(stderr, "one-clock round %zu: %zu targeted, %zu cubes, %d unsatisfiable, %d solver failures, "
+                    "%d detected, %d left, %d patterns\n", start / batch + 1, open.size(), cubes.size(), proved, trouble,
+                    detected, openOneClock(), patternCount());
+        }
+    }
+
     int mergeAndSimulate(const vector<Cube>& cubes) {
         int detected = 0;
-        for (int type : {PT_CAPTURE, PT_RESET, PT_CHAIN}) {
+        for (int type = 0; type < PT_TYPES; type++) {
             vector<vector<signed char>> patterns;
             for (auto& cube : cubes) {
                 if (cube.type != type) continue;
@@ -1389,16 +1607,22 @@ struct Engine {
         return detected;
     }
 
-    // Reverse-order compaction, then the final grading from scratch in forward order
-    void finish() {
-        vector<Block> all = blocks;
+    // Reverse-order compaction of the blocks from first on, then the final grading of every block
+    // from scratch in forward order. The blocks before first stay as they are, and the faults that
+    // they detect take no part in the compaction.
+    void finish(size_t first) {
+        vector<Block> all(blocks.begin() + first, blocks.end());
         vector<int> reps = representatives();
         auto gradeable = [&](int id) {
             return status[id] == FC_DETECTED || status[id] == FC_ABORTED || status[id] == FC_UNTRIED ||
                    status[id] == FC_PROCEDURE;
         };
+        int before = 0;
+        for (size_t b = 0; b < first; b++) before += blocks[b].count;
         // reverse order: keep a pattern only if it detects a fault no later pattern detects
         vector<char> done(model.faults.size(), 0);
+        for (int id : reps)
+            if (status[id] == FC_DETECTED && detectedBy[id] >= 0 && detectedBy[id] < before) done[id] = 1;
         vector<Block> reversed;
         for (int b = all.size() - 1; b >= 0; b--) {
             Block& block = all[b];
@@ -1428,6 +1652,7 @@ struct Engine {
             if (count) reversed.push_back(kept);
         }
         reverse(reversed.begin(), reversed.end());
+        reversed.insert(reversed.begin(), blocks.begin(), blocks.begin() + first);
         // final grading, every pattern, every fault that simulation could detect
         blocks.clear();
         for (int id : reps)
@@ -1454,6 +1679,63 @@ struct Engine {
                 status[id] = FC_ABORTED;
                 proof[id] = "no pattern detects it";
             }
+    }
+
+    // Encoding check
+    // For a sample of open faults and one random block of each type, the cone's difference clause
+    // must hold in exactly the patterns that the simulator finds the fault in. The all-clock
+    // types observe the rising-edge flops alone in the encoding, so there it need only imply the
+    // simulator's detection. The block comes from a generator of its own, so that the pattern
+    // stream is the same with the check as without it.
+    void checkEncoding(int sample) {
+        vector<int> open, faults;
+        for (int id : representatives())
+            if (status[id] == FC_UNTRIED) open.push_back(id);
+        size_t step = max<size_t>(1, open.size() / max(sample, 1));
+        for (size_t i = 0; i < open.size() && (int)faults.size() < sample; i += step) faults.push_back(open[i]);
+        Random numbers(0x5EED);
+        vector<Block> typeBlocks;
+        for (int type = 0; type < PT_TYPES; type++) typeBlocks.push_back(randomBlock(type, numbers));
+
+        atomic<size_t> next(0);
+        atomic<long> checked(0), detections(0), disagreements(0);
+        mutex lock;
+        string example;
+        auto worker = [&]() {
+            ConeBuilder builder(model, structure);
+            vector<unique_ptr<Simulator>> simulators;
+            for (auto& block : typeBlocks) {
+                simulators.emplace_back(new Simulator(model));
+                simulators.back()->simulate(block);
+            }
+            size_t i;
+            while ((i = next.fetch_add(1)) < faults.size()) {
+                const Fault& fault = model.faults[faults[i]];
+                for (int type = 0; type < PT_TYPES; type++) {
+                    Encoding encoding;
+                    word encoded = 0;
+                    if (builder.build(fault, type, false, false, false, encoding))
+                        encoded = differenceMask(encoding, typeBlocks[type]) & simulators[type]->valid;
+                    word simulated = simulators[type]->detect(fault);
+                    bool agree = oneClock(type) ? encoded == simulated : (encoded & ~simulated) == 0;
+                    checked++;
+                    detections += __builtin_popcountll(simulated);
+                    if (!agree) {
+                        disagreements++;
+                        lock_guard<mutex> guard(lock);
+                        if (example.empty())
+                            example = "fault " + to_string(fault.id) + " in a " + TYPE_NAMES[type] + " block";
+                    }
+                }
+            }
+        };
+        vector<thread> pool;
+        for (int t = 0; t < threads; t++) pool.emplace_back(worker);
+        for (auto& t : pool) t.join();
+        fprintf(stderr, "encoding check: %zu faults in a block of each of %d types, %ld detections, %ld disagreements\n",
+                faults.size(), (int)PT_TYPES, (long)detections, (long)disagreements);
+        if (faults.empty()) die("encoding check: no open fault to check");
+        if (disagreements) die("encoding check: the SAT encoding and the simulator disagree, first on " + example);
     }
 
     // Output
@@ -1524,11 +1806,353 @@ struct Engine {
     }
 };
 
+// X analysis of a pattern file
+// Every pattern is simulated again from its inputs and loads; the file's expected values must be
+// the model's, and every flop captured as X and every output compared as X is given its reason.
+enum XReason { XR_MACRO, XR_FALLING, XR_CROSSING, XR_HELD_SYNC, XR_GATE_ENABLE, XR_TAP, XR_OTHER, XR_REASONS };
+static const char* X_REASONS[] = {"macro output", "tdo flop on the falling edge", "crossing register in an all-clock capture",
+                                  "held domain's synchronizer", "clock-gate enable (from a macro output)", "TAP",
+                                  "anything else"};
+static const bool X_ALLOWED[] = {true, true, true, false, true, false, false};
+
+struct XPoint {
+    int patterns[XR_REASONS] = {0};
+    set<string> origins;
+};
+
+struct PatternRecord {
+    int index, type;
+    string pi, po;
+    vector<string> load, unload;
+};
+
+static int xFail(const string& message) {
+    printf("X ANALYSIS FAIL: %s\n", message.c_str());
+    return 1;
+}
+
+static int xAnalysis(int argc, char** argv) {
+    if (argc != 5) die("usage: engine --x-analysis MODEL PATTERNS NAMES");
+    string patternsPath = argv[3];
+    Model model = readModel(argv[2]);
+    const int gateType = [&]() {
+        for (size_t t = 0; t < model.types.size(); t++)
+            if (model.types[t].name == "_clock_gate") return (int)t;
+        return -1;
+    }();
+    vector<string> netNames(model.nets);
+    {
+        ifstream file(argv[4]);
+        if (!file) return xFail(string("can't read ") + argv[4]);
+        string line;
+        while (getline(file, line)) {
+            if (line.empty() || line[0] == '#') continue;
+            istringstream fields(line);
+            int id;
+            string name;
+            if (!(fields >> id >> name) || id < 0 || id >= model.nets) return xFail("bad name line: " + line);
+            netNames[id] = name;
+        }
+    }
+
+    // pattern file
+    ifstream file(patternsPath);
+    if (!file) return xFail("can't read " + patternsPath);
+    vector<PatternRecord> records;
+    vector<string> flopNames(model.flops.size());
+    vector<int> piColumn, poColumn;  // the file's column of each model port
+    PatternRecord current;
+    bool inside = false;
+    string line;
+    int number = 0;
+    auto where = [&]() { return patternsPath + ":" + to_string(number) + ": "; };
+    auto bits = [](const string& text, const char* allowed, size_t length) {
+        return text.size() == length && text.find_first_not_of(allowed) == string::npos;
+    };
+    while (getline(file, line)) {
+        number++;
+        if (line.empty() || line[0] == '#') continue;
+        istringstream fields(line);
+        string key;
+        fields >> key;
+        vector<string> words;
+        string word_;
+        while (fields >> word_) words.push_back(word_);
+        if (key == "pis" || key == "pos") {
+            const vector<string>& names = key == "pis" ? model.piNames : model.poNames;
+            vector<int>& column = key == "pis" ? piColumn : poColumn;
+            if (words.size() != names.size()) return xFail(where() + key + " differ from the model's ports");
+            for (auto& name : names) {
+                auto found = find(words.begin(), words.end(), name);
+                if (found == words.end()) return xFail(where() + key + " lack " + name);
+                column.push_back(found - words.begin());
+            }
+        } else if (key == "chain") {
+            size_t c = words.empty() ? model.chains.size() : strtoul(words[0].c_str(), nullptr, 10);
+            if (words.size() != 4 || c >= model.chains.size() || words[1] != model.chains[c].in ||
+                words[2] != model.chains[c].out || words[3] != to_string(model.chains[c].cells.size()))
+                return xFail(where() + "chain differs from the model's");
+        } else if (key == "cell") {
+            size_t c = words.size() == 4 ? strtoul(words[0].c_str(), nullptr, 10) : model.chains.size();
+            size_t k = words.size() == 4 ? strtoul(words[1].c_str(), nullptr, 10) : 0;
+            if (c >= model.chains.size() || k >= model.chains[c].cells.size()) return xFail(where() + "unreadable cell line");
+            int f = model.chains[c].cells[k];
+            if (words[3] != to_string(model.flops[f].edge == 1)) return xFail(where() + "edge differs from the model's");
+            flopNames[f] = words[2];
+        } else if (key == "pattern") {
+            if (inside || words.size() != 2) return xFail(where() + "unreadable pattern line");
+            current = PatternRecord();
+            current.index = atoi(words[0].c_str());
+            current.type = -1;
+            for (int t = 0; t < PT_TYPES; t++)
+                if (words[1] == TYPE_NAMES[t]) current.type = t;
+            if (current.type < 0) return xFail(where() + "unknown pattern type " + words[1]);
+            if (piColumn.empty() || poColumn.empty()) return xFail(where() + "pattern before the pis and pos lines");
+            current.load.assign(model.chains.size(), "");
+            current.unload.assign(model.chains.size(), "");
+            inside = true;
+        } else if (key == "pi" || key == "po") {
+            if (!inside || words.size() != 1) return xFail(where() + "unreadable " + key + " line");
+            if (key == "pi" && !bits(words[0], "01", model.pis.size())) return xFail(where() + "bad pi string");
+            if (key == "po" && !bits(words[0], "01X", model.pos.size())) return xFail(where() + "bad po string");
+            (key == "pi" ? current.pi : current.po) = words[0];
+        } else if (key == "load" || key == "unload") {
+            size_t c = words.size() == 2 ? strtoul(words[0].c_str(), nullptr, 10) : model.chains.size();
+            if (!inside || c >= model.chains.size()) return xFail(where() + "unreadable " + key + " line");
+            if (!bits(words[1], key == "load" ? "01" : "01X", model.chains[c].cells.size()))
+                return xFail(where() + "bad " + key + " string of chain " + to_string(c));
+            (key == "load" ? current.load : current.unload)[c] = words[1];
+        } else if (key == "end") {
+            if (!inside || current.pi.empty() || current.po.empty()) return xFail(where() + "incomplete pattern");
+            for (size_t c = 0; c < model.chains.size(); c++)
+                if (current.load[c].empty() || current.unload[c].empty()) return xFail(where() + "incomplete pattern");
+            records.push_back(current);
+            inside = false;
+        } else {
+            return xFail(where() + "unreadable line");
+        }
+    }
+    if (inside) return xFail(patternsPath + ": the last pattern has no end");
+    if (records.empty()) return xFail(patternsPath + ": no pattern");
+    for (size_t f = 0; f < model.flops.size(); f++)
+        if (model.flops[f].edge != 2 && flopNames[f].empty()) return xFail("chain flop " + to_string(f) + " has no cell line");
+
+    // simulation, a block for each run of one type
+    vector<map<string, XPoint>> points(PT_TYPES);
+    vector<int> patternsOf(PT_TYPES, 0);
+    vector<long> comparesOf(PT_TYPES, 0);
+    vector<set<int>> crossingCompared(PT_TYPES);
+    vector<string> mismatches;
+    long mismatchCount = 0;
+    Simulator sim(model);
+    for (size_t start = 0; start < records.size();) {
+        int type = records[start].type;
+        size_t end = start;
+        while (end < records.size() && end - start < 64 && records[end].type == type) end++;
+        Block block;
+        block.type = type;
+        block.count = end - start;
+        block.source.assign(model.sources.size(), 0);
+        for (size_t r = start; r < end; r++) {
+            const PatternRecord& record = records[r];
+            word bit = word(1) << (r - start);
+            bool asserted = false;
+            for (size_t i = 0; i < model.pis.size(); i++) {
+                int value = record.pi[piColumn[i]] == '1', fixed;
+                if (fixedInput(model, i, type, &fixed) && fixed != value)
+                    return xFail("pattern " + to_string(record.index) + ": " + model.piNames[i] + " is " + to_string(value) +
+                                 ", a " + TYPE_NAMES[type] + " pattern applies " + to_string(fixed));
+                if (model.pis[i].second == ROLE_RESET && !value) asserted = true;
+                if (value) block.source[model.sourceOfNet[model.pis[i].first]] |= bit;
+            }
+            if (type == PT_RESET && !asserted) return xFail("reset pattern " + to_string(record.index) + " asserts no reset");
+            for (size_t c = 0; c < model.chains.size(); c++)
+                for (size_t k = 0; k < model.chains[c].cells.size(); k++)
+                    if (record.load[c][k] == '1')
+                        block.source[model.sourceOfNet[model.flops[model.chains[c].cells[k]].pin[FP_Q]]] |= bit;
+        }
+        sim.simulate(block);
+        auto text = [](Value v, int b) { return ((v.one >> b) & 1) ? '1' : ((v.zero >> b) & 1) ? '0' : 'X'; };
+        auto unknown = [&](int net, word mask) { Value v = sim.pinValue(net); return ~(v.one | v.zero) & mask; };
+
+        // origins of the unknown values at the nets, over the patterns of mask
+        auto trace = [&](vector<int> starts, word mask, XPoint& point, bool& allMacro, bool& viaEnable) {
+            map<int, word> seen;
+            vector<pair<int, word>> stack;
+            for (int net : starts) stack.push_back({net, mask});
+            allMacro = true;
+            bool any = false;
+            while (!stack.empty()) {
+                int net = stack.back().first;
+                word m = stack.back().second;
+                stack.pop_back();
+                if (net < 0) {
+                    any = true;
+                    allMacro = false;
+                    point.origins.insert("an open pin");
+                    continue;
+                }
+                m = unknown(net, m);
+                if (!m || (seen[net] & m) == m) continue;
+                seen[net] |= m;
+                if (model.driverKind[net] == DRV_GATE) {
+                    const Gate& gate = model.gates[model.driverIndex[net]];
+                    for (size_t k = 0; k < gate.in.size(); k++) {
+                        if (gate.type == gateType && k > 0 && (gate.in[k] < 0 || unknown(gate.in[k], m))) viaEnable = true;
+                        stack.push_back({gate.in[k], m});
+                    }
+                    continue;
+                }
+                any = true;
+                bool macro = model.driverKind[net] == DRV_X && model.driverIndex[net] < 0;
+                if (!macro) allMacro = false;
+                if (point.origins.size() < 3)
+                    point.origins.insert((macro ? "macro output " : model.driverKind[net] == DRV_X ? "spare flop " : "undriven net ") +
+                                         (netNames[net].empty() ? "net " + to_string(net) : netNames[net]));
+            }
+            if (!any) allMacro = false;
+        };
+        auto unitOf = [](const string& name) { return name.substr(0, name.find('/')); };
+
+        for (size_t r = start; r < end; r++) {
+            int b = r - start;
+            const PatternRecord& record = records[r];
+            for (size_t c = 0; c < model.chains.size(); c++)
+                for (size_t k = 0; k < model.chains[c].cells.size(); k++) {
+                    char expected = text(sim.goodNext[model.chains[c].cells[k]], b);
+                    if (record.unload[c][k] != expected && mismatchCount++ < 10)
+                        mismatches.push_back("pattern " + to_string(record.index) + " chain " + to_string(c) + " position " +
+                                             to_string(k) + ": the file has " + record.unload[c][k] + ", the model gives " + expected);
+                    if (expected != 'X') comparesOf[type]++;
+                }
+            for (size_t p = 0; p < model.pos.size(); p++) {
+                char expected = type == PT_RESET ? 'X' : text(sim.good[model.pos[p]], b);
+                if (record.po[poColumn[p]] != expected && mismatchCount++ < 10)
+                    mismatches.push_back("pattern " + to_string(record.index) + " output " + model.poNames[p] + ": the file has " +
+                                         record.po[poColumn[p]] + ", the model gives " + expected);
+                if (expected != 'X') comparesOf[type]++;
+            }
+        }
+        patternsOf[type] += block.count;
+
+        // reasons
+        for (size_t f = 0; f < model.flops.size(); f++) {
+            const Flop& flop = model.flops[f];
+            if (flop.edge == 2) continue;
+            word mask = ~(sim.goodNext[f].one | sim.goodNext[f].zero) & sim.valid;
+            Value clock = sim.pinValue(flop.pin[FP_CLK]);
+            if (flop.edge == 3 && oneClock(type) && flop.clock == pulsedClock(type) && (~mask & clock.one & sim.valid))
+                crossingCompared[type].insert(f);
+            if (!mask) continue;
+            XPoint& point = points[type]["flop " + flopNames[f]];
+            word pulsed = mask & ~clock.zero;
+            if (flop.edge == 1 && pulsed) {
+                point.patterns[XR_FALLING] += __builtin_popcountll(pulsed);
+                mask &= ~pulsed;
+            } else if (flop.edge == 3 && !oneClock(type) && pulsed) {
+                point.patterns[XR_CROSSING] += __builtin_popcountll(pulsed);
+                mask &= ~pulsed;
+            }
+            if (!mask) continue;
+            vector<int> starts;
+            for (int p = 0; p < FP_Q; p++)
+                if (flop.pin[p] < 0 || unknown(flop.pin[p], mask)) starts.push_back(flop.pin[p]);
+            bool allMacro, viaEnable = false;
+            trace(starts, mask, point, allMacro, viaEnable);
+            int reason = allMacro ? (viaEnable ? XR_GATE_ENABLE : XR_MACRO)
+                       : flop.edge == 3 && !(mask & ~clock.zero) ? XR_HELD_SYNC
+                       : unitOf(flopNames[f]) == "u_jtag_tap" ? XR_TAP : XR_OTHER;
+            point.patterns[reason] += __builtin_popcountll(mask);
+        }
+        if (type != PT_RESET)
+            for (size_t p = 0; p < model.pos.size(); p++) {
+                word mask = unknown(model.pos[p], sim.valid);
+                if (!mask) continue;
+                XPoint& point = points[type]["output " + model.poNames[p]];
+                bool allMacro, viaEnable = false;
+                trace({model.pos[p]}, mask, point, allMacro, viaEnable);
+                int reason = allMacro ? (viaEnable ? XR_GATE_ENABLE : XR_MACRO) : model.poNames[p] == "tdo" ? XR_TAP : XR_OTHER;
+                point.patterns[reason] += __builtin_popcountll(mask);
+            }
+        start = end;
+    }
+
+    // report
+    printf("# generated by atpg/engine.cpp (x-analysis) from %s\n", patternsPath.c_str());
+    printf("Unknown (X) values of the good machine in the final pattern set: the chain flops whose captured\n");
+    printf("value is X in a pattern, and the outputs compared as X, by procedure and reason.\n\n");
+    printf("Summary\n");
+    printf("%-14s %9s %11s %8s %10s %12s\n", "procedure", "patterns", "compares", "flops X", "outputs X", "unexplained");
+    long unexplained = 0;
+    for (int type = 0; type < PT_TYPES; type++) {
+        int flops = 0, outputs = 0, refused = 0;
+        for (auto& entry : points[type]) {
+            (entry.first.compare(0, 5, "flop ") == 0 ? flops : outputs)++;
+            for (int r = 0; r < XR_REASONS; r++)
+                if (entry.second.patterns[r] && !X_ALLOWED[r]) refused++;
+        }
+        unexplained += refused;
+        printf("%-14s %9d %11ld %8d %10d %12d\n", TYPE_NAMES[type], patternsOf[type], comparesOf[type], flops, outputs, refused);
+    }
+    printf("Outputs are not compared in a reset pattern, since the reset changes them within the cycle.\n\n");
+
+    printf("Reasons: flops and outputs X in at least one pattern\n");
+    printf("%-42s %7s", "reason", "allowed");
+    for (int type = 0; type < PT_TYPES; type++) printf(" %13s", TYPE_NAMES[type]);
+    printf("\n");
+    for (int r = 0; r < XR_REASONS; r++) {
+        printf("%-42s %7s", X_REASONS[r], X_ALLOWED[r] ? "yes" : "no");
+        for (int type = 0; type < PT_TYPES; type++) {
+            int flops = 0, outputs = 0;
+            for (auto& entry : points[type])
+                if (entry.second.patterns[r]) (entry.first.compare(0, 5, "flop ") == 0 ? flops : outputs)++;
+            printf(" %13s", (to_string(flops) + " / " + to_string(outputs)).c_str());
+        }
+        printf("\n");
+    }
+    printf("\n");
+
+    printf("Crossing registers (edge 3) compared after a capture of their own clock alone\n");
+    int crossings[3] = {0};
+    for (auto& flop : model.flops)
+        if (flop.edge == 3) crossings[flop.clock]++;
+    for (int type : ONE_CLOCK_TYPES)
+        printf("%-14s %d of %d\n", TYPE_NAMES[type], (int)crossingCompared[type].size(), crossings[pulsedClock(type)]);
+    printf("\n");
+
+    printf("Points\n");
+    printf("%-14s %-52s %-44s %8s  %s\n", "procedure", "point", "reason", "patterns", "origins");
+    for (int type = 0; type < PT_TYPES; type++)
+        for (auto& entry : points[type])
+            for (int r = 0; r < XR_REASONS; r++) {
+                if (!entry.second.patterns[r]) continue;
+                string origins;
+                for (auto& origin : entry.second.origins) origins += (origins.empty() ? "" : ", ") + origin;
+                printf("%-14s %-52s %-44s %8d  %s\n", TYPE_NAMES[type], entry.first.c_str(), X_REASONS[r],
+                       entry.second.patterns[r], origins.empty() ? "-" : origins.c_str());
+            }
+    printf("\n");
+
+    if (mismatchCount) {
+        for (auto& message : mismatches) printf("%s\n", message.c_str());
+        return xFail(to_string(mismatchCount) + (mismatchCount == 1 ? " expected value of the file differs"
+                                                                     : " expected values of the file differ") +
+                     " from the model's");
+    }
+    if (unexplained) return xFail(to_string(unexplained) + (unexplained == 1 ? " point" : " points") + " X without a known reason");
+    printf("X ANALYSIS PASS: %zu patterns, every X has a known reason\n", records.size());
+    return 0;
+}
+
 int main(int argc, char** argv) {
-    if (argc < 2) die("usage: engine MODEL OUT_DIR --chains CHAINS [--seed N] [--threads N] [--random-blocks N] [--batch N] [--solver PROGRAM] [--conflicts N]");
+    if (argc >= 2 && string(argv[1]) == "--x-analysis") return xAnalysis(argc, argv);
+    if (argc < 3)
+        die("usage: engine MODEL OUT_DIR --chains CHAINS [--seed N] [--threads N] [--random-blocks N] [--one-clock-blocks N] "
+            "[--batch N] [--solver PROGRAM] [--conflicts N] [--check-encoding N]\n"
+            "       engine --x-analysis MODEL PATTERNS NAMES");
     string modelPath = argv[1], outDir = argv[2];
     word seed = 1;
-    int threads = 4, randomBlocks = 64, batch = 2048;
+    int threads = 4, randomBlocks = 64, oneClockBlocks = 16, batch = 2048, checkSample = 2000;
     string solver = "z3";
     string chainsPath;
     for (int i = 3; i < argc; i++) {
@@ -1538,6 +2162,8 @@ int main(int argc, char** argv) {
         if (option == "--seed") seed = strtoull(value.c_str(), nullptr, 10);
         else if (option == "--threads") threads = atoi(value.c_str());
         else if (option == "--random-blocks") randomBlocks = atoi(value.c_str());
+        else if (option == "--one-clock-blocks") oneClockBlocks = atoi(value.c_str());
+        else if (option == "--check-encoding") checkSample = atoi(value.c_str());
         else if (option == "--batch") batch = atoi(value.c_str());
         else if (option == "--solver") solver = value;
         else if (option == "--chains") chainsPath = value;
@@ -1570,15 +2196,27 @@ int main(int argc, char** argv) {
             model.gates.size(), model.flops.size(), model.sources.size(), model.faults.size(), reps);
     engine.classifyStructure();
     fprintf(stderr, "structure: %d open after tied, unused and shadow faults\n", engine.openCount());
+    engine.checkEncoding(checkSample);
+
     engine.randomPhase(randomBlocks, 2, 2);
     engine.deterministicPhase(batch);
-    engine.finish();
+    engine.finish(0);
+    size_t allClockBlocks = engine.blocks.size();
+    fprintf(stderr, "all-clock procedure: %d patterns, %d faults left for the one-clock captures\n", engine.patternCount(),
+            engine.openOneClock());
+
+    engine.oneClockPhase(oneClockBlocks, batch);
+    engine.finish(allClockBlocks);
     engine.writePatterns(outDir + "/patterns.txt",
                          "seed " + to_string(seed) + ", " + to_string(engine.patternCount()) + " patterns");
     engine.writeFaults(outDir + "/faults.txt");
     int counts[9] = {0};
     for (int id : engine.representatives()) counts[engine.status[id]]++;
-    fprintf(stderr, "final: %d patterns;", engine.patternCount());
+    int byType[PT_TYPES] = {0};
+    for (auto& block : engine.blocks) byType[block.type] += block.count;
+    fprintf(stderr, "final: %d patterns (", engine.patternCount());
+    for (int type = 0; type < PT_TYPES; type++) fprintf(stderr, "%s%s %d", type ? ", " : "", TYPE_NAMES[type], byType[type]);
+    fprintf(stderr, ");");
     for (int c = 0; c < 9; c++) fprintf(stderr, " %s %d", CLASS_NAMES[c], counts[c]);
     fprintf(stderr, "\n");
     return 0;

@@ -13,7 +13,9 @@ CLOCKS = ("clk", "hclk", "tck")
 RESETS = ("rst_n", "hresetn", "trst_n")
 SCAN_ENABLE = "scan_en"
 TEST_MODE = "test_mode"
-KINDS = {"chain": 0, "capture": 1, "reset": 2}
+KINDS = {"chain": 0, "capture": 1, "reset": 2, "capture_clk": 3, "capture_hclk": 4, "capture_tck": 5}
+# A one-clock capture pulses its own clock alone
+ONE_CLOCK = {"capture_clk": "clk", "capture_hclk": "hclk", "capture_tck": "tck"}
 
 KIT_MODELS = (
     "sg13g2_stdcell/verilog/sg13g2_udp.v",
@@ -146,8 +148,10 @@ def read_patterns(path):
         elif key == "pattern":
             if pattern is not None:
                 fail(number, "pattern before the end of the previous one")
-            if len(words) != 3 or not words[1].isdigit() or words[2] not in KINDS:
+            if len(words) != 3 or not words[1].isdigit():
                 fail(number, "unreadable pattern line")
+            if words[2] not in KINDS:
+                fail(number, f"unknown pattern type {words[2]}")
             if patterns.inputs is None or patterns.outputs is None or not patterns.chains:
                 fail(number, "pattern before pis, pos and the chains")
             pattern = Pattern(int(words[1]), words[2], number)
@@ -233,6 +237,9 @@ def check_kinds(path, patterns):
             problem = "a chain pattern needs scan_en 1"
         elif pattern.kind == "capture" and value[SCAN_ENABLE] != "0":
             problem = "a capture pattern needs scan_en 0"
+        elif pattern.kind in ONE_CLOCK and (value[SCAN_ENABLE] != "0" or "0" in (value[name] for name in RESETS)
+                                            or [name for name in CLOCKS if value[name] == "1"] != [ONE_CLOCK[pattern.kind]]):
+            problem = f"a {pattern.kind} pattern needs scan_en 0, every reset 1 and {ONE_CLOCK[pattern.kind]} alone pulsed"
         elif pattern.kind == "reset" and ("1" in (value[name] for name in CLOCKS)
                                           or "0" not in (value[name] for name in RESETS)):
             problem = "a reset pattern needs every clock 0 and some reset 0"
@@ -483,7 +490,7 @@ def write_data(data_dir, patterns, chosen):
         tables["po"].append(pattern.po.lower()[::-1])
         tables["load"].append(patterns.flat(pattern.load)[::-1])
         tables["unload"].append(patterns.flat(pattern.unload).lower()[::-1])
-        tables["kind"].append(format(KINDS[pattern.kind], "02b"))
+        tables["kind"].append(format(KINDS[pattern.kind], "03b"))
     for name, rows in tables.items():
         with open(os.path.join(data_dir, name + ".mem"), "w") as file:
             file.write("\n".join(rows) + "\n")
@@ -500,7 +507,7 @@ module patsim_tb;
     reg [NPO-1:0] po_data [0:NPAT-1];
     reg [NFLOP-1:0] load_data [0:NPAT-1];
     reg [NFLOP-1:0] unload_data [0:NPAT-1];
-    reg [1:0] kind_data [0:NPAT-1];
+    reg [2:0] kind_data [0:NPAT-1];
 
     reg [NPI-1:0] pi_now;
     reg [NPO-1:0] po_now;

@@ -5,7 +5,7 @@ import argparse
 import os
 import sys
 
-from patsim import CLOCKS, RESETS, SCAN_ENABLE, TEST_MODE, PatternError, read_patterns
+from patsim import CLOCKS, ONE_CLOCK, RESETS, SCAN_ENABLE, TEST_MODE, PatternError, read_patterns
 
 TIMING = "tester_40ns"
 INPUT_WFC = {"0": "D", "1": "U"}
@@ -24,6 +24,10 @@ def group(names):
 def input_string(patterns, pi):
     return "".join((CLOCK_WFC if name in CLOCKS else INPUT_WFC)[value]
                    for name, value in zip(patterns.inputs, pi))
+
+
+def data_input_string(patterns, pi):
+    return "".join(INPUT_WFC[value] for name, value in zip(patterns.inputs, pi) if name not in CLOCKS)
 
 
 def output_string(po):
@@ -163,6 +167,13 @@ def write_stil(patterns, source):
     add(f'        V {{ "inputs" = \\r{width_in} #; "outputs" = \\r{width_out} #; }}')
     add(f'        V {{ "resets" = {"U" * len(RESETS)}; "outputs" = \\r{width_out} X; }}')
     add("    }")
+    # One clock pulses and the other two stay low through the cycle
+    for procedure, pulsed in ONE_CLOCK.items():
+        levels = " ".join(f"{quote(name)} = {'P' if name == pulsed else 'D'};" for name in clocks)
+        add(f'    "{procedure}" {{')
+        add(f'        W "{TIMING}";')
+        add(f'        V {{ "data_inputs" = \\r{len(data_inputs)} #; {levels} "outputs" = \\r{width_out} #; }}')
+        add("    }")
     add("}")
     add("")
 
@@ -184,9 +195,12 @@ def write_stil(patterns, source):
         add(f'    "pattern {pattern.index}": ' + call[0])
         for line in call[1:]:
             add("    " + line)
-        procedure = "capture_reset" if pattern.kind == "reset" else "capture"
-        add(f'    Call "{procedure}" {{')
-        add(f'        "inputs" = {input_string(patterns, pattern.pi)};')
+        if pattern.kind in ONE_CLOCK:
+            add(f'    Call "{pattern.kind}" {{')
+            add(f'        "data_inputs" = {data_input_string(patterns, pattern.pi)};')
+        else:
+            add(f'    Call "{"capture_reset" if pattern.kind == "reset" else "capture"}" {{')
+            add(f'        "inputs" = {input_string(patterns, pattern.pi)};')
         add(f'        "outputs" = {output_string(pattern.po)};')
         add("    }")
         previous = pattern

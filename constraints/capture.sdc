@@ -1,10 +1,14 @@
 # Stuck-at capture mode of pdc, every clock at 25 MHz from the tester
 
 # Clocks
-# The capture procedure (doc/plan.rst, section Scan, Capture procedure) pulses all three clocks
-# once, together, from the tester's one source, as the shift does. The paths between the domains
-# are therefore timed here as in the shift mode, on one 40 ns period, and the crossing bounds of
-# the functional modes do not apply. The uncertainty is the shift mode's.
+# Most patterns pulse all three clocks once, together, from the tester's one source, as the shift
+# does, and the rest pulse one clock with the other two held low (doc/plan.rst, section Scan,
+# Capture procedure). The paths between the domains are timed here as in the shift mode, on one
+# 40 ns period, and the crossing bounds of the functional modes do not apply. In a one-clock
+# capture a path between domains starts at the last shift edge, one period before the capture
+# edge, and its source does not move again until the first unload edge, one period after it, so
+# the same-edge hold check here is stricter than that pattern needs. The uncertainty is the shift
+# mode's.
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name hclk -period 40.0 [get_ports hclk]
 create_clock -name tck -period 40.0 [get_ports tck]
