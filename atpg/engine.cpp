@@ -484,11 +484,14 @@ static inline Value evalGate(const Model& model, const Gate& gate, Get get) {
 }
 
 // A pulsed flop of the falling edge, and a pulsed flop that captures from another clock while every
-// clock pulses, take an unknown value; without a pulse they hold.
+// clock pulses, take an unknown value; without a pulse they hold. In a chain test such a flop takes
+// its chain neighbour, of its own clock, and only its functional input is unknown.
 static inline Value flopNext(int edge, int type, Value rb, Value clock, Value se, Value sd, Value d, Value q) {
     if (edge == 2) return VX;
     Value captured;
-    if (edge == 1 || (edge == 3 && !oneClock(type))) {
+    if (edge == 3 && type == PT_CHAIN) {
+        captured = vMux(clock, vMux(se, sd, VX), q);
+    } else if (edge == 1 || (edge == 3 && !oneClock(type))) {
         captured = {clock.zero & q.one, clock.zero & q.zero};
     } else {
         captured = vMux(clock, vMux(se, sd, d), q);
@@ -959,7 +962,8 @@ struct ConeBuilder {
         // every chain flop, by the simulator's rule for its edge.
         for (auto& entry : flops) {
             int edge = model.flops[entry.first].edge;
-            if (edge == 0 || ((relaxRoles || oneClock(type)) && (edge == 1 || edge == 3))) obsFlops.push_back(entry.first);
+            if (edge == 0 || ((relaxRoles || oneClock(type)) && (edge == 1 || edge == 3)) || (edge == 3 && type == PT_CHAIN))
+                obsFlops.push_back(entry.first);
         }
         if (obsFlops.empty() && obsPos.empty()) return false;
 
@@ -1076,11 +1080,14 @@ struct ConeBuilder {
                 int net = flop.pin[fault.b];
                 pins[1][fault.b] = (fault.b == FP_CLK || (net >= 0 && model.clockNet[net])) ? rConst(0) : stuck;
             }
-            bool holdOrUnknown = !relaxRoles && (flop.edge == 1 || (flop.edge == 3 && !oneClock(type)));
+            bool chainOnly = !relaxRoles && flop.edge == 3 && type == PT_CHAIN;
+            bool holdOrUnknown = !relaxRoles && !chainOnly && (flop.edge == 1 || (flop.edge == 3 && !oneClock(type)));
             Rail next[2];
             for (int c = 0; c < 2; c++) {
                 Rail* p = pins[c];
-                if (holdOrUnknown)
+                if (chainOnly)
+                    next[c] = rAnd(p[FP_RB], rMux(p[FP_CLK], rMux(p[FP_SE], p[FP_SD], rX()), p[FP_Q]));
+                else if (holdOrUnknown)
                     next[c] = rAnd(p[FP_RB], Rail{andL(p[FP_CLK].second, p[FP_Q].first), andL(p[FP_CLK].second, p[FP_Q].second)});
                 else
                     next[c] = rAnd(p[FP_RB], rMux(p[FP_CLK], rMux(p[FP_SE], p[FP_SD], p[FP_D]), p[FP_Q]));
@@ -2049,7 +2056,7 @@ static int xAnalysis(int argc, char** argv) {
             if (flop.edge == 1 && pulsed) {
                 point.patterns[XR_FALLING] += __builtin_popcountll(pulsed);
                 mask &= ~pulsed;
-            } else if (flop.edge == 3 && !oneClock(type) && pulsed) {
+            } else if (flop.edge == 3 && type == PT_CAPTURE && pulsed) {
                 point.patterns[XR_CROSSING] += __builtin_popcountll(pulsed);
                 mask &= ~pulsed;
             }
