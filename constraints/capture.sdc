@@ -2,7 +2,7 @@
 
 # Clocks
 # Most patterns pulse all three clocks once, together, from the tester's one source, as the shift
-# does, and the rest pulse one clock with the other two held low (doc/plan.rst, section Scan,
+# does, and the rest pulse one clock with the other two held low (the plan, section Scan,
 # Capture procedure). The paths between the domains are timed here as in the shift mode, on one
 # 40 ns period, and the crossing bounds of the functional modes do not apply. In a one-clock
 # capture a path between domains starts at the last shift edge, one period before the capture

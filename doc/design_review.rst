@@ -1235,3 +1235,118 @@ The review found sound: the DC calibration's arithmetic (worst VDD node within
 settling within a cycle, ideal taps inside the block, the macro access charge
 at its clock pin with no macro capacitance (conservative by some 25 pF a
 macro), and the macros' Liberty pin energies.
+
+
+Production-test review (release 1.8)
+====================================
+
+The capture of one clock at a time and the fault simulation of the memory BIST
+were reviewed once, before their first grading, by a review that had no part
+in them. It read the plan's Scan sections, the integration notes, the capture
+constraints and the changes, recounted the registers across clocks from the
+test model on its own, and ran the BIST bench of the development run on single
+faults (with the tester's fixed wait, in the bench's polling mode, and from
+twelve random starts). It did not run the pattern generator, the SAT solver,
+the timer or a four-state run of its own. The fault numbers are those of the
+fault list of release 1.7's netlist, which 1.8 keeps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 33 8 25 21 9
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Last run
+   * - R1
+     - The bench strobes ``tdo`` in both Capture-IR scans as well as in the status
+       scan, and three faults were credited only there. ``u_jtag_tap/_329_`` A_N
+       stuck at 0 makes ``_174_`` follow ``!dr_shift[0]``, so the second Capture-IR,
+       after the MBIST_CTRL scan, reads 1111, while the status reads 0x4000.
+       ``_330_`` A1 stuck at 0 and 1 differ only in the first Capture-IR. The
+       integration notes named the first value and never asked for a compare.
+     - serious
+     - The tester compares both Capture-IR values (0001), as the integration notes
+       now state with every strobed bit. A test that skips those compares loses the
+       three credits.
+     - The integration notes, section Memory BIST; ``atpg/bist/bist_tb.sv``
+     - r60
+   * - R2
+     - The bench waits a fixed 6,000 ``tck`` cycles and then scans the status once,
+       while the notes polled until done without a limit. Six of the 18 faults
+       credited at the done or running bit (89132, 89144, 159625, 160670, 160699,
+       189618) read 0x0000 through 60,000 cycles of polling, so the run never starts
+       and a tester polling as written never ends.
+     - serious
+     - The production sequence is the fixed wait of 6,000 ``tck`` cycles at 50 ns in
+       Run-Test/Idle and one status scan, as in the bench. Polling is for bring-up
+       only, with a limit that fails the test.
+     - The integration notes, section Memory BIST; the bench's short-wait case
+     - r60
+   * - R3
+     - A fault is credited when the strobes differ from both the all-zero and the
+       all-one start, which does not prove a difference from every start. A
+       four-state run of 240 sample faults credited 38 where the two-state runs
+       credited 69, with an X status bit in the other 31 (a stuck macro clock leaf,
+       a BIST mask tie). Five of the 31 mismatched from each of twelve random
+       starts.
+     - minor
+     - None in the rule. For a mask tie or a stuck macro clock the march writes and
+       reads every word as 0 and as 1, so a bit that never changes fails from any
+       start, and the X is the four-state run's pessimism. The argument is made by
+       group, not for every fault, and stands in the known limitations.
+     - The known limitations
+     - r60
+   * - R4
+     - The bench holds ``luma_valid``, ``cand_valid`` and the bus idle and
+       ``vec_ready`` high, runs ``hclk`` at 10 ns and pulses ``rst_n``, ``hresetn``
+       and ``trst_n`` before the TAP reset through ``tms``. The notes asked only for
+       the TAP reset, ``test_mode`` low and ``clk`` at its period. No credited fault
+       lies on a reset or ``test_mode`` tree.
+     - minor
+     - The integration notes list what the chip holds at every port during the run.
+     - The integration notes, section Memory BIST
+     - r60
+   * - R5
+     - The 98% target is now decided on the patterns and the memory BIST together,
+       while the plan's Fault model and grading defined a detected fault as one a
+       pattern detects and said that the BIST's paths count as undetected.
+     - serious
+     - The plan and the notes define the patterns' test coverage and the production
+       test's, give both side by side and say that the target applies to the
+       production test, with the patterns' own figure at least release 1.5's. The
+       untestable classes and the denominator are unchanged.
+     - The plan, sections Fault model and grading and Coverage by unit
+     - r60
+   * - R6
+     - The one-clock patterns need ``clk``, ``hclk`` and ``tck`` driven apart, while
+       the plan and the notes said that one tester source drives all three and that
+       their skew is free.
+     - serious
+     - Both documents state that the chip's test access must let the tester pulse
+       each clock alone, and that only the all-clock patterns can run where it
+       can't.
+     - The plan, section Capture procedure; the integration notes, section Setup and
+       procedures
+     - r60
+   * - R7
+     - The clock comment of the capture constraints cited the plan by its file name.
+     - minor
+     - It cites the plan by title and section.
+     - ``constraints/capture.sdc``
+     - r60
+
+The review found sound: the one-clock model in the generator, its SAT encoding,
+the simulation of the patterns and the STIL procedures agree on which clocks
+pulse, on held gates and on the ``tdo`` flop (held after a ``clk`` or ``hclk``
+capture, unknown after a ``tck`` capture); the 102 registers across clocks
+(49 ``clk``, 35 ``hclk``, 18 ``tck``) recounted from the model with the
+``test_mode`` constants; every RESET_B constant high in a capture; no logic gate
+taking a clock net as data; the capture constraints' argument for setup and
+hold; the blocked and redundant classes, which are proved with every clock free,
+so the one-clock phase moves no fault into an untestable class; no clock edge of
+the BIST bench coinciding with an input change; and the site checks of the
+fault injection. Neither a macro model in the generator nor a test point exists
+in this change.

@@ -258,12 +258,22 @@ order, the test setup, the procedures and every pattern.
 Setup and procedures
 --------------------
 
-The tester holds ``test_mode`` high from the setup to the end, and the reset
-ports high except in a reset pattern. All three clocks come from one source
-at 40 ns, low at the start of a cycle and rising at 20 ns. Inputs change at
-5 ns and outputs are strobed at 15 ns. The skew between the three clock pins
-is free: no chain mixes clocks, and the 102 registers that capture from
-another clock's registers are never compared after a capture.
+The production test runs in two steps. The scan patterns come first, with
+``test_mode`` high from their setup to their end and the reset ports high
+except in a reset pattern. The memory BIST follows through the TAP with
+``test_mode`` low, as the section Memory BIST describes, and its result counts
+in the block's production-test coverage.
+
+Every scan cycle is 40 ns, with each clock low at the start of a cycle and
+rising at 20 ns. Inputs change at 5 ns and outputs are strobed at 15 ns. In the
+shift and in most captures all three clocks pulse together. The skew between the
+three clock pins is free there: no chain mixes clocks, and the 102 registers
+that capture from another clock's registers are not compared after such a
+capture. The 26 one-clock patterns pulse one clock and hold the other two low,
+so the chip's test access must let the tester pulse ``clk``, ``hclk`` and ``tck``
+apart. Where it can't, only the other patterns can run, and the patterns'
+coverage falls back by the one-clock patterns' share (see Coverage and test
+time).
 
 ==============  ============  ===================================================
 Procedure       ``scan_en``   Cycles
@@ -271,46 +281,50 @@ Procedure       ``scan_en``   Cycles
 load_unload     1             790 shift cycles, every clock pulsed, the unload of
                               the last pattern while the next one is loaded
 capture         0             1, every clock pulsed once, outputs compared first
+capture_clk     0             1, ``clk`` pulsed once, ``hclk`` and ``tck`` low,
+                              outputs compared first
+capture_hclk    0             1, ``hclk`` pulsed once, ``clk`` and ``tck`` low,
+                              outputs compared first
+capture_tck     0             1, ``tck`` pulsed once, ``clk`` and ``hclk`` low,
+                              outputs compared first
 capture_reset   0             2, no pulse: the reset ports asserted in the first,
                               released in the second
 ==============  ============  ===================================================
 
 A chain-test pattern uses the capture procedure with ``scan_en`` left high.
 The captured value of ``tdo``'s flop (chain 7, position 0, falling edge of
-``tck``) is never compared.
+``tck``) is compared only after a capture that leaves ``tck`` low.
 
 Coverage and test time
 ----------------------
 
 .. begin table production-test
 
-Run r43, layout of commit 37ac3bd, generator of commit cf5e938 (``make atpg``, seed 1).
+Run r60, layout of release 1.5 (final DEF f6325db6), generator of commit 84e8add (``make atpg``, seed 1).
 
 ============================  ==========================================
 Figure                        Value
 ============================  ==========================================
 Faults (stuck-at, collapsed)  272,270 (177,465)
-Detected                      158,907 collapsed
 Untestable (TI, BL, RE, UU)   13,268 collapsed
-Undetected                    5,290 collapsed
-Test coverage                 96.78% (target 98%, missed)
-Fault coverage                89.54%
-Patterns                      1,264: 1,233 capture, 16 reset, 15 chain test
-Shift cycles                  999,350 with load and unload overlapped
-Test time at 25 MHz           40.0 ms
+Detected by the patterns      159,699 collapsed
+Detected by the memory BIST   1,421 more, collapsed (2,404 uncollapsed)
+Test coverage, patterns       97.26% (96.93% uncollapsed)
+Test coverage, production     98.13% (97.88% uncollapsed), target 98%, met
+Patterns                      1,278: 1,223 capture, 11 capture_clk,
+                              10 capture_hclk, 5 capture_tck, 13 reset,
+                              16 chain test
+Test time at 25 MHz           40.5 ms, then 303.9 us of memory BIST
 ============================  ==========================================
 
 .. end table production-test
 
-What the patterns leave to other tests is mostly at the macros: the macros'
-own cells, which the memory BIST tests, and the logic that only drives the
-macros' pins beside the test loop (the BIST write mask, data and address, the
-write mask and the controls). The memory BIST exercises the BIST port's
-paths, but not the functional port's mask and controls. The rest is the logic
-seen only by the 102 registers that capture from another clock, which a
-capture of one clock at a time would test, and the functional reset paths
-that ``test_mode`` bypasses.
-
+What the production test leaves untested is mostly at the macros: the macros'
+own cells, which only the march reaches, the functional port's write data,
+write mask and controls (1,669 collapsed faults), and the test loop's selects
+stuck towards the macro. The functional reset paths that ``test_mode``
+bypasses stay untested apart from what the memory BIST run shows (see the run
+record of r60).
 
 Memory BIST
 ===========
@@ -342,18 +356,34 @@ Bits   Macros   Instances
 11-13  M3-M5    ``u_map_store/pair[0]`` to ``[2]``, ``u_map1``
 =====  =======  ==================================================
 
-A run of all fourteen macros goes as follows, with ``test_mode`` low and
-``clk`` at its functional period.
+A run of all fourteen macros goes as follows, with ``test_mode`` and
+``scan_en`` low, ``clk`` at its functional period and ``tck`` at 50 ns.
 
 1. Reset the TAP, with ``trst_n`` or five ``tck`` cycles with ``tms`` high.
    A DR scan now reads the IDCODE.
 2. Load the instruction 1000. Capture-IR shifts out 0001.
 3. Scan 0x7FFF into the data register (mask 0x3FFF, START set). Update-DR
    requests the run.
-4. Load the instruction 1001 and scan the data register until bit 14 (done)
-   is set. Bit 15 (running) is set while the run goes on.
-5. The expected result is 0x4000: done, and no fail flag. A set bit i of
-   [13:0] names a failing macro.
+4. Load the instruction 1001 (Capture-IR shifts out 0001 again), and wait
+   6,000 ``tck`` cycles in Run-Test/Idle. Bit 15 (running) is set while the
+   run goes on, and bit 14 (done) once it ends.
+5. Scan the data register once. The expected result is 0x4000: done, and no
+   fail flag. A set bit i of [13:0] names a failing macro.
+
+The production test is this sequence with a fixed wait. The tester compares
+24 bits of ``tdo``: the four bits of each Capture-IR (0001, bit 0 first) and
+the 16 status bits. The 16 bits that the MBIST_CTRL scan shifts out are not
+compared. On the final netlist of releases 1.5 to 1.7 the run reads done 5,407 ``tck``
+cycles after the request (36,047 ``clk`` cycles), so the wait leaves 11%, and
+the whole test takes 6,077 ``tck`` cycles (303.9 us). A bring-up that polls the
+status must stop at a limit and fail there, because a fault that keeps the run
+from starting leaves the status at 0x0000 for ever.
+
+The production-test coverage (see Production test) was simulated with this
+sequence and these port values: the three resets asserted for eight ``tck``
+cycles and then released, ``hclk`` running at 10 ns, ``vec_ready`` and
+``hready`` high, ``hsize`` at 010, and every other input low. The chip must
+hold the block's ports so during the run.
 
 For example, the testbench's run ``+test=coupling`` places a coupling fault
 in the model of P6 (a write that raises a bit of word 0x3C clears bit 29 of

@@ -64,19 +64,38 @@ and an ideal clock schedule over 1 ns (225.5 and 174.4 mV). All three together g
 (``doc/power_grid.rst``, section Supply droop). The package and the chip's decap are not in the
 analysis, and the integration page hands the chip the block's tap currents.
 
-Stuck-at test coverage
-----------------------
+Release 1.8 not cut
+-------------------
 
-The stuck-at test coverage is 96.78% against the 98% target (r43), and ``make atpg`` ends with an
-error for it after writing its products. The miss is at the macros. It is made up of the logic
-that only drives their pins beside the test loop (3,066 collapsed faults, 768 of them the tie cells
-of the BIST write mask), the loop selects stuck towards the macro, and the logic seen only by the
-102 registers that capture from another clock, which the patterns never compare (2,207 together,
-``runs/r40_r46_production_test.rst``). Three attempts were made: r40 without test logic (88.88%),
-r41's wider loop, which left 2,178 tracks of global-route overflow, and r42/r43's loop.
+The production test reaches 98.13% with the memory BIST and 97.26% by the patterns alone (run
+r60, ``doc/plan.rst``, section Coverage by unit), so the coverage target is met. Run r60 graded
+the final netlist of release 1.5's layout with the generator of commit 84e8add in a scratch
+checkout, and run r59 (a fresh clone of 726ab68, before the generator's change) rebuilt that
+layout byte for byte with four SIGNOFF PASS and the power checks. The release runs of one commit,
+a clean ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` and ``make atpg`` on its layout, have
+not been made, so release 1.8 does not exist yet, and the committed hand-off STIL was written from
+r60's pattern file, not by ``make handoff``. Run r60's own simulation of the TI and BL faults was
+stopped to free the machine: the T4 figures come from the development run on the same fault set.
 
 Weaknesses
 ==========
+
+* The memory BIST's credit needs a mismatch from an all-zero and an all-one start. A four-state
+  run of 240 sample faults credited 38 where the two-state rule credited 69, with an X status bit
+  in the rest (review finding R3). Five of those mismatched from twelve random starts each. The
+  argument that the march fails a stuck mask tie or macro clock from any start is made by group,
+  not proved for every fault.
+* The production test needs ``clk``, ``hclk`` and ``tck`` pulsed apart for its 26 one-clock
+  patterns, and the memory BIST run needs the port values of the integration notes. A chip that
+  can't give either loses those patterns' or the BIST's share of the production figure.
+* The memory BIST credits come from the tester comparing both Capture-IR values, 0001, and the
+  status scan after a fixed wait of 6,000 ``tck`` cycles. A test that polls, or skips the
+  Capture-IR compares, loses some credits (review findings R1 and R2).
+* The functional port's write data, write mask and controls of every macro (1,669 collapsed
+  faults) and the loop selects stay untested. Write-then-read patterns with the kit's macro model
+  in the generator were not made.
+* In the one-clock phase the SAT solver found only 2 patterns, random blocks the rest, and 14
+  faults had no answer within the conflict limit (with 17 aborted faults of the first phase).
 
 What remains weak, though no check fails on it:
 

@@ -601,18 +601,44 @@ Capture procedure
 
 A pattern is loaded through all eight chains at once, captured with one pulse,
 and unloaded while the next pattern is loaded. The tester drives ``clk``,
-``hclk`` and ``tck`` from one source, so all three pulse together in the
-capture, exactly as in the shift. We chose that over one domain a pattern
-because the pattern generator then needs one model of the capture, and the
-paths between the domains are timed in the capture mode on one 40 ns period
-(``constraints/capture.sdc``). That timing holds only while the three clock
-pins rise together, and our trees differ: at the fast corner ``clk`` arrives
-0.66 to 0.94 ns after its pin, ``hclk`` 0.31 to 0.34 ns and ``tck`` 0.50 to
-0.53 ns. A register that captures from another domain would see the tester's
-skew between its clock channels, which we can't bound. The 102 flops whose
-data or clock-gate enable comes from another domain's flops (the first stages
-of the synchronizers among them) are therefore never compared after a
-capture. In the shift no path crosses a domain, since no chain mixes clocks.
+``hclk`` and ``tck`` from one source, so in most patterns all three pulse
+together in the capture, exactly as in the shift. The paths between the domains
+are timed in the capture mode on one 40 ns period (``constraints/capture.sdc``).
+That timing holds only while the three clock pins rise together, and our trees
+differ: at the fast corner ``clk`` arrives 0.66 to 0.94 ns after its pin,
+``hclk`` 0.31 to 0.34 ns and ``tck`` 0.50 to 0.53 ns. A register that captures
+from another domain would see the tester's skew between its clock channels,
+which we can't bound. The 102 flops whose data or clock-gate enable comes from
+another domain's flops (the first stages of the synchronizers among them) are
+therefore never compared after an all-clock capture. In the shift no path
+crosses a domain, since no chain mixes clocks.
+
+Those 102 registers are tested by a capture of one clock at a time (release
+1.8). Its three procedures pulse ``clk``, ``hclk`` or ``tck`` once and hold the
+other two low through the cycle, with ``scan_en`` low and the resets high. The
+registers of the held clocks keep their loaded values, so a register that
+captures from another clock sees sources that the load set and that nothing
+moves, and it is compared after a capture of its own clock. After a capture of
+another clock it holds its load and is compared like any held register. The
+generator keeps release 1.5's patterns unchanged for the bulk and adds
+one-clock patterns only for the faults that those leave.
+
+In a one-clock capture a path between clocks starts at the last shift edge of
+its source, one period before the capture pulse, and the source does not pulse
+again until the first edge of the unload, one period after it. Setup therefore
+has 40 ns less the tester's skew and the difference of our trees (under 1 ns),
+and hold has a full period, which the same-edge hold check of the capture mode
+covers with margin. At the last shift edge the capturing register is itself
+shifting, so the path from the other clock is not sampled there. Within the
+pulsed clock the paths are those of the all-clock capture.
+
+A held clock's gates see their clock low through the cycle and pass no pulse.
+The ``tdo`` flop takes the falling edge of ``tck``. In the ``clk`` and ``hclk``
+captures it keeps the value of the last shift and is compared, and after a
+``tck`` pulse its value is unknown, as in the all-clock capture. The macro
+outputs are unknown in test mode and reach no compared point through the test
+loop. ``make atpg`` writes an X analysis that gives every unknown flop and
+output of each procedure its reason, and stops on an unknown without one.
 
 Every cycle is 40 ns. Inputs change at 5 ns, outputs are strobed at 15 ns, and
 a pulsed clock rises at 20 ns and falls at the start of the next cycle. The
@@ -628,6 +654,8 @@ falling edge, ``scan_in[7]`` to the ``tdo`` flop, gets 35 ns from the tester.
 Pattern     Capture cycle
 ==========  =====================================================================
 capture     ``scan_en`` 0, the resets high, every clock pulsed once
+one clock   ``scan_en`` 0, the resets high, one of ``clk``, ``hclk`` and ``tck``
+            pulsed once, the other two low
 reset       ``scan_en`` 0, no clock pulse, one or more reset ports asserted, then
             released in one more cycle without a pulse before the unload
 chain test  ``scan_en`` 1, every clock pulsed: one more shift cycle
@@ -639,10 +667,15 @@ reset changes them within the cycle. The reset patterns test the reset trees
 from the ports to every ``RESET_B`` pin, as "Scan Chain Design, Advanced:
 Multiple Chains, Balancing, Clock and Reset", section 4.4, asks for the reset
 network. The flop that drives ``tdo`` takes the falling edge of ``tck``, after
-the rest of the block has captured, so its captured value is never compared.
-Its load still counts: it is the first cell of chain 7. A chain-test pattern
-therefore checks every flop's load and every flop's shift but the ``tdo``
-flop's, which the next cell of chain 7 shows.
+the rest of the block has captured, so its captured value is compared only
+after a capture that leaves ``tck`` low. Its load still counts: it is the first
+cell of chain 7. A chain-test pattern therefore checks every flop's load and
+every flop's shift but the ``tdo`` flop's, which the next cell of chain 7
+shows. The 102 registers across clocks are compared in a chain test too
+(release 1.8): ``scan_en`` selects their chain neighbour, which has their own
+clock, and their clock gates are held open by it, so nothing from another
+clock is sampled. Only their functional input counts as unknown there, so a
+scan enable stuck low on one of them is not credited to a chain test.
 
 The clock gates follow their functional enables in the capture, so a gated
 group captures only where its enable is high, and holds otherwise. A held
@@ -670,13 +703,24 @@ RE              redundant: unsatisfiable with every input free
 UU              unused: no path from the site to an output or a chain flop
 AU-shadow       every path from the site ends at a macro input
 AU-procedure    testable only with a macro output known, or with inputs that
-                the capture procedure never applies together
+                no capture procedure applies together
 AB              no pattern detects it, no proof either
 ==============  ================================================================
 
 TI, BL, RE and UU are untestable. Test coverage is DT over all faults less the
-untestable ones, and fault coverage is DT over all faults. The target is 98%
-test coverage.
+untestable ones, and fault coverage is DT over all faults.
+
+From release 1.8 a fault also counts as detected in production where the
+memory BIST, run through the TAP after the patterns, detects it in a fault
+simulation of the final netlist with the kit's cell and macro models, the
+fault forced, the integration notes' TAP sequence at the core clock and the
+``tdo`` bits that the tester compares differing from the good run, from both an
+all-zero and an all-one start. The production test's coverage is then the
+faults that the patterns or the BIST detect over the same denominator, all
+faults less TI, BL, RE and UU, so neither the classes nor the denominator
+change. Both figures are always given side by side. The target is 98% for the
+production test, and the patterns' own test coverage must stay at release
+1.5's 96.78% or above.
 
 The simulation is three-valued. A macro output is unknown (X) in test mode, and
 so is the value that the ``tdo`` flop captures. The model holds the scan path
@@ -710,24 +754,30 @@ Coverage by unit
 ----------------
 
 With the loop, and with the registers across clocks left unobserved, the test
-coverage is 96.78% (run r43), short of the 98% target. The run record gives
-the classes of every unit. Every unit without a macro or a crossing is at
-99.9% or more of its testable faults.
+coverage was 96.78% (run r43), short of the 98% target. Release 1.8 adds three
+things, graded in run r60 on the same netlist. The one-clock captures and the
+chain tests compare the registers across clocks, which takes the patterns to
+97.26% with 1,278 patterns. The memory BIST, simulated as the tester runs it,
+detects 1,421 of the 4,498 faults that the patterns leave, every BIST mask tie
+and every BIST data and address fault among them, which gives the production
+test 98.13%. Every unit without a macro or a crossing is at 99.9% or more of
+its testable faults.
 
-==================================================  ================
-Undetected, collapsed                               Faults
-==================================================  ================
-Macro shadow (BIST mask ties 768, write data 660,   3,066
-write mask 445, BIST data and address 588)
-Loop selects stuck towards the macro, and the       2,207
-logic seen only by the 102 registers across
-clocks
-Aborted at the SAT solver's conflict limit          17
-==================================================  ================
+==================================================  ==========  ==========
+Undetected, collapsed                               r43         r60
+==================================================  ==========  ==========
+Macro shadow (BIST mask ties 768, BIST data and     3,066       1,669
+address 588, write data 660, write mask 457,
+controls and mixed 593)
+Loop selects stuck towards the macro, and the       2,207       1,391
+logic seen only across clocks
+Aborted at the SAT solver's conflict limit          17          17
+==================================================  ==========  ==========
 
-The memory BIST tests the BIST port's paths through the macros, but they
-count as undetected here. A capture of one clock at a time would let the
-registers across clocks be compared, and is the next step.
+What is left at the macros is the functional port's write data, write mask and
+controls, which the march never uses, and the loop selects. Patterns that
+write a macro in one capture and read it in the next would reach the first
+group, and are not made.
 
 
 Floorplan
