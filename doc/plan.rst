@@ -317,8 +317,11 @@ The index n from 1 to 31 names the bin (n+1)/2, so the period is
 256/(n+1) quarter pixels, from 128 down to 8. All comparisons are on exact
 integers.
 
-A threshold pair passes when P >= MAG x 1024 and 8 x P >= RATIO x TOTAL. The
-axis is confident when P is not 0 and it passes KEEP, if its previous code is
+A threshold pair passes when P >= MAG x 1024 and 8 x P >= RATIO x TOTAL.
+Both pairs are sampled from the registers with P and TOTAL at the end of the
+axis, because the tests then take nine cycles, one RATIO bit a cycle, and a
+register write in between must not mix old and new bits. The axis is
+confident when P is not 0 and it passes KEEP, if its previous code is
 usable and within one of the new index (abs(n - n_prev) <= 1), or ENTER
 otherwise. The previous code is the same region's code in the completed map,
 and it is usable when MAP_VALID is set, the region lies inside the size
@@ -452,9 +455,12 @@ E+9   Sum and range check   disp, v', range check, output register, ``vec_valid`
 
 So the latency from the accepting edge to the edge that presents
 ``vec_valid`` is nine, with the registered ports and the map read included.
-The inside check and MAP_VALID are taken in the cycle in which the map store
-grants the request. The testbench measures the largest latency with
-``vec_ready`` high and the map otherwise idle, and holds it to 9.
+The inside check and MAP_VALID are registered with the map address from the
+map state that the same edge leaves, a swap or a clear included, so they always
+belong to the map that the request reads and no swap or clear costs a cycle.
+The testbench measures the largest latency with ``vec_ready`` high and the map
+otherwise idle, and holds it to 9, and a second bench holds it to 9 with
+``cand_ready`` high across a swap and across an abort's clear.
 
 Skid buffers and stalls
 -----------------------

@@ -27,9 +27,12 @@ module constrainer (
     output reg         vec_replaced,
 
     input  wire        map_valid,
-    input  wire        map_wsel,
     input  wire [6:0]  map_cols,
     input  wire [5:0]  map_rows,
+    input  wire        map_swap,
+    input  wire [6:0]  map_swap_cols,
+    input  wire [5:0]  map_swap_rows,
+    input  wire        map_clear,
     output wire        cr_req,
     output wire [9:0]  cr_word,
     input  wire        cr_gnt,
@@ -195,8 +198,6 @@ module constrainer (
     // Map address register
     reg        address_valid;
     reg        address_need;
-    reg        address_wsel;
-    reg        address_map_valid;
     reg [9:0]  address_word;
     reg [2:0]  address_field;
     reg [14:0] address_block;
@@ -214,17 +215,19 @@ module constrainer (
     assign {region_word_column_unused, region_word_column} = region_column / 7'd5;
     assign {region_field_unused, region_field} = region_column % 7'd5;
 
-    wire region_inside = (region_block[14:9] < map_rows) & (region_column < map_cols);
-    wire address_inside = (address_block[14:9] < map_rows) & (address_block[7:1] < map_cols);
+    // The size check is registered against the map state that the next edge
+    // leaves, so a swap or a clear never makes it stale and the read is made
+    // at once, with the size and the code from one map.
+    wire       next_map_valid = ~map_clear & (map_swap | map_valid);
+    wire [6:0] next_map_cols = map_swap ? map_swap_cols : map_cols;
+    wire [5:0] next_map_rows = map_swap ? map_swap_rows : map_rows;
 
-    // The size check is registered, so a swap or clear between the check and
-    // the read marks it stale. The read then waits a cycle while the check is
-    // redone, so the size and the code always come from one map.
-    wire address_stale = (address_wsel != map_wsel) | (address_map_valid != map_valid);
-    wire address_go = address_valid & advance & ~address_stale & (~address_need | cr_gnt);
+    wire region_inside = (region_block[14:9] < next_map_rows) & (region_column < next_map_cols);
+    wire address_inside = (address_block[14:9] < next_map_rows) & (address_block[7:1] < next_map_cols);
+    wire address_go = address_valid & advance & (~address_need | cr_gnt);
 
     assign address_take = ~address_valid | address_go;
-    assign cr_req = address_valid & address_need & advance & ~address_stale;
+    assign cr_req = address_valid & address_need & advance;
     assign cr_word = address_word;
 
     always @(posedge clk or negedge rst_n) begin
@@ -245,9 +248,7 @@ module constrainer (
     );
 
     always @(posedge clk) begin
-        address_wsel <= map_wsel;
-        address_map_valid <= map_valid;
-        address_need <= cfg_constrain_en & map_valid & (address_take ? region_inside : address_inside);
+        address_need <= cfg_constrain_en & next_map_valid & (address_take ? region_inside : address_inside);
     end
 
     always @(posedge address_clock) begin

@@ -280,16 +280,20 @@ module peak_pick (
     reg [4:0]  test_index;
     reg [37:0] test_sum;
     reg        test_enter;
+    reg [3:0]  test_enter_ratio;
+    reg [3:0]  test_keep_ratio;
+    reg        test_enter_large;
+    reg        test_keep_large;
 
     // ratio x TOTAL is built over four steps, most significant ratio bit
     // first: ENTER in steps 0 to 3, tested in step 4, KEEP in steps 4 to 7,
     // tested in step 8.
-    wire [3:0]  test_ratio = test_step[2] ? cfg_keep_ratio : cfg_enter_ratio;
+    wire [3:0]  test_ratio = test_step[2] ? test_keep_ratio : test_enter_ratio;
     wire        test_ratio_bit = test_ratio[~test_step[1:0]];
     wire [37:0] test_sum_shifted = (test_step[1:0] == 2'd0) ? 38'd0 : {test_sum[36:0], 1'b0};
     wire [37:0] test_addend = test_ratio_bit ? {4'b0000, test_total} : 38'd0;
-    wire [15:0] test_magnitude = test_step[3] ? cfg_keep_mag : cfg_enter_mag;
-    wire        test_pass = (test_peak != 30'd0) & (test_peak >= {4'b0000, test_magnitude, 10'd0}) & ({5'b00000, test_peak, 3'b000} >= test_sum);
+    wire        test_large = test_step[3] ? test_keep_large : test_enter_large;
+    wire        test_pass = (test_peak != 30'd0) & test_large & ({5'b00000, test_peak, 3'b000} >= test_sum);
     wire        test_done = test_busy & (test_step == 4'd8);
 
     always @(posedge clk or negedge rst_n) begin
@@ -313,11 +317,17 @@ module peak_pick (
         .gclk    (test_clock)
     );
 
+    // Both thresholds are taken with the peak, because the tests run for
+    // nine cycles and a register write in between would mix old and new bits.
     always @(posedge test_clock) begin
         test_axis <= axis_end_axis;
         test_peak <= peak;
         test_total <= total;
         test_index <= index;
+        test_enter_ratio <= cfg_enter_ratio;
+        test_keep_ratio <= cfg_keep_ratio;
+        test_enter_large <= peak >= {4'b0000, cfg_enter_mag, 10'd0};
+        test_keep_large <= peak >= {4'b0000, cfg_keep_mag, 10'd0};
     end
 
     always @(posedge clk) begin

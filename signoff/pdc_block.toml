@@ -43,6 +43,31 @@ top = "pdc_mbist_rerun_tb"
 files = ["tb/pdc_mbist_rerun_tb.sv"]
 plusargs = ["+test=last_address"]
 
+# ENTER and KEEP written over and over while frames are analysed, between values that no axis
+# passes (MAG 0xFFFF, RATIO 15), and between two ratios that every axis passes (2 and 1), so a
+# torn threshold shows as a wrong conf bit in MAP_CODE
+[[extra_bench]]
+top = "pdc_update_tb"
+files = ["tb/pdc_update_tb.sv"]
+plusargs = ["+test=threshold_none"]
+
+[[extra_bench]]
+top = "pdc_update_tb"
+files = ["tb/pdc_update_tb.sv"]
+plusargs = ["+test=threshold_ratio"]
+
+# One candidate a cycle with vec_ready high across a map swap and across the MAP_VALID clear of an
+# aborted frame: latency at most 9 and cand_ready high
+[[extra_bench]]
+top = "pdc_update_tb"
+files = ["tb/pdc_update_tb.sv"]
+plusargs = ["+test=swap_latency"]
+
+[[extra_bench]]
+top = "pdc_update_tb"
+files = ["tb/pdc_update_tb.sv"]
+plusargs = ["+test=abort_latency"]
+
 # Resets
 [[crossing]]
 scheme = "reset"
