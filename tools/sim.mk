@@ -64,7 +64,7 @@ bench-poppy-%: $(BENCH_DIR)/files.f
 
 bench-verilator: $(addprefix bench-verilator-,$(BENCH_RUNS))
 bench-poppy: $(addprefix bench-poppy-,$(BENCH_RUNS))
-bench: bench-verilator bench-poppy bench-fault
+bench: bench-verilator bench-poppy bench-fault bench-update
 
 bench-summary:
 	@for simulator in verilator poppy; do \
@@ -117,3 +117,45 @@ bench-fault-poppy-%: $(BENCH_DIR)/fault_files.f
 bench-fault: $(addprefix bench-fault-verilator-,$(FAULT_RUNS)) $(addprefix bench-fault-poppy-,$(FAULT_RUNS))
 
 .PHONY: bench-fault
+
+# Threshold writes during analysis and candidate latency across map changes
+UPDATE_TOP     := pdc_update_tb
+UPDATE_RUNS    := threshold_none threshold_ratio swap_latency abort_latency
+UPDATE_SOURCES := tb/pdc_update_tb.sv
+
+$(BENCH_DIR)/update_files.f: $(BENCH_DIR)/files.f $(UPDATE_SOURCES)
+	{ grep -v -x -F -e '$(BENCH_SOURCES)' $(BENCH_DIR)/files.f; \
+	  for source in $(UPDATE_SOURCES); do echo $$source; done; } > $@
+
+# Verilator
+$(VERILATOR_DIR)/V$(UPDATE_TOP): $(BENCH_DIR)/update_files.f $(shell cat $(RTL_LIST) 2>/dev/null | grep '\.s\?v$$') $(UPDATE_SOURCES)
+	mkdir -p $(VERILATOR_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	    --top-module $(UPDATE_TOP) -f $(BENCH_DIR)/update_files.f \
+	    -Mdir $(VERILATOR_DIR)/obj_update --build-jobs $(BENCH_THREADS) -O2 \
+	    -o ../V$(UPDATE_TOP) > $(VERILATOR_DIR)/build_update.log 2>&1 || { tail -30 $(VERILATOR_DIR)/build_update.log; exit 1; }
+
+bench-update-verilator-%: $(VERILATOR_DIR)/V$(UPDATE_TOP)
+	@start=$$(date +%s.%N); \
+	$(VERILATOR_DIR)/V$(UPDATE_TOP) +test=$* +period_ns=$(BENCH_PERIOD) \
+	    > $(VERILATOR_DIR)/update_$*.log 2> $(VERILATOR_DIR)/update_$*.err; \
+	end=$$(date +%s.%N); \
+	printf '%s %.1f\n' "$$(grep -v -e '^\s*$$' -e '^- ' $(VERILATOR_DIR)/update_$*.log | tail -1)" "$$(echo "$$end - $$start" | bc)" > $(VERILATOR_DIR)/update_$*.result; \
+	echo "verilator update $*: $$(cat $(VERILATOR_DIR)/update_$*.result)"; \
+	grep -q '^BENCH PASS' $(VERILATOR_DIR)/update_$*.result
+
+# Poppy, four-state
+bench-update-poppy-%: $(BENCH_DIR)/update_files.f
+	@mkdir -p $(POPPY_DIR)
+	@start=$$(date +%s.%N); \
+	poppy sim -f $(BENCH_DIR)/update_files.f --top $(UPDATE_TOP) --timescale 1ns/1ps --seed $(BENCH_SEED) \
+	    --threads $(BENCH_THREADS) --cache $(POPPY_DIR)/cache_update \
+	    +test=$* +period_ns=$(BENCH_PERIOD) > $(POPPY_DIR)/update_$*.log 2> $(POPPY_DIR)/update_$*.err; \
+	end=$$(date +%s.%N); \
+	printf '%s %.1f\n' "$$(grep -v -e '^\s*$$' -e '^- ' $(POPPY_DIR)/update_$*.log | tail -1)" "$$(echo "$$end - $$start" | bc)" > $(POPPY_DIR)/update_$*.result; \
+	echo "poppy update $*: $$(cat $(POPPY_DIR)/update_$*.result)"; \
+	grep -q '^BENCH PASS' $(POPPY_DIR)/update_$*.result
+
+bench-update: $(addprefix bench-update-verilator-,$(UPDATE_RUNS)) $(addprefix bench-update-poppy-,$(UPDATE_RUNS))
+
+.PHONY: bench-update
