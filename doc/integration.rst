@@ -135,8 +135,8 @@ no hold time beyond that edge.
 
 These hold in the functional and memory-BIST modes. The TAP and scan ports
 have 20% of their clock's period, as the specification gives. ``hresetn``
-takes the 4.0 ns of the bus, more than the 20% that the specification asks,
-because the fabric releases it on an ``hclk`` edge like any bus signal.
+takes the 4.0 ns of the bus, because the fabric releases it on an ``hclk``
+edge like any bus signal.
 ``rst_n`` and ``trst_n`` are asynchronous and have no budget. Each reaches only
 its reset synchronizer, within one core period. In scan shift every port,
 the reset ports included, has 20% of the 40 ns shift period (8 ns) on the

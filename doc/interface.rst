@@ -45,7 +45,7 @@ Port              Width  Dir  Clock  Budget   Edge   Meaning
 ``pass_in``         136  in   clk    3.75 ns  north  Frame store read bus
 ``pass_out``        136  out  clk    3.75 ns  south  The same bus two cycles later
 ``hclk``              1  in                   west   AHB fabric clock, 10 ns (100 MHz)
-``hresetn``           1  in   hclk   20%      west   AHB reset, active low, released on ``hclk``
+``hresetn``           1  in   hclk   4.0 ns   west   AHB reset, active low, released on ``hclk``
 ``hsel``              1  in   hclk   4.0 ns   west   Slave select
 ``haddr``            12  in   hclk   4.0 ns   west   Byte address, bits 1:0 ignored
 ``htrans``            2  in   hclk   4.0 ns   west   Transfer type
@@ -126,7 +126,8 @@ discarded. Input that is not a clean frame is handled as follows.
 An abort discards the region row being accumulated. Region rows of the
 aborted frame that were already complete are still analysed and written into
 the write map, but no map swap follows for that frame, and MAP_VALID is
-cleared.
+cleared. MAP_VALID falls at the second ``clk`` edge after the edge that takes
+the aborting beat.
 
 
 Candidates and results
@@ -238,7 +239,8 @@ selects IDCODE.
      - 16
      - [13:0] macro mask, [14] START. Update-DR with START set requests a run
        on the macros in the mask. Capture-DR loads the mask of the last
-       Update-DR (0 after a TAP reset) with bits 15:14 clear.
+       Update-DR (0 after ``trst_n``, and kept through Test-Logic-Reset
+       reached with ``tms``) with bits 15:14 clear.
    * - 1001
      - MBIST_STATUS
      - 16
@@ -338,15 +340,21 @@ ENTER and KEEP
   A peak passes a threshold pair when P >= MAG x 1024 and 8 x P >= RATIO x
   TOTAL, in the terms of the plan's Peak picker section. KEEP applies when
   the region's previous code for the axis is usable and its index is within
-  one of the new index, and ENTER applies otherwise. A write applies to
-  regions whose peak is picked after the write completes, so a frame that
-  spans the write may mix the two values region by region.
+  one of the new index, and ENTER applies otherwise. Each axis is tested
+  when its own peak is picked, the horizontal axis about half a region
+  before the vertical one. A write applies to each axis whose peak is picked
+  after the write completes. An axis picked while the write lands takes the
+  old or the new value whole, so a frame, and the two axes of one region,
+  may mix the two values.
 
 STATUS
   MAP_VALID is set by a map swap and cleared by a core reset, an abort and
   BIST entry. The write map bit is the index (0 or 1) of the map being
-  written. BIST is high from BIST entry to BIST exit. The map cols and rows
-  are the size stored with the completed map, and are 0 after reset.
+  written. BIST is high from BIST entry to BIST exit. BIST entry is the hold
+  of step 1 of the plan's Memory BIST, and BIST exit its release in step 5.
+  The map cols and rows are the size stored with the completed map, and are
+  0 after reset. BIST leaves the write map bit and the stored size as they
+  are.
 
 FRAMES, REGIONS, DROPPED, ABORTS and REPLACED
   FRAMES counts map swaps and REGIONS counts codes written. DROPPED and ABORTS
@@ -455,7 +463,8 @@ outcome is allowed, the order is free and a testbench must accept both.
        stays low until exit. Beats are then dropped until ``luma_sof``.
    * - BIST entry against candidates
      - ``cand_ready`` falls. Every accepted candidate is delivered before the
-       macros change hands, so entry waits as long as ``vec_ready`` holds a
+       macros change hands, so BIST mode, not entry, waits until the
+       constrainer is empty, which lasts as long as ``vec_ready`` holds a
        result back. A candidate whose read comes after entry passes unchanged,
        because MAP_VALID is then 0.
    * - BIST exit
@@ -508,8 +517,10 @@ transfer during ``hresetn``, and the TAP holds Test-Logic-Reset during
        returns the registers as they were before the reset.
    * - ``trst_n``
      - The TAP goes to Test-Logic-Reset with IDCODE selected. A running BIST
-       is aborted, and the macros return to functional use within 16 core
-       cycles. If no run is in progress the core sees nothing.
+       is aborted, done stays 0, and the macros return to functional use
+       within 16 core cycles. A START that has not reached the core when
+       ``trst_n`` falls starts no run, or starts one that is aborted at once.
+       If no run is in progress the core sees nothing.
      - The TAP leaves reset on the second or third ``tck`` edge. After an
        aborted run, beats are dropped until ``luma_sof`` and candidates pass
        unchanged until the first frame is swapped in, as after any BIST.

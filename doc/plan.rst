@@ -334,7 +334,8 @@ stored even when conf is 0. A code with conf set and index 0 cannot be
 written, and a reader treats it as not confident.
 
 The peak picker reads the previous codes once for every word of five regions
-(when c mod 5 = 0) and writes each code into the write map with the bit mask
+(when c mod 5 = 0), and takes MAP_VALID and the stored size when it decides
+each region's code. It writes each code into the write map with the bit mask
 on its field. Its reads have the highest priority on the map and its writes go
 to the other map, so it never waits.
 
@@ -480,8 +481,8 @@ top of it, the held candidate's own 12-bit code is saved first, so a stall
 never gives one candidate another's code. A candidate's size check and code
 always come from the map that was complete when its read was issued.
 
-BIST entry waits until the constrainer is empty, which is when every accepted
-candidate has been delivered.
+BIST mode, not BIST entry, waits until the constrainer is empty, which is
+when every accepted candidate has been delivered.
 
 
 Clocks, resets and modes
@@ -581,8 +582,8 @@ the functional peak that the power grid is sized for. One macro accessed
 every cycle stays below that peak, in which the accumulating bank, the
 spectrum reads, the map writes and the constrainer's reads keep several
 macros busy in the same cycle. A run over all fourteen takes 35,840 cycles
-plus entry and exit, about 270 us. A TAP reset or a core reset aborts a run and returns the macros to
-their functional ports.
+plus entry and exit, about 270 us. ``trst_n`` or a core reset aborts a run
+and returns the macros to their functional ports.
 
 
 Scan
