@@ -64,5 +64,7 @@ endef
 # Left to itself the builder spends skew on timing; the bound keeps the port registers within the
 # sign-off window of the mean clock arrival. -latency_as_skew builds the schedule that the layout
 # sets on the capture registers' clock pins (flow/settings.tcl, CAPTURE_CLOCK_LATE), and the bound
-# leaves room for it.
-CTS_ARGS ?= -max_skew 0.5 -latency_as_skew
+# leaves room for it. At 0.5 ns the builder held the bound by padding the early branches with
+# delay, three levels deeper on every path (1,727 buffers, 1.55 to 2.37 ns), for 1.6 mW more on
+# the workload. At 0.6 ns the same netlist gets 1,635 buffers and 0.99 to 1.94 ns.
+CTS_ARGS ?= -max_skew 0.6 -latency_as_skew
