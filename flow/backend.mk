@@ -15,8 +15,12 @@ $(PNR_DIR)/4_1_stitch.odb $(PNR_DIR)/chains.txt &: $(PNR_DIR)/3_place.odb flow/s
 	NUM_CORES=$(THREADS) $(call pnr_stage,flow/scan_stitch.tcl,$(PNR_DIR)/4_1_stitch.log)
 	grep -E '^(Scan chain|Core chains|Scan enable)' $(PNR_DIR)/4_1_stitch.log
 
-# CTS_ARGS holds the tree builder's own options and comes from the tool layer.
-$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_1_stitch.odb flow/cts.tcl $(PNR_SETTINGS) $(BACKEND_SDC)
+# CTS_ARGS holds the tree builder's own options and comes from the tool layer. Its stamp changes
+# with them, so the trees are built again for new options.
+$(PNR_DIR)/cts.sha256: flow/cts.tcl FORCE
+	$(call stamp,$(CTS_ARGS))
+
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_1_stitch.odb $(PNR_DIR)/cts.sha256 $(PNR_SETTINGS) $(BACKEND_SDC)
 	CTS_ARGS='$(CTS_ARGS)' NUM_CORES=$(THREADS) $(call pnr_stage,flow/cts.tcl,$(PNR_DIR)/4_cts.log)
 	grep -A 8 '^Timing after' $(PNR_DIR)/4_cts.log
 
