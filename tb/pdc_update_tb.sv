@@ -309,7 +309,7 @@ module pdc_update_tb;
 
     // Both directions repeat the same symmetric 8-pixel profile, so every window of the picture,
     // those mirrored at its edges and the first row's vertical one included, holds the same
-    // samples. The plan's arithmetic then gives every axis bin 4 as its peak with index 7,
+    // samples. The peak picker's arithmetic then gives every axis bin 4 as its peak with index 7,
     // P = 11,554,306 and 8 x P / TOTAL = 2.41. So RATIO 1 and 2 pass every axis, and RATIO 3 and
     // MAG 0xFFFF (67,107,840) pass none.
     function automatic logic [7:0] picture_pixel(input int x, input int y);
