@@ -63,14 +63,14 @@ against these arrivals.
 
 .. begin table clock-arrival
 
-Run r57, layout of commit 54d59c6, sign-off folder ``pdc``.
+Run r64, layout of commit 898f448, sign-off folder ``pdc``.
 
 ========  ====================  ==================  ====================
 Clock     slow_1p08V_125C (ns)  typ_1p20V_25C (ns)  fast_1p32V_m40C (ns)
 ========  ====================  ==================  ====================
-``clk``   1.757                 1.113               0.747
-``hclk``  0.774                 0.486               0.323
-``tck``   1.173                 0.749               0.514
+``clk``   1.726                 1.108               0.762
+``hclk``  0.759                 0.476               0.315
+``tck``   0.951                 0.615               0.428
 ========  ====================  ==================  ====================
 
 .. end table clock-arrival
@@ -223,20 +223,20 @@ all eight chains (run r08, commit 782cf0d).
 
 .. begin table scan-chains
 
-Run r57, layout of commit 54d59c6.
+Run r64, layout of commit 898f448.
 
-=====  ==============  ===============  =====  =====  ==============================================  =======================================================
-Chain  Input           Output           Clock  Flops  First flop, after the input                     Last flop, before the output
-=====  ==============  ===============  =====  =====  ==============================================  =======================================================
-0      ``scan_in[0]``  ``scan_out[0]``  clk    789    ``u_peak_pick/test_total[1]$_DFF_P_``           ``u_pass_pipe/stage_one[0]$_DFF_P_``
-1      ``scan_in[1]``  ``scan_out[1]``  clk    790    ``u_ctrl_regs/access_addr[6]$_DFF_P_``          ``u_proj_store/g_pair[1].u_collar/expect_read$_DFF_P_``
-2      ``scan_in[2]``  ``scan_out[2]``  clk    790    ``u_proj_store/capture_pair[0]$_DFF_P_``        ``u_luma_if/port_data[9]$_DFF_P_``
-3      ``scan_in[3]``  ``scan_out[3]``  clk    790    ``u_spec_fetch/correction[10]$_DFFE_PP_``       ``u_proj_store/g_pair[2].u_collar/data_q$_DFF_P_``
-4      ``scan_in[4]``  ``scan_out[4]``  clk    790    ``g_lane[2].u_spec_lane/acc_re[18]$_DFFE_PP_``  ``u_spec_fetch/correction[5]$_DFFE_PP_``
-5      ``scan_in[5]``  ``scan_out[5]``  clk    790    ``u_pass_pipe/stage_two[0]$_DFF_P_``            ``u_proj_store/g_pair[3].u_collar/capture[1]$_DFF_P_``
-6      ``scan_in[6]``  ``scan_out[6]``  hclk   88     ``u_ahb_if/hreadyout$_DFFE_PN1P_``              ``u_ahb_if/address[1]$_DFFE_PN0P_``
-7      ``scan_in[7]``  ``scan_out[7]``  tck    113    ``u_jtag_tap/tdo$_DFF_NP0_``                    ``u_jtag_tap/dr_shift[27]$_DFF_PP0_``
-=====  ==============  ===============  =====  =====  ==============================================  =======================================================
+=====  ==============  ===============  =====  =====  ========================================================  ==========================================================
+Chain  Input           Output           Clock  Flops  First flop, after the input                               Last flop, before the output
+=====  ==============  ===============  =====  =====  ========================================================  ==========================================================
+0      ``scan_in[0]``  ``scan_out[0]``  clk    791    ``u_peak_pick/test_sum[22]$_DFF_P_``                      ``u_pass_pipe/stage_one[0]$_DFF_P_``
+1      ``scan_in[1]``  ``scan_out[1]``  clk    791    ``u_ctrl_regs/rdata[28]$_SDFF_PP0_``                      ``u_proj_store/g_pair[1].u_collar/bist_addr_q[7]$_DFF_P_``
+2      ``scan_in[2]``  ``scan_out[2]``  clk    791    ``u_proj_acc/column_write_data[7]$_DFF_P_``               ``u_ctrl_regs/access_addr[4]$_DFF_P_``
+3      ``scan_in[3]``  ``scan_out[3]``  clk    791    ``g_lane[1].u_spec_lane/acc_re[26]$_DFFE_PP_``            ``u_spec_fetch/sample[0]$_DFFE_PP0P_``
+4      ``scan_in[4]``  ``scan_out[4]``  clk    791    ``u_proj_store/g_pair[3].u_collar/expect_check$_DFF_P_``  ``g_lane[2].u_spec_lane/acc_re[25]$_DFFE_PP_``
+5      ``scan_in[5]``  ``scan_out[5]``  clk    792    ``g_lane[5].u_spec_lane/acc_re[13]$_DFFE_PP_``            ``u_proj_store/g_pair[3].u_collar/capture[0]$_DFF_P_``
+6      ``scan_in[6]``  ``scan_out[6]``  hclk   88     ``u_ahb_if/address[5]$_DFFE_PN0P_``                       ``u_ahb_if/req_wdata[5]$_DFF_P_``
+7      ``scan_in[7]``  ``scan_out[7]``  tck    113    ``u_jtag_tap/tdo$_DFF_NP0_``                              ``u_jtag_tap/dr_shift[24]$_DFF_PP0_``
+=====  ==============  ===============  =====  =====  ========================================================  ==========================================================
 
 .. end table scan-chains
 
@@ -269,7 +269,7 @@ rising at 20 ns. Inputs change at 5 ns and outputs are strobed at 15 ns. In the
 shift and in most captures all three clocks pulse together. The skew between the
 three clock pins is free there: no chain mixes clocks, and the 102 registers
 that capture from another clock's registers are not compared after such a
-capture. The 26 one-clock patterns pulse one clock and hold the other two low,
+capture. The 22 one-clock patterns pulse one clock and hold the other two low,
 so the chip's test access must let the tester pulse ``clk``, ``hclk`` and ``tck``
 apart. Where it can't, only the other patterns can run, and the patterns'
 coverage falls back by the one-clock patterns' share (see Coverage and test
@@ -278,7 +278,7 @@ time).
 ==============  ============  ===================================================
 Procedure       ``scan_en``   Cycles
 ==============  ============  ===================================================
-load_unload     1             790 shift cycles, every clock pulsed, the unload of
+load_unload     1             792 shift cycles, every clock pulsed, the unload of
                               the last pattern while the next one is loaded
 capture         0             1, every clock pulsed once, outputs compared first
 capture_clk     0             1, ``clk`` pulsed once, ``hclk`` and ``tck`` low,
@@ -300,19 +300,19 @@ Coverage and test time
 
 .. begin table production-test
 
-Run r60, layout of release 1.5 (final DEF f6325db6), generator of commit 84e8add (``make atpg``, seed 1).
+Run r65, layout of commit 898f448 (final DEF c3bcbbd0), generator of commit 84e8add (``make atpg``, seed 1).
 
 ============================  ==========================================
 Figure                        Value
 ============================  ==========================================
-Faults (stuck-at, collapsed)  272,270 (177,465)
-Untestable (TI, BL, RE, UU)   13,268 collapsed
-Detected by the patterns      159,699 collapsed
-Detected by the memory BIST   1,421 more, collapsed (2,404 uncollapsed)
-Test coverage, patterns       97.26% (96.93% uncollapsed)
-Test coverage, production     98.13% (97.88% uncollapsed), target 98%, met
-Patterns                      1,278: 1,223 capture, 11 capture_clk,
-                              10 capture_hclk, 5 capture_tck, 13 reset,
+Faults (stuck-at, collapsed)  273,126 (177,320)
+Untestable (TI, BL, RE, UU)   13,020 collapsed
+Detected by the patterns      159,752 collapsed
+Detected by the memory BIST   1,530 more, collapsed (2,646 uncollapsed)
+Test coverage, patterns       97.23% (96.88% uncollapsed)
+Test coverage, production     98.16% (97.91% uncollapsed), target 98%, met
+Patterns                      1,275: 1,222 capture, 9 capture_clk,
+                              7 capture_hclk, 6 capture_tck, 15 reset,
                               16 chain test
 Test time at 25 MHz           40.5 ms, then 303.9 us of memory BIST
 ============================  ==========================================
@@ -321,10 +321,10 @@ Test time at 25 MHz           40.5 ms, then 303.9 us of memory BIST
 
 What the production test leaves untested is mostly at the macros: the macros'
 own cells, which only the march reaches, the functional port's write data,
-write mask and controls (1,669 collapsed faults), and the test loop's selects
+write mask and controls (1,715 collapsed faults), and the test loop's selects
 stuck towards the macro. The functional reset paths that ``test_mode``
 bypasses stay untested apart from what the memory BIST run shows (see the run
-record of r60).
+record of r65).
 
 Memory BIST
 ===========
@@ -373,8 +373,8 @@ A run of all fourteen macros goes as follows, with ``test_mode`` and
 The production test is this sequence with a fixed wait. The tester compares
 24 bits of ``tdo``: the four bits of each Capture-IR (0001, bit 0 first) and
 the 16 status bits. The 16 bits that the MBIST_CTRL scan shifts out are not
-compared. On the final netlist of releases 1.5 to 1.7 the run reads done 5,407 ``tck``
-cycles after the request (36,047 ``clk`` cycles), so the wait leaves 11%, and
+compared. On the final netlists of releases 1.5 to 1.7 and of the main line (run r65) the run
+reads done 5,407 ``tck`` cycles after the request (36,047 ``clk`` cycles), so the wait leaves 11%, and
 the whole test takes 6,077 ``tck`` cycles (303.9 us). A bring-up that polls the
 status must stop at a limit and fail there, because a fault that keeps the run
 from starting leaves the status at 0x0000 for ever.
@@ -433,26 +433,26 @@ that the power grid page lists. The specification allows 2% of static drop at
 taps and of the block's own grid add up. From release 1.6 the block takes
 1.2% of the 2% (0.96% at the workload itself, which every sign-off
 configuration holds as a goal), and the chip's grid down to the taps may
-take 0.8% (9.6 mV). The block reaches 0.749% at 133 MHz and 0.897% at 160 MHz
-with the macros' access power counted (runs r54), against 0.74% and 0.88% by
-the timer's figure of release 1.6. The peak workload is the sustained run on a picket-fence picture
+take 0.8% (9.6 mV). The block reaches 0.695% at 133 MHz and 0.832% at 160 MHz
+with the macros' access power counted (runs r64). The peak workload is the sustained run on a picket-fence picture
 with luma and candidates every cycle, and the testbench's workload run gives
 the activity for power analysis.
 
 The taps do not share the current evenly. The chip must size each tap's
 TopVia2 cuts for the current below, at 160 MHz and 1.25 times the workload
-with the macros' access power counted (run r57), at the kit's 10 mA a cut.
-Tap 6 needs two cuts from release 1.7 on.
+with the macros' access power counted (run r66), at the kit's 10 mA a cut.
+In the memory-BIST window at 160 MHz tap 4 carries 11.75 mA (VDD) and
+11.71 mA (VSS) at 1.25 times, so it needs two cuts as well.
 
 ===  ==============  ==============  ======================
 Tap  VDD x 1.25      VSS x 1.25      TopVia2 cuts at least
 ===  ==============  ==============  ======================
-1    8.98 mA         9.21 mA         1
-2    12.24 mA        11.86 mA        2
-3    12.28 mA        12.26 mA        2
-4    8.41 mA         8.73 mA         1
-5    7.60 mA         7.66 mA         1
-6    10.79 mA        10.57 mA        2
+1    8.80 mA         9.02 mA         1
+2    12.31 mA        12.04 mA        2
+3    12.19 mA        12.06 mA        2
+4    8.20 mA         8.59 mA         2 (memory BIST)
+5    7.59 mA         7.59 mA         1
+6    10.69 mA        10.49 mA        2
 ===  ==============  ==============  ======================
 
 Within a cycle the block draws its charge in a burst after each clock edge,
@@ -816,6 +816,30 @@ time.
   reaches it (power grid page, section Supply droop). The chip gets the
   block's tap currents over the worst window and each tap's charge in every
   cycle (section Power) for its own analysis with the package and decap.
+
+Main line after release 1.7
+===========================
+
+The main line, which becomes release 1.8 once its release runs are made, has
+two fixes that show at the ports and a new layout in the same outline, with
+the same pins, taps and chain order.
+
+* A write to ENTER or KEEP now takes effect axis by axis, each axis judged by
+  the old or the new value whole (interface, ENTER and KEEP). Before, an axis
+  whose test spanned the write could be judged by a mix of bits.
+* A map swap or a MAP_VALID clear no longer costs the constrainer a cycle, so
+  with ``vec_ready`` high ``cand_ready`` stays high across them and the
+  latency stays at most 9.
+* The views are new. The abstract keeps its pins and obstructions, and only
+  the antenna figures of its pins change. The timing models, the chain
+  lengths (791 and 792 flops on the core chains) and the stuck-at patterns
+  change with the netlist and the clock tree. The clock arrivals above are
+  the new ones.
+* The block draws 47.95 mW on the workload at 133 MHz and 57.42 mW at
+  160 MHz (run r64), and 41.26 mW and 49.43 mW in the memory-BIST window.
+  Grid and signal electromigration, the memory-BIST windows and scan were
+  checked again on the new layout (run r66), and tap 4 now needs a second
+  TopVia2 cut for the memory BIST at 160 MHz (see Power).
 
 Open points
 ===========

@@ -762,23 +762,23 @@ Coverage by unit
 
 With the loop, and with the registers across clocks left unobserved, the test
 coverage was 96.78% (run r43), short of the 98% target. Release 1.8 adds three
-things, graded in run r60 on the same netlist. The one-clock captures and the
-chain tests compare the registers across clocks, which takes the patterns to
-97.26% with 1,278 patterns. The memory BIST, simulated as the tester runs it,
-detects 1,421 of the 4,498 faults that the patterns leave, every BIST mask tie
-and every BIST data and address fault among them, which gives the production
-test 98.13%. Every unit without a macro or a crossing is at 99.9% or more of
-its testable faults.
+things, graded in run r65 on the main line's final netlist. The one-clock
+captures and the chain tests compare the registers across clocks, which takes
+the patterns to 97.23% with 1,275 patterns. The memory BIST, simulated as the
+tester runs it, detects 1,530 of the 4,548 faults that the patterns leave,
+every BIST mask tie and every BIST data and address fault among them, which
+gives the production test 98.16%. Every unit without a macro or a crossing is
+at 99.9% or more of its testable faults.
 
 ==================================================  ==========  ==========
-Undetected, collapsed                               r43         r60
+Undetected, collapsed                               r43         r65
 ==================================================  ==========  ==========
-Macro shadow (BIST mask ties 768, BIST data and     3,066       1,669
-address 588, write data 660, write mask 457,
-controls and mixed 593)
-Loop selects stuck towards the macro, and the       2,207       1,391
+Macro shadow (BIST mask ties 768, BIST data and     3,066       1,715
+address 688, write data 674, write mask 467,
+controls and mixed 623)
+Loop selects stuck towards the macro, and the       2,207       1,287
 logic seen only across clocks
-Aborted at the SAT solver's conflict limit          17          17
+Aborted at the SAT solver's conflict limit          17          16
 ==================================================  ==========  ==========
 
 What is left at the macros is the functional port's write data, write mask and

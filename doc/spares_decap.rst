@@ -36,7 +36,7 @@ decap and fill.
 
 .. begin table spare-summary
 
-Run r57, layout of commit 54d59c6.
+Run r64, layout of commit 898f448.
 
 =================================  ===================
 Figure                             Value
@@ -46,7 +46,7 @@ Spare gates                        385
 Of these, flip-flops               55
 Groups without a flip-flop         0
 Tie cells of the groups            55 ``sg13g2_tielo``
-Standard cells (no decap or fill)  39,912
+Standard cells (no decap or fill)  40,130
 Share of spare gates               0.96%
 200 um squares that hold logic     55
 Of these, without a group          0
@@ -56,7 +56,7 @@ Of these, without a group          0
 
 .. begin table spare-cells
 
-Run r57, layout of commit 54d59c6.
+Run r64, layout of commit 898f448.
 
 ==================  ======  ==========  =============
 Cell                Inputs  Width (um)  In the layout
@@ -77,66 +77,66 @@ centre is the mean of the group's gates.
 
 .. begin table spare-groups
 
-Run r57, layout of commit 54d59c6. Every group holds one of each cell of the usual set.
+Run r64, layout of commit 898f448. Every group holds one of each cell of the usual set.
 
 ============  ================  =============  =====  ===========  ================  =====================
 Tie cell      Centre (um)       200 um square  Gates  Inputs tied  Flip-flop         Flip-flop centre (um)
 ============  ================  =============  =====  ===========  ================  =====================
-spare_0_tie   (108.6, 139.1)    (8, 4)         7      15           spare_0_dfrbp_1   (107.3, 141.8)
-spare_1_tie   (313.4, 142.8)    (208, 4)       7      15           spare_1_dfrbp_1   (310.8, 149.3)
-spare_2_tie   (507.7, 138.5)    (408, 4)       7      15           spare_2_dfrbp_1   (507.6, 141.8)
-spare_3_tie   (708.7, 102.3)    (608, 4)       7      15           spare_3_dfrbp_1   (696.7, 88.8)
-spare_4_tie   (909.3, 105.6)    (808, 4)       7      15           spare_4_dfrbp_1   (915.1, 126.6)
-spare_5_tie   (1107.8, 103.4)   (1008, 4)      7      15           spare_5_dfrbp_1   (1107.6, 107.7)
+spare_0_tie   (108.8, 140.1)    (8, 4)         7      15           spare_0_dfrbp_1   (107.3, 141.8)
+spare_1_tie   (307.1, 145.5)    (208, 4)       7      15           spare_1_dfrbp_1   (294.5, 141.8)
+spare_2_tie   (508.9, 140.7)    (408, 4)       7      15           spare_2_dfrbp_1   (513.4, 145.5)
+spare_3_tie   (710.7, 103.4)    (608, 4)       7      15           spare_3_dfrbp_1   (725.0, 88.8)
+spare_4_tie   (906.6, 103.4)    (808, 4)       7      15           spare_4_dfrbp_1   (916.1, 104.0)
+spare_5_tie   (1106.7, 101.2)   (1008, 4)      7      15           spare_5_dfrbp_1   (1107.6, 85.0)
 spare_6_tie   (1307.4, 105.0)   (1208, 4)      7      15           spare_6_dfrbp_1   (1307.3, 107.7)
-spare_7_tie   (1506.7, 102.9)   (1408, 4)      7      15           spare_7_dfrbp_1   (1507.4, 96.4)
-spare_8_tie   (1693.6, 104.5)   (1608, 4)      7      15           spare_8_dfrbp_1   (1692.2, 100.2)
-spare_9_tie   (703.9, 307.0)    (608, 204)     7      15           spare_9_dfrbp_1   (702.5, 323.2)
-spare_10_tie  (908.1, 303.2)    (808, 204)     7      15           spare_10_dfrbp_1  (917.5, 292.9)
-spare_11_tie  (1109.1, 301.1)   (1008, 204)    7      15           spare_11_dfrbp_1  (1115.3, 304.3)
-spare_12_tie  (1308.6, 305.9)   (1208, 204)    7      15           spare_12_dfrbp_1  (1307.3, 308.1)
-spare_13_tie  (1508.2, 312.4)   (1408, 204)    7      15           spare_13_dfrbp_1  (1510.8, 327.0)
-spare_14_tie  (1689.7, 300.5)   (1608, 204)    7      15           spare_14_dfrbp_1  (1696.6, 255.2)
-spare_15_tie  (105.8, 504.1)    (8, 404)       7      15           spare_15_dfrbp_1  (106.8, 512.2)
-spare_16_tie  (306.8, 497.1)    (208, 404)     7      15           spare_16_dfrbp_1  (307.4, 470.6)
-spare_17_tie  (506.7, 504.6)    (408, 404)     7      15           spare_17_dfrbp_1  (503.3, 512.2)
-spare_18_tie  (707.9, 505.2)    (608, 404)     7      15           spare_18_dfrbp_1  (699.6, 504.6)
-spare_19_tie  (910.1, 504.1)    (808, 404)     7      15           spare_19_dfrbp_1  (907.4, 497.1)
-spare_20_tie  (1105.0, 478.2)   (1008, 404)    7      15           spare_20_dfrbp_1  (1117.7, 436.6)
-spare_21_tie  (1309.0, 497.1)   (1208, 404)    7      15           spare_21_dfrbp_1  (1299.6, 432.8)
-spare_22_tie  (1508.8, 435.0)   (1408, 404)    7      15           spare_22_dfrbp_1  (1507.4, 429.0)
-spare_23_tie  (1693.5, 435.0)   (1608, 404)    7      15           spare_23_dfrbp_1  (1692.2, 432.8)
-spare_24_tie  (105.5, 710.4)    (8, 604)       7      15           spare_24_dfrbp_1  (97.7, 705.0)
-spare_25_tie  (310.4, 704.4)    (208, 604)     7      15           spare_25_dfrbp_1  (315.6, 705.0)
-spare_26_tie  (507.8, 705.0)    (408, 604)     7      15           spare_26_dfrbp_1  (507.6, 712.5)
-spare_27_tie  (707.4, 706.0)    (608, 604)     7      15           spare_27_dfrbp_1  (707.3, 708.8)
-spare_28_tie  (909.2, 702.3)    (808, 604)     7      15           spare_28_dfrbp_1  (909.8, 682.3)
-spare_29_tie  (1112.6, 645.0)   (1008, 604)    7      15           spare_29_dfrbp_1  (1113.4, 640.7)
-spare_30_tie  (1307.2, 646.6)   (1208, 604)    7      15           spare_30_dfrbp_1  (1307.3, 648.3)
-spare_31_tie  (1507.6, 649.4)   (1408, 604)    7      15           spare_31_dfrbp_1  (1507.4, 648.3)
-spare_32_tie  (1691.8, 649.4)   (1608, 604)    7      15           spare_32_dfrbp_1  (1692.2, 648.3)
-spare_33_tie  (105.7, 944.2)    (8, 804)       7      15           spare_33_dfrbp_1  (107.3, 943.1)
-spare_34_tie  (311.9, 945.8)    (208, 804)     7      15           spare_34_dfrbp_1  (307.4, 954.5)
-spare_35_tie  (505.8, 943.1)    (408, 804)     7      15           spare_35_dfrbp_1  (507.6, 943.1)
-spare_36_tie  (707.6, 907.5)    (608, 804)     7      15           spare_36_dfrbp_1  (707.3, 912.9)
-spare_37_tie  (907.9, 903.7)    (808, 804)     7      15           spare_37_dfrbp_1  (907.4, 909.1)
-spare_38_tie  (1110.4, 921.0)   (1008, 804)    7      15           spare_38_dfrbp_1  (1107.6, 924.2)
-spare_39_tie  (1308.6, 921.0)   (1208, 804)    7      15           spare_39_dfrbp_1  (1307.3, 920.4)
-spare_40_tie  (1508.5, 921.0)   (1408, 804)    7      15           spare_40_dfrbp_1  (1507.4, 920.4)
-spare_41_tie  (1694.0, 920.4)   (1608, 804)    7      15           spare_41_dfrbp_1  (1692.2, 920.4)
-spare_42_tie  (709.8, 1106.2)   (608, 1004)    7      15           spare_42_dfrbp_1  (720.7, 1105.7)
-spare_43_tie  (907.9, 1106.7)   (808, 1004)    7      15           spare_43_dfrbp_1  (907.4, 1120.8)
-spare_44_tie  (104.4, 1308.2)   (8, 1204)      7      15           spare_44_dfrbp_1  (91.9, 1313.5)
-spare_45_tie  (308.4, 1304.9)   (208, 1204)    7      15           spare_45_dfrbp_1  (302.6, 1313.5)
-spare_46_tie  (508.5, 1306.5)   (408, 1204)    7      15           spare_46_dfrbp_1  (507.6, 1309.8)
+spare_7_tie   (1506.7, 104.5)   (1408, 4)      7      15           spare_7_dfrbp_1   (1507.4, 100.2)
+spare_8_tie   (1696.4, 103.4)   (1608, 4)      7      15           spare_8_dfrbp_1   (1692.2, 119.1)
+spare_9_tie   (708.3, 309.7)    (608, 204)     7      15           spare_9_dfrbp_1   (711.6, 323.2)
+spare_10_tie  (903.8, 306.4)    (808, 204)     7      15           spare_10_dfrbp_1  (904.1, 311.9)
+spare_11_tie  (1107.9, 305.9)   (1008, 204)    7      15           spare_11_dfrbp_1  (1102.8, 327.0)
+spare_12_tie  (1307.3, 305.4)   (1208, 204)    7      15           spare_12_dfrbp_1  (1307.3, 308.1)
+spare_13_tie  (1508.6, 308.6)   (1408, 204)    7      15           spare_13_dfrbp_1  (1530.5, 319.4)
+spare_14_tie  (1691.0, 305.4)   (1608, 204)    7      15           spare_14_dfrbp_1  (1695.1, 319.4)
+spare_15_tie  (108.7, 504.6)    (8, 404)       7      15           spare_15_dfrbp_1  (119.8, 512.2)
+spare_16_tie  (302.7, 502.5)    (208, 404)     7      15           spare_16_dfrbp_1  (314.2, 500.9)
+spare_17_tie  (508.6, 505.7)    (408, 404)     7      15           spare_17_dfrbp_1  (516.2, 500.9)
+spare_18_tie  (706.7, 506.2)    (608, 404)     7      15           spare_18_dfrbp_1  (699.6, 504.6)
+spare_19_tie  (911.0, 500.9)    (808, 404)     7      15           spare_19_dfrbp_1  (907.4, 485.7)
+spare_20_tie  (1104.5, 436.1)   (1008, 404)    7      15           spare_20_dfrbp_1  (1108.6, 432.8)
+spare_21_tie  (1307.0, 436.1)   (1208, 404)    7      15           spare_21_dfrbp_1  (1305.4, 432.8)
+spare_22_tie  (1511.0, 499.2)   (1408, 404)    7      15           spare_22_dfrbp_1  (1507.4, 587.8)
+spare_23_tie  (1692.8, 435.0)   (1608, 404)    7      15           spare_23_dfrbp_1  (1692.2, 432.8)
+spare_24_tie  (109.4, 708.8)    (8, 604)       7      15           spare_24_dfrbp_1  (98.6, 697.4)
+spare_25_tie  (307.3, 705.5)    (208, 604)     7      15           spare_25_dfrbp_1  (311.3, 716.3)
+spare_26_tie  (505.5, 703.4)    (408, 604)     7      15           spare_26_dfrbp_1  (507.6, 697.4)
+spare_27_tie  (711.5, 705.5)    (608, 604)     7      15           spare_27_dfrbp_1  (709.7, 693.6)
+spare_28_tie  (907.9, 702.3)    (808, 604)     7      15           spare_28_dfrbp_1  (907.4, 697.4)
+spare_29_tie  (1108.2, 648.3)   (1008, 604)    7      15           spare_29_dfrbp_1  (1107.6, 640.7)
+spare_30_tie  (1311.3, 647.7)   (1208, 604)    7      15           spare_30_dfrbp_1  (1307.3, 644.5)
+spare_31_tie  (1508.2, 647.7)   (1408, 604)    7      15           spare_31_dfrbp_1  (1507.4, 648.3)
+spare_32_tie  (1691.0, 648.8)   (1608, 604)    7      15           spare_32_dfrbp_1  (1692.2, 644.5)
+spare_33_tie  (104.8, 943.1)    (8, 804)       7      15           spare_33_dfrbp_1  (107.3, 946.9)
+spare_34_tie  (306.6, 950.7)    (208, 804)     7      15           spare_34_dfrbp_1  (322.8, 946.9)
+spare_35_tie  (512.1, 943.6)    (408, 804)     7      15           spare_35_dfrbp_1  (530.6, 943.1)
+spare_36_tie  (707.9, 909.1)    (608, 804)     7      15           spare_36_dfrbp_1  (707.3, 901.5)
+spare_37_tie  (905.8, 906.4)    (808, 804)     7      15           spare_37_dfrbp_1  (907.9, 901.5)
+spare_38_tie  (1108.1, 920.4)   (1008, 804)    7      15           spare_38_dfrbp_1  (1107.6, 920.4)
+spare_39_tie  (1307.9, 920.4)   (1208, 804)    7      15           spare_39_dfrbp_1  (1310.2, 920.4)
+spare_40_tie  (1509.6, 919.9)   (1408, 804)    7      15           spare_40_dfrbp_1  (1507.4, 920.4)
+spare_41_tie  (1692.8, 922.0)   (1608, 804)    7      15           spare_41_dfrbp_1  (1692.2, 920.4)
+spare_42_tie  (704.4, 1106.2)   (608, 1004)    7      15           spare_42_dfrbp_1  (687.1, 1105.7)
+spare_43_tie  (905.7, 1108.3)   (808, 1004)    7      15           spare_43_dfrbp_1  (908.4, 1124.5)
+spare_44_tie  (106.9, 1305.5)   (8, 1204)      7      15           spare_44_dfrbp_1  (109.2, 1309.8)
+spare_45_tie  (307.1, 1300.6)   (208, 1204)    7      15           spare_45_dfrbp_1  (307.4, 1290.9)
+spare_46_tie  (508.2, 1309.2)   (408, 1204)    7      15           spare_46_dfrbp_1  (515.3, 1306.0)
 spare_47_tie  (707.9, 1306.5)   (608, 1204)    7      15           spare_47_dfrbp_1  (707.3, 1302.2)
-spare_48_tie  (907.3, 1306.5)   (808, 1204)    7      15           spare_48_dfrbp_1  (907.4, 1302.2)
-spare_49_tie  (1111.0, 1306.0)  (1008, 1204)   7      15           spare_49_dfrbp_1  (1107.6, 1302.2)
-spare_50_tie  (1307.0, 1304.9)  (1208, 1204)   7      15           spare_50_dfrbp_1  (1307.3, 1302.2)
-spare_51_tie  (1507.2, 1306.5)  (1408, 1204)   7      15           spare_51_dfrbp_1  (1507.4, 1313.5)
-spare_52_tie  (1691.2, 1305.5)  (1608, 1204)   7      15           spare_52_dfrbp_1  (1691.8, 1302.2)
-spare_53_tie  (707.2, 1414.5)   (608, 1404)    7      15           spare_53_dfrbp_1  (707.3, 1411.8)
-spare_54_tie  (909.1, 1416.2)   (808, 1404)    7      15           spare_54_dfrbp_1  (907.4, 1415.6)
+spare_48_tie  (907.7, 1304.9)   (808, 1204)    7      15           spare_48_dfrbp_1  (907.4, 1302.2)
+spare_49_tie  (1108.9, 1308.2)  (1008, 1204)   7      15           spare_49_dfrbp_1  (1107.6, 1302.2)
+spare_50_tie  (1308.0, 1306.0)  (1208, 1204)   7      15           spare_50_dfrbp_1  (1315.4, 1306.0)
+spare_51_tie  (1509.1, 1305.5)  (1408, 1204)   7      15           spare_51_dfrbp_1  (1507.4, 1309.8)
+spare_52_tie  (1692.8, 1305.5)  (1608, 1204)   7      15           spare_52_dfrbp_1  (1692.2, 1309.8)
+spare_53_tie  (708.6, 1416.7)   (608, 1404)    7      15           spare_53_dfrbp_1  (707.3, 1415.6)
+spare_54_tie  (910.8, 1417.8)   (808, 1404)    7      15           spare_54_dfrbp_1  (907.4, 1415.6)
 ============  ================  =============  =====  ===========  ================  =====================
 
 .. end table spare-groups
@@ -179,27 +179,27 @@ whichever step placed it.
 
 .. begin table decap-summary
 
-Run r57, layout of commit 54d59c6.
+Run r64, layout of commit 898f448.
 
-===================================  ===============================================================
+===================================  =================================================================
 Figure                               Value
-===================================  ===============================================================
-Decap cells                          38,322 ``sg13g2_decap_8``, 6,021 ``sg13g2_decap_4``
-Decap area                           530,418 um2
-Logic area                           636,539 um2
-Decap over logic, whole core         83.33%
-100 um squares that hold logic       181
-Lowest square                        17.36% at (808, 4) um, 1,408 um2 of decap on 8,112 um2 of logic
-Tenth percentile, median, ninetieth  27.79%, 69.14%, 380.14%
-Highest square                       44377.78% at (708, 1304) um
-Squares with decap but no logic      7
-===================================  ===============================================================
+===================================  =================================================================
+Decap cells                          37,540 ``sg13g2_decap_8``, 6,575 ``sg13g2_decap_4``
+Decap area                           524,507 um2
+Logic area                           637,395 um2
+Decap over logic, whole core         82.29%
+100 um squares that hold logic       185
+Lowest square                        14.55% at (608, 704) um, 1,272 um2 of decap on 8,742 um2 of logic
+Tenth percentile, median, ninetieth  26.43%, 75.88%, 569.08%
+Highest square                       67150.00% at (1208, 4) um
+Squares with decap but no logic      3
+===================================  =================================================================
 
 .. end table decap-summary
 
 With the filler, the share of a square depends mostly on its free sites, so
 the densest squares have the lowest shares. The lowest is a square of the
-constrainer's rows below the map column, at 19.89%, five times the
+middle column at (608, 704) um, at 14.55%, over three times the
 specification's 4%. The check's squares start at the core's corner, so a
 window placed elsewhere can hold less: at the band's west end, beside the west
 pins, a 100 um window holds 93% logic, no free site and about 10% decap
@@ -210,7 +210,7 @@ around them is many times their area.
 
 .. begin table decap-spread
 
-Run r57, layout of commit 54d59c6.
+Run r64, layout of commit 898f448.
 
 ===================  =======  =======================
 Decap over logic     Squares  Median logic area (um2)
@@ -218,12 +218,12 @@ Decap over logic     Squares  Median logic area (um2)
 0% to under 4%       0        -
 4% to under 5%       0        -
 5% to under 10%      0        -
-10% to under 20%     2        8,112
-20% to under 50%     59       6,655
-50% to under 100%    53       3,360
-100% to under 200%   30       3,063
-200% to under 1000%  31       615
-1000% or more        6        194
+10% to under 20%     1        8,742
+20% to under 50%     60       6,891
+50% to under 100%    54       3,288
+100% to under 200%   33       2,919
+200% to under 1000%  26       570
+1000% or more        11       243
 ===================  =======  =======================
 
 .. end table decap-spread

@@ -2,10 +2,10 @@
 include = ["signoff/pdc.limits.toml", "signoff/pdc_block.toml", "signoff/grade133.toml",
            "signoff/macro_power_pdc_mbist.toml"]
 
-# Power of the bench's BIST run over the element of one macro's march whose static drop is the
-# worst of the block, as our window analysis finds it (power grid page, section Test modes): the
-# down(r1,w0) element of P4, the projection macro next to the worst VDD point. The window lies 16
-# cycles inside the element's first and last access.
+# Power of the bench's BIST run over one element of one macro's march, the down(r1,w0) element of
+# P4, whose static drop was the worst of the block on release 1.5's layout by our window analysis
+# (power grid page, section Test modes). On the main line's layout it is within 0.005 points of
+# the worst element. The window lies 16 cycles inside the element's first and last access.
 [power]
 mode = "mbist"
 workload = "test=mbist"
