@@ -460,7 +460,7 @@ which the chip's decap and package must supply. Our droop analysis solves the
 block's grid in time with ideal taps (power grid page, section Supply
 droop), so the current that it asks of each tap is what the chip's grid,
 decap and package must deliver. In the worst window at 160 MHz
-(``func160_c2290``, run r55) each tap delivers up to 20 to 52 mA for a few
+(``func160_c2290``, run r55 on release 1.5's layout, not made again) each tap delivers up to 20 to 52 mA for a few
 hundred picoseconds after a clock edge, against 4 to 9 mA on average. The
 waveforms of that window, every 10 ps for each tap of both rails, are in
 ``runs/r55_taps_func160_c2290_VDD.tsv`` and ``_VSS.tsv`` (written by
@@ -478,7 +478,7 @@ Tap  Place (um)        Share  Mean     Worst cycle
 6    1517.36, 1091.47  18.2%  7.34 mA  53.7 pC (8.59 mA)
 ===  ================  =====  =======  ==================
 
-VDD at 160 MHz over the 77,227 cycles of the workload (run r55). The means
+VDD at 160 MHz over the 77,227 cycles of the workload (run r55, on release 1.5's layout). The means
 take the simulation's weighting of sign-off's instance powers without the
 macros' counted access power, about 7 mW more at 160 MHz. VSS is within 1 mA
 of VDD at every tap. The block holds 1.44 nF of decap and some 0.23 nF in
@@ -837,8 +837,9 @@ the same pins, taps and chain order.
   the new ones.
 * The block draws 47.95 mW on the workload at 133 MHz and 57.42 mW at
   160 MHz (run r64), and 41.26 mW and 49.43 mW in the memory-BIST window.
-  Grid and signal electromigration, the memory-BIST windows and scan were
-  checked again on the new layout (run r66), and tap 4 now needs a second
+  Grid and signal electromigration, the memory-BIST windows, scan and the
+  droop were checked again on the new layout (run r66; worst droop 187.8 mV
+  on the workload), and tap 4 now needs a second
   TopVia2 cut for the memory BIST at 160 MHz (see Power).
 
 Open points

@@ -554,11 +554,82 @@ router's total. The record of each run gives its commit, the report lines and wh
      - 81
      - 0 router, 0 deck
      - 0.64
+   * - `r59 <r59_r60_production_test.rst>`_ fresh clone, release 1.5's layout byte for byte, sign-off of the four configurations and the power checks
+     - 726ab68
+     - sign-off, power checks
+     - +1.310 (133 MHz), +0.097 (160 MHz)
+     - 0
+     - +0.029
+     - 81
+     - 0 router, 0 deck
+     - 0.64
+   * - `r60 <r59_r60_production_test.rst>`_ patterns with one-clock captures and the memory-BIST fault simulation on r58's netlist
+     - 84e8add
+     - patterns
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0.64
+   * - `r61 <r61_r66_threshold_swap.rst>`_ release 1.5's layout rebuilt on this machine, stopped after the layout
+     - d36480c
+     - layout
+     - not run
+     - not run
+     - not run
+     - 81
+     - 0 router
+     - 0.64
+   * - `r62 <r61_r66_threshold_swap.rst>`_ first layout of the threshold and swap mend, record runs of both grades: 133 MHz power over its goal
+     - 39e5703
+     - sign-off
+     - +1.202 (133 MHz), +0.144 (160 MHz)
+     - 0
+     - +0.096
+     - 23
+     - 0 router, 0 deck
+     - 0.65
+   * - `r63 <r61_r66_threshold_swap.rst>`_ two settings of the clock tree builder, power, slack and clock checks
+     - 39e5703
+     - power and timing checks
+     - +1.191 (133 MHz), +0.148 (160 MHz)
+     - 0
+     - +0.105
+     - 21
+     - 0 router
+     - 0.64
+   * - `r64 <r61_r66_threshold_swap.rst>`_ layout with the 0.6 ns skew bound, record runs of the four configurations and the own checks
+     - 898f448
+     - sign-off
+     - +1.191 (133 MHz), +0.148 (160 MHz)
+     - 0
+     - +0.105
+     - 21
+     - 0 router, 0 deck
+     - 0.64
+   * - `r65 <r61_r66_threshold_swap.rst>`_ patterns and memory-BIST fault simulation on r64's netlist
+     - 898f448
+     - patterns
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0.64
+   * - `r66 <r61_r66_threshold_swap.rst>`_ power-integrity checks on r64's layout
+     - 898f448
+     - power checks
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0.64
 
 The timing models that ``make handoff`` wrote from the r08 layout are compared with the routed
 block in `r08_handoff.rst <r08_handoff.rst>`_. ``signoff.csv`` holds the main figures of the last
-``signoff run --record`` of each configuration (``pdc`` and ``pdc160`` from r43, ``pdc_mbist`` and
-``pdc160_mbist`` from r48, ``pdc_eco1`` of
+``signoff run --record`` of each configuration (the four of the main line from r64, ``pdc_eco1`` of
 release 1.1 from r12 and r14), which later runs are compared with. The models of release 1.2 are compared
 with the block in `r19_handoff.rst <r19_handoff.rst>`_, those of release 1.3 in
 `r26_handoff.rst <r26_handoff.rst>`_, those of release 1.4 with the block and with 1.3's in
